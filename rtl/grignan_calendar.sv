@@ -1,0 +1,610 @@
+// ---------------------------------------------------------------------------
+// grignan_calendar.sv  Calendar occupancy, search and slot insertion
+// ---------------------------------------------------------------------------
+module grignan_calendar
+  import grignan_pkg::*;
+#(
+  parameter int POP_WORDS = 3
+) (
+  input  logic                                     clk,
+  input  logic                                     rst,
+  input  logic                                     sweep,
+  input  logic [7:0]                               sweep_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                              now,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [3:0]                               ins_valid,
+  input  logic [4*CONN_W-1:0]                      ins_conn,
+  input  logic [4*24-1:0]                          ins_due,
+  output logic [3:0]                               ins_ready,
+  output logic [23:0]                              base_time,
+
+  output logic [POP_WORDS*SLOT_ENTRIES-1:0]        pop_valid,
+  output logic [POP_WORDS*SLOT_ENTRIES*CONN_W-1:0] pop_conn,
+  input  logic [POP_WORDS*SLOT_ENTRIES-1:0]        pop_take,
+
+  output logic [3:0]                               defer_event,
+
+  input  logic                                     test_sel,
+  input  logic                                     test_ce,
+  input  logic                                     test_we,
+  input  logic [7:0]                               test_addr,
+  input  logic                                     test_data,
+  input  logic                                     test_compare,
+  input  logic                                     test_expect,
+  output logic [3:0]                               test_fail,
+
+  input  logic                                     scan_en
+);
+
+  localparam int ENGINES = 4;
+  localparam int BANKS   = 4;
+  localparam int SPARES  = 4;
+  localparam int PENDING = 2;
+  localparam int TIME_W  = 24;
+  localparam int COUNT_W = 3;
+  localparam int COUNT_LSB = SLOT_ENTRIES * CONN_W;
+
+  // Target slot time for a request, as {exposed, time}. The earliest slot is
+  // two past the current one, so the searches of this cycle and the next
+  // cannot pass it. When the horizon leaves no such slot the request is
+  // exposed and may only go in while the base stands still, and then any slot
+  // after the base will do.
+  function automatic logic [TIME_W:0] place(input logic [TIME_W-1:0] due,
+                                            input logic [TIME_W-1:0] now_time,
+                                            input logic [TIME_W-1:0] base);
+    logic [TIME_W-1:0] earliest;
+    logic [TIME_W-1:0] latest;
+    logic [TIME_W-1:0] window;
+    logic [TIME_W-1:0] early_margin;
+    logic [TIME_W-1:0] late_margin;
+    logic [TIME_W-1:0] base_margin;
+
+    earliest     = now_time + TIME_W'(2);
+    latest       = base + TIME_W'(HORIZON);
+    window       = latest - earliest;
+    early_margin = due - earliest;
+    late_margin  = latest - due;
+    base_margin  = due - base - TIME_W'(1);
+
+    if (late_margin[TIME_W-1]) begin
+      return {window[TIME_W-1], latest};
+    end else if (window[TIME_W-1]) begin
+      return {1'b1, base_margin[TIME_W-1] ? base + TIME_W'(1) : due};
+    end else if (early_margin[TIME_W-1]) begin
+      return {1'b0, earliest};
+    end else begin
+      return {1'b0, due};
+    end
+  endfunction
+
+  logic [TIME_W-1:0] now_time;
+
+  assign now_time = now[TIME_W-1:0];
+
+  // ========================================================================
+  // Search and base
+  // ========================================================================
+  logic [SLOTS-1:0]  occupancy;
+  logic [SLOTS-1:0]  search_occupancy;
+  logic [9:0]        base_slot;
+  logic              whole_ring;
+  logic              frozen;
+  logic              frozen_before;
+  logic              found;
+  logic [9:0]        found_slot;
+  logic              found_wrapped;
+  logic              take;
+  logic [TIME_W-1:0] lag;
+
+  // Write targets of this cycle count as occupied
+  logic [ENGINES-1:0]            write_valid;
+  logic [ENGINES-1:0][CONN_W-1:0] write_conn;
+  logic [ENGINES-1:0][TIME_W-1:0] write_target;
+  logic [ENGINES-1:0]            write_backward;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      search_occupancy[s] = occupancy[s]
+                          | (write_valid[s % ENGINES] & (write_target[s % ENGINES][9:2] == 8'(s / ENGINES)));
+    end
+  end
+
+  assign base_slot = base_time[9:0];
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  grignan_slot_search u_search (
+    .occupancy  (search_occupancy),
+    .base_slot  (base_slot),
+    .end_slot   (now_time[9:0]),
+    .whole_ring (whole_ring),
+    .found      (found),
+    .slot       (found_slot),
+    .wrapped    (found_wrapped),
+    .distance   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // The base stands still while the read-ahead queue is full, so a frozen
+  // base is known from registers and lets exposed requests in.
+  logic [PENDING-1:0][9:0] pending_slot;
+  logic [1:0]              pending_count;
+
+  assign frozen = pending_count == 2'(PENDING);
+  assign take   = found & ~frozen;
+  assign lag    = now_time - base_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_time     <= '0;
+      whole_ring    <= 1'b0;
+      frozen_before <= 1'b0;
+    end else begin
+      frozen_before <= frozen;
+
+      if (!frozen) begin
+        if (found) begin
+          base_time <= {base_time[TIME_W-1:10] + 14'(found_wrapped), found_slot};
+        end else if (whole_ring) begin
+          base_time <= base_time + TIME_W'(SLOTS - 1);
+        end else begin
+          base_time <= {base_time[TIME_W-1:10] + 14'(now_time[9:0] < base_slot), now_time[9:0]};
+        end
+      end
+
+      // The clamp is set one cycle late and only when the lag is certain to
+      // stay at 1,023 or more, so the search never reaches past now.
+      if (whole_ring) begin
+        whole_ring <= lag >= TIME_W'(2 * SLOTS - 3);
+      end else begin
+        whole_ring <= lag >= TIME_W'(SLOTS);
+      end
+    end
+  end
+
+  // ========================================================================
+  // Read-ahead
+  // ========================================================================
+  localparam int POP_ENTRIES = POP_WORDS * SLOT_ENTRIES;
+
+  logic [ENGINES-1:0][SLOT_W-1:0] read_data;
+  logic                           ahead_issue;
+  logic [9:0]                     ahead_slot;
+  logic                           return_valid;
+  logic [9:0]                     return_slot;
+
+  // Pop buffer, oldest word first
+  logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0]             word_valid;
+  logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0][CONN_W-1:0] word_conn;
+
+  logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0] kept_valid;
+  logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0] packed_valid;
+  logic [POP_WORDS-1:0]                   packed_source_valid;
+  logic [POP_WORDS-1:0][$clog2(POP_WORDS+1)-1:0] packed_source;
+  int unsigned                            words_kept;
+
+  assign ahead_slot = pending_slot[0];
+
+  always_comb begin
+    logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0] taken;
+
+    taken        = pop_take;
+    kept_valid   = word_valid & ~taken;
+    words_kept   = 0;
+    packed_valid = '0;
+    packed_source_valid = '0;
+    packed_source = '0;
+
+    // Compact the surviving words toward the head
+    for (int w = 0; w < POP_WORDS; w++) begin
+      if (|kept_valid[w]) begin
+        packed_valid[words_kept]        = kept_valid[w];
+        packed_source_valid[words_kept] = 1'b1;
+        packed_source[words_kept]       = ($clog2(POP_WORDS+1))'(w);
+        words_kept                      = words_kept + 1;
+      end
+    end
+  end
+
+  // A read is issued only when its word will have room on return
+  assign ahead_issue = (pending_count != 2'd0)
+                     & ~write_valid[ahead_slot[1:0]]
+                     & ((words_kept + 32'(return_valid)) < POP_WORDS);
+
+  // Returned slot word
+  logic [SLOT_W-2:0]       return_word;
+  logic [COUNT_W-1:0]      return_count;
+  logic [SLOT_ENTRIES-1:0] return_entries;
+  int unsigned             return_position;
+
+  assign return_word     = read_data[return_slot[1:0]][SLOT_W-2:0];
+  assign return_count    = occupancy[return_slot] ? return_word[COUNT_LSB +: COUNT_W] : '0;
+  assign return_position = words_kept;
+
+  always_comb begin
+    for (int i = 0; i < SLOT_ENTRIES; i++) begin
+      return_entries[i] = return_valid & (COUNT_W'(i) < return_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_slot  <= '0;
+      pending_count <= '0;
+      return_valid  <= 1'b0;
+      return_slot   <= '0;
+      word_valid    <= '0;
+    end else begin
+      return_valid <= ahead_issue;
+      if (ahead_issue) begin
+        return_slot <= ahead_slot;
+      end
+
+      // Pending queue
+      case ({take, ahead_issue})
+        2'b10: begin
+          pending_slot[pending_count[0]] <= found_slot;
+          pending_count                  <= pending_count + 2'd1;
+        end
+        2'b01: begin
+          pending_slot[0] <= pending_slot[1];
+          pending_count   <= pending_count - 2'd1;
+        end
+        2'b11: begin
+          if (pending_count == 2'd1) begin
+            pending_slot[0] <= found_slot;
+          end else begin
+            pending_slot[0] <= pending_slot[1];
+            pending_slot[1] <= found_slot;
+          end
+        end
+        default: ;
+      endcase
+
+      // Pop buffer valid bits
+      word_valid <= packed_valid;
+      if (return_valid) begin
+        word_valid[return_position] <= return_entries;
+      end
+
+      assert (!return_valid || return_position < POP_WORDS)
+        else $error("calendar: slot word returned with no room in the pop buffer");
+    end
+  end
+
+  // Pop buffer entries, behind one clock gate per word
+  for (genvar w = 0; w < POP_WORDS; w++) begin : g_word
+    logic                                load;
+    logic                                gated_clk;
+    logic                                moved;
+    logic [SLOT_ENTRIES-1:0][CONN_W-1:0] conn;
+
+    assign moved = packed_source_valid[w] && packed_source[w] != ($clog2(POP_WORDS+1))'(w);
+    assign load  = rst | moved | (return_valid && return_position == w);
+
+    grignan_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        conn <= '0;
+      end else if (return_valid && return_position == w) begin
+        conn <= return_word[COUNT_LSB-1:0];
+      end else if (moved) begin
+        conn <= word_conn[packed_source[w]];
+      end
+    end
+
+    assign word_conn[w] = conn;
+  end
+
+  assign pop_valid = word_valid;
+  assign pop_conn  = word_conn;
+
+  // ========================================================================
+  // Insertion requests
+  // ========================================================================
+  // Bank stages
+  logic [BANKS-1:0]                   stage_valid;
+  logic [BANKS-1:0]                   stage_placed;
+  logic [BANKS-1:0][CONN_W-1:0]       stage_conn;
+  logic [BANKS-1:0][TIME_W-1:0]       stage_due;
+  logic [BANKS-1:0][TIME_W-1:0]       stage_target;
+  logic [BANKS-1:0]                   stage_exposed;
+  logic [BANKS-1:0]                   stage_taken;
+
+  // Deferred insertions waiting for their next slot
+  logic [SPARES-1:0]                  spare_valid;
+  logic [SPARES-1:0]                  spare_placed;
+  logic [SPARES-1:0][CONN_W-1:0]      spare_conn;
+  logic [SPARES-1:0][TIME_W-1:0]      spare_due;
+  logic [SPARES-1:0]                  spare_backward;
+  logic [SPARES-1:0][TIME_W-1:0]      spare_target;
+  logic [SPARES-1:0]                  spare_exposed;
+  logic [SPARES-1:0]                  spare_taken;
+
+  logic open_exposed;
+
+  assign ins_ready    = ~stage_valid;
+  assign open_exposed = frozen & frozen_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid   <= '0;
+      stage_placed  <= '0;
+      stage_conn    <= '0;
+      stage_due     <= '0;
+      stage_target  <= '0;
+      stage_exposed <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (ins_valid[b] && ins_ready[b]) begin
+          stage_valid[b] <= 1'b1;
+          stage_conn[b]  <= ins_conn[b*CONN_W +: CONN_W];
+          stage_due[b]   <= ins_due[b*TIME_W +: TIME_W];
+        end else if (stage_taken[b]) begin
+          stage_valid[b] <= 1'b0;
+        end
+
+        stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
+        {stage_exposed[b], stage_target[b]} <= place(stage_due[b], now_time, base_time);
+      end
+    end
+  end
+
+  // ========================================================================
+  // Insertion engines, one per calendar SRAM
+  // ========================================================================
+  logic [ENGINES-1:0]                     engine_start;
+  logic [ENGINES-1:0][CONN_W-1:0]         start_conn;
+  logic [ENGINES-1:0][TIME_W-1:0]         start_target;
+  logic [ENGINES-1:0]                     start_backward;
+  logic [ENGINES-1:0][1:0]                bank_turn;
+  logic [ENGINES-1:0][SPARES-1:0]         spare_grant;
+  logic [ENGINES-1:0][BANKS-1:0]          bank_grant;
+
+  // Requests for each engine: deferred ones first, then the banks in turn.
+  // Banks wait while any deferral is held, so the spares never overflow.
+  always_comb begin
+    logic [BANKS-1:0] bank_wants;
+    logic             granted;
+    int unsigned      b;
+
+    b              = 0;
+    spare_grant    = '0;
+    bank_grant     = '0;
+    engine_start   = '0;
+    start_conn     = '0;
+    start_target   = '0;
+    start_backward = '0;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      granted    = 1'b0;
+      bank_wants = '0;
+
+      if (!write_valid[e] && !(ahead_issue && ahead_slot[1:0] == 2'(e))) begin
+        for (int p = 0; p < SPARES; p++) begin
+          if (!granted && spare_placed[p] && spare_target[p][1:0] == 2'(e)
+              && (!spare_exposed[p] || open_exposed)) begin
+            granted           = 1'b1;
+            spare_grant[e][p] = 1'b1;
+            start_conn[e]     = spare_conn[p];
+            start_target[e]   = spare_target[p];
+            start_backward[e] = spare_backward[p];
+          end
+        end
+
+        for (int b0 = 0; b0 < BANKS; b0++) begin
+          bank_wants[b0] = stage_placed[b0] && stage_target[b0][1:0] == 2'(e)
+                         && (!stage_exposed[b0] || open_exposed);
+        end
+
+        for (int n = 0; n < BANKS; n++) begin
+          b = (32'(bank_turn[e]) + 32'(n)) % BANKS;
+          if (!granted && !(|spare_valid) && bank_wants[b]) begin
+            granted           = 1'b1;
+            bank_grant[e][b]  = 1'b1;
+            start_conn[e]     = stage_conn[b];
+            start_target[e]   = stage_target[b];
+            start_backward[e] = 1'b0;
+          end
+        end
+      end
+
+      engine_start[e] = granted;
+    end
+  end
+
+  always_comb begin
+    stage_taken = '0;
+    spare_taken = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      stage_taken = stage_taken | bank_grant[e];
+      spare_taken = spare_taken | spare_grant[e];
+    end
+  end
+
+  // Write stage: append the connection, or defer from a full slot
+  logic [ENGINES-1:0][SLOT_W-1:0]  write_word;
+  logic [ENGINES-1:0]              write_full;
+  logic [ENGINES-1:0]              write_enable;
+  logic [ENGINES-1:0][TIME_W-1:0]  defer_due;
+  logic [ENGINES-1:0]              defer_backward;
+  logic [ENGINES-1:0][9:0]         write_distance;
+
+  always_comb begin
+    logic [9:0]         slot;
+    logic [SLOT_W-1:0]  word;
+    logic [COUNT_W-1:0] count;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      slot  = write_target[e][9:0];
+      word  = occupancy[slot] ? read_data[e] : '0;
+      count = word[COUNT_LSB +: COUNT_W];
+
+      write_full[e]   = count >= COUNT_W'(SLOT_ENTRIES);
+      write_enable[e] = write_valid[e] & ~write_full[e];
+
+      write_word[e] = word;
+      for (int i = 0; i < SLOT_ENTRIES; i++) begin
+        if (COUNT_W'(i) == count) begin
+          write_word[e][i*CONN_W +: CONN_W] = write_conn[e];
+        end
+      end
+      write_word[e][COUNT_LSB +: COUNT_W] = count + COUNT_W'(1);
+      write_word[e][SLOT_W-1]             = 1'b0;
+
+      // The horizon slot defers backward, and so does every later deferral
+      // of the same insertion, to avoid bouncing between two full slots.
+      write_distance[e] = slot - base_slot;
+      defer_backward[e] = write_backward[e] | (write_distance[e] == 10'(HORIZON));
+      defer_due[e]      = defer_backward[e] ? write_target[e] - TIME_W'(1)
+                                            : write_target[e] + TIME_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid    <= '0;
+      write_conn     <= '0;
+      write_target   <= '0;
+      write_backward <= '0;
+      bank_turn      <= '0;
+      defer_event    <= '0;
+    end else begin
+      write_valid <= engine_start;
+      defer_event <= write_valid & write_full;
+
+      for (int e = 0; e < ENGINES; e++) begin
+        if (engine_start[e]) begin
+          write_conn[e]     <= start_conn[e];
+          write_target[e]   <= start_target[e];
+          write_backward[e] <= start_backward[e];
+        end
+
+        for (int b = 0; b < BANKS; b++) begin
+          if (bank_grant[e][b]) begin
+            bank_turn[e] <= 2'(b + 1);
+          end
+        end
+
+        // Never a write to a slot the search has passed
+        assert (!write_valid[e] || (write_distance[e] != 10'd0 && write_distance[e] <= 10'(HORIZON)))
+          else $error("calendar: insertion write behind the search base");
+      end
+    end
+  end
+
+  // Spares: each deferral takes the lowest free one
+  always_ff @(posedge clk) begin
+    logic [SPARES-1:0] free;
+    logic              stored;
+
+    if (rst) begin
+      spare_valid    <= '0;
+      spare_placed   <= '0;
+      spare_conn     <= '0;
+      spare_due      <= '0;
+      spare_backward <= '0;
+      spare_target   <= '0;
+      spare_exposed  <= '0;
+    end else begin
+      free = ~spare_valid;
+
+      for (int p = 0; p < SPARES; p++) begin
+        spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
+        {spare_exposed[p], spare_target[p]} <= place(spare_due[p], now_time, base_time);
+        if (spare_taken[p]) begin
+          spare_valid[p] <= 1'b0;
+        end
+      end
+
+      for (int e = 0; e < ENGINES; e++) begin
+        if (write_valid[e] && write_full[e]) begin
+          assert (|free)
+            else $error("calendar: no spare for a deferred insertion");
+          stored = 1'b0;
+          for (int p = 0; p < SPARES; p++) begin
+            if (!stored && free[p]) begin
+              spare_valid[p]    <= 1'b1;
+              spare_conn[p]     <= write_conn[e];
+              spare_due[p]      <= defer_due[e];
+              spare_backward[p] <= defer_backward[e];
+              free[p]           = 1'b0;
+              stored            = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ========================================================================
+  // Occupancy
+  // ========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy <= '0;
+    end else begin
+      if (return_valid) begin
+        occupancy[return_slot] <= 1'b0;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (write_enable[e]) begin
+          occupancy[write_target[e][9:0]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ========================================================================
+  // Slot SRAMs
+  // ========================================================================
+  // Port order: insertion write, read-ahead, insertion read
+  for (genvar e = 0; e < ENGINES; e++) begin : g_sram
+    logic              ce;
+    logic              we;
+    logic [7:0]        addr;
+
+    always_comb begin
+      if (write_enable[e]) begin
+        ce   = 1'b1;
+        we   = 1'b1;
+        addr = write_target[e][9:2];
+      end else if (ahead_issue && ahead_slot[1:0] == 2'(e)) begin
+        ce   = 1'b1;
+        we   = 1'b0;
+        addr = ahead_slot[9:2];
+      end else begin
+        ce   = engine_start[e];
+        we   = 1'b0;
+        addr = start_target[e][9:2];
+      end
+    end
+
+    grignan_sram_slot u_slot_sram (
+      .clk          (clk),
+      .ce           (ce),
+      .we           (we),
+      .addr         (addr),
+      .wdata        (write_word[e]),
+      .rdata        (read_data[e]),
+      .sweep        (sweep),
+      .sweep_addr   (sweep_addr),
+      .test_sel     (test_sel),
+      .test_ce      (test_ce),
+      .test_we      (test_we),
+      .test_addr    (test_addr),
+      .test_data    (test_data),
+      .test_compare (test_compare),
+      .test_expect  (test_expect),
+      .test_fail    (test_fail[e])
+    );
+  end
+
+endmodule

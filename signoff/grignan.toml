@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------------------
+# grignan.toml  Sign-off configuration of the grignan block
+# ---------------------------------------------------------------------------
+include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps.toml"]
+design  = "design.json"
+
+# lite_clk is divided from clk outside the block and rises with every other clk edge
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/grignan/synth.v"
+odb   = "build/grignan/final.odb"
+gds   = "build/grignan/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/grignan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grignan_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/grignan_bist.sdc"]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["jtag_tck", "jtag_tms", "jtag_tdi"]
+reason = "JTAG pins are sampled in the core domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "lite_rst_n", "jtag_trst_n"]
+modes  = ["func"]
+reason = "each reset is asserted at any time and released through a two-flop synchronizer in its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "lite_rst_n", "jtag_trst_n"]
+modes  = ["shift", "bist"]
+reason = "in test mode the reset ports bypass the synchronizers and reach the registers directly, for scan capture"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to SDFH and stitched into 16 chains after synthesis; scan_out is tied low in the RTL"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The feed points under each bump are in the generated include above.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -1,0 +1,2087 @@
+// ---------------------------------------------------------------------------
+// grignan_tb.sv  Self-checking top-level testbench of grignan
+// ---------------------------------------------------------------------------
+
+module grignan_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import grignan_tb_pkg::*;
+
+  localparam int CONNECTIONS = 1024;
+  localparam longint NEVER   = -64'sd1000000000;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_STATUS      = 12'h004;
+  localparam logic [11:0] ADDR_TICK_SHIFT  = 12'h008;
+  localparam logic [11:0] ADDR_MSS         = 12'h00C;
+  localparam logic [11:0] ADDR_INIT_GAP    = 12'h010;
+  localparam logic [11:0] ADDR_INIT_CWND   = 12'h014;
+  localparam logic [11:0] ADDR_MRTT_WINDOW = 12'h018;
+  localparam logic [11:0] ADDR_GAIN_INV0   = 12'h020;
+  localparam logic [11:0] ADDR_CWND_GAIN   = 12'h030;
+  localparam logic [11:0] ADDR_ACK_COUNT   = 12'h100;
+  localparam logic [11:0] ADDR_POST_COUNT  = 12'h104;
+  localparam logic [11:0] ADDR_DESC_COUNT  = 12'h108;
+  localparam logic [11:0] ADDR_EARLY_POP   = 12'h10C;
+  localparam logic [11:0] ADDR_DEFER       = 12'h110;
+  localparam logic [11:0] ADDR_PARK        = 12'h114;
+  localparam logic [11:0] ADDR_STALE_ACK   = 12'h118;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4750_5453;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1671_2001;
+
+  // ---------------------------------------------------------------------------
+  // Ports and design
+  // ---------------------------------------------------------------------------
+
+  logic         clk = 1'b0;
+  logic         lite_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         lite_rst_n = 1'b0;
+  logic         jtag_trst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         jtag_tck = 1'b0;
+  logic         jtag_tms = 1'b1;
+  logic         jtag_tdi = 1'b0;
+  logic         jtag_tdo;
+  logic [127:0] s_ack_tdata = '0;
+  logic         s_ack_tvalid = 1'b0;
+  logic         s_ack_tready;
+  logic [127:0] s_req_tdata = '0;
+  logic         s_req_tvalid = 1'b0;
+  logic         s_req_tready;
+  logic [127:0] m_desc_tdata;
+  logic         m_desc_tvalid;
+  logic         m_desc_tready = 1'b1;
+  logic [11:0]  s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [11:0]  s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+
+  grignan dut (.*);
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real period_ns = 1.111;
+
+  // Both clocks change in one process, so lite_clk rises in the same time step as clk.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk      = 1'b1;
+      lite_clk = ~lite_clk;
+      #(period_ns / 2.0);
+      clk      = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  string   test_name;
+  bit      trace = 1'b0;
+  longint  cycle = 0;
+  longint  lite_cycle = 0;
+  int      errors = 0;
+  config_t cfg;
+
+  typedef enum int {CORE_RUN, CORE_RESET, CORE_SWEEP} core_phase_t;
+
+  core_phase_t core_phase = CORE_RESET;
+  longint      reset_start = 0;
+  longint      release_cycle = 0;
+  longint      anchor = 0;
+  longint      ready_delay = -1;
+  int          core_resets = 0;
+  bit          first_access_pending = 1'b0;
+  logic [9:0]  first_conn = 10'd1023;
+
+  // Per-connection scoreboard
+  typedef struct {
+    longint       h;
+    logic [127:0] state;
+  } ack_entry_t;
+
+  typedef struct {
+    longint cycle;
+    longint total;
+  } post_entry_t;
+
+  // Histories live in associative arrays keyed by {connection, index}, because arrays of queues
+  // lose entries in Verilator 5.046.
+  ack_entry_t  ack_store [longint];
+  int          ack_head [CONNECTIONS];
+  int          ack_tail [CONNECTIONS];
+  post_entry_t post_store [longint];
+  int          post_head [CONNECTIONS];
+  int          post_tail [CONNECTIONS];
+  longint      sent_bytes [CONNECTIONS];
+  longint      posted_bytes [CONNECTIONS];
+  int unsigned next_seq [CONNECTIONS];
+  logic [40:0] records [CONNECTIONS][4];
+  logic [1:0]  rec_slot [CONNECTIONS];
+  bit          has_desc [CONNECTIONS];
+  logic [16:0] last_tick [CONNECTIONS];
+  logic [19:0] last_gap [CONNECTIONS];
+  longint      last_desc_cycle [CONNECTIONS];
+  longint      owed_since [CONNECTIONS];
+  longint      owed_backpressure [CONNECTIONS];
+  bit          active [CONNECTIONS];
+  int          active_list [$];
+  int          ack_rtt [CONNECTIONS];
+  int          ack_every [CONNECTIONS];
+  int          ack_skipped [CONNECTIONS];
+
+  // Totals since the last core reset
+  longint ack_accepted = 0;
+  longint post_accepted = 0;
+  longint desc_accepted = 0;
+  longint stale_acks = 0;
+  int     max_inflight_seen = 0;
+  int     max_cwnd_seen = 0;
+
+  // ACK source
+  typedef struct {
+    longint      ready;
+    logic [9:0]  conn;
+    logic [15:0] ack;
+  } pending_ack_t;
+
+  pending_ack_t pending_bank0 [longint];
+  pending_ack_t pending_bank1 [longint];
+  pending_ack_t pending_bank2 [longint];
+  pending_ack_t pending_bank3 [longint];
+  pending_ack_t pending_late [longint];
+  longint       pending_serial = 0;
+  logic [127:0] ack_manual [$];
+  bit           ack_auto = 1'b0;
+  bit           ack_hold = 1'b0;
+  bit           ack_interleave = 1'b0;
+  bit           ack_rotate = 1'b0;
+  bit           ack_fill_duplicates = 1'b0;
+  int           ack_drop_percent = 0;
+  int           ack_double_percent = 0;
+  int           ack_late_delay = 300;
+  int           last_ack_bank = 0;
+  longint       ack_ready_low_cycles = 0;
+
+  // Post source
+  logic [127:0] post_manual [$];
+  bit           post_auto = 1'b0;
+  int           post_auto_min = 256;
+  int           post_auto_max = 4096;
+  longint       post_auto_cap = 64'd262144;
+  int           post_auto_percent = 100;
+
+  // Descriptor port
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
+
+  ready_mode_t  desc_ready_mode = READY_ALWAYS;
+  int           desc_ready_percent = 100;
+  longint       head_since = 0;
+  longint       last_idle = 0;
+  longint       last_backpressure = NEVER;
+  longint       backpressure_cycles = 0;
+  bit           desc_held = 1'b0;
+  logic [127:0] desc_held_data;
+
+  // Lost-wakeup check
+  bit  wake_check = 1'b1;
+  int  wake_slack = 1200;
+
+  // Throughput window
+  bit     window_open = 1'b0;
+  longint window_acks = 0;
+  longint window_descs = 0;
+
+  // Lite domain
+  typedef enum int {LITE_RUN, LITE_RESET} lite_phase_t;
+
+  lite_phase_t lite_phase = LITE_RESET;
+  longint      lite_reset_start = 0;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH ERROR cycle %0d now %0d: %s", cycle, cycle - anchor, message);
+    end
+  endfunction
+
+  task automatic finish_test();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [23:0] tick_at(longint at_cycle);
+    longint now_value;
+    now_value = at_cycle - anchor;
+    return 24'(now_value >> cfg.tick_shift);
+  endfunction
+
+  function automatic void activate(int conn);
+    if (!active[conn]) begin
+      active[conn] = 1'b1;
+      active_list.push_back(conn);
+    end
+  endfunction
+
+  function automatic longint history_key(int conn, int index);
+    return (longint'(conn) << 32) + longint'(index);
+  endfunction
+
+  function automatic int ack_size(int conn);
+    return ack_tail[conn] - ack_head[conn];
+  endfunction
+
+  function automatic ack_entry_t ack_get(int conn, int index);
+    return ack_store[history_key(conn, ack_head[conn] + index)];
+  endfunction
+
+  function automatic ack_entry_t ack_last(int conn);
+    return ack_store[history_key(conn, ack_tail[conn] - 1)];
+  endfunction
+
+  function automatic void ack_push(int conn, ack_entry_t entry);
+    ack_store[history_key(conn, ack_tail[conn])] = entry;
+    ack_tail[conn]++;
+  endfunction
+
+  function automatic void ack_pop(int conn);
+    ack_store.delete(history_key(conn, ack_head[conn]));
+    ack_head[conn]++;
+  endfunction
+
+  function automatic int post_size(int conn);
+    return post_tail[conn] - post_head[conn];
+  endfunction
+
+  function automatic post_entry_t post_get(int conn, int index);
+    return post_store[history_key(conn, post_head[conn] + index)];
+  endfunction
+
+  function automatic void post_push(int conn, post_entry_t entry);
+    post_store[history_key(conn, post_tail[conn])] = entry;
+    post_tail[conn]++;
+  endfunction
+
+  function automatic void post_pop(int conn);
+    post_store.delete(history_key(conn, post_head[conn]));
+    post_head[conn]++;
+  endfunction
+
+  function automatic void scoreboard_clear();
+    ack_entry_t  first_ack;
+    post_entry_t first_post;
+    first_ack.h      = NEVER;
+    first_ack.state  = '0;
+    first_post.cycle = NEVER;
+    first_post.total = 0;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      ack_head[c]  = 0;
+      ack_tail[c]  = 0;
+      post_head[c] = 0;
+      post_tail[c] = 0;
+      sent_bytes[c]      = 0;
+      posted_bytes[c]    = 0;
+      next_seq[c]        = 0;
+      rec_slot[c]        = '0;
+      has_desc[c]        = 1'b0;
+      last_tick[c]       = '0;
+      last_gap[c]        = '0;
+      last_desc_cycle[c] = NEVER;
+      owed_since[c]      = -1;
+      ack_skipped[c]     = 0;
+      for (int i = 0; i < 4; i++) begin
+        records[c][i] = '0;
+      end
+    end
+    ack_store.delete();
+    post_store.delete();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      ack_push(c, first_ack);
+      post_push(c, first_post);
+    end
+    pending_bank0.delete();
+    pending_bank1.delete();
+    pending_bank2.delete();
+    pending_bank3.delete();
+    pending_late.delete();
+    ack_manual.delete();
+    post_manual.delete();
+    ack_accepted  = 0;
+    post_accepted = 0;
+    desc_accepted = 0;
+    stale_acks    = 0;
+    cfg           = config_reset();
+  endfunction
+
+  function automatic logic [255:0] ring_of(int conn);
+    logic [40:0] slots [4];
+    for (int i = 0; i < 4; i++) begin
+      slots[i] = records[conn][i];
+    end
+    return ring_pack(16'(next_seq[conn]), slots);
+  endfunction
+
+  function automatic void ack_accept(logic [127:0] data);
+    int           conn;
+    logic [15:0]  ack_in;
+    logic [127:0] state;
+    bit           stale;
+    ack_entry_t   entry;
+    conn   = int'(data[9:0]);
+    ack_in = data[25:10];
+    state  = ack_last(conn).state;
+    entry.h     = cycle;
+    entry.state = estimate(state, ring_of(conn), ack_in, tick_at(cycle), cfg, stale);
+    ack_push(conn, entry);
+    if (trace) begin
+      $display("%0d   state conn %0d %032h from %032h ring %064h tick %06h gains %0d %0d %0d %0d", cycle - anchor,
+               conn, entry.state, state, ring_of(conn), tick_at(cycle), cfg.gain_inv[0], cfg.gain_inv[1],
+               cfg.gain_inv[2], cfg.gain_inv[3]);
+    end
+    if (stale) begin
+      stale_acks++;
+    end
+    ack_accepted++;
+    if (window_open) begin
+      window_acks++;
+    end
+  endfunction
+
+  function automatic void post_accept(logic [127:0] data);
+    int          conn;
+    post_entry_t entry;
+    conn = int'(data[9:0]);
+    posted_bytes[conn] += longint'(data[33:10]);
+    entry.cycle = cycle;
+    entry.total = posted_bytes[conn];
+    post_push(conn, entry);
+    activate(conn);
+    post_accepted++;
+  endfunction
+
+  function automatic void pending_push(int queue_index, pending_ack_t entry);
+    longint key;
+    key = (entry.ready << 24) + (pending_serial % (64'd1 << 24));
+    pending_serial++;
+    case (queue_index)
+      0:       pending_bank0[key] = entry;
+      1:       pending_bank1[key] = entry;
+      2:       pending_bank2[key] = entry;
+      3:       pending_bank3[key] = entry;
+      default: pending_late[key] = entry;
+    endcase
+  endfunction
+
+  function automatic int pending_size(int queue_index);
+    case (queue_index)
+      0:       return pending_bank0.size();
+      1:       return pending_bank1.size();
+      2:       return pending_bank2.size();
+      3:       return pending_bank3.size();
+      default: return pending_late.size();
+    endcase
+  endfunction
+
+  // Oldest entry of a queue, removed when take is set
+  function automatic bit pending_head(int queue_index, bit take, output pending_ack_t entry);
+    longint key;
+    bit     found;
+    case (queue_index)
+      0: begin
+        found = pending_bank0.first(key);
+        if (found) entry = pending_bank0[key];
+        if (found && take) pending_bank0.delete(key);
+      end
+      1: begin
+        found = pending_bank1.first(key);
+        if (found) entry = pending_bank1[key];
+        if (found && take) pending_bank1.delete(key);
+      end
+      2: begin
+        found = pending_bank2.first(key);
+        if (found) entry = pending_bank2[key];
+        if (found && take) pending_bank2.delete(key);
+      end
+      3: begin
+        found = pending_bank3.first(key);
+        if (found) entry = pending_bank3[key];
+        if (found && take) pending_bank3.delete(key);
+      end
+      default: begin
+        found = pending_late.first(key);
+        if (found) entry = pending_late[key];
+        if (found && take) pending_late.delete(key);
+      end
+    endcase
+    return found;
+  endfunction
+
+  function automatic void desc_accept(logic [127:0] data, longint visible);
+    int          conn;
+    logic [15:0] seq;
+    logic [23:0] offset;
+    int          length;
+    logic [16:0] send_tick;
+    logic [10:0] inflight;
+    logic [19:0] gap;
+    logic [10:0] cwnd;
+    bit          written;
+    logic [1:0]  slot;
+    logic [1:0]  round;
+    longint      read_min;
+    longint      must_cycle;
+    int          low;
+    int          high;
+    int          found;
+    logic [15:0] ack_read;
+    int          mss_effective;
+    longint      ready_bytes;
+    longint      span;
+    logic [16:0] tick_now;
+    logic [16:0] lag;
+    bit          live;
+    pending_ack_t pending;
+    string       text;
+
+    conn      = int'(data[9:0]);
+    seq       = data[25:10];
+    offset    = data[49:26];
+    length    = int'(data[63:50]);
+    send_tick = data[80:64];
+    inflight  = data[91:81];
+    gap       = data[111:92];
+    cwnd      = data[122:112];
+    written   = data[123];
+    slot      = data[125:124];
+    round     = data[127:126];
+    ack_read  = seq - 16'(inflight);
+
+    // Earliest read cycle of this release
+    read_min = (last_backpressure >= last_idle) ? last_idle - 5 : visible - 5;
+    if (read_min < release_cycle) begin
+      read_min = release_cycle;
+    end
+
+    // Sequence and offset
+    if (seq != 16'(next_seq[conn])) begin
+      fail($sformatf("conn %0d: segment %0d, expected %0d", conn, seq, 16'(next_seq[conn])));
+    end
+    if (offset != 24'(sent_bytes[conn])) begin
+      fail($sformatf("conn %0d seq %0d: byte offset %0d, expected %0d", conn, seq, offset, 24'(sent_bytes[conn])));
+    end
+
+    // Length against posts
+    mss_effective = cfg.mss == 0 ? 1 : int'(cfg.mss);
+    if (length < 1 || length > mss_effective) begin
+      fail($sformatf("conn %0d seq %0d: length %0d outside 1..%0d", conn, seq, length, mss_effective));
+    end
+    high = 0;
+    for (int i = 0; i < post_size(conn); i++) begin
+      if (post_get(conn, i).cycle < visible) begin
+        high = i;
+      end
+    end
+    found = -1;
+    for (int i = 0; i <= high && found < 0; i++) begin
+      ready_bytes = post_get(conn, i).total - sent_bytes[conn];
+      if (ready_bytes >= longint'(length) && (length == mss_effective || ready_bytes == longint'(length))) begin
+        found = i;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("conn %0d seq %0d: length %0d, ready bytes %0d (sent %0d of %0d posted)", conn, seq, length,
+                     post_get(conn, high).total - sent_bytes[conn], sent_bytes[conn],
+                     post_get(conn, high).total));
+      found = high;
+    end
+    for (int i = 0; i < found; i++) begin
+      post_pop(conn);
+    end
+
+    // State in force
+    must_cycle = read_min - 15;
+    low        = 0;
+    high       = 0;
+    for (int i = 0; i < ack_size(conn); i++) begin
+      if (ack_get(conn, i).h <= must_cycle) begin
+        low = i;
+      end
+      if (ack_get(conn, i).h < visible) begin
+        high = i;
+      end
+    end
+    found = -1;
+    for (int i = low; i <= high && found < 0; i++) begin
+      if (state_ack_seq(ack_get(conn, i).state) == ack_read && state_gap(ack_get(conn, i).state) == gap
+          && state_cwnd(ack_get(conn, i).state) == cwnd && state_round(ack_get(conn, i).state) == round) begin
+        found = i;
+      end
+    end
+    if (found < 0) begin
+      text = $sformatf("conn %0d seq %0d: state seen ack_seq %0d gap %05h cwnd %0d round %0d", conn, seq, ack_read, gap,
+                       cwnd, round);
+      text = {text, $sformatf(", expected one of %0d states from ack at cycle %0d (ack_seq %0d gap %05h cwnd %0d round %0d)",
+                              high - low + 1, ack_get(conn, low).h, state_ack_seq(ack_get(conn, low).state),
+                              state_gap(ack_get(conn, low).state), state_cwnd(ack_get(conn, low).state),
+                              state_round(ack_get(conn, low).state))};
+      text = {text, $sformatf(" to ack at cycle %0d (ack_seq %0d gap %05h cwnd %0d round %0d)",
+                              ack_get(conn, high).h, state_ack_seq(ack_get(conn, high).state),
+                              state_gap(ack_get(conn, high).state), state_cwnd(ack_get(conn, high).state),
+                              state_round(ack_get(conn, high).state))};
+      fail(text);
+      found = high;
+    end
+    for (int i = 0; i < found; i++) begin
+      ack_pop(conn);
+    end
+
+    // Window
+    if (int'(inflight) != 0 && int'(inflight) >= (cwnd == 0 ? 1 : int'(cwnd))) begin
+      fail($sformatf("conn %0d seq %0d: sent with %0d in flight and window %0d", conn, seq, inflight, cwnd));
+    end
+    if (int'(inflight) > max_inflight_seen) begin
+      max_inflight_seen = int'(inflight);
+    end
+    if (int'(cwnd) > max_cwnd_seen) begin
+      max_cwnd_seen = int'(cwnd);
+    end
+
+    // Pacing
+    if (has_desc[conn]) begin
+      span = longint'(17'(send_tick - last_tick[conn])) * (longint'(1) << cfg.tick_shift)
+             + (longint'(1) << cfg.tick_shift) - 1;
+      if (span < gap_cycles(gap)) begin
+        fail($sformatf("conn %0d seq %0d: sent at tick %0d after tick %0d, gap %05h is %0d cycles", conn, seq,
+                       send_tick, last_tick[conn], gap, gap_cycles(gap)));
+      end
+    end
+
+    // Send tick against the handshake
+    tick_now = 17'(tick_at(cycle));
+    lag      = tick_now - send_tick;
+    if (lag >= 17'h10000 || (longint'(lag) > ((cycle - read_min) >> cfg.tick_shift) + 1)) begin
+      fail($sformatf("conn %0d seq %0d: send tick %0d, tick at handshake %0d, read no earlier than cycle %0d", conn,
+                     seq, send_tick, tick_now, read_min));
+    end
+
+    // Send record
+    if (slot != rec_slot[conn]) begin
+      fail($sformatf("conn %0d seq %0d: record slot %0d, expected %0d", conn, seq, slot, rec_slot[conn]));
+    end
+    live = record_live(records[conn][slot], ack_read, seq);
+    if (written == live) begin
+      fail($sformatf("conn %0d seq %0d: record written %0d into slot %0d that is %s", conn, seq, written, slot,
+                     live ? "live" : "free"));
+    end
+    if (written) begin
+      records[conn][slot] = record_pack(seq[11:0], send_tick[15:0], inflight, round);
+      rec_slot[conn]      = slot + 2'd1;
+    end else begin
+      rec_slot[conn] = slot;
+    end
+
+    // Update
+    next_seq[conn]++;
+    sent_bytes[conn]      += longint'(length);
+    last_tick[conn]        = send_tick;
+    last_gap[conn]         = gap;
+    has_desc[conn]         = 1'b1;
+    last_desc_cycle[conn]  = cycle;
+    owed_since[conn]       = -1;
+    desc_accepted++;
+    if (window_open) begin
+      window_descs++;
+    end
+
+    // Acknowledgement after the round trip
+    if (ack_auto) begin
+      ack_skipped[conn]++;
+      pending.conn  = 10'(conn);
+      pending.ack   = seq + 16'd1;
+      pending.ready = cycle + longint'(ack_rtt[conn]);
+      if (ack_skipped[conn] < ack_every[conn]) begin
+        pending.ready = pending.ready + 200;
+        pending_push(4, pending);
+      end else begin
+        ack_skipped[conn] = 0;
+        if (ack_drop_percent > 0 && $urandom_range(99) < ack_drop_percent) begin
+          pending.ready = pending.ready + longint'(ack_late_delay);
+          pending_push(4, pending);
+        end else begin
+          pending_push(conn % 4, pending);
+        end
+      end
+    end
+  endfunction
+
+  // Data and an open window, but no descriptor within the bound
+  function automatic void wake_scan();
+    int          conn;
+    longint      settled;
+    logic [127:0] state;
+    logic [15:0] inflight;
+    int          window;
+    longint      gap;
+    longint      due;
+    for (int i = 0; i < active_list.size(); i++) begin
+      conn    = active_list[i];
+      settled = 0;
+      for (int j = 0; j < post_size(conn); j++) begin
+        if (post_get(conn, j).cycle <= cycle - 64) begin
+          settled = post_get(conn, j).total;
+        end
+      end
+      state    = ack_last(conn).state;
+      inflight = 16'(next_seq[conn]) - state_ack_seq(state);
+      window   = state_cwnd(state) == 0 ? 1 : int'(state_cwnd(state));
+      if (settled <= sent_bytes[conn] || ack_last(conn).h > cycle - 20
+          || !(inflight == 0 || int'(inflight) < window)) begin
+        owed_since[conn] = -1;
+      end else begin
+        if (owed_since[conn] < 0) begin
+          owed_since[conn]        = cycle;
+          owed_backpressure[conn] = backpressure_cycles;
+        end
+        gap = has_desc[conn] ? gap_cycles(last_gap[conn]) : 0;
+        for (int j = 0; j < ack_size(conn); j++) begin
+          if (gap_cycles(state_gap(ack_get(conn, j).state)) > gap) begin
+            gap = gap_cycles(state_gap(ack_get(conn, j).state));
+          end
+        end
+        due = owed_since[conn];
+        if (has_desc[conn] && last_desc_cycle[conn] + gap > due) begin
+          due = last_desc_cycle[conn] + gap;
+        end
+        due += 2 * (backpressure_cycles - owed_backpressure[conn]) + longint'(wake_slack);
+        if (gap > 900) begin
+          due += 1536;
+        end
+        if (cycle > due) begin
+          fail($sformatf("conn %0d: %0d bytes ready, %0d in flight, window %0d, no descriptor since cycle %0d",
+                         conn, settled - sent_bytes[conn], inflight, window, last_desc_cycle[conn]));
+          owed_since[conn]        = cycle;
+          owed_backpressure[conn] = backpressure_cycles;
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream sources
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [101:0] reserved_bits();
+    return {6'($urandom), $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [93:0] reserved_post_bits();
+    return {30'($urandom), $urandom, $urandom};
+  endfunction
+
+  function automatic bit ack_next(output logic [127:0] data);
+    int           bank;
+    int           choice;
+    int           conn;
+    pending_ack_t entry;
+    if (ack_manual.size() > 0) begin
+      data          = ack_manual.pop_front();
+      last_ack_bank = int'(data[1:0]);
+      return 1'b1;
+    end
+    if (!ack_auto || ack_hold) begin
+      return 1'b0;
+    end
+    choice = -1;
+    if (pending_head(4, 1'b0, entry) && entry.ready <= cycle
+        && !(ack_interleave && int'(entry.conn[1:0]) == last_ack_bank)) begin
+      choice = 4;
+    end
+    for (int i = 1; i <= (ack_rotate ? 1 : 4) && choice < 0; i++) begin
+      bank = (last_ack_bank + i) % 4;
+      if (!(ack_interleave && bank == last_ack_bank) && pending_head(bank, 1'b0, entry)
+          && entry.ready <= cycle) begin
+        choice = bank;
+      end
+    end
+    if (choice >= 0) begin
+      void'(pending_head(choice, 1'b1, entry));
+      data  = {reserved_bits(), entry.ack, entry.conn};
+      if (ack_double_percent > 0 && $urandom_range(99) < ack_double_percent) begin
+        ack_manual.push_back({reserved_bits(), entry.ack, entry.conn});
+      end
+      last_ack_bank = int'(entry.conn[1:0]);
+      return 1'b1;
+    end
+    if (ack_fill_duplicates && active_list.size() > 0) begin
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        conn = active_list[$urandom_range(active_list.size() - 1)];
+        if (ack_rotate ? conn % 4 == (last_ack_bank + 1) % 4 : !(ack_interleave && conn % 4 == last_ack_bank)) begin
+          data          = {reserved_bits(), state_ack_seq(ack_last(conn).state), 10'(conn)};
+          last_ack_bank = conn % 4;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit post_next(output logic [127:0] data);
+    int conn;
+    int bytes;
+    if (post_manual.size() > 0) begin
+      data = post_manual.pop_front();
+      return 1'b1;
+    end
+    if (!post_auto || active_list.size() == 0 || $urandom_range(99) >= post_auto_percent) begin
+      return 1'b0;
+    end
+    conn  = active_list[$urandom_range(active_list.size() - 1)];
+    bytes = int'($urandom_range(post_auto_max, post_auto_min));
+    if (posted_bytes[conn] - sent_bytes[conn] + longint'(bytes) >= post_auto_cap) begin
+      return 1'b0;
+    end
+    data = {reserved_post_bits(), 24'(bytes), 10'(conn)};
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core-domain monitor and drivers
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] next_data;
+
+  always @(posedge clk) begin
+
+    // Core reset tracking
+    if (!rst_n && core_phase != CORE_RESET) begin
+      core_phase  = CORE_RESET;
+      reset_start = cycle;
+      core_resets++;
+      scoreboard_clear();
+      s_ack_tvalid <= 1'b0;
+      s_req_tvalid <= 1'b0;
+    end else if (rst_n && core_phase == CORE_RESET) begin
+      core_phase    = CORE_SWEEP;
+      release_cycle = cycle;
+    end else if (core_phase == CORE_SWEEP && s_ack_tready) begin
+
+      // The two-flop synchronizer ends the reset two cycles after rst_n is seen high, and now is 0 in
+      // that cycle. In test mode the reset port acts directly.
+      anchor = release_cycle + (test_mode ? 0 : 2);
+      if (ready_delay >= 0 && cycle - release_cycle != ready_delay) begin
+        fail($sformatf("s_ack_tready rose %0d cycles after reset release, %0d before", cycle - release_cycle,
+                       ready_delay));
+      end
+      if (cycle - anchor < 256 || cycle - anchor > 260) begin
+        fail($sformatf("s_ack_tready rose at now %0d", cycle - anchor));
+      end
+      if (!s_req_tready) begin
+        fail("s_req_tready did not rise with s_ack_tready after the sweep");
+      end
+      ready_delay = cycle - release_cycle;
+      core_phase  = CORE_RUN;
+    end
+
+    // Ports closed in reset and sweep
+    if ((core_phase == CORE_RESET && cycle - reset_start >= 4) || core_phase == CORE_SWEEP) begin
+      if (s_ack_tready || s_req_tready || m_desc_tvalid) begin
+        fail($sformatf("core port open in reset or sweep (s_ack_tready %0d s_req_tready %0d m_desc_tvalid %0d)",
+                       s_ack_tready, s_req_tready, m_desc_tvalid));
+      end
+    end
+
+    // First access after reset, held from the fourth reset cycle
+    if (core_phase != CORE_RUN && cycle - reset_start == 4) begin
+      s_ack_tvalid         <= 1'b1;
+      s_ack_tdata          <= {reserved_bits(), 16'd0, first_conn};
+      s_req_tvalid         <= 1'b1;
+      s_req_tdata          <= {reserved_post_bits(), 24'd300, first_conn};
+      first_access_pending  = 1'b1;
+    end
+
+    // Accepted transfers
+    if (core_phase == CORE_RUN) begin
+      if (first_access_pending) begin
+        if (!(s_ack_tvalid && s_ack_tready && s_req_tvalid && s_req_tready)) begin
+          fail("ACK and post held through the sweep were not accepted in the first ready cycle");
+        end
+        first_access_pending = 1'b0;
+      end
+      if (s_ack_tvalid && s_ack_tready) begin
+        if (trace) begin
+          $display("%0d ack conn %0d seq %0d", cycle - anchor, s_ack_tdata[9:0], s_ack_tdata[25:10]);
+        end
+        ack_accept(s_ack_tdata);
+      end
+      if (s_req_tvalid && s_req_tready) begin
+        if (trace) begin
+          $display("%0d post conn %0d bytes %0d", cycle - anchor, s_req_tdata[9:0], s_req_tdata[33:10]);
+        end
+        post_accept(s_req_tdata);
+      end
+      if (!s_ack_tready) begin
+        ack_ready_low_cycles++;
+      end
+    end
+
+    // Descriptor port
+    if (desc_held && (!m_desc_tvalid || m_desc_tdata != desc_held_data) && core_phase == CORE_RUN) begin
+      fail("m_desc changed while stalled");
+    end
+    if (m_desc_tvalid) begin
+      if (!desc_held) begin
+        head_since = cycle;
+      end
+    end else begin
+      last_idle = cycle;
+    end
+    if (m_desc_tvalid && !m_desc_tready) begin
+      last_backpressure = cycle;
+      backpressure_cycles++;
+    end
+    desc_held      = m_desc_tvalid && !m_desc_tready;
+    desc_held_data = m_desc_tdata;
+    if (m_desc_tvalid && m_desc_tready && core_phase == CORE_RUN) begin
+      if (trace) begin
+        $display("%0d desc %032h conn %0d seq %0d len %0d", cycle - anchor, m_desc_tdata, m_desc_tdata[9:0],
+                 m_desc_tdata[25:10], m_desc_tdata[63:50]);
+      end
+      desc_accept(m_desc_tdata, head_since);
+    end
+
+    // Sources
+    if (core_phase == CORE_RUN) begin
+      if (!(s_ack_tvalid && !s_ack_tready)) begin
+        if (ack_next(next_data)) begin
+          s_ack_tvalid <= 1'b1;
+          s_ack_tdata  <= next_data;
+        end else begin
+          s_ack_tvalid <= 1'b0;
+        end
+      end
+      if (!(s_req_tvalid && !s_req_tready)) begin
+        if (post_next(next_data)) begin
+          s_req_tvalid <= 1'b1;
+          s_req_tdata  <= next_data;
+        end else begin
+          s_req_tvalid <= 1'b0;
+        end
+      end
+    end
+    case (desc_ready_mode)
+      READY_ALWAYS: m_desc_tready <= 1'b1;
+      READY_RANDOM: m_desc_tready <= $urandom_range(99) < desc_ready_percent;
+      default:      m_desc_tready <= 1'b0;
+    endcase
+
+    // Lost wakeups
+    if (core_phase == CORE_RUN && wake_check && cycle % 8 == 0) begin
+      wake_scan();
+    end
+
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lite-domain monitor
+  // ---------------------------------------------------------------------------
+
+  bit lite_must_close;
+
+  always @(posedge lite_clk) begin
+    if (!lite_rst_n && lite_phase == LITE_RUN) begin
+      lite_phase       = LITE_RESET;
+      lite_reset_start = lite_cycle;
+    end else if (lite_rst_n && lite_phase == LITE_RESET) begin
+      lite_phase = LITE_RUN;
+    end
+    lite_must_close = (lite_phase == LITE_RESET && lite_cycle - lite_reset_start >= 3)
+                      || (core_phase == CORE_RESET && cycle - reset_start >= 8)
+                      || (core_phase == CORE_SWEEP && cycle < release_cycle + 256);
+    if (lite_must_close && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      fail($sformatf("AXI4-Lite ready high in reset or sweep (aw %0d w %0d ar %0d)", s_axil_awready,
+                     s_axil_wready, s_axil_arready));
+    end
+    lite_cycle <= lite_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    waited       = 0;
+    @(posedge lite_clk);
+    s_axil_awaddr  <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata   <= data;
+    s_axil_wstrb   <= strobe;
+    s_axil_wvalid  <= 1'b1;
+    s_axil_bready  <= 1'b1;
+    while (!(address_done && data_done) && waited < 4000) begin
+      @(posedge lite_clk);
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      waited++;
+    end
+    while (!s_axil_bvalid && waited < 4000) begin
+      @(posedge lite_clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("AXI4-Lite write to %03h timed out", address));
+    end else if (s_axil_bresp != 2'b00) begin
+      fail($sformatf("AXI4-Lite write to %03h response %0d", address, s_axil_bresp));
+    end
+    @(posedge lite_clk);
+    s_axil_bready  <= 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    @(posedge lite_clk);
+    s_axil_araddr  <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready  <= 1'b1;
+    do begin
+      @(posedge lite_clk);
+      waited++;
+    end while (!(s_axil_arvalid && s_axil_arready) && waited < 4000);
+    s_axil_arvalid <= 1'b0;
+    while (!s_axil_rvalid && waited < 4000) begin
+      @(posedge lite_clk);
+      waited++;
+    end
+    data = s_axil_rdata;
+    if (waited >= 4000) begin
+      fail($sformatf("AXI4-Lite read of %03h timed out", address));
+    end else if (s_axil_rresp != 2'b00) begin
+      fail($sformatf("AXI4-Lite read of %03h response %0d", address, s_axil_rresp));
+    end
+    @(posedge lite_clk);
+    s_axil_rready <= 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    axil_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, value, expected));
+    end
+  endtask
+
+  // Configuration write that the scoreboard follows
+  task automatic configure(input logic [11:0] address, input logic [31:0] data);
+    axil_write(address, data);
+    repeat (16) @(posedge clk);
+    case (address)
+      ADDR_TICK_SHIFT:  cfg.tick_shift  = int'(data[3:0]);
+      ADDR_MSS:         cfg.mss         = int'(data[13:0]);
+      ADDR_INIT_GAP:    cfg.init_gap    = data[19:0];
+      ADDR_INIT_CWND:   cfg.init_cwnd   = data[10:0];
+      ADDR_MRTT_WINDOW: cfg.mrtt_window = data[7:0];
+      ADDR_CWND_GAIN:   cfg.cwnd_gain   = data[7:0];
+      default: begin
+        if (address >= ADDR_GAIN_INV0 && address <= ADDR_GAIN_INV0 + 12'hC) begin
+          cfg.gain_inv[2'((address - ADDR_GAIN_INV0) >> 2)] = data[7:0];
+        end
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // JTAG master (TCK at clk / 16)
+  // ---------------------------------------------------------------------------
+
+  task automatic jtag_step(input bit tms, input bit tdi, output bit tdo);
+    @(posedge clk);
+    jtag_tck <= 1'b0;
+    jtag_tms <= tms;
+    jtag_tdi <= tdi;
+    repeat (8) @(posedge clk);
+    tdo = jtag_tdo;
+    jtag_tck <= 1'b1;
+    repeat (7) @(posedge clk);
+  endtask
+
+  task automatic tap_idle();
+    bit unused;
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    for (int i = 0; i < 6; i++) begin
+      jtag_step(1'b1, 1'b0, unused);
+    end
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic ir_scan(input logic [3:0] instruction, output logic [3:0] captured);
+    bit tdo;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      jtag_step(i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+    end
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic dr_scan(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic load_instruction(input logic [3:0] instruction);
+    logic [3:0] captured;
+    ir_scan(instruction, captured);
+    if (captured[1:0] != 2'b01) begin
+      fail($sformatf("IR capture %04b, expected xx01", captured));
+    end
+  endtask
+
+  task automatic expect_idcode(input string when);
+    logic [63:0] value;
+    dr_scan(64'd0, 32, value);
+    if (value[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %s reads %08h", when, value[31:0]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencing helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (core_phase != CORE_RUN && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core_phase != CORE_RUN) begin
+      fail("core did not become ready after reset");
+      finish_test();
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic core_reset(input int length);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (length) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic lite_reset(input int length);
+    @(posedge lite_clk);
+    lite_rst_n <= 1'b0;
+    repeat (length) @(posedge lite_clk);
+    lite_rst_n <= 1'b1;
+  endtask
+
+  task automatic jtag_reset(input int length);
+    @(posedge clk);
+    jtag_trst_n <= 1'b0;
+    repeat (length) @(posedge clk);
+    jtag_trst_n <= 1'b1;
+  endtask
+
+  task automatic post(input int conn, input int bytes);
+    activate(conn);
+    post_manual.push_back({reserved_post_bits(), 24'(bytes), 10'(conn)});
+  endtask
+
+  task automatic set_rtt(input int conn, input int rtt, input int every = 1);
+    ack_rtt[conn]   = rtt;
+    ack_every[conn] = every;
+  endtask
+
+  // Posts and duplicate ACKs stop, while every sent segment is still acknowledged
+  task automatic stop_sources();
+    ack_fill_duplicates = 1'b0;
+    ack_double_percent  = 0;
+    post_auto           = 1'b0;
+    while (ack_manual.size() > 0 || post_manual.size() > 0 || s_ack_tvalid || s_req_tvalid) begin
+      @(posedge clk);
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  // Every posted byte sent, with ACKs still returned
+  task automatic drain(input int limit);
+    int remaining;
+    int waited;
+    desc_ready_mode     = READY_ALWAYS;
+    post_auto           = 1'b0;
+    ack_fill_duplicates = 1'b0;
+    ack_hold            = 1'b0;
+    waited              = 0;
+    do begin
+      repeat (16) @(posedge clk);
+      waited += 16;
+      remaining = 0;
+      foreach (active_list[i]) begin
+        if (posted_bytes[active_list[i]] != sent_bytes[active_list[i]]) begin
+          remaining++;
+        end
+      end
+    end while (remaining > 0 && waited < limit);
+    if (remaining > 0) begin
+      $display("drain: s_ack valid %0d ready %0d data %032h, s_req valid %0d ready %0d, m_desc valid %0d ready %0d",
+               s_ack_tvalid, s_ack_tready, s_ack_tdata, s_req_tvalid, s_req_tready, m_desc_tvalid, m_desc_tready);
+    end
+    foreach (active_list[i]) begin
+      if (posted_bytes[active_list[i]] != sent_bytes[active_list[i]]) begin
+        fail($sformatf("conn %0d: %0d of %0d posted bytes sent after the drain", active_list[i],
+                       sent_bytes[active_list[i]], posted_bytes[active_list[i]]));
+      end
+    end
+    while (pending_size(0) + pending_size(1) + pending_size(2) + pending_size(3) + pending_size(4) > 0
+           && waited < limit + 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    stop_sources();
+  endtask
+
+  task automatic check_counters(input bit with_descriptors);
+    expect_register(ADDR_ACK_COUNT, 32'(ack_accepted), "ACK_COUNT");
+    expect_register(ADDR_POST_COUNT, 32'(post_accepted), "POST_COUNT");
+    expect_register(ADDR_STALE_ACK, 32'(stale_acks), "STALE_ACK_COUNT");
+    if (with_descriptors) begin
+      expect_register(ADDR_DESC_COUNT, 32'(desc_accepted), "DESC_COUNT");
+    end
+  endtask
+
+  task automatic initial_reset(input int core_length, input int lite_length, input int jtag_length);
+    fork
+      begin
+        repeat (core_length) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (lite_length) @(posedge lite_clk);
+        lite_rst_n <= 1'b1;
+      end
+      begin
+        repeat (jtag_length) @(posedge clk);
+        jtag_trst_n <= 1'b1;
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  task automatic reset_traffic_config();
+    ack_auto            = 1'b1;
+    ack_hold            = 1'b0;
+    ack_interleave      = 1'b0;
+    ack_rotate          = 1'b0;
+    ack_fill_duplicates = 1'b0;
+    ack_drop_percent    = 0;
+    ack_double_percent  = 0;
+    post_auto           = 1'b0;
+    desc_ready_mode     = READY_ALWAYS;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      ack_rtt[c]   = 64;
+      ack_every[c] = 1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Estimator against the reference model's vectors
+  localparam int VECTOR_FIELDS = 18;
+  localparam int VECTOR_WORDS  = VECTOR_FIELDS * 4096;
+
+  logic [255:0] vector_words [VECTOR_WORDS];
+
+  // One request per line: delay, connection, ack, tick, cycle, tick_shift, gain_inv0..3, cwnd_gain,
+  // mrtt_window, init_gap, init_cwnd, state, ring, expected state, expected stale.
+  task automatic check_estimator_vectors();
+    int           file;
+    int           count;
+    int           mismatches;
+    int           base;
+    config_t      vector_cfg;
+    logic [9:0]   conn;
+    logic [127:0] state;
+    logic [127:0] expected;
+    logic [127:0] result;
+    bit           stale;
+    longint       issue;
+    longint       last_issue [CONNECTIONS];
+    logic [127:0] last_result [CONNECTIONS];
+    file = $fopen("tests/cases/estimator_vectors.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/estimator_vectors.hex is missing, the estimator self-check cannot run");
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < VECTOR_WORDS; i++) begin
+      vector_words[i] = '1;
+    end
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      last_issue[c] = NEVER;
+    end
+    $readmemh("tests/cases/estimator_vectors.hex", vector_words);
+    count      = 0;
+    mismatches = 0;
+    for (base = 0; base + VECTOR_FIELDS <= VECTOR_WORDS && vector_words[base] <= 255; base += VECTOR_FIELDS) begin
+      conn                   = vector_words[base + 1][9:0];
+      issue                  = longint'(vector_words[base + 4][31:0]);
+      vector_cfg.tick_shift  = int'(vector_words[base + 5][3:0]);
+      vector_cfg.mss         = 1024;
+      for (int g = 0; g < 4; g++) begin
+        vector_cfg.gain_inv[g] = vector_words[base + 6 + g][7:0];
+      end
+      vector_cfg.cwnd_gain   = vector_words[base + 10][7:0];
+      vector_cfg.mrtt_window = vector_words[base + 11][7:0];
+      vector_cfg.init_gap    = vector_words[base + 12][19:0];
+      vector_cfg.init_cwnd   = vector_words[base + 13][10:0];
+      expected               = vector_words[base + 16][127:0];
+
+      // Requests of one connection closer than the latency plus two form a chain
+      state = vector_words[base + 14][127:0];
+      if (issue - last_issue[conn] < 10) begin
+        state = last_result[conn];
+      end
+      result = estimate(state, vector_words[base + 15], vector_words[base + 2][15:0], vector_words[base + 3][23:0],
+                        vector_cfg, stale);
+      last_issue[conn]  = issue;
+      last_result[conn] = expected;
+      count++;
+      if (result != expected || stale != vector_words[base + 17][0]) begin
+        mismatches++;
+        if (mismatches <= 5) begin
+          fail($sformatf("estimator vector %0d: state %032h stale %0d, expected %032h stale %0d", count, result,
+                         stale, expected, vector_words[base + 17][0]));
+        end
+      end
+    end
+    if (count == 0) begin
+      fail("no estimator vectors read");
+    end
+    $display("estimator vectors: %0d checked, %0d mismatches", count, mismatches);
+  endtask
+
+  // Power virus and throughput
+  task automatic run_workload();
+    longint window_from;
+    real    start_ns;
+    real    end_ns;
+    logic [31:0] value;
+    initial_reset(16, 8, 16);
+    ack_auto            = 1'b1;
+    ack_interleave      = 1'b1;
+    ack_rotate          = 1'b1;
+    ack_fill_duplicates = 1'b1;
+    wake_slack          = 12000;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      set_rtt(c, 64);
+      post(c, 12 * 1024 + int'($urandom_range(1023)));
+    end
+    post_auto     = 1'b1;
+    post_auto_min = 256;
+    post_auto_max = 4096;
+    post_auto_cap = 32768;
+    while (post_manual.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (1500) @(posedge clk);
+
+    // Steady window
+    @(negedge clk);
+    window_open  = 1'b1;
+    window_from  = cycle;
+    window_acks  = 0;
+    window_descs = 0;
+    start_ns     = $realtime + period_ns / 2.0;
+    repeat (4096) begin
+      @(negedge clk);
+    end
+    window_open = 1'b0;
+    end_ns      = $realtime + period_ns / 2.0;
+    $display("FIGURE ack_per_kcycle %0d", window_acks * 1000 / (cycle - window_from));
+    $display("FIGURE release_per_kcycle %0d", window_descs * 1000 / (cycle - window_from));
+    $display("FIGURE window_start_ns %0.3f", start_ns);
+    $display("FIGURE window_end_ns %0.3f", end_ns);
+
+    // Counters once the sources are quiet
+    ack_auto = 1'b0;
+    stop_sources();
+    check_counters(1'b0);
+    axil_read(ADDR_DEFER, value);
+    $display("deferrals %0d", value);
+  endtask
+
+  // Core reset alone
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [19:0] written;
+    initial_reset(16, 8, 16);
+    ack_auto      = 1'b1;
+    post_auto     = 1'b1;
+    post_auto_min = 1;
+    post_auto_max = 3000;
+    post_auto_cap = 8192;
+    for (int c = 0; c < 64; c++) begin
+      set_rtt(c, 50 + c);
+      post(c, 6000 + c);
+    end
+    repeat (1200 + $urandom_range(300)) @(posedge clk);
+
+    // Mid-traffic, with a read in flight
+    fork
+      begin
+        axil_read(ADDR_ID, value);
+        if (value != ID_VALUE && value != 32'd0) begin
+          fail($sformatf("read in flight across a core reset returned %08h", value));
+        end
+      end
+      begin
+        repeat (2) @(posedge lite_clk);
+        core_reset(4);
+      end
+    join
+    wait_core_ready();
+    expect_register(ADDR_ID, ID_VALUE, "ID after core reset");
+    expect_register(ADDR_STATUS, 32'h1, "STATUS after core reset");
+    repeat (1200 + $urandom_range(300)) @(posedge clk);
+    core_reset(4 + $urandom_range(3));
+    wait_core_ready();
+    repeat (600) @(posedge clk);
+    stop_sources();
+    drain(20000);
+    check_counters(1'b1);
+
+    // Core reset in each cycle of a register write
+    for (int k = 0; k < 8; k++) begin
+      written = 20'h3A5C3 ^ 20'(k);
+      fork
+        axil_write(ADDR_INIT_GAP, 32'(written));
+        begin
+          @(posedge lite_clk);
+          repeat (k) @(posedge lite_clk);
+          core_reset(4);
+        end
+      join
+      wait_core_ready();
+      axil_read(ADDR_INIT_GAP, value);
+      if (value != 32'h40040 && value != 32'(written)) begin
+        fail($sformatf("INIT_GAP reads %05h after a core reset %0d cycles into its write", value, k));
+      end
+      cfg.init_gap = value[19:0];
+    end
+    expect_register(ADDR_TICK_SHIFT, 32'd4, "TICK_SHIFT after core reset");
+    expect_register(ADDR_MSS, 32'd1024, "MSS after core reset");
+  endtask
+
+  // Read presented in the first lite cycle after the reset ends
+  task automatic lite_release_with_read();
+    int waited;
+    @(posedge lite_clk);
+    lite_rst_n     <= 1'b1;
+    s_axil_araddr  <= ADDR_ID;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready  <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge lite_clk);
+      waited++;
+    end while (!(s_axil_arvalid && s_axil_arready) && waited < 2000);
+    s_axil_arvalid <= 1'b0;
+    while (!s_axil_rvalid && waited < 2000) begin
+      @(posedge lite_clk);
+      waited++;
+    end
+    if (waited >= 2000 || s_axil_rdata != ID_VALUE || s_axil_rresp != 2'b00) begin
+      fail($sformatf("first read after lite reset: data %08h response %0d", s_axil_rdata, s_axil_rresp));
+    end
+    @(posedge lite_clk);
+    s_axil_rready <= 1'b0;
+  endtask
+
+  task automatic lite_reset_then_read(input int length);
+    @(posedge lite_clk);
+    lite_rst_n <= 1'b0;
+    repeat (length - 1) @(posedge lite_clk);
+    lite_release_with_read();
+  endtask
+
+  // Lite reset alone
+  task automatic run_reset_lite();
+    logic [31:0] value;
+    logic [19:0] previous;
+    logic [19:0] written;
+    bit          responded;
+    bit          address_done;
+    bit          data_done;
+    initial_reset(16, 8, 16);
+    ack_auto            = 1'b1;
+    ack_fill_duplicates = 1'b1;
+    post_auto           = 1'b1;
+    post_auto_min       = 1;
+    post_auto_max       = 3000;
+    post_auto_cap       = 8192;
+    for (int c = 0; c < 64; c++) begin
+      set_rtt(c, 40 + 2 * c);
+      post(c, 5000 + c);
+    end
+
+    // Mid-traffic, estimators keep their gains
+    repeat (800) @(posedge clk);
+    lite_reset_then_read(4);
+    repeat (800) @(posedge clk);
+    lite_reset_then_read(5);
+    repeat (400) @(posedge clk);
+    stop_sources();
+
+    // Lite reset in each cycle of a write
+    previous = cfg.init_gap;
+    for (int k = 0; k < 10; k++) begin
+      written      = (k % 2 == 0) ? 20'h3A5C3 : 20'h40040;
+      responded    = 1'b0;
+      address_done = 1'b0;
+      data_done    = 1'b0;
+      fork
+        begin
+          @(posedge lite_clk);
+          s_axil_awaddr  <= ADDR_INIT_GAP;
+          s_axil_awvalid <= 1'b1;
+          s_axil_wdata   <= 32'(written);
+          s_axil_wstrb   <= 4'hF;
+          s_axil_wvalid  <= 1'b1;
+          s_axil_bready  <= 1'b1;
+          for (int t = 0; t < 40 && !responded; t++) begin
+            @(posedge lite_clk);
+            if (!lite_rst_n) begin
+              break;
+            end
+            if (s_axil_awvalid && s_axil_awready) begin
+              address_done = 1'b1;
+              s_axil_awvalid <= 1'b0;
+            end
+            if (s_axil_wvalid && s_axil_wready) begin
+              data_done = 1'b1;
+              s_axil_wvalid <= 1'b0;
+            end
+            if (s_axil_bvalid && s_axil_bready) begin
+              responded = 1'b1;
+            end
+          end
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid  <= 1'b0;
+          s_axil_bready  <= 1'b0;
+        end
+        begin
+          @(posedge lite_clk);
+          repeat (k) @(posedge lite_clk);
+          lite_rst_n <= 1'b0;
+          repeat (4) @(posedge lite_clk);
+          lite_rst_n <= 1'b1;
+        end
+      join
+      repeat (8) @(posedge lite_clk);
+      axil_read(ADDR_INIT_GAP, value);
+      if (value != 32'(previous) && value != 32'(written)) begin
+        fail($sformatf("INIT_GAP reads %05h after a lite reset %0d cycles into its write of %05h over %05h", value,
+                       k, written, previous));
+      end
+      if (responded && value != 32'(written)) begin
+        fail($sformatf("INIT_GAP write answered before a lite reset %0d cycles in was lost", k));
+      end
+      previous     = value[19:0];
+      cfg.init_gap = value[19:0];
+    end
+
+    // Traffic again, then the counters
+    ack_auto  = 1'b1;
+    post_auto = 1'b1;
+    repeat (800) @(posedge clk);
+    drain(20000);
+    check_counters(1'b1);
+  endtask
+
+  // Resets together at minimum length
+  task automatic run_reset_all();
+    initial_reset(4, 4, 4);
+    tap_idle();
+    expect_idcode("after the first reset");
+    ack_auto      = 1'b1;
+    post_auto     = 1'b1;
+    post_auto_min = 1;
+    post_auto_max = 3000;
+    post_auto_cap = 8192;
+    for (int c = 0; c < 64; c++) begin
+      set_rtt(c, 30 + 3 * c);
+      post(c, 7000 + c);
+    end
+    repeat (1300 + $urandom_range(300)) @(posedge clk);
+
+    // All three together
+    @(posedge lite_clk);
+    rst_n       <= 1'b0;
+    lite_rst_n  <= 1'b0;
+    jtag_trst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n       <= 1'b1;
+    jtag_trst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    lite_release_with_read();
+    tap_idle();
+    expect_idcode("after the common reset");
+    wait_core_ready();
+    repeat (1200) @(posedge clk);
+
+    // TAP reset alone under traffic
+    jtag_reset(4);
+    tap_idle();
+    expect_idcode("after a TAP reset");
+    load_instruction(4'hF);
+    jtag_reset(4);
+    tap_idle();
+    expect_idcode("after a TAP reset from BYPASS");
+    repeat (400) @(posedge clk);
+    drain(20000);
+    check_counters(1'b1);
+  endtask
+
+  // Same-connection collisions
+  task automatic run_collide();
+    initial_reset(16, 8, 16);
+    ack_auto           = 1'b1;
+    ack_double_percent = 25;
+    post_auto          = 1'b1;
+    post_auto_percent  = 12;
+    post_auto_min      = 1;
+    post_auto_max      = 3000;
+    post_auto_cap      = 16384;
+    desc_ready_mode    = READY_RANDOM;
+    desc_ready_percent = 85;
+    wake_slack         = 1500;
+    for (int c = 0; c < 8; c++) begin
+      set_rtt(c, 18 + 3 * c);
+      post(c, 2048 + c);
+    end
+    for (int burst = 0; burst < 12; burst++) begin
+      repeat (600) @(posedge clk);
+      ack_hold = 1'b1;
+      repeat (120 + $urandom_range(80)) @(posedge clk);
+      ack_hold = 1'b0;
+    end
+    drain(20000);
+    check_counters(1'b1);
+  endtask
+
+  // ACKs all to one bank
+  task automatic run_unspread();
+    initial_reset(16, 8, 16);
+    ack_auto            = 1'b1;
+    ack_fill_duplicates = 1'b1;
+    post_auto           = 1'b1;
+    post_auto_percent   = 30;
+    post_auto_min       = 512;
+    post_auto_max       = 4096;
+    post_auto_cap       = 16384;
+    wake_slack          = 4000;
+    for (int i = 0; i < 32; i++) begin
+      set_rtt(4 * i, 40);
+      post(4 * i, 4096 + i);
+    end
+    repeat (5000) @(posedge clk);
+    $display("s_ack_tready low in %0d cycles", ack_ready_low_cycles);
+    if (ack_ready_low_cycles == 0) begin
+      fail("ACKs to one bank never saw s_ack_tready low");
+    end
+    drain(20000);
+    check_counters(1'b1);
+  endtask
+
+  // Descriptor port held for more than a calendar turn
+  task automatic run_stall();
+    int     owed [$];
+    longint stall_end;
+    longint inflight;
+    longint gap;
+    int     window;
+    logic [127:0] state;
+    int     seen [CONNECTIONS];
+    int     late;
+    logic [31:0] value;
+    initial_reset(16, 8, 16);
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    ack_auto   = 1'b1;
+    wake_slack = 1200;
+    for (int c = 0; c < 128; c++) begin
+      set_rtt(c, 40 + 4 * c);
+      post(c, 10 * 1024 + c);
+    end
+    repeat (2500) @(posedge clk);
+
+    // Stall
+    desc_ready_mode = READY_LOW;
+    repeat (1200) @(posedge clk);
+    desc_ready_mode = READY_ALWAYS;
+    stall_end       = cycle;
+    repeat (16) @(posedge clk);
+
+    // Overdue connections with data and an open window
+    foreach (active_list[i]) begin
+      automatic int c = active_list[i];
+      state    = ack_last(c).state;
+      inflight = longint'(16'(16'(next_seq[c]) - state_ack_seq(state)));
+      window   = state_cwnd(state) == 0 ? 1 : int'(state_cwnd(state));
+      gap      = gap_cycles(state_gap(state));
+      if (gap_cycles(last_gap[c]) > gap) begin
+        gap = gap_cycles(last_gap[c]);
+      end
+      seen[c] = int'(next_seq[c]);
+      if (posted_bytes[c] > sent_bytes[c] && (inflight == 0 || inflight < longint'(window))
+          && ack_last(c).h < stall_end - 20 && last_desc_cycle[c] + gap < stall_end - 64
+          && last_desc_cycle[c] < stall_end) begin
+        owed.push_back(c);
+      end
+    end
+    repeat (2 * owed.size() + 96) @(posedge clk);
+    late = 0;
+    foreach (owed[i]) begin
+      if (int'(next_seq[owed[i]]) == seen[owed[i]]) begin
+        late++;
+        if (late <= 8) begin
+          fail($sformatf("conn %0d overdue at the end of the stall not released within %0d cycles", owed[i],
+                         2 * owed.size() + 112));
+        end
+      end
+    end
+    $display("stall: %0d overdue connections, %0d late", owed.size(), late);
+    if (owed.size() < 16) begin
+      fail($sformatf("stall left only %0d overdue connections", owed.size()));
+    end
+    drain(30000);
+    check_counters(1'b1);
+    axil_read(ADDR_PARK, value);
+    $display("parked %0d", value);
+  endtask
+
+  // Smallest window gain with lost ACKs
+  task automatic run_smallgain();
+    initial_reset(16, 8, 16);
+    configure(ADDR_CWND_GAIN, 32'd1);
+    ack_auto         = 1'b1;
+    ack_drop_percent = 30;
+    ack_late_delay   = 300;
+    wake_slack       = 400;
+    for (int c = 0; c < 16; c++) begin
+      set_rtt(c, 60 + 10 * c);
+      post(c, 20 * 1024 + 3 * c);
+    end
+    drain(40000);
+    check_counters(1'b1);
+    if (max_cwnd_seen > 1) begin
+      fail($sformatf("window reached %0d with the smallest gain", max_cwnd_seen));
+    end
+  endtask
+
+  // Largest window, reached through a short round trip that is then lengthened
+  task automatic run_wrap();
+    int waited;
+    initial_reset(16, 8, 16);
+    configure(ADDR_MSS, 32'd64);
+    configure(ADDR_CWND_GAIN, 32'd255);
+    configure(ADDR_MRTT_WINDOW, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd16);
+    end
+    ack_auto   = 1'b1;
+    wake_slack = 1500;
+    set_rtt(0, 300);
+    set_rtt(9, 300);
+    post(0, 1000000);
+    post(9, 20000);
+    repeat (2500) @(posedge clk);
+    set_rtt(0, 6200);
+
+    // Open the window
+    waited = 0;
+    while (max_cwnd_seen < 2047 && waited < 14000) begin
+      repeat (100) @(posedge clk);
+      waited += 100;
+    end
+    $display("wrap: window %0d after %0d cycles", max_cwnd_seen, waited);
+
+    // Fill it
+    ack_hold = 1'b1;
+    waited   = 0;
+    while (max_inflight_seen < 2046 && waited < 32000) begin
+      repeat (100) @(posedge clk);
+      waited += 100;
+    end
+    repeat (200) @(posedge clk);
+    ack_hold = 1'b0;
+    $display("wrap: %0d in flight before a send, conn 0 at segment %0d", max_inflight_seen, next_seq[0]);
+    repeat (2000) @(posedge clk);
+    if (max_cwnd_seen != 2047 || max_inflight_seen != 2046) begin
+      fail($sformatf("largest window not exercised (window %0d, in flight %0d)", max_cwnd_seen, max_inflight_seen));
+    end
+    ack_auto = 1'b0;
+    stop_sources();
+    check_counters(1'b0);
+  endtask
+
+  // Memory BIST through the TAP
+  task automatic run_bist();
+    string       fault;
+    int          fault_sram;
+    int          fault_address;
+    int          fault_bit;
+    int          fault_value;
+    logic [63:0] status;
+    logic [63:0] result;
+    logic [11:0] expected_fail;
+    int          polls;
+    logic [31:0] value;
+    fault_sram = -1;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      void'($sscanf(fault, "%d:%d:%d:%d", fault_sram, fault_address, fault_bit, fault_value));
+    end
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    initial_reset(16, 8, 16);
+    tap_reset();
+    expect_idcode("in test mode");
+
+    // Start and poll
+    load_instruction(4'h8);
+    dr_scan(64'h1, 2, status);
+    repeat (40) @(posedge clk);
+    axil_read(ADDR_STATUS, value);
+    if (value[1] != 1'b1) begin
+      fail($sformatf("STATUS %08h does not show BIST busy", value));
+    end
+    load_instruction(4'h9);
+    polls = 0;
+    do begin
+      dr_scan(64'h0, 26, status);
+      polls++;
+    end while (!status[0] && polls < 60);
+    expected_fail = fault_sram >= 0 ? 12'(1) << fault_sram : 12'd0;
+    if (!status[0] || status[1] || status[13:2] != expected_fail || status[25:14] != '0) begin
+      fail($sformatf("BIST status %07h, expected done with fail bits %03h", status[25:0], expected_fail));
+    end
+    $display("BIST done after %0d polls, fail bits %03h", polls, status[13:2]);
+
+    // Results of every memory, each read after its locator has had 256 steps
+    load_instruction(4'hA);
+    for (int s = 0; s < 12; s++) begin
+      dr_scan(64'(s), 32, result);
+      repeat (400) @(posedge clk);
+      dr_scan(64'(s), 32, result);
+      if (result[3:0] != 4'(s)) begin
+        fail($sformatf("BIST result select %0d, expected %0d", result[3:0], s));
+      end else if (s == fault_sram) begin
+        if (result[6:4] != (fault_value == 0 ? 3'd1 : 3'd0) || result[22:7] != bist_syndrome(fault_address)
+            || result[30:23] != 8'(fault_address) || !result[31]) begin
+          fail($sformatf({"BIST result of memory %0d: element %0d signature %04h position %0d valid %0d,",
+                          " expected %0d %04h %0d 1"}, s, result[6:4], result[22:7], result[30:23], result[31],
+                         fault_value == 0 ? 1 : 0, bist_syndrome(fault_address), fault_address));
+        end
+      end else if (result[6:4] != 3'd7 || result[31]) begin
+        fail($sformatf("BIST result of clean memory %0d: element %0d valid %0d", s, result[6:4], result[31]));
+      end
+    end
+
+    // Abort by a TAP reset
+    load_instruction(4'h8);
+    dr_scan(64'h1, 2, status);
+    repeat (300) @(posedge clk);
+    jtag_reset(4);
+    tap_idle();
+    expect_idcode("after a TAP reset during BIST");
+    load_instruction(4'h9);
+    dr_scan(64'h0, 26, status);
+    if (status[1]) begin
+      fail("BIST still busy after a TAP reset");
+    end
+    axil_read(ADDR_STATUS, value);
+    if (value[1]) begin
+      fail($sformatf("STATUS %08h shows BIST busy after the abort", value));
+    end
+  endtask
+
+  // Register file, counters and TAP
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [63:0] shifted;
+    logic [11:0] unmapped [5];
+    initial_reset(16, 8, 16);
+
+    // Reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_STATUS, 32'h1, "STATUS");
+    expect_register(ADDR_TICK_SHIFT, 32'd4, "TICK_SHIFT");
+    expect_register(ADDR_MSS, 32'd1024, "MSS");
+    expect_register(ADDR_INIT_GAP, 32'h40040, "INIT_GAP");
+    expect_register(ADDR_INIT_CWND, 32'd10, "INIT_CWND");
+    expect_register(ADDR_MRTT_WINDOW, 32'd16, "MRTT_WINDOW");
+    expect_register(ADDR_GAIN_INV0, 32'd51, "GAIN_INV0");
+    expect_register(ADDR_GAIN_INV0 + 12'h4, 32'd85, "GAIN_INV1");
+    expect_register(ADDR_GAIN_INV0 + 12'h8, 32'd64, "GAIN_INV2");
+    expect_register(ADDR_GAIN_INV0 + 12'hC, 32'd64, "GAIN_INV3");
+    expect_register(ADDR_CWND_GAIN, 32'd128, "CWND_GAIN");
+    repeat (100) @(posedge clk);
+    expect_register(ADDR_ACK_COUNT, 32'(ack_accepted), "ACK_COUNT");
+    expect_register(ADDR_POST_COUNT, 32'd1, "POST_COUNT");
+    expect_register(ADDR_DESC_COUNT, 32'd1, "DESC_COUNT");
+    expect_register(ADDR_EARLY_POP, 32'd0, "EARLY_POP_COUNT");
+    expect_register(ADDR_DEFER, 32'd0, "DEFER_COUNT");
+    expect_register(ADDR_PARK, 32'd0, "PARK_COUNT");
+    expect_register(ADDR_STALE_ACK, 32'(stale_acks), "STALE_ACK_COUNT");
+    unmapped = '{12'h01C, 12'h034, 12'h11C, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'd0, "unmapped");
+    end
+
+    // Field widths
+    axil_write(ADDR_TICK_SHIFT, 32'hFFFF_FFFF);
+    expect_register(ADDR_TICK_SHIFT, 32'hF, "TICK_SHIFT all ones");
+    axil_write(ADDR_MSS, 32'hFFFF_FFFF);
+    expect_register(ADDR_MSS, 32'h3FFF, "MSS all ones");
+    axil_write(ADDR_INIT_GAP, 32'hFFFF_FFFF);
+    expect_register(ADDR_INIT_GAP, 32'hFFFFF, "INIT_GAP all ones");
+    axil_write(ADDR_INIT_CWND, 32'hFFFF_FFFF);
+    expect_register(ADDR_INIT_CWND, 32'h7FF, "INIT_CWND all ones");
+    axil_write(ADDR_MRTT_WINDOW, 32'hFFFF_FFFF);
+    expect_register(ADDR_MRTT_WINDOW, 32'hFF, "MRTT_WINDOW all ones");
+    for (int i = 0; i < 4; i++) begin
+      axil_write(ADDR_GAIN_INV0 + 12'(4 * i), 32'hFFFF_FF00 | 32'(i + 1));
+      expect_register(ADDR_GAIN_INV0 + 12'(4 * i), 32'(i + 1), "GAIN_INV");
+    end
+    axil_write(ADDR_CWND_GAIN, 32'h1234_56A5);
+    expect_register(ADDR_CWND_GAIN, 32'hA5, "CWND_GAIN");
+
+    // Byte strobes
+    axil_write(ADDR_MSS, 32'd1024);
+    axil_write(ADDR_MSS, 32'hFFFF_FFFF, 4'b0010);
+    expect_register(ADDR_MSS, 32'h3F00, "MSS byte 1 strobe");
+    axil_write(ADDR_MSS, 32'h1234_5678, 4'b0001);
+    expect_register(ADDR_MSS, 32'h3F78, "MSS byte 0 strobe");
+    axil_write(ADDR_INIT_GAP, 32'h40040);
+    axil_write(ADDR_INIT_GAP, 32'h00AB_0000, 4'b0100);
+    expect_register(ADDR_INIT_GAP, 32'hB0040, "INIT_GAP byte 2 strobe");
+    axil_write(ADDR_INIT_GAP, 32'hFFFF_FFFF, 4'b1000);
+    expect_register(ADDR_INIT_GAP, 32'hB0040, "INIT_GAP byte 3 strobe");
+    axil_write(ADDR_INIT_GAP, 32'h0000_0000, 4'b0000);
+    expect_register(ADDR_INIT_GAP, 32'hB0040, "INIT_GAP no strobe");
+
+    // Read-only and unmapped writes
+    axil_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE, "ID after write");
+    axil_write(ADDR_ACK_COUNT, 32'h55);
+    expect_register(ADDR_ACK_COUNT, 32'(ack_accepted), "ACK_COUNT after write");
+    foreach (unmapped[i]) begin
+      axil_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'd0, "unmapped after write");
+    end
+
+    // Back to reset values through the scoreboard
+    configure(ADDR_TICK_SHIFT, 32'd4);
+    configure(ADDR_INIT_GAP, 32'h40040);
+    configure(ADDR_INIT_CWND, 32'd10);
+    configure(ADDR_MRTT_WINDOW, 32'd16);
+    configure(ADDR_GAIN_INV0, 32'd51);
+    configure(ADDR_GAIN_INV0 + 12'h4, 32'd85);
+    configure(ADDR_GAIN_INV0 + 12'h8, 32'd64);
+    configure(ADDR_GAIN_INV0 + 12'hC, 32'd64);
+    configure(ADDR_CWND_GAIN, 32'd128);
+
+    // MSS of zero sends single bytes
+    configure(ADDR_MSS, 32'd0);
+    expect_register(ADDR_MSS, 32'd0, "MSS zero");
+    ack_auto = 1'b1;
+    post(7, 3);
+    repeat (400) @(posedge clk);
+    if (sent_bytes[7] != 3 || next_seq[7] != 3) begin
+      fail($sformatf("MSS zero: conn 7 sent %0d bytes in %0d segments, expected 3 in 3", sent_bytes[7],
+                     next_seq[7]));
+    end
+    configure(ADDR_MSS, 32'd1024);
+
+    // Counters under traffic with duplicate ACKs
+    ack_double_percent = 30;
+    for (int c = 0; c < 16; c++) begin
+      set_rtt(c, 40 + 5 * c);
+      post(c, 3000 + 100 * c);
+    end
+    repeat (1500) @(posedge clk);
+    drain(20000);
+    check_counters(1'b1);
+    if (stale_acks < 2) begin
+      fail("no duplicate ACKs exercised");
+    end
+    axil_read(ADDR_EARLY_POP, value);
+    $display("early pops %0d", value);
+
+    // TAP
+    tap_reset();
+    expect_idcode("after Test-Logic-Reset");
+    load_instruction(4'hF);
+    dr_scan(64'hA5C3, 17, shifted);
+    if (shifted[16:0] != {16'hA5C3, 1'b0}) begin
+      fail($sformatf("BYPASS shifted %05h", shifted[16:0]));
+    end
+    load_instruction(4'h3);
+    dr_scan(64'h5A3C, 17, shifted);
+    if (shifted[16:0] != {16'h5A3C, 1'b0}) begin
+      fail($sformatf("unused instruction shifted %05h, expected BYPASS", shifted[16:0]));
+    end
+    load_instruction(4'h1);
+    expect_idcode("after loading IDCODE");
+  endtask
+
+  // Known ACK timing, bit-exact gap and window
+  task automatic pacing_phase();
+    int connections [6];
+    int rtts [6];
+    int every [6];
+    connections = '{3, 6, 9, 12, 17, 22};
+    rtts        = '{30, 77, 150, 333, 700, 1500};
+    every       = '{1, 1, 2, 1, 3, 1};
+    ack_auto    = 1'b1;
+    wake_slack  = 64;
+    for (int i = 0; i < 6; i++) begin
+      set_rtt(connections[i], rtts[i], every[i]);
+      post(connections[i], (5000 / rtts[i] + 3) * 1024 + 7 * i + 1);
+    end
+    repeat (6000) @(posedge clk);
+    drain(30000);
+    check_counters(1'b1);
+  endtask
+
+  task automatic run_pacing();
+    check_estimator_vectors();
+    initial_reset(16, 8, 16);
+    pacing_phase();
+
+    // Exact ticks, other gains
+    core_reset(4);
+    wait_core_ready();
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    configure(ADDR_MRTT_WINDOW, 32'd0);
+    configure(ADDR_GAIN_INV0, 32'd40);
+    configure(ADDR_GAIN_INV0 + 12'h4, 32'd100);
+    configure(ADDR_GAIN_INV0 + 12'hC, 32'd30);
+    configure(ADDR_CWND_GAIN, 32'd200);
+    configure(ADDR_MSS, 32'd700);
+    pacing_phase();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Top sequence and watchdog
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    scoreboard_clear();
+    reset_traffic_config();
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":   run_workload();
+      "reset_core": run_reset_core();
+      "reset_lite": run_reset_lite();
+      "reset_all":  run_reset_all();
+      "collide":    run_collide();
+      "unspread":   run_unspread();
+      "stall":      run_stall();
+      "smallgain":  run_smallgain();
+      "wrap":       run_wrap();
+      "bist":       run_bist();
+      "regs":       run_regs();
+      "pacing":     run_pacing();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  initial begin
+    #(period_ns * 150000.0);
+    fail("watchdog: run exceeded 150000 cycles");
+    finish_test();
+  end
+
+  always @(posedge clk) begin
+    if (errors > 200) begin
+      finish_test();
+    end
+  end
+
+endmodule

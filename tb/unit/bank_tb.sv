@@ -1,0 +1,726 @@
+// ---------------------------------------------------------------------------
+// bank_tb.sv  Unit testbench of one bank engine and the ingress
+// ---------------------------------------------------------------------------
+module bank_tb
+  import grignan_pkg::*;
+#(
+  parameter int BANK = 0,
+  parameter int LAT  = 8
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WORDS = 256;
+
+  // ------------------------------------------------------------------------
+  // Clock, reset and time base
+  // ------------------------------------------------------------------------
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic [31:0] now;
+  logic [23:0] tick_now;
+  logic        sweep;
+  logic [7:0]  sweep_addr;
+  logic        core_ready;
+
+  always #0.5555 clk = ~clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  assign tick_now   = now[27:4];
+  assign sweep      = !rst && now < 32'd256;
+  assign sweep_addr = now[7:0];
+  assign core_ready = !rst && now >= 32'd256;
+
+  // ------------------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------------------
+  logic [127:0]       s_ack_tdata;
+  logic               s_ack_tvalid;
+  logic               s_ack_tready;
+  logic [127:0]       s_req_tdata;
+  logic               s_req_tvalid;
+  logic               s_req_tready;
+
+  logic [3:0]         ack_valid;
+  logic [7:0]         ack_word;
+  logic [15:0]        ack_seq;
+  logic [23:0]        ack_tick;
+  logic [31:0]        ack_cycle;
+  logic [3:0]         ack_space;
+  logic               ack_event;
+  logic [3:0]         post_valid;
+  logic [7:0]         post_word;
+  logic [23:0]        post_bytes;
+  logic [3:0]         post_space;
+  logic               post_event;
+
+  logic               est_req_valid;
+  logic [7:0]         est_req_word;
+  logic [15:0]        est_req_ack;
+  logic [23:0]        est_req_tick;
+  logic [31:0]        est_req_cycle;
+  logic [STATE_W-1:0] est_req_state;
+  logic [RING_W-1:0]  est_req_ring;
+  logic               est_resp_valid;
+  logic [7:0]         est_resp_word;
+  logic [31:0]        est_resp_cycle;
+  logic [STATE_W-1:0] est_resp_state;
+  logic               est_resp_stale;
+
+  logic               release_ready;
+  logic               release_valid;
+  logic [7:0]         release_word;
+  logic [31:0]        release_pop_cycle;
+  logic               desc_valid;
+  logic [DESC_W-1:0]  desc_data;
+  logic [31:0]        desc_pop_cycle;
+  logic               release_in_flight;
+
+  logic               ins_valid;
+  logic [9:0]         ins_conn;
+  logic [23:0]        ins_due;
+  logic               ins_ready;
+  logic               early_pop_event;
+  logic               park_event;
+  logic               stale_ack_event;
+  logic               test_fail_state;
+  logic               test_fail_ring;
+
+  grignan_ack_ingress u_ack_ingress (
+    .clk          (clk),
+    .rst          (rst),
+    .core_ready   (core_ready),
+    .now          (now),
+    .tick_now     (tick_now),
+    .s_ack_tdata  (s_ack_tdata),
+    .s_ack_tvalid (s_ack_tvalid),
+    .s_ack_tready (s_ack_tready),
+    .ack_valid    (ack_valid),
+    .ack_word     (ack_word),
+    .ack_seq      (ack_seq),
+    .ack_tick     (ack_tick),
+    .ack_cycle    (ack_cycle),
+    .ack_space    (ack_space),
+    .ack_event    (ack_event)
+  );
+
+  grignan_req_ingress u_req_ingress (
+    .clk          (clk),
+    .rst          (rst),
+    .core_ready   (core_ready),
+    .s_req_tdata  (s_req_tdata),
+    .s_req_tvalid (s_req_tvalid),
+    .s_req_tready (s_req_tready),
+    .post_valid   (post_valid),
+    .post_word    (post_word),
+    .post_bytes   (post_bytes),
+    .post_space   (post_space),
+    .post_event   (post_event)
+  );
+
+  logic bank_ack_space;
+  logic bank_post_space;
+
+  for (genvar b = 0; b < 4; b++) begin : g_other
+    if (b == BANK) begin : g_this
+      assign ack_space[b]  = bank_ack_space;
+      assign post_space[b] = bank_post_space;
+    end else begin : g_idle
+      assign ack_space[b]  = 1'b1;
+      assign post_space[b] = 1'b1;
+    end
+  end
+
+  grignan_bank #(
+    .BANK        (BANK),
+    .EST_LATENCY (LAT)
+  ) u_bank (
+    .clk               (clk),
+    .rst               (rst),
+    .sweep             (sweep),
+    .sweep_addr        (sweep_addr),
+    .core_ready        (core_ready),
+    .now               (now),
+    .tick_now          (tick_now),
+    .mss               (14'd1024),
+    .ack_valid         (ack_valid[BANK]),
+    .ack_word          (ack_word),
+    .ack_seq           (ack_seq),
+    .ack_tick          (ack_tick),
+    .ack_cycle         (ack_cycle),
+    .ack_space         (bank_ack_space),
+    .post_valid        (post_valid[BANK]),
+    .post_word         (post_word),
+    .post_bytes        (post_bytes),
+    .post_space        (bank_post_space),
+    .est_req_valid     (est_req_valid),
+    .est_req_word      (est_req_word),
+    .est_req_ack       (est_req_ack),
+    .est_req_tick      (est_req_tick),
+    .est_req_cycle     (est_req_cycle),
+    .est_req_state     (est_req_state),
+    .est_req_ring      (est_req_ring),
+    .est_resp_valid    (est_resp_valid),
+    .est_resp_word     (est_resp_word),
+    .est_resp_cycle    (est_resp_cycle),
+    .est_resp_state    (est_resp_state),
+    .est_resp_stale    (est_resp_stale),
+    .release_ready     (release_ready),
+    .release_valid     (release_valid),
+    .release_word      (release_word),
+    .release_pop_cycle (release_pop_cycle),
+    .desc_valid        (desc_valid),
+    .desc_data         (desc_data),
+    .desc_pop_cycle    (desc_pop_cycle),
+    .release_in_flight (release_in_flight),
+    .ins_valid         (ins_valid),
+    .ins_conn          (ins_conn),
+    .ins_due           (ins_due),
+    .ins_ready         (ins_ready),
+    .cal_base_time     (now[23:0] - 24'd3),
+    .early_pop_event   (early_pop_event),
+    .park_event        (park_event),
+    .stale_ack_event   (stale_ack_event),
+    .test_sel          (1'b0),
+    .test_ce           (1'b0),
+    .test_we           (1'b0),
+    .test_addr         (8'd0),
+    .test_data         (1'b0),
+    .test_compare      (1'b0),
+    .test_expect       (1'b0),
+    .test_fail_state   (test_fail_state),
+    .test_fail_ring    (test_fail_ring),
+    .scan_en           (1'b0)
+  );
+
+  // ------------------------------------------------------------------------
+  // Estimator stand-in
+  // ------------------------------------------------------------------------
+  // Fixed latency LAT. The new state takes the ACK sequence when it is newer
+  // and the configured gap and window. A response of the same connection
+  // that left in or after the cycle in which this request entered is used as
+  // the base, as the estimator forwards from every stage up to its output.
+  logic [19:0]        config_gap  = {4'd4, 16'd16};
+  logic [10:0]        config_cwnd = 11'd3;
+
+  logic               pipe_valid [LAT];
+  logic [7:0]         pipe_word  [LAT];
+  logic [15:0]        pipe_ack   [LAT];
+  logic [31:0]        pipe_cycle [LAT];
+  logic [31:0]        pipe_start [LAT];
+  logic [STATE_W-1:0] pipe_state [LAT];
+  logic [STATE_W-1:0] last_state [WORDS];
+  logic [31:0]        last_time  [WORDS];
+  logic [STATE_W-1:0] base_state;
+  logic [15:0]        advance;
+
+  always_ff @(posedge clk) begin
+    pipe_valid[0] <= !rst && est_req_valid;
+    pipe_word[0]  <= est_req_word;
+    pipe_ack[0]   <= est_req_ack;
+    pipe_cycle[0] <= est_req_cycle;
+    pipe_start[0] <= now;
+    pipe_state[0] <= est_req_state;
+    for (int k = 1; k < LAT; k++) begin
+      pipe_valid[k] <= !rst && pipe_valid[k-1];
+      pipe_word[k]  <= pipe_word[k-1];
+      pipe_ack[k]   <= pipe_ack[k-1];
+      pipe_cycle[k] <= pipe_cycle[k-1];
+      pipe_start[k] <= pipe_start[k-1];
+      pipe_state[k] <= pipe_state[k-1];
+    end
+    if (est_resp_valid) begin
+      last_state[est_resp_word] <= est_resp_state;
+      last_time[est_resp_word]  <= now;
+    end
+  end
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      last_time[w] = '0;
+    end
+  end
+
+  always_comb begin
+    base_state = pipe_state[LAT-1];
+    if (last_time[pipe_word[LAT-1]] >= pipe_start[LAT-1] && last_time[pipe_word[LAT-1]] != 0) begin
+      base_state = last_state[pipe_word[LAT-1]];
+    end
+    advance        = pipe_ack[LAT-1] - base_state[ST_ACK_SEQ +: 16];
+    est_resp_valid = pipe_valid[LAT-1];
+    est_resp_word  = pipe_word[LAT-1];
+    est_resp_cycle = pipe_cycle[LAT-1];
+    est_resp_stale = !(advance != 0 && !advance[15]);
+    est_resp_state = base_state;
+    if (!est_resp_stale) begin
+      est_resp_state[ST_ACK_SEQ +: 16] = pipe_ack[LAT-1];
+    end
+    est_resp_state[ST_GAP +: 20]  = config_gap;
+    est_resp_state[ST_CWND +: 11] = config_cwnd;
+  end
+
+  // ------------------------------------------------------------------------
+  // Connection model
+  // ------------------------------------------------------------------------
+  logic [23:0] model_posted   [WORDS];
+  logic [23:0] model_sent     [WORDS];
+  logic [15:0] model_next_seq [WORDS];
+  logic [15:0] model_acked    [WORDS];
+  logic [11:0] model_record   [WORDS][4];
+  logic [1:0]  model_slot     [WORDS];
+  logic        in_calendar    [WORDS];
+  logic [23:0] calendar_due   [WORDS];
+  logic [31:0] last_desc_time [WORDS];
+
+  int errors         = 0;
+  int descriptors    = 0;
+  int insertions     = 0;
+  int releases       = 0;
+  int early_pops     = 0;
+  int parks          = 0;
+  int records        = 0;
+  int skipped        = 0;
+  int stale_acks     = 0;
+  int contended      = 0;
+  int snoops         = 0;
+  int fallback_parks = 0;
+  int ack_accepts    = 0;
+  int ready_low      = 0;
+  int max_ack_delay  = 0;
+  int min_gap_seen   = 1 << 30;
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      model_posted[w]   = '0;
+      model_sent[w]     = '0;
+      model_next_seq[w] = '0;
+      model_acked[w]    = '0;
+      model_slot[w]     = '0;
+      in_calendar[w]    = 1'b0;
+      calendar_due[w]   = '0;
+      last_desc_time[w] = '0;
+      for (int r = 0; r < 4; r++) begin
+        model_record[w][r] = '0;
+      end
+    end
+  end
+
+  function automatic logic seq_live(input logic [11:0] seq_lo, input logic [15:0] acked,
+                                    input logic [15:0] next_seq);
+    return 12'(seq_lo - acked[11:0]) < 12'(next_seq[11:0] - acked[11:0]);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Stimulus sources
+  // ------------------------------------------------------------------------
+  typedef struct {
+    int          time_due;
+    logic [7:0]  word;
+    logic [15:0] seq;
+    logic [1:0]  bank;
+  } ack_item_t;
+
+  typedef struct {
+    logic [7:0]  word;
+    logic [23:0] bytes;
+  } post_item_t;
+
+  ack_item_t  ack_items[$];
+  post_item_t post_items[$];
+  int         ack_delay       = 40;
+  int         ins_ready_pct   = 90;
+  int         early_pop_pct   = 5;
+  logic       hold_insertions = 1'b0;
+  logic       acks_on         = 1'b1;
+
+  // ACK and post streams
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (s_ack_tvalid && s_ack_tready) begin
+        if (ack_items[0].bank == 2'(BANK)
+            && 16'(ack_items[0].seq - model_acked[ack_items[0].word]) - 16'd1 < 16'd32767) begin
+          model_acked[ack_items[0].word] <= ack_items[0].seq;
+        end
+        void'(ack_items.pop_front());
+        ack_accepts++;
+      end
+      if (s_ack_tvalid && !s_ack_tready) begin
+        ready_low++;
+      end
+      if (s_req_tvalid && s_req_tready) begin
+        model_posted[post_items[0].word] <= model_posted[post_items[0].word] + post_items[0].bytes;
+        void'(post_items.pop_front());
+      end
+    end
+    s_ack_tvalid <= 1'b0;
+    s_req_tvalid <= 1'b0;
+    if (!rst && acks_on && ack_items.size() > 0 && ack_items[0].time_due <= int'(now) + 1) begin
+      s_ack_tvalid <= 1'b1;
+      s_ack_tdata  <= {102'd0, ack_items[0].seq, ack_items[0].word, ack_items[0].bank};
+    end
+    if (!rst && post_items.size() > 0) begin
+      s_req_tvalid <= 1'b1;
+      s_req_tdata  <= {94'd0, post_items[0].bytes, post_items[0].word, 2'(BANK)};
+    end
+    ins_ready <= !hold_insertions && ($urandom_range(99) < ins_ready_pct);
+    if (!core_ready && (s_ack_tready || s_req_tready || release_ready)) begin
+      $error("ready before the sweep ended");
+      errors++;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Calendar and release stand-in
+  // ------------------------------------------------------------------------
+  logic       pick_early;
+  logic [7:0] pick_word;
+  logic       pick_found;
+
+  always_comb begin
+    logic [23:0] ahead;
+    pick_found = 1'b0;
+    pick_word  = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      ahead = calendar_due[w] - now[23:0];
+      if (!pick_found && in_calendar[w] && (pick_early || ahead == 0 || ahead[23])) begin
+        pick_found = 1'b1;
+        pick_word  = 8'(w);
+      end
+    end
+  end
+
+  assign release_valid     = release_ready && pick_found;
+  assign release_word      = pick_word;
+  assign release_pop_cycle = now;
+
+  always @(posedge clk) begin
+    pick_early <= $urandom_range(99) < early_pop_pct;
+    if (!rst) begin
+      if (release_valid) begin
+        in_calendar[release_word] <= 1'b0;
+        releases++;
+      end
+      if (ins_valid && ins_ready) begin
+        insertions++;
+        if (ins_conn[1:0] != 2'(BANK)) begin
+          $error("insertion for another bank: %0d", ins_conn);
+          errors++;
+        end
+        if (in_calendar[ins_conn[9:2]] && !(release_valid && release_word == ins_conn[9:2])) begin
+          $error("connection %0d inserted twice", ins_conn);
+          errors++;
+        end
+        in_calendar[ins_conn[9:2]]  <= 1'b1;
+        calendar_due[ins_conn[9:2]] <= ins_due;
+      end
+      if (early_pop_event) begin
+        early_pops++;
+      end
+      if (park_event) begin
+        parks++;
+      end
+      if (stale_ack_event) begin
+        stale_acks++;
+      end
+      if (u_bank.ack_park) begin
+        fallback_parks++;
+      end
+      if ((u_bank.stage2_op != 0 && u_bank.stage2_busy) || (u_bank.decide_ack && u_bank.decide_ack_busy)) begin
+        contended++;
+      end
+      if (u_bank.stage1_op != 0 && (u_bank.stage1_ring_snoop || u_bank.stage1_state_snoop)) begin
+        snoops++;
+      end
+      if (est_resp_valid && int'(now - est_resp_cycle) > max_ack_delay) begin
+        max_ack_delay = int'(now - est_resp_cycle);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Descriptor checks
+  // ------------------------------------------------------------------------
+  always @(posedge clk) begin
+    logic [7:0]  word;
+    logic [15:0] seq;
+    logic [23:0] offset;
+    logic [13:0] length;
+    logic [1:0]  slot;
+
+    if (!rst && desc_valid) begin
+      word   = desc_data[DS_CONN + 2 +: 8];
+      seq    = desc_data[DS_SEQ +: 16];
+      offset = desc_data[DS_OFFSET +: 24];
+      length = desc_data[DS_LEN +: 14];
+      slot   = desc_data[DS_REC_SLOT +: 2];
+      descriptors++;
+      if (now - desc_pop_cycle > 32'(RELEASE_BOUND - 2)) begin
+        $error("descriptor %0d cycles after its pop", now - desc_pop_cycle);
+        errors++;
+      end
+      if (desc_data[DS_CONN +: 2] != 2'(BANK) || seq != model_next_seq[word]
+          || offset != model_sent[word] || length == 0 || length > 14'd1024
+          || 24'(offset + 24'(length) - model_sent[word]) > 24'(model_posted[word] - model_sent[word])) begin
+        $error("bad descriptor word %0d seq %0d/%0d offset %0d/%0d length %0d posted %0d",
+               word, seq, model_next_seq[word], offset, model_sent[word], length, model_posted[word]);
+        errors++;
+      end
+      if (slot != model_slot[word]) begin
+        $error("record slot %0d, expected %0d", slot, model_slot[word]);
+        errors++;
+      end
+      if (desc_data[DS_REC]) begin
+        records++;
+        if (seq_live(model_record[word][slot], model_acked[word], seq)) begin
+          $error("record overwritten while live: word %0d slot %0d seq %0d acked %0d",
+                 word, slot, model_record[word][slot], model_acked[word]);
+          errors++;
+        end
+        model_record[word][slot] <= seq[11:0];
+        model_slot[word]         <= slot + 1'b1;
+      end else begin
+        skipped++;
+      end
+      if (last_desc_time[word] != 0 && int'(now - last_desc_time[word]) < min_gap_seen) begin
+        min_gap_seen = int'(now - last_desc_time[word]);
+      end
+      last_desc_time[word] <= now;
+      model_next_seq[word] <= seq + 1'b1;
+      model_sent[word]     <= offset + 24'(length);
+      ack_items.push_back('{time_due: int'(now) + ack_delay, word: word, seq: seq + 1'b1, bank: 2'(BANK)});
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Checks at rest
+  // ------------------------------------------------------------------------
+  task automatic wait_quiet(input int limit, input string phase);
+    int waited;
+    logic busy;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = ack_items.size() != 0 || post_items.size() != 0;
+      for (int w = 0; w < WORDS; w++) begin
+        busy |= model_sent[w] != model_posted[w] || model_acked[w] != model_next_seq[w];
+      end
+    end while (busy && waited < limit);
+    repeat (200) @(posedge clk);
+    for (int w = 0; w < WORDS; w++) begin
+      if (model_sent[w] != model_posted[w] || model_acked[w] != model_next_seq[w]) begin
+        $error("%s: word %0d stalled, posted %0d sent %0d next %0d acked %0d scheduled %0d calendar %0d",
+               phase, w, model_posted[w], model_sent[w], model_next_seq[w], model_acked[w],
+               u_bank.scheduled[w], in_calendar[w]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_memories(input string phase);
+    logic [RING_W-1:0]  ring;
+    logic [STATE_W-1:0] state;
+    int waited;
+    waited = 0;
+    while ((u_bank.state_wb_count != 0 || u_bank.ring_wb_count != 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge clk);
+    for (int w = 0; w < WORDS; w++) begin
+      ring  = u_bank.u_ring_sram.mem[w];
+      state = u_bank.u_state_sram.mem[w];
+      if (ring[RG_BYTES_POST +: 24] != model_posted[w] || ring[RG_BYTES_SENT +: 24] != model_sent[w]
+          || ring[RG_NEXT_SEQ +: 16] != model_next_seq[w] || state[ST_ACK_SEQ +: 16] != model_acked[w]) begin
+        $error("%s: word %0d memory posted %0d/%0d sent %0d/%0d next %0d/%0d acked %0d/%0d", phase, w,
+               ring[RG_BYTES_POST +: 24], model_posted[w], ring[RG_BYTES_SENT +: 24], model_sent[w],
+               ring[RG_NEXT_SEQ +: 16], model_next_seq[w], state[ST_ACK_SEQ +: 16], model_acked[w]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic post(input int word, input int bytes);
+    post_items.push_back('{word: 8'(word), bytes: 24'(bytes)});
+  endtask
+
+  task automatic report(input string phase);
+    $display("%-10s cycle %0d desc %0d ins %0d rel %0d early %0d park %0d fallback %0d rec %0d skip %0d stale %0d contended %0d snoop %0d ackmax %0d readylow %0d errors %0d",
+             phase, now, descriptors, insertions, releases, early_pops, parks, fallback_parks, records,
+             skipped, stale_acks, contended, snoops, max_ack_delay, ready_low, errors);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Test sequence
+  // ------------------------------------------------------------------------
+  initial begin
+    s_ack_tvalid = 1'b0;
+    s_req_tvalid = 1'b0;
+    s_ack_tdata  = '0;
+    s_req_tdata  = '0;
+    ins_ready    = 1'b0;
+    pick_early   = 1'b0;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    wait (core_ready);
+    repeat (4) @(posedge clk);
+
+    // read after write of one word, then posts and a release in flight together
+    post(1, 100);
+    post(1, 200);
+    post(1, 300);
+    post(2, 5000);
+    post(2, 7);
+    wait_quiet(4000, "forward");
+    check_memories("forward");
+    report("forward");
+
+    // same-connection collisions on four words
+    ack_delay     = 12;
+    config_cwnd   = 11'd2;
+    config_gap    = {4'd4, 16'd8};
+    early_pop_pct = 10;
+    for (int n = 0; n < 3000; n++) begin
+      if ($urandom_range(99) < 30) begin
+        post($urandom_range(3), $urandom_range(1, 1500));
+      end
+      @(posedge clk);
+    end
+    wait_quiet(20000, "collide");
+    check_memories("collide");
+    report("collide");
+
+    // ACK burst to one bank through the ingress
+    for (int n = 0; n < 40; n++) begin
+      ack_items.push_back('{time_due: int'(now) + 2, word: 8'(n % 5), seq: model_acked[n % 5], bank: 2'(BANK)});
+    end
+    for (int n = 0; n < 5; n++) begin
+      post(8 + n, 4000);
+    end
+    ack_delay = 3;
+    wait_quiet(20000, "burst");
+    check_memories("burst");
+    report("burst");
+
+    // ACKs spread over the four banks flow every cycle
+    begin
+      int low_before;
+      low_before = ready_low;
+      for (int n = 0; n < 64; n++) begin
+        ack_items.push_back('{time_due: int'(now), word: 8'(n % 3), seq: model_acked[n % 3], bank: 2'(n)});
+      end
+      wait (ack_items.size() == 0);
+      if (ready_low != low_before) begin
+        $error("spread: ready low for %0d cycles", ready_low - low_before);
+        errors++;
+      end
+    end
+    wait_quiet(20000, "spread");
+    report("spread");
+
+    // continuous posts, buffers must still drain
+    ack_delay     = 20;
+    early_pop_pct = 5;
+    for (int n = 0; n < 3000; n++) begin
+      if (post_items.size() < 4) begin
+        post(16 + $urandom_range(15), $urandom_range(1, 300));
+      end
+      @(posedge clk);
+    end
+    wait_quiet(40000, "drain");
+    check_memories("drain");
+    report("drain");
+
+    // insertion backpressure, ACKs on unscheduled connections park
+    ins_ready_pct   = 90;
+    config_cwnd     = 11'd1;
+    hold_insertions = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      post(40 + n, 2500);
+    end
+    repeat (600) @(posedge clk);
+    hold_insertions = 1'b0;
+    wait_quiet(40000, "hold");
+    check_memories("hold");
+    report("hold");
+
+    // wide window with slow ACKs, records only go into free slots
+    config_cwnd = 11'd10;
+    config_gap  = {4'd4, 16'd4};
+    ack_delay   = 300;
+    for (int n = 0; n < 4; n++) begin
+      post(80 + n, 40000);
+    end
+    wait_quiet(60000, "window");
+    check_memories("window");
+    report("window");
+    if (skipped == 0) begin
+      $error("window: no live record slot was met");
+      errors++;
+    end
+    ack_delay = 20;
+
+    // a stale ACK read while a newer one of its connection writes back
+    config_gap = {4'd4, 16'd4};
+    for (int d = 0; d < 16; d++) begin
+      ack_items.push_back('{time_due: int'(now), word: 8'(100 + d), seq: 16'd0, bank: 2'(BANK)});
+    end
+    repeat (100) @(posedge clk);
+    ack_delay = 1 << 30;
+    for (int d = 0; d < 16; d++) begin
+      post(100 + d, 3072);
+    end
+    repeat (400) @(posedge clk);
+    ack_items.delete();
+    for (int d = 0; d < 16; d++) begin
+      ack_items.push_back('{time_due: int'(now) + 2, word: 8'(100 + d), seq: 16'd3, bank: 2'(BANK)});
+      ack_items.push_back('{time_due: int'(now) + 2 + d, word: 8'(100 + d), seq: 16'd2, bank: 2'(BANK)});
+      repeat (40) @(posedge clk);
+    end
+    ack_delay = 20;
+    wait_quiet(20000, "order");
+    check_memories("order");
+    report("order");
+
+    // long gaps park in the outer timer and come back through the scanner
+    config_gap    = {4'd4, 16'd3000};
+    config_cwnd   = 11'd8;
+    early_pop_pct = 0;
+    min_gap_seen  = 1 << 30;
+    post(70, 6000);
+    post(71, 6000);
+    wait_quiet(60000, "park");
+    check_memories("park");
+    report("park");
+    if (parks == 0 || min_gap_seen < 3000) begin
+      $error("park: parks %0d, smallest spacing %0d", parks, min_gap_seen);
+      errors++;
+    end
+
+    if (max_ack_delay > ACK_BOUND || ready_low == 0) begin
+      $error("ACK delay %0d, ready low %0d cycles", max_ack_delay, ready_low);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS bank %0d latency %0d", BANK, LAT);
+    end else begin
+      $display("FAIL bank %0d latency %0d errors %0d", BANK, LAT, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL timeout");
+    $finish;
+  end
+
+endmodule

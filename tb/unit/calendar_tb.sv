@@ -1,0 +1,486 @@
+// ---------------------------------------------------------------------------
+// calendar_tb.sv  Unit testbench of calendar, release and merge
+// ---------------------------------------------------------------------------
+module calendar_tb;
+  import grignan_pkg::*;
+
+  localparam int POP_WORDS   = 3;
+  localparam int POP_ENTRIES = POP_WORDS * SLOT_ENTRIES;
+  localparam int DESC_DELAY  = 4;
+  localparam int ORDER_SLACK = 16;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic [31:0] now;
+  logic        sweep;
+
+  always #0.5555 clk = ~clk;
+
+  // ========================================================================
+  // Units under test
+  // ========================================================================
+  logic [3:0]                        ins_valid;
+  logic [4*CONN_W-1:0]               ins_conn;
+  logic [4*24-1:0]                   ins_due;
+  logic [3:0]                        ins_ready;
+  logic [23:0]                       base_time;
+  logic [POP_ENTRIES-1:0]            pop_valid;
+  logic [POP_ENTRIES*CONN_W-1:0]     pop_conn;
+  logic [POP_ENTRIES-1:0]            pop_take;
+  logic [3:0]                        defer_event;
+  logic [3:0]                        test_fail;
+  logic [3:0]                        release_ready;
+  logic [3:0]                        release_valid;
+  logic [WORD_W-1:0]                 release_word;
+  logic [31:0]                       release_pop_cycle;
+  logic                              desc_space;
+  logic [3:0]                        desc_valid;
+  logic [4*DESC_W-1:0]               desc_data;
+  logic [4*32-1:0]                   desc_pop_cycle;
+  logic [DESC_W-1:0]                 m_desc_tdata;
+  logic                              m_desc_tvalid;
+  logic                              m_desc_tready;
+  logic                              desc_event;
+
+  grignan_calendar #(.POP_WORDS(POP_WORDS)) u_calendar (
+    .clk          (clk),
+    .rst          (rst),
+    .sweep        (sweep),
+    .sweep_addr   (now[7:0]),
+    .now          (now),
+    .ins_valid    (ins_valid),
+    .ins_conn     (ins_conn),
+    .ins_due      (ins_due),
+    .ins_ready    (ins_ready),
+    .base_time    (base_time),
+    .pop_valid    (pop_valid),
+    .pop_conn     (pop_conn),
+    .pop_take     (pop_take),
+    .defer_event  (defer_event),
+    .test_sel     (1'b0),
+    .test_ce      (1'b0),
+    .test_we      (1'b0),
+    .test_addr    (8'd0),
+    .test_data    (1'b0),
+    .test_compare (1'b0),
+    .test_expect  (1'b0),
+    .test_fail    (test_fail),
+    .scan_en      (1'b0)
+  );
+
+  grignan_release #(.POP_WORDS(POP_WORDS)) u_release (
+    .rst               (rst),
+    .now               (now),
+    .pop_valid         (pop_valid),
+    .pop_conn          (pop_conn),
+    .pop_take          (pop_take),
+    .release_ready     (release_ready),
+    .release_valid     (release_valid),
+    .release_word      (release_word),
+    .release_pop_cycle (release_pop_cycle),
+    .desc_space        (desc_space)
+  );
+
+  grignan_desc_merge u_merge (
+    .clk            (clk),
+    .rst            (rst),
+    .now            (now),
+    .desc_valid     (desc_valid),
+    .desc_data      (desc_data),
+    .desc_pop_cycle (desc_pop_cycle),
+    .m_desc_tdata   (m_desc_tdata),
+    .m_desc_tvalid  (m_desc_tvalid),
+    .m_desc_tready  (m_desc_tready),
+    .desc_space     (desc_space),
+    .desc_event     (desc_event)
+  );
+
+  // ========================================================================
+  // Time base and sweep
+  // ========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= '0;
+    end else begin
+      now <= now + 32'd1;
+    end
+  end
+
+  assign sweep = !rst && now < 32'd256;
+
+  // ========================================================================
+  // Bank models
+  // ========================================================================
+  typedef struct {
+    int unsigned conn;
+    int unsigned due;
+  } request_t;
+
+  request_t    bank_queue[4][$];
+  int unsigned expected_due[int unsigned];
+  bit          due_checked[int unsigned];
+  bit          order_checked[int unsigned];
+  int unsigned desc_conn_at[int unsigned];
+  int unsigned desc_pop_at[int unsigned];
+  int unsigned output_order[$];
+
+  int unsigned errors;
+  int unsigned pops;
+  int unsigned defers;
+  int unsigned descriptors;
+  int unsigned races;
+  int unsigned clamps;
+  int unsigned order_top;
+  bit          reinsert;
+  int unsigned reinsert_gap;
+  int unsigned pop_cycles[$];
+
+  // Bank b reads on cycles with now[0] != b[1], so it is ready the cycle before
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      release_ready[b] = !rst && (now[0] == b[1]);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ins_valid[b]                    = bank_queue[b].size() != 0;
+      ins_conn[b*CONN_W +: CONN_W]    = ins_valid[b] ? CONN_W'(bank_queue[b][0].conn) : '0;
+      ins_due[b*24 +: 24]             = ins_valid[b] ? 24'(bank_queue[b][0].due) : '0;
+    end
+  end
+
+  task automatic insert(input int unsigned conn, input int unsigned due, input bit check_due = 1'b1,
+                        input bit check_order = 1'b1);
+    if (expected_due.exists(conn)) begin
+      $display("ERROR tb: connection %0d inserted twice", conn);
+      errors++;
+    end
+    expected_due[conn] = due;
+    due_checked[conn]  = check_due;
+    order_checked[conn] = check_due & check_order;
+    bank_queue[conn % 4].push_back('{conn: conn, due: due});
+  endtask
+
+  always @(posedge clk) begin
+    int unsigned conn;
+    int unsigned due;
+
+    if (!rst) begin
+      // Insertion handshakes
+      for (int b = 0; b < 4; b++) begin
+        if (ins_valid[b] && ins_ready[b]) begin
+          // A late hand-over lands in the first open slot, out of due order
+          if (int'(bank_queue[b][0].due - now) < 16) begin
+            order_checked[bank_queue[b][0].conn] = 1'b0;
+          end
+          void'(bank_queue[b].pop_front());
+        end
+      end
+
+      // Slot pop
+      if (|release_valid) begin
+        conn = {22'd0, release_word, 2'd0};
+        for (int b = 0; b < 4; b++) begin
+          if (release_valid[b]) begin
+            conn = conn | b;
+            if (!release_ready[b]) begin
+              $display("ERROR tb: release to bank %0d while it was not ready", b);
+              errors++;
+            end
+          end
+        end
+        if ($countones(release_valid) != 1) begin
+          $display("ERROR tb: more than one release in a cycle");
+          errors++;
+        end
+        if (release_pop_cycle != now) begin
+          $display("ERROR tb: pop cycle stamp %0d at %0d", release_pop_cycle, now);
+          errors++;
+        end
+        if (!expected_due.exists(conn)) begin
+          $display("ERROR tb: connection %0d popped but not in the calendar", conn);
+          errors++;
+        end else begin
+          due = expected_due[conn];
+          if (due_checked[conn]) begin
+            if (24'(now[23:0] - 24'(due)) >= 24'h80_0000) begin
+              $display("ERROR tb: connection %0d popped at %0d before its due time %0d", conn, now, due);
+              errors++;
+            end
+
+          end
+          if (order_checked[conn]) begin
+            // An entry whose bank is busy may be passed by younger slots
+            if (due + ORDER_SLACK < order_top) begin
+              $display("ERROR tb: connection %0d (due %0d) popped out of order, after due %0d",
+                     conn, due, order_top);
+              errors++;
+            end
+            if (due > order_top) begin
+              order_top = due;
+            end
+          end
+          expected_due.delete(conn);
+          pops++;
+          pop_cycles.push_back(now);
+          desc_conn_at[now + DESC_DELAY] = conn;
+          desc_pop_at[now + DESC_DELAY]  = now;
+          output_order.push_back(conn);
+          if (reinsert) begin
+            insert(conn, now + reinsert_gap, 1'b1, 1'b0);
+          end
+        end
+      end
+
+      // Descriptor output
+      if (m_desc_tvalid && m_desc_tready) begin
+        descriptors++;
+        if (output_order.size() == 0 || int'(m_desc_tdata[CONN_W-1:0]) != output_order[0]) begin
+          $display("ERROR tb: descriptor for connection %0d out of pop order", m_desc_tdata[CONN_W-1:0]);
+          errors++;
+        end else begin
+          void'(output_order.pop_front());
+        end
+      end
+
+      defers = defers + $countones(defer_event);
+
+      // Case 1 race: a slot is written in the cycle the search takes it
+      for (int e = 0; e < 4; e++) begin
+        if (u_calendar.write_valid[e] && expected_due.exists(int'(u_calendar.write_conn[e]))
+            && u_calendar.write_target[e] != 24'(expected_due[int'(u_calendar.write_conn[e])])) begin
+          order_checked[int'(u_calendar.write_conn[e])] = 1'b0;
+        end
+        if (u_calendar.write_valid[e] && u_calendar.take
+            && u_calendar.found_slot == u_calendar.write_target[e][9:0]) begin
+          races++;
+        end
+      end
+      if (u_calendar.whole_ring) begin
+        clamps++;
+      end
+    end
+  end
+
+  // Descriptors leave the banks four cycles after the pop
+  always @(posedge clk) begin
+    desc_valid     <= '0;
+    desc_data      <= '0;
+    desc_pop_cycle <= '0;
+    if (!rst && desc_conn_at.exists(now + 1)) begin
+      desc_valid[desc_conn_at[now + 1] % 4]                         <= 1'b1;
+      desc_data[(desc_conn_at[now + 1] % 4)*DESC_W +: DESC_W]       <= DESC_W'(desc_conn_at[now + 1]);
+      desc_pop_cycle[(desc_conn_at[now + 1] % 4)*32 +: 32]          <= desc_pop_at[now + 1];
+      desc_conn_at.delete(now + 1);
+      desc_pop_at.delete(now + 1);
+    end
+  end
+
+  // ========================================================================
+  // Helpers
+  // ========================================================================
+  task automatic wait_drained(input string phase, input int unsigned limit);
+    int unsigned start;
+
+    start = now;
+    while ((expected_due.size() != 0 || output_order.size() != 0) && now - start < limit) begin
+      @(negedge clk);
+    end
+    if (expected_due.size() != 0 || output_order.size() != 0) begin
+      $display("ERROR tb: %s: %0d connections never popped, %0d descriptors missing",
+             phase, expected_due.size(), output_order.size());
+      errors++;
+      expected_due.delete();
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic reset_order();
+    order_top = 0;
+  endtask
+
+  // Longest run of cycles with a pop, and bubbles between first and last pop
+  task automatic pop_rate(input string phase, output int unsigned bubbles);
+    bubbles = 0;
+    for (int i = 1; i < pop_cycles.size(); i++) begin
+      bubbles = bubbles + (pop_cycles[i] - pop_cycles[i-1] - 1);
+    end
+    $display("tb: %s: %0d pops over %0d cycles, %0d bubbles", phase, pop_cycles.size(),
+             pop_cycles.size() == 0 ? 0 : pop_cycles[$] - pop_cycles[0] + 1, bubbles);
+  endtask
+
+  // ========================================================================
+  // Test sequence
+  // ========================================================================
+  initial begin
+    int unsigned base_now;
+    int unsigned slot_load[int unsigned];
+    int unsigned due;
+    int unsigned conn;
+    int unsigned bubbles;
+    int unsigned defers_before;
+
+    errors        = 0;
+    pops          = 0;
+    defers        = 0;
+    descriptors   = 0;
+    races         = 0;
+    clamps        = 0;
+    reinsert      = 1'b0;
+    reinsert_gap  = 0;
+    m_desc_tready = 1'b1;
+    reset_order();
+
+    repeat (6) @(negedge clk);
+    rst = 1'b0;
+    wait (now == 260);
+    @(negedge clk);
+
+    // Random insertions, at most six per slot
+    base_now = now;
+    for (int c = 0; c < 400; c++) begin
+      do begin
+        due = now + 20 + ($urandom % 880);
+      end while (slot_load.exists(due) && slot_load[due] >= SLOT_ENTRIES);
+      slot_load[due] = slot_load.exists(due) ? slot_load[due] + 1 : 1;
+      insert(c, due);
+      if (c % 2 == 1) begin
+        @(negedge clk);
+      end
+    end
+    wait_drained("random", 3000);
+    $display("tb: random: %0d pops, %0d deferrals", pops, defers);
+
+    // Full slot defers forward
+    reset_order();
+    defers_before = defers;
+    due = now + 200;
+    for (int c = 0; c < 10; c++) begin
+      insert(400 + c, due, 1'b1);
+    end
+    wait_drained("full slot", 1000);
+    if (defers - defers_before != 4) begin
+      $display("ERROR tb: full slot: %0d deferrals, expected 4", defers - defers_before);
+      errors++;
+    end
+
+    // Insertions already due race the search for their slot
+    reset_order();
+    for (int c = 0; c < 200; c++) begin
+      insert(c, now - ($urandom % 3), 1'b1, 1'b0);
+      if (c % 4 == 3) begin
+        @(negedge clk);
+      end
+    end
+    wait_drained("due now", 2000);
+    if (races == 0) begin
+      $display("ERROR tb: due now: no write met the search in its own cycle");
+      errors++;
+    end
+    $display("tb: due now: %0d writes taken by the search in their own cycle", races);
+
+    // Long stall on the descriptor port
+    reset_order();
+    for (int c = 0; c < 300; c++) begin
+      insert(c, now + 10 + ($urandom % 600));
+      if (c % 2 == 1) begin
+        @(negedge clk);
+      end
+    end
+    m_desc_tready = 1'b0;
+    repeat (1100) @(negedge clk);
+
+    // Beyond the horizon while the base is frozen: six fit, two defer back
+    defers_before = defers;
+    for (int c = 0; c < 8; c++) begin
+      insert(600 + c, now + 100000, 1'b0);
+    end
+    repeat (400) @(negedge clk);
+    if (defers - defers_before != 2) begin
+      $display("ERROR tb: horizon: %0d deferrals, expected 2", defers - defers_before);
+      errors++;
+    end
+    if (u_calendar.occupancy[base_time[9:0] + 10'd959] != 1'b1
+        || u_calendar.occupancy[base_time[9:0] + 10'd960] != 1'b1) begin
+      $display("ERROR tb: horizon: slots 959 and 960 are not both occupied");
+      errors++;
+    end
+    m_desc_tready = 1'b1;
+    wait_drained("long stall", 4000);
+    if (clamps == 0) begin
+      $display("ERROR tb: long stall: the search range never reached 1,023");
+      errors++;
+    end
+    $display("tb: long stall: search range clamped in %0d cycles", clamps);
+
+    // Dense slots, one connection each, drained from a backlog
+    reset_order();
+    due = now + 400;
+    for (int i = 0; i < 400; i++) begin
+      conn = 4 * (i / 2) + 2 * (i % 2) + ((i / 2) % 2);
+      insert(conn, due + i);
+      if (i % 2 == 1) begin
+        @(negedge clk);
+      end
+    end
+    m_desc_tready = 1'b0;
+    wait (now == due + 420);
+    @(negedge clk);
+    pop_cycles.delete();
+    m_desc_tready = 1'b1;
+    wait_drained("dense backlog", 2000);
+    pop_rate("dense backlog", bubbles);
+    if (bubbles != 0) begin
+      $display("ERROR tb: dense backlog: %0d bubbles", bubbles);
+      errors++;
+    end
+
+    // Dense slots in real time, two connections each
+    reset_order();
+    due = now + 400;
+    for (int i = 0; i < 400; i++) begin
+      conn = 4 * (i / 2) + 2 * (i % 2) + ((i / 2) % 2);
+      insert(conn, due + i / 2);
+      if (i % 2 == 1) begin
+        @(negedge clk);
+      end
+    end
+    pop_cycles.delete();
+    wait_drained("dense real time", 2000);
+    pop_rate("dense real time", bubbles);
+
+    // Sustained: every pop reinserts its connection 512 cycles later
+    reset_order();
+    reinsert     = 1'b1;
+    reinsert_gap = 512;
+    due = now + 300;
+    for (int i = 0; i < 512; i++) begin
+      insert(i, due + i, 1'b1, 1'b0);
+      if (i % 2 == 1) begin
+        @(negedge clk);
+      end
+    end
+    wait (now == due + 600);
+    pop_cycles.delete();
+    repeat (3000) @(negedge clk);
+    pop_rate("sustained", bubbles);
+    reinsert = 1'b0;
+    wait_drained("sustained", 3000);
+
+    $display("tb: %0d pops, %0d descriptors, %0d deferrals", pops, descriptors, defers);
+    if (errors == 0 && descriptors == pops) begin
+      $display("PASS calendar_tb");
+    end else begin
+      $display("FAIL calendar_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL calendar_tb: timeout");
+    $finish;
+  end
+
+endmodule
