@@ -4,7 +4,7 @@
 module grignan
   import grignan_pkg::*;
 #(
-  parameter int ESTIMATORS = 4
+  parameter int ESTIMATORS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -224,7 +224,6 @@ module grignan
   logic [39:0]        ins_conn;
   logic [95:0]        ins_due;
   logic [3:0]         ins_ready;
-  logic [23:0]        cal_base_time;
 
   logic [3:0]         early_pop_event;
   logic [3:0]         park_event;
@@ -274,7 +273,6 @@ module grignan
       .ins_conn          (ins_conn[bank*10 +: 10]),
       .ins_due           (ins_due[bank*24 +: 24]),
       .ins_ready         (ins_ready[bank]),
-      .cal_base_time     (cal_base_time),
       .early_pop_event   (early_pop_event[bank]),
       .park_event        (park_event[bank]),
       .stale_ack_event   (stale_ack_event[bank]),
@@ -408,7 +406,7 @@ module grignan
     .ins_conn     (ins_conn),
     .ins_due      (ins_due),
     .ins_ready    (ins_ready),
-    .base_time    (cal_base_time),
+    .base_time    (),
     .pop_valid    (pop_valid),
     .pop_conn     (pop_conn),
     .pop_take     (pop_take),

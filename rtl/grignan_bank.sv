@@ -57,7 +57,6 @@ module grignan_bank
   output logic [9:0]         ins_conn,
   output logic [23:0]        ins_due,
   input  logic               ins_ready,
-  input  logic [23:0]        cal_base_time,
 
   output logic               early_pop_event,
   output logic               park_event,
@@ -955,13 +954,13 @@ module grignan_bank
   logic        head_ready;
   logic        head_far;
   logic [23:0] head_due;
+  logic [23:0] head_early;
   logic [23:0] park_ahead;
   logic        park_far;
   logic        park_request;
   logic        park;
   logic [7:0]  park_word;
   logic [4:0]  park_epoch;
-  logic [23:0] base_time;
   logic [1:0]  stage2_slot;
   logic [1:0]  scan_slot;
 
@@ -973,10 +972,8 @@ module grignan_bank
     if (rst) begin
       insert_head  <= '0;
       insert_count <= '0;
-      base_time    <= '0;
     end else begin
       insert_count <= insert_count_next;
-      base_time    <= cal_base_time;
       if (insert_pop) begin
         insert_head <= insert_head + 1'b1;
       end
@@ -1034,15 +1031,20 @@ module grignan_bank
       end
     end
 
-    assign distance = due_q - base_time;
+    // Parking looks at the due time against the clock, not against the
+    // calendar base. Under a backlog the base lags the clock, and a connection
+    // that is already due must still join the calendar rather than wait a
+    // whole epoch in the outer timer.
+    assign distance = due_q - now24;
   end
 
-  // Parking uses the calendar base of the previous cycle. The base only moves
-  // forward, so a stale base can park an entry early but never too late.
+  // The far flag is registered from the clock of the previous cycle, so an
+  // entry can be parked one cycle early but never too late.
   assign head_due   = insert_due[insert_head];
   assign head_ready = insert_count != '0 && !insert_fresh[insert_head];
   assign head_far   = insert_far[insert_head];
   assign park_ahead = head_due - now24;
+  assign head_early = head_due - 24'd256;
   assign park_far   = !park_ahead[23] && park_ahead > PARK_LIMIT;
 
   assign ins_valid  = head_ready && !head_far;
@@ -1064,7 +1066,7 @@ module grignan_bank
       park <= park_request;
       if (park_request) begin
         park_word  <= ack_park ? decide_ack_word : insert_word[insert_head];
-        park_epoch <= ack_park ? now[13:9] : park_far ? now[13:9] + 5'd15 : head_due[13:9];
+        park_epoch <= ack_park ? now[13:9] : park_far ? now[13:9] + 5'd15 : head_early[13:9];
       end
     end
   end

@@ -87,7 +87,6 @@ module grignan_calendar
   // Search and base
   // ========================================================================
   logic [SLOTS-1:0]  occupancy;
-  logic [SLOTS-1:0]  search_occupancy;
   logic [9:0]        base_slot;
   logic              whole_ring;
   logic              frozen;
@@ -98,24 +97,17 @@ module grignan_calendar
   logic              take;
   logic [TIME_W-1:0] lag;
 
-  // Write targets of this cycle count as occupied
-  logic [ENGINES-1:0]            write_valid;
+  logic [ENGINES-1:0]             write_valid;
   logic [ENGINES-1:0][CONN_W-1:0] write_conn;
   logic [ENGINES-1:0][TIME_W-1:0] write_target;
-  logic [ENGINES-1:0]            write_backward;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      search_occupancy[s] = occupancy[s]
-                          | (write_valid[s % ENGINES] & (write_target[s % ENGINES][9:2] == 8'(s / ENGINES)));
-    end
-  end
+  logic [ENGINES-1:0]             write_backward;
+  logic [ENGINES-1:0]             write_occupied;
 
   assign base_slot = base_time[9:0];
 
   /* verilator lint_off PINCONNECTEMPTY */
   grignan_slot_search u_search (
-    .occupancy  (search_occupancy),
+    .occupancy  (occupancy),
     .base_slot  (base_slot),
     .end_slot   (now_time[9:0]),
     .whole_ring (whole_ring),
@@ -209,7 +201,6 @@ module grignan_calendar
 
   // A read is issued only when its word will have room on return
   assign ahead_issue = (pending_count != 2'd0)
-                     & ~write_valid[ahead_slot[1:0]]
                      & ((words_kept + 32'(return_valid)) < POP_WORDS);
 
   // Returned slot word
@@ -218,7 +209,10 @@ module grignan_calendar
   logic [SLOT_ENTRIES-1:0] return_entries;
   int unsigned             return_position;
 
-  assign return_word     = read_data[return_slot[1:0]][SLOT_W-2:0];
+  logic                    return_forward;
+  logic [SLOT_W-2:0]       return_forward_word;
+
+  assign return_word     = return_forward ? return_forward_word : read_data[return_slot[1:0]][SLOT_W-2:0];
   assign return_count    = occupancy[return_slot] ? return_word[COUNT_LSB +: COUNT_W] : '0;
   assign return_position = words_kept;
 
@@ -387,7 +381,7 @@ module grignan_calendar
       granted    = 1'b0;
       bank_wants = '0;
 
-      if (!write_valid[e] && !(ahead_issue && ahead_slot[1:0] == 2'(e))) begin
+      if (!write_valid[e] && !held_valid[e] && !ahead_port[e]) begin
         for (int p = 0; p < SPARES; p++) begin
           if (!granted && spare_placed[p] && spare_target[p][1:0] == 2'(e)
               && (!spare_exposed[p] || open_exposed)) begin
@@ -444,7 +438,7 @@ module grignan_calendar
 
     for (int e = 0; e < ENGINES; e++) begin
       slot  = write_target[e][9:0];
-      word  = occupancy[slot] ? read_data[e] : '0;
+      word  = write_occupied[e] ? read_data[e] : '0;
       count = word[COUNT_LSB +: COUNT_W];
 
       write_full[e]   = count >= COUNT_W'(SLOT_ENTRIES);
@@ -474,6 +468,7 @@ module grignan_calendar
       write_conn     <= '0;
       write_target   <= '0;
       write_backward <= '0;
+      write_occupied <= '0;
       bank_turn      <= '0;
       defer_event    <= '0;
     end else begin
@@ -485,6 +480,7 @@ module grignan_calendar
           write_conn[e]     <= start_conn[e];
           write_target[e]   <= start_target[e];
           write_backward[e] <= start_backward[e];
+          write_occupied[e] <= occupancy[start_target[e][9:0]];
         end
 
         for (int b = 0; b < BANKS; b++) begin
@@ -545,8 +541,71 @@ module grignan_calendar
   end
 
   // ========================================================================
+  // Held writes
+  // ========================================================================
+  // The read-ahead owns its SRAM port outright. An insertion write that meets
+  // it is held here and written in the next cycle the port is free. Once its
+  // slot has been taken by the search, the held word is never written; the
+  // read-ahead of that slot takes it instead, which keeps the slot closed to
+  // writes from the cycle after the take.
+  logic [ENGINES-1:0]             ahead_port;
+  logic [ENGINES-1:0]             held_valid;
+  logic [ENGINES-1:0][9:0]        held_slot;
+  logic [ENGINES-1:0][SLOT_W-1:0] held_word;
+  logic [ENGINES-1:0]             held_taken;
+  logic [ENGINES-1:0]             held_write;
+  logic [ENGINES-1:0]             held_forward;
+  logic [ENGINES-1:0][9:0]        held_distance;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      ahead_port[e]    = ahead_issue & (ahead_slot[1:0] == 2'(e));
+      held_taken[e]    = ((pending_count != 2'd0) & (pending_slot[0] == held_slot[e]))
+                       | ((pending_count == 2'd2) & (pending_slot[1] == held_slot[e]));
+      held_write[e]    = held_valid[e] & ~ahead_port[e] & ~held_taken[e];
+      held_forward[e]  = held_valid[e] & ahead_port[e] & (ahead_slot == held_slot[e]);
+      held_distance[e] = held_slot[e] - base_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid          <= '0;
+      held_slot           <= '0;
+      held_word           <= '0;
+      return_forward      <= 1'b0;
+      return_forward_word <= '0;
+    end else begin
+      return_forward <= |held_forward;
+
+      for (int e = 0; e < ENGINES; e++) begin
+        if (write_enable[e] && ahead_port[e]) begin
+          held_valid[e] <= 1'b1;
+          held_slot[e]  <= write_target[e][9:0];
+          held_word[e]  <= write_word[e];
+        end else if (held_write[e] || held_forward[e]) begin
+          held_valid[e] <= 1'b0;
+        end
+
+        if (held_forward[e]) begin
+          return_forward_word <= held_word[e][SLOT_W-2:0];
+        end
+
+        assert (!(write_enable[e] && held_valid[e]))
+          else $error("calendar: insertion write while a held write is waiting");
+        assert (!(write_valid[e] && ahead_port[e] && ahead_slot == write_target[e][9:0]))
+          else $error("calendar: read-ahead of a slot in its insertion write cycle");
+        assert (!held_write[e] || (held_distance[e] != 10'd0 && held_distance[e] <= 10'(HORIZON)))
+          else $error("calendar: held write to a slot the search has taken");
+      end
+    end
+  end
+
+  // ========================================================================
   // Occupancy
   // ========================================================================
+  // The bit is set by the insertion read, so the search sees the slot from
+  // the write cycle on. A slot that turns out full was occupied already.
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
@@ -555,8 +614,8 @@ module grignan_calendar
         occupancy[return_slot] <= 1'b0;
       end
       for (int e = 0; e < ENGINES; e++) begin
-        if (write_enable[e]) begin
-          occupancy[write_target[e][9:0]] <= 1'b1;
+        if (engine_start[e]) begin
+          occupancy[start_target[e][9:0]] <= 1'b1;
         end
       end
     end
@@ -565,21 +624,28 @@ module grignan_calendar
   // ========================================================================
   // Slot SRAMs
   // ========================================================================
-  // Port order: insertion write, read-ahead, insertion read
+  // Port order: read-ahead, insertion write, held write, insertion read
   for (genvar e = 0; e < ENGINES; e++) begin : g_sram
     logic              ce;
     logic              we;
     logic [7:0]        addr;
+    logic [SLOT_W-1:0] wdata;
 
     always_comb begin
-      if (write_enable[e]) begin
-        ce   = 1'b1;
-        we   = 1'b1;
-        addr = write_target[e][9:2];
-      end else if (ahead_issue && ahead_slot[1:0] == 2'(e)) begin
+      wdata = write_word[e];
+      if (ahead_port[e]) begin
         ce   = 1'b1;
         we   = 1'b0;
         addr = ahead_slot[9:2];
+      end else if (write_enable[e]) begin
+        ce   = 1'b1;
+        we   = 1'b1;
+        addr = write_target[e][9:2];
+      end else if (held_write[e]) begin
+        ce    = 1'b1;
+        we    = 1'b1;
+        addr  = held_slot[e][9:2];
+        wdata = held_word[e];
       end else begin
         ce   = engine_start[e];
         we   = 1'b0;
@@ -589,10 +655,11 @@ module grignan_calendar
 
     grignan_sram_slot u_slot_sram (
       .clk          (clk),
+      .rst          (rst),
       .ce           (ce),
       .we           (we),
       .addr         (addr),
-      .wdata        (write_word[e]),
+      .wdata        (wdata),
       .rdata        (read_data[e]),
       .sweep        (sweep),
       .sweep_addr   (sweep_addr),

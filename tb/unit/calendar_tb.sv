@@ -114,6 +114,7 @@ module calendar_tb;
   typedef struct {
     int unsigned conn;
     int unsigned due;
+    int unsigned start;
   } request_t;
 
   request_t    bank_queue[4][$];
@@ -132,19 +133,24 @@ module calendar_tb;
   int unsigned clamps;
   int unsigned order_top;
   bit          reinsert;
+  bit          reinsert_from_due;
   int unsigned reinsert_gap;
+  int unsigned reinsert_delay;
+  bit          every_cycle_ready;
+  int unsigned held_writes;
+  int unsigned forwards;
   int unsigned pop_cycles[$];
 
   // Bank b reads on cycles with now[0] != b[1], so it is ready the cycle before
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      release_ready[b] = !rst && (now[0] == b[1]);
+      release_ready[b] = !rst && (now[0] == b[1] || every_cycle_ready);
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      ins_valid[b]                    = bank_queue[b].size() != 0;
+      ins_valid[b]                    = bank_queue[b].size() != 0 && now >= bank_queue[b][0].start;
       ins_conn[b*CONN_W +: CONN_W]    = ins_valid[b] ? CONN_W'(bank_queue[b][0].conn) : '0;
       ins_due[b*24 +: 24]             = ins_valid[b] ? 24'(bank_queue[b][0].due) : '0;
     end
@@ -159,7 +165,7 @@ module calendar_tb;
     expected_due[conn] = due;
     due_checked[conn]  = check_due;
     order_checked[conn] = check_due & check_order;
-    bank_queue[conn % 4].push_back('{conn: conn, due: due});
+    bank_queue[conn % 4].push_back('{conn: conn, due: due, start: now + reinsert_delay});
   endtask
 
   always @(posedge clk) begin
@@ -228,7 +234,7 @@ module calendar_tb;
           desc_pop_at[now + DESC_DELAY]  = now;
           output_order.push_back(conn);
           if (reinsert) begin
-            insert(conn, now + reinsert_gap, 1'b1, 1'b0);
+            insert(conn, (reinsert_from_due ? due : now) + reinsert_gap, 1'b1, 1'b0);
           end
         end
       end
@@ -259,6 +265,16 @@ module calendar_tb;
       end
       if (u_calendar.whole_ring) begin
         clamps++;
+      end
+
+      // Insertion writes that met the read-ahead on their SRAM
+      for (int e = 0; e < 4; e++) begin
+        if (u_calendar.write_enable[e] && u_calendar.ahead_port[e]) begin
+          held_writes++;
+        end
+      end
+      if (u_calendar.return_forward) begin
+        forwards++;
       end
     end
   end
@@ -328,7 +344,12 @@ module calendar_tb;
     races         = 0;
     clamps        = 0;
     reinsert      = 1'b0;
+    reinsert_from_due = 1'b0;
     reinsert_gap  = 0;
+    reinsert_delay = 0;
+    every_cycle_ready = 1'b0;
+    held_writes   = 0;
+    forwards      = 0;
     m_desc_tready = 1'b1;
     reset_order();
 
@@ -467,6 +488,53 @@ module calendar_tb;
     pop_rate("sustained", bubbles);
     reinsert = 1'b0;
     wait_drained("sustained", 3000);
+
+    // Line rate: exactly one connection per slot, each reinserted one lap
+    // after its due time. The bank hands the insertion over 0 to 3 cycles
+    // after the pop, so that in some runs its write lands on the SRAM that
+    // the read-ahead is using in that cycle. With every bank ready in every
+    // cycle the pops follow slot order and the collisions repeat each lap.
+    for (int run = 0; run < 8; run++) begin
+      int unsigned held_before;
+      int unsigned delay;
+      string       phase;
+
+      delay             = run % 4;
+      every_cycle_ready = run >= 4;
+      phase             = $sformatf("line rate, delay %0d%s", delay, every_cycle_ready ? ", banks always ready" : "");
+      reset_order();
+      reinsert          = 1'b1;
+      reinsert_from_due = 1'b1;
+      reinsert_gap      = 512;
+      reinsert_delay    = delay;
+      held_before       = held_writes;
+      due = now + 300;
+      for (int i = 0; i < 512; i++) begin
+        insert(i, due + i, 1'b1, 1'b0);
+        if (i % 2 == 1) begin
+          @(negedge clk);
+        end
+      end
+      wait (now == due + 600);
+      pop_cycles.delete();
+      repeat (3000) @(negedge clk);
+      pop_rate(phase, bubbles);
+      $display("tb: %s: %0d insertion writes held behind the read-ahead", phase, held_writes - held_before);
+      if (bubbles != 0) begin
+        $display("ERROR tb: %s: %0d bubbles", phase, bubbles);
+        errors++;
+      end
+      reinsert          = 1'b0;
+      reinsert_from_due = 1'b0;
+      reinsert_delay    = 0;
+      wait_drained("line rate", 3000);
+      every_cycle_ready = 1'b0;
+    end
+    if (held_writes == 0) begin
+      $display("ERROR tb: line rate: no insertion write ever met the read-ahead");
+      errors++;
+    end
+    $display("tb: %0d insertion writes held, %0d read-aheads served from a held write", held_writes, forwards);
 
     $display("tb: %0d pops, %0d descriptors, %0d deferrals", pops, descriptors, defers);
     if (errors == 0 && descriptors == pops) begin
