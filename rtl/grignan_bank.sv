@@ -315,7 +315,7 @@ module grignan_bank
   logic               state_head_valid;
   logic [7:0]         state_head_addr;
   logic [STATE_W-1:0] state_head_data;
-  logic [2:0]         state_wb_count;
+  logic [1:0]         state_wb_count;
   logic [STATE_W-1:0] state_rdata;
 
   logic               ring_fwd_hit;
@@ -323,7 +323,7 @@ module grignan_bank
   logic               ring_head_valid;
   logic [7:0]         ring_head_addr;
   logic [RING_W-1:0]  ring_head_data;
-  logic [2:0]         ring_wb_count;
+  logic [1:0]         ring_wb_count;
   logic [RING_W-1:0]  ring_rdata;
 
   logic               state_drain;
@@ -340,7 +340,7 @@ module grignan_bank
 
   grignan_write_buffer #(
     .WIDTH (STATE_W),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_state_buffer (
     .clk         (clk),
     .rst         (rst),
@@ -360,7 +360,7 @@ module grignan_bank
 
   grignan_write_buffer #(
     .WIDTH (RING_W),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_ring_buffer (
     .clk         (clk),
     .rst         (rst),
@@ -954,7 +954,7 @@ module grignan_bank
   logic        head_ready;
   logic        head_far;
   logic [23:0] head_due;
-  logic [23:0] head_early;
+  logic [4:0]  head_early;
   logic [23:0] park_ahead;
   logic        park_far;
   logic        park_request;
@@ -1044,7 +1044,7 @@ module grignan_bank
   assign head_ready = insert_count != '0 && !insert_fresh[insert_head];
   assign head_far   = insert_far[insert_head];
   assign park_ahead = head_due - now24;
-  assign head_early = head_due - 24'd256;
+  assign head_early = 5'((head_due[13:8] - 6'd1) >> 1);
   assign park_far   = !park_ahead[23] && park_ahead > PARK_LIMIT;
 
   assign ins_valid  = head_ready && !head_far;
@@ -1066,7 +1066,7 @@ module grignan_bank
       park <= park_request;
       if (park_request) begin
         park_word  <= ack_park ? decide_ack_word : insert_word[insert_head];
-        park_epoch <= ack_park ? now[13:9] : park_far ? now[13:9] + 5'd15 : head_early[13:9];
+        park_epoch <= ack_park ? now[13:9] : park_far ? now[13:9] + 5'd15 : head_early;
       end
     end
   end
@@ -1093,18 +1093,50 @@ module grignan_bank
   // ------------------------------------------------------------------------
   // release_ready is computed in the cycle before it is shown, for a read two
   // cycles later, and counts no drain or pop of this cycle so that it needs
-  // registers only. A state buffer at two entries or fewer absorbs the ACK
-  // writes of the cycles in which the release read blocks the drain.
-  logic       release_ready_next;
-  logic [2:0] ring_writers;
-  logic [3:0] insert_bound;
+  // registers only. Both write buffers hold two entries, which the rules
+  // below keep from overflowing.
+  //
+  // Ring buffer: every ring write follows its read by two cycles, and a read
+  // blocks the drain. A release is granted only when the entries held, the
+  // writes of the operations in stage 2, stage 1 and in this cycle's read,
+  // and its own write fit in two. A post read needs both buffers empty.
+  //
+  // State buffer: ACK writes come every other cycle at most, from the
+  // estimator at a fixed latency, so the writes of the next three cycles are
+  // known now. Take t as the decision cycle and x as the first cycle with two
+  // entries, a write and no drain. A cycle without a read drains, and only a
+  // granted release or an ACK read blocks it. If writes fall on release
+  // cycles, x holds a release granted at x - 2, so the count at x is at most
+  // the count at x - 2 plus its write, which the rule held to 2 less the
+  // write at x. If writes fall on ACK cycles, x - 1 must hold a release read
+  // granted at x - 3, and the count at x is at most the count at x - 3 plus
+  // the write at x - 2, which the rule held to 2 less the write at x. Either
+  // way the count at x is at most one, a contradiction. An exhaustive search
+  // over all arrivals for estimator latencies 4 to 8 finds no overflow.
+  logic                   release_ready_next;
+  logic [2:0]             ring_writers;
+  logic [3:0]             insert_bound;
+  logic [EST_LATENCY-2:0] ack_history;
+  logic [2:0]             state_writers;
 
-  assign ring_writers       = 3'(stage2_op != OP_NONE) + 3'(release_read || post_read) + 3'(stage2_load);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_history <= '0;
+    end else begin
+      ack_history <= {ack_history[EST_LATENCY-3:0], est_req_valid};
+    end
+  end
+
+  // writes entering now and in the next three cycles
+  assign state_writers      = 3'(state_wb_count) + 3'(state_push) + 3'(ack_history[EST_LATENCY-2])
+                            + 3'(ack_history[EST_LATENCY-3]) + 3'(ack_history[EST_LATENCY-4]);
+  assign ring_writers       = 3'(ring_wb_count) + 3'(stage2_op != OP_NONE)
+                            + 3'(release_read || post_read) + 3'(stage2_load);
   assign insert_bound       = 4'(insert_count) + claims + 4'(post_read)
                             + 4'(decide_ack && !decide_ack_claimed) + 4'(scan_valid);
   assign release_ready_next = core_ready && !ack_turn
-                           && state_wb_count + 3'(state_push) <= 3'd2
-                           && ring_wb_count + ring_writers < 3'd4
+                           && state_writers <= 3'd2
+                           && ring_writers < 3'd2
                            && insert_bound < 4'd4;
 
   always_ff @(posedge clk) begin

@@ -17,71 +17,78 @@ module grignan_outer_timer (
   input  logic       scan_take
 );
 
-  localparam int GROUP  = 16;
-  localparam int GROUPS = 256 / GROUP;
-
   logic [255:0] parked;
   logic [4:0]   epoch [256];
   logic [7:0]   pointer;
   logic [4:0]   epoch_age;
+  logic         due_here;
 
   // ------------------------------------------------------------------------
   // Scanner
   // ------------------------------------------------------------------------
   // An entry is due once now_epoch has reached its epoch. Parked epochs are
   // at most 15 ahead, so half the 5-bit circle separates early from due. This
-  // also releases an entry that a stalled scanner reaches late.
+  // also releases an entry that a stalled scanner reaches late. A take waits
+  // out a cycle with a park, so that every entry written in a cycle gets the
+  // same value.
   assign epoch_age  = now_epoch - epoch[pointer];
-  assign scan_valid = enable && parked[pointer] && epoch_age < 5'd16;
+  assign due_here   = parked[pointer] && epoch_age < 5'd16;
+  assign scan_valid = enable && due_here && !park;
   assign scan_word  = pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pointer <= '0;
-    end else if (enable && (!scan_valid || scan_take)) begin
+    end else if (enable && (!due_here || scan_take)) begin
       pointer <= pointer + 1'b1;
     end
   end
 
   // ------------------------------------------------------------------------
-  // Entries, gated in groups of 16
+  // Entries, each on its own gated clock
   // ------------------------------------------------------------------------
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic              group_enable;
-    logic              group_clock;
-    logic [GROUP-1:0]  group_parked;
-    logic [4:0]        group_epoch [GROUP];
+  logic [15:0] park_hit;
+  logic [15:0] park_row;
+  logic [15:0] park_column;
+  logic [15:0] take_row;
+  logic [15:0] take_column;
+  logic [4:0]  row_epoch [16];
 
-    assign group_enable = rst
-                        | (park && park_word[7:4] == 4'(g))
-                        | (scan_take && pointer[7:4] == 4'(g));
+  // Every row takes its own copy of the written value, which keeps each net
+  // at a fanout of 16 entries.
+  for (genvar k = 0; k < 16; k++) begin : g_decode
+    assign park_hit[k]    = park && park_word[7:4] == 4'(k);
+    assign row_epoch[k]   = park_hit[k] ? park_epoch : '0;
+    assign park_row[k]    = rst | park_hit[k];
+    assign park_column[k] = rst | park_word[3:0] == 4'(k);
+    assign take_row[k]    = scan_take && pointer[7:4] == 4'(k);
+    assign take_column[k] = pointer[3:0] == 4'(k);
+  end
+
+  for (genvar e = 0; e < 256; e++) begin : g_entry
+    logic       entry_clock;
+    logic       parked_q;
+    logic [4:0] epoch_q;
 
     grignan_clock_gate u_gate (
       .clk     (clk),
-      .enable  (group_enable),
+      .enable  ((park_row[e / 16] && park_column[e % 16]) || (take_row[e / 16] && take_column[e % 16])),
       .scan_en (scan_en),
-      .gclk    (group_clock)
+      .gclk    (entry_clock)
     );
 
-    for (genvar j = 0; j < GROUP; j++) begin : g_entry
-      localparam int ENTRY = g * GROUP + j;
-
-      always_ff @(posedge group_clock) begin
-        if (rst) begin
-          group_parked[j] <= 1'b0;
-          group_epoch[j]  <= '0;
-        end else if (park && park_word == 8'(ENTRY)) begin
-          group_parked[j] <= 1'b1;
-          group_epoch[j]  <= park_epoch;
-        end else if (scan_take && pointer == 8'(ENTRY)) begin
-          group_parked[j] <= 1'b0;
-        end
+    always_ff @(posedge entry_clock) begin
+      if (rst) begin
+        parked_q <= 1'b0;
+        epoch_q  <= '0;
+      end else begin
+        parked_q <= park_hit[e / 16];
+        epoch_q  <= row_epoch[e / 16];
       end
-
-      assign epoch[ENTRY] = group_epoch[j];
     end
 
-    assign parked[g * GROUP +: GROUP] = group_parked;
+    assign parked[e] = parked_q;
+    assign epoch[e]  = epoch_q;
   end
 
   // ------------------------------------------------------------------------
@@ -93,6 +100,8 @@ module grignan_outer_timer (
         else $error("outer timer entry %0d parked twice", park_word);
       assert (!(scan_take && !scan_valid))
         else $error("outer timer take without a due entry");
+      assert (!(park && scan_take))
+        else $error("outer timer park and take in one cycle");
     end
   end
 

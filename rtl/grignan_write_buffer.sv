@@ -95,6 +95,7 @@ module grignan_write_buffer #(
   // entry leaves in a read cycle, so the chosen one is still held then.
   logic [DEPTH-1:0] match;
   logic [DEPTH-1:0] match_next;
+  logic             hit;
 
   always_comb begin
     logic [PTR_W-1:0] index;
@@ -116,12 +117,14 @@ module grignan_write_buffer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       match <= '0;
+      hit   <= 1'b0;
     end else begin
       match <= match_next;
+      hit   <= |match_next;
     end
   end
 
-  assign lookup_hit = |match;
+  assign lookup_hit = hit;
 
   always_comb begin
     lookup_data = '0;

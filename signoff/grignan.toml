@@ -28,6 +28,22 @@ name = "bist"
 sdc  = ["constraints/grignan_bist.sdc"]
 
 # ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The kit's SRAM models OR a write into the old word; these models write.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
@@ -62,5 +78,5 @@ reason = "flops are swapped to SDFH and stitched into 16 chains after synthesis;
 # The feed points under each bump are in the generated include above.
 [power]
 workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

@@ -185,7 +185,6 @@ module bank_tb
     .ins_conn          (ins_conn),
     .ins_due           (ins_due),
     .ins_ready         (ins_ready),
-    .cal_base_time     (now[23:0] - 24'd3),
     .early_pop_event   (early_pop_event),
     .park_event        (park_event),
     .stale_ack_event   (stale_ack_event),
