@@ -45,7 +45,7 @@ endef
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RTL_FILES    := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad unit ci clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -108,6 +108,53 @@ check-floorplan-bad: $(DESIGN_DIR)/place.odb
 	    > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep '^FAIL' $(LOG_DIR)/check_floorplan_bad.log
+
+# ---------------------------------------------------------------------------
+# Unit benches and model self-test
+# ---------------------------------------------------------------------------
+UNIT_DIR  := $(BUILD)/unit
+VERILATE  := verilator --binary --timing -j $(NUM_CORES) --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+# A unit bench passes on its PASS line with no FAIL or error anywhere in its log
+define unit_run
+	$(1) > $(2) 2>&1 || true
+	@tail -1 $(2)
+	@grep -Eq '$(3)' $(2) && ! grep -Eq 'FAIL|%Error|[1-9][0-9]* failed' $(2)
+endef
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	$(PYTHON_EXE) model/test_model.py > $(UNIT_DIR)/model.log
+	$(VERILATE) --top-module estimator_tb -Mdir $(UNIT_DIR)/estimator rtl/grignan_pkg.sv rtl/grignan_recip_rom.sv \
+	    rtl/grignan_estimator.sv rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/unit/estimator_tb.sv \
+	    > $(UNIT_DIR)/estimator.build.log
+	$(call unit_run,$(UNIT_DIR)/estimator/Vestimator_tb,$(UNIT_DIR)/estimator.log,PASS)
+	$(VERILATE) --top-module calendar_tb -Mdir $(UNIT_DIR)/calendar rtl/grignan_pkg.sv rtl/grignan_slot_search.sv \
+	    rtl/grignan_calendar.sv rtl/grignan_release.sv rtl/grignan_desc_merge.sv tb/unit/stub/grignan_sram_slot.sv \
+	    rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/unit/calendar_tb.sv > $(UNIT_DIR)/calendar.build.log
+	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb,$(UNIT_DIR)/calendar.log,^PASS)
+	$(VERILATE) --top-module bank_tb -Mdir $(UNIT_DIR)/bank rtl/grignan_pkg.sv tb/unit/stub/grignan_sram_state.sv \
+	    tb/unit/stub/grignan_sram_ring.sv rtl/grignan_write_buffer.sv rtl/grignan_outer_timer.sv rtl/grignan_bank.sv \
+	    rtl/grignan_ack_ingress.sv rtl/grignan_req_ingress.sv rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	    tb/unit/bank_tb.sv > $(UNIT_DIR)/bank.build.log
+	$(call unit_run,$(UNIT_DIR)/bank/Vbank_tb,$(UNIT_DIR)/bank.log,^PASS)
+	$(VERILATE) --top-module infra_tb -Mdir $(UNIT_DIR)/infra rtl/grignan_pkg.sv rtl/grignan_sync.sv \
+	    rtl/grignan_reset_sync.sv rtl/grignan_time_base.sv rtl/grignan_axil.sv rtl/grignan_regs.sv \
+	    rtl/grignan_signature.sv rtl/grignan_bist.sv rtl/grignan_jtag_tap.sv rtl/grignan_sram_state.sv \
+	    rtl/grignan_sram_ring.sv rtl/grignan_sram_slot.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
+	    tb/models/fakeram_256x64.sv tb/unit/infra_tb.sv > $(UNIT_DIR)/infra.build.log
+	$(call unit_run,$(UNIT_DIR)/infra/Vinfra_tb +sram_fault=5:58:17:0,$(UNIT_DIR)/infra.log,passed. 0 failed)
+
+# ---------------------------------------------------------------------------
+# Continuous integration: function, placement, early sign-off, floorplan rules
+# ---------------------------------------------------------------------------
+ci:
+	signoff run signoff/grignan.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(MAKE) unit
+	$(MAKE) place
+	signoff run signoff/grignan.toml --early $(DESIGN_DIR)/place.odb --out $(BUILD)/signoff/early
+	$(MAKE) check-floorplan check-floorplan-bad
+	@echo "ci: 5 passed, 0 failed"
 
 clean:
 	rm -rf $(DESIGN_DIR)

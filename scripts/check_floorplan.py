@@ -201,6 +201,30 @@ def check_scan(block):
 
 
 # ---------------------------------------------------------------------------
+# Macro overlap and supplies
+# ---------------------------------------------------------------------------
+def check_overlap(block):
+    boxes = [(inst.getName(), inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            apart = (box.xMax() <= other_box.xMin() or other_box.xMax() <= box.xMin()
+                     or box.yMax() <= other_box.yMin() or other_box.yMax() <= box.yMin())
+            check(apart, f"macros: {name} overlaps {other}")
+
+
+def check_supplies(block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not loose, f"supplies: {len(loose)} supply pins off their net, first {loose[:3]}")
+
+
+# ---------------------------------------------------------------------------
 # Flow settings
 # ---------------------------------------------------------------------------
 def check_settings():
@@ -228,6 +252,8 @@ def main():
         check_notch(block, notch)
         check_pins(block, notch)
     check_macros(block)
+    check_overlap(block)
+    check_supplies(block)
     check_scan(block)
     check_settings()
 
