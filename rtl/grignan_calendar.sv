@@ -103,20 +103,27 @@ module grignan_calendar
   logic [ENGINES-1:0]             write_backward;
   logic [ENGINES-1:0]             write_occupied;
 
-  assign base_slot = base_time[9:0];
+  logic       next_whole_ring;
+  logic [9:0] skip_slot;
 
-  /* verilator lint_off PINCONNECTEMPTY */
+  assign base_slot = base_time[9:0];
+  assign skip_slot = whole_ring ? base_slot - 10'd1 : now_time[9:0];
+
   grignan_slot_search u_search (
-    .occupancy  (occupancy),
-    .base_slot  (base_slot),
-    .end_slot   (now_time[9:0]),
-    .whole_ring (whole_ring),
-    .found      (found),
-    .slot       (found_slot),
-    .wrapped    (found_wrapped),
-    .distance   ()
+    .clk             (clk),
+    .rst             (rst),
+    .occupancy       (occupancy),
+    .whole_ring      (whole_ring),
+    .next_whole_ring (next_whole_ring),
+    .hold            (frozen),
+    .skip_slot       (skip_slot),
+    .next_end_slot   (now_time[9:0] + 10'd1),
+    .base_slot       (base_slot),
+    .end_slot        (now_time[9:0]),
+    .found           (found),
+    .slot            (found_slot),
+    .wrapped         (found_wrapped)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // The base stands still while the read-ahead queue is full, so a frozen
   // base is known from registers and lets exposed requests in.
@@ -126,6 +133,10 @@ module grignan_calendar
   assign frozen = pending_count == 2'(PENDING);
   assign take   = found & ~frozen;
   assign lag    = now_time - base_time;
+
+  // The clamp is set one cycle late and only when the lag is certain to
+  // stay at 1,023 or more, so the search never reaches past now.
+  assign next_whole_ring = whole_ring ? lag >= TIME_W'(2 * SLOTS - 3) : lag >= TIME_W'(SLOTS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,13 +156,7 @@ module grignan_calendar
         end
       end
 
-      // The clamp is set one cycle late and only when the lag is certain to
-      // stay at 1,023 or more, so the search never reaches past now.
-      if (whole_ring) begin
-        whole_ring <= lag >= TIME_W'(2 * SLOTS - 3);
-      end else begin
-        whole_ring <= lag >= TIME_W'(SLOTS);
-      end
+      whole_ring <= next_whole_ring;
     end
   end
 
@@ -165,6 +170,16 @@ module grignan_calendar
   logic [9:0]                     ahead_slot;
   logic                           return_valid;
   logic [9:0]                     return_slot;
+
+  // Insertion writes held behind the read-ahead
+  logic [ENGINES-1:0]             ahead_port;
+  logic [ENGINES-1:0]             held_valid;
+  logic [ENGINES-1:0][9:0]        held_slot;
+  logic [ENGINES-1:0][SLOT_W-1:0] held_word;
+  logic [ENGINES-1:0]             held_taken;
+  logic [ENGINES-1:0]             held_write;
+  logic [ENGINES-1:0]             held_forward;
+  logic [ENGINES-1:0][9:0]        held_distance;
 
   // Pop buffer, oldest word first
   logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0]             word_valid;
@@ -544,19 +559,10 @@ module grignan_calendar
   // Held writes
   // ========================================================================
   // The read-ahead owns its SRAM port outright. An insertion write that meets
-  // it is held here and written in the next cycle the port is free. Once its
-  // slot has been taken by the search, the held word is never written; the
-  // read-ahead of that slot takes it instead, which keeps the slot closed to
-  // writes from the cycle after the take.
-  logic [ENGINES-1:0]             ahead_port;
-  logic [ENGINES-1:0]             held_valid;
-  logic [ENGINES-1:0][9:0]        held_slot;
-  logic [ENGINES-1:0][SLOT_W-1:0] held_word;
-  logic [ENGINES-1:0]             held_taken;
-  logic [ENGINES-1:0]             held_write;
-  logic [ENGINES-1:0]             held_forward;
-  logic [ENGINES-1:0][9:0]        held_distance;
-
+  // it is held here and written in the next cycle the port is free. A held
+  // word whose slot the search has taken is never written. The read-ahead of
+  // that slot takes the word from this register instead, so no slot is
+  // written after the cycle of its take.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       ahead_port[e]    = ahead_issue & (ahead_slot[1:0] == 2'(e));

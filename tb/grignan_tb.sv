@@ -185,6 +185,9 @@ module grignan_tb;
   int           ack_double_percent = 0;
   int           ack_late_delay = 300;
   int           last_ack_bank = 0;
+  int           ack_spacing = 1;
+  int           source_bank = -1;
+  longint       last_ack_shown = NEVER;
   longint       ack_ready_low_cycles = 0;
 
   // Post source
@@ -207,6 +210,12 @@ module grignan_tb;
   bit           desc_held = 1'b0;
   logic [127:0] desc_held_data;
 
+  // Descriptors of one watched connection
+  int          watch_conn = -1;
+  longint      watch_cycle [$];
+  logic [19:0] watch_gap [$];
+  bit          watch_written [$];
+
   // Lost-wakeup check
   bit  wake_check = 1'b1;
   int  wake_slack = 1200;
@@ -215,6 +224,16 @@ module grignan_tb;
   bit     window_open = 1'b0;
   longint window_acks = 0;
   longint window_descs = 0;
+  longint window_stale = 0;
+  longint window_desc_idle = 0;
+  longint window_ack_closed = 0;
+  longint window_req_closed = 0;
+  int     fast_below = 0;
+  int     overdue_below = 0;
+  longint window_idle_overdue = 0;
+  longint first_idle_overdue = -1;
+  longint window_fast = 0;
+  longint window_fast_gap = 0;
 
   // Lite domain
   typedef enum int {LITE_RUN, LITE_RESET} lite_phase_t;
@@ -377,6 +396,9 @@ module grignan_tb;
     end
     if (stale) begin
       stale_acks++;
+      if (window_open) begin
+        window_stale++;
+      end
     end
     ack_accepted++;
     if (window_open) begin
@@ -628,6 +650,16 @@ module grignan_tb;
     desc_accepted++;
     if (window_open) begin
       window_descs++;
+      if (conn < fast_below) begin
+        window_fast++;
+        window_fast_gap += gap_cycles(gap);
+      end
+    end
+
+    if (conn == watch_conn) begin
+      watch_cycle.push_back(cycle);
+      watch_gap.push_back(gap);
+      watch_written.push_back(written);
     end
 
     // Acknowledgement after the round trip
@@ -649,6 +681,25 @@ module grignan_tb;
         end
       end
     end
+  endfunction
+
+  // Connections below a number with data, an open window and a gap passed 16 cycles ago
+  function automatic int count_overdue(int limit);
+    int          count;
+    logic [15:0] inflight;
+    int          window;
+    count = 0;
+    for (int c = 0; c < limit; c++) begin
+      if (has_desc[c] && posted_bytes[c] > sent_bytes[c]
+          && cycle - last_desc_cycle[c] > gap_cycles(last_gap[c]) + 16) begin
+        inflight = 16'(next_seq[c]) - state_ack_seq(ack_last(c).state);
+        window   = state_cwnd(ack_last(c).state) == 0 ? 1 : int'(state_cwnd(ack_last(c).state));
+        if (inflight == 0 || int'(inflight) < window) begin
+          count++;
+        end
+      end
+    end
+    return count;
   endfunction
 
   // Data and an open window, but no descriptor within the bound
@@ -725,7 +776,7 @@ module grignan_tb;
       last_ack_bank = int'(data[1:0]);
       return 1'b1;
     end
-    if (!ack_auto || ack_hold) begin
+    if (!ack_auto || ack_hold || cycle - last_ack_shown < longint'(ack_spacing)) begin
       return 1'b0;
     end
     choice = -1;
@@ -752,7 +803,8 @@ module grignan_tb;
     if (ack_fill_duplicates && active_list.size() > 0) begin
       for (int attempt = 0; attempt < 8; attempt++) begin
         conn = active_list[$urandom_range(active_list.size() - 1)];
-        if (ack_rotate ? conn % 4 == (last_ack_bank + 1) % 4 : !(ack_interleave && conn % 4 == last_ack_bank)) begin
+        if ((ack_rotate ? conn % 4 == (last_ack_bank + 1) % 4 : !(ack_interleave && conn % 4 == last_ack_bank))
+            && (source_bank < 0 || conn % 4 == source_bank)) begin
           data          = {reserved_bits(), state_ack_seq(ack_last(conn).state), 10'(conn)};
           last_ack_bank = conn % 4;
           return 1'b1;
@@ -772,7 +824,13 @@ module grignan_tb;
     if (!post_auto || active_list.size() == 0 || $urandom_range(99) >= post_auto_percent) begin
       return 1'b0;
     end
-    conn  = active_list[$urandom_range(active_list.size() - 1)];
+    conn = active_list[$urandom_range(active_list.size() - 1)];
+    for (int attempt = 0; attempt < 8 && source_bank >= 0 && conn % 4 != source_bank; attempt++) begin
+      conn = active_list[$urandom_range(active_list.size() - 1)];
+    end
+    if (source_bank >= 0 && conn % 4 != source_bank) begin
+      return 1'b0;
+    end
     bytes = int'($urandom_range(post_auto_max, post_auto_min));
     if (posted_bytes[conn] - sent_bytes[conn] + longint'(bytes) >= post_auto_cap) begin
       return 1'b0;
@@ -859,6 +917,17 @@ module grignan_tb;
       if (!s_ack_tready) begin
         ack_ready_low_cycles++;
       end
+      if (window_open && !m_desc_tvalid && overdue_below > 0 && count_overdue(overdue_below) > 0) begin
+        window_idle_overdue++;
+        if (first_idle_overdue < 0) begin
+          first_idle_overdue = cycle;
+        end
+      end
+      if (window_open) begin
+        window_desc_idle  += longint'(!m_desc_tvalid);
+        window_ack_closed += longint'(!s_ack_tready);
+        window_req_closed += longint'(!s_req_tready);
+      end
     end
 
     // Descriptor port
@@ -890,8 +959,9 @@ module grignan_tb;
     if (core_phase == CORE_RUN) begin
       if (!(s_ack_tvalid && !s_ack_tready)) begin
         if (ack_next(next_data)) begin
-          s_ack_tvalid <= 1'b1;
-          s_ack_tdata  <= next_data;
+          s_ack_tvalid   <= 1'b1;
+          s_ack_tdata    <= next_data;
+          last_ack_shown  = cycle;
         end else begin
           s_ack_tvalid <= 1'b0;
         end
@@ -1334,42 +1404,70 @@ module grignan_tb;
   // Power virus and throughput
   task automatic run_workload();
     longint window_from;
+    longint window_cycles;
     real    start_ns;
     real    end_ns;
     logic [31:0] value;
     initial_reset(16, 8, 16);
-    ack_auto            = 1'b1;
-    ack_interleave      = 1'b1;
-    ack_rotate          = 1'b1;
-    ack_fill_duplicates = 1'b1;
-    wake_slack          = 12000;
-    for (int c = 0; c < CONNECTIONS; c++) begin
-      set_rtt(c, 64);
-      post(c, 12 * 1024 + int'($urandom_range(1023)));
+
+    // Gain of one keeps the gap at the round trip, so each connection asks for one segment in about
+    // 900 cycles and the 1,024 together ask for slightly more than one release per cycle.
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd64);
     end
-    post_auto     = 1'b1;
-    post_auto_min = 256;
-    post_auto_max = 4096;
-    post_auto_cap = 32768;
+    configure(ADDR_INIT_GAP, 32'h40380);
+    configure(ADDR_INIT_CWND, 32'd64);
+    ack_auto       = 1'b1;
+    ack_interleave = 1'b1;
+    wake_slack     = 3000;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      set_rtt(c, 896);
+    end
+
+    // Connections join one every two cycles, so that their first sends are already spread
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      post(c, 12 * 1024 + int'($urandom_range(1023)));
+      repeat (2) @(posedge clk);
+    end
+    post_auto         = 1'b1;
+    post_auto_percent = 25;
+    post_auto_min     = 3072;
+    post_auto_max     = 5120;
+    post_auto_cap     = 16384;
     while (post_manual.size() > 0) begin
       @(posedge clk);
     end
-    repeat (1500) @(posedge clk);
+    repeat (4000) @(posedge clk);
 
     // Steady window
     @(negedge clk);
-    window_open  = 1'b1;
-    window_from  = cycle;
-    window_acks  = 0;
-    window_descs = 0;
-    start_ns     = $realtime + period_ns / 2.0;
+    window_open         = 1'b1;
+    window_from         = cycle;
+    window_acks         = 0;
+    window_descs        = 0;
+    window_stale        = 0;
+    window_desc_idle    = 0;
+    window_ack_closed   = 0;
+    window_req_closed   = 0;
+    window_idle_overdue = 0;
+    first_idle_overdue  = -1;
+    overdue_below       = CONNECTIONS;
+    start_ns            = $realtime + period_ns / 2.0;
     repeat (4096) begin
       @(negedge clk);
     end
-    window_open = 1'b0;
-    end_ns      = $realtime + period_ns / 2.0;
-    $display("FIGURE ack_per_kcycle %0d", window_acks * 1000 / (cycle - window_from));
-    $display("FIGURE release_per_kcycle %0d", window_descs * 1000 / (cycle - window_from));
+    window_open   = 1'b0;
+    overdue_below = 0;
+    window_cycles = cycle - window_from;
+    end_ns        = $realtime + period_ns / 2.0;
+    $display("window: %0d cycles, %0d ACKs of which %0d duplicate, %0d descriptors", window_cycles, window_acks,
+             window_stale, window_descs);
+    $display("window: m_desc_tvalid low %0d, s_ack_tready low %0d, s_req_tready low %0d cycles", window_desc_idle,
+             window_ack_closed, window_req_closed);
+    $display("window: m_desc_tvalid low with a connection overdue in %0d cycles, first at now %0d",
+             window_idle_overdue, first_idle_overdue < 0 ? -1 : first_idle_overdue - anchor);
+    $display("FIGURE ack_per_kcycle %0d", window_acks * 1000 / window_cycles);
+    $display("FIGURE release_per_kcycle %0d", window_descs * 1000 / window_cycles);
     $display("FIGURE window_start_ns %0.3f", start_ns);
     $display("FIGURE window_end_ns %0.3f", end_ns);
 
@@ -1379,6 +1477,10 @@ module grignan_tb;
     check_counters(1'b0);
     axil_read(ADDR_DEFER, value);
     $display("deferrals %0d", value);
+    axil_read(ADDR_EARLY_POP, value);
+    $display("early pops %0d", value);
+    axil_read(ADDR_PARK, value);
+    $display("parked %0d", value);
   endtask
 
   // Core reset alone
@@ -1640,6 +1742,60 @@ module grignan_tb;
     check_counters(1'b1);
   endtask
 
+  // Posts in every free cycle of a bank must not keep its write buffers from draining, so every
+  // ACK at one in two cycles still takes effect and no post is lost
+  task automatic busy_bank_phase();
+    longint acks_before;
+    longint stale_before;
+    longint posts_before;
+    longint descs_before;
+    longint low_before;
+    longint acks;
+    longint fresh;
+    longint posts;
+    int     waited;
+    for (int i = 0; i < 32; i++) begin
+      set_rtt(4 * i, 24 + i);
+      post(4 * i, 65536);
+    end
+    waited = 0;
+    while ((post_manual.size() > 0 || s_req_tvalid) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Posts may wait for the whole phase, since they read only when both write buffers are empty
+    ack_spacing         = 2;
+    source_bank         = 0;
+    ack_fill_duplicates = 1'b1;
+    post_auto           = 1'b1;
+    post_auto_percent   = 100;
+    post_auto_min       = 1;
+    post_auto_max       = 200;
+    post_auto_cap       = 262144;
+    wake_slack          = 4000;
+
+    // Flood
+    acks_before  = ack_accepted;
+    stale_before = stale_acks;
+    posts_before = post_accepted;
+    descs_before = desc_accepted;
+    low_before   = ack_ready_low_cycles;
+    repeat (4000) @(posedge clk);
+    acks  = ack_accepted - acks_before;
+    fresh = acks - (stale_acks - stale_before);
+    posts = post_accepted - posts_before;
+    $display("busy bank: %0d ACKs (%0d new data), %0d posts, %0d descriptors in 4000 cycles, s_ack_tready low %0d",
+             acks, fresh, posts, desc_accepted - descs_before, ack_ready_low_cycles - low_before);
+    if (acks < 1900) begin
+      fail($sformatf("busy bank: %0d ACKs in 4000 cycles, expected one in two cycles", acks));
+    end
+    ack_spacing = 1;
+    source_bank = -1;
+    drain(40000);
+    check_counters(1'b1);
+  endtask
+
   // ACKs all to one bank
   task automatic run_unspread();
     initial_reset(16, 8, 16);
@@ -1662,6 +1818,7 @@ module grignan_tb;
     end
     drain(20000);
     check_counters(1'b1);
+    busy_bank_phase();
   endtask
 
   // Descriptor port held for more than a calendar turn
@@ -1728,6 +1885,86 @@ module grignan_tb;
     check_counters(1'b1);
     axil_read(ADDR_PARK, value);
     $display("parked %0d", value);
+
+    core_reset(4);
+    wait_core_ready();
+    mixed_gap_phase();
+  endtask
+
+  // Slow connections popped early at every pass of the horizon would use up the release bandwidth
+  // of fast ones. The gain of 1/4 turns round trips of about 28 and 5,000 cycles into gaps of about
+  // 111 and 20,000 cycles.
+  task automatic mixed_gap_phase();
+    longint window_from;
+    longint window_cycles;
+    longint slow_descs;
+    logic [31:0] parks_before;
+    logic [31:0] early_before;
+    logic [31:0] parks;
+    logic [31:0] early;
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd255);
+    end
+    ack_auto   = 1'b1;
+    wake_slack = 1500;
+    fast_below = 100;
+    for (int c = 0; c < fast_below; c++) begin
+      set_rtt(c, 24);
+      post(c, 400000);
+    end
+    for (int c = fast_below; c < 1000; c++) begin
+      set_rtt(c, 5000);
+    end
+
+    // Slow connections start spread over one of their gaps
+    fork
+      for (int c = fast_below; c < 1000; c++) begin
+        post(c, 4096);
+        repeat (22) @(posedge clk);
+      end
+    join_none
+    repeat (12000) @(posedge clk);
+    axil_read(ADDR_PARK, parks_before);
+    axil_read(ADDR_EARLY_POP, early_before);
+
+    // Window
+    @(negedge clk);
+    window_open         = 1'b1;
+    window_from         = cycle;
+    window_descs        = 0;
+    window_fast         = 0;
+    window_fast_gap     = 0;
+    window_desc_idle    = 0;
+    window_ack_closed   = 0;
+    window_idle_overdue = 0;
+    first_idle_overdue  = -1;
+    overdue_below       = fast_below;
+    repeat (20000) @(negedge clk);
+    overdue_below = 0;
+    window_open   = 1'b0;
+    window_cycles = cycle - window_from;
+    slow_descs    = window_descs - window_fast;
+    axil_read(ADDR_PARK, parks);
+    axil_read(ADDR_EARLY_POP, early);
+    $display("mixed gaps: %0d fast descriptors in %0d cycles, %0d per kcycle against 901, mean gap %0d", window_fast,
+             window_cycles, window_fast * 1000 / window_cycles, window_fast_gap / (window_fast > 0 ? window_fast : 1));
+    $display("mixed gaps: %0d slow descriptors, %0d parks and %0d early pops in the window", slow_descs,
+             parks - parks_before, early - early_before);
+    $display("mixed gaps: m_desc_tvalid low in %0d cycles, %0d with a fast connection overdue, first at now %0d",
+             window_desc_idle, window_idle_overdue, first_idle_overdue < 0 ? -1 : first_idle_overdue - anchor);
+    $display("mixed gaps: s_ack_tready low in %0d cycles", window_ack_closed);
+    if (window_fast * 111 < 90 * window_cycles) begin
+      fail($sformatf("fast connections sent %0d descriptors in %0d cycles, below 90%% of 100 per 111 cycles",
+                     window_fast, window_cycles));
+    end
+    if (slow_descs < 600) begin
+      fail($sformatf("slow connections sent only %0d descriptors in the window", slow_descs));
+    end
+    fast_below = 0;
+    ack_auto   = 1'b0;
+    stop_sources();
+    check_counters(1'b0);
   endtask
 
   // Smallest window gain with lost ACKs
@@ -2024,6 +2261,126 @@ module grignan_tb;
     check_counters(1'b1);
   endtask
 
+  // A parked connection that is popped early must not be sent before its gap has passed, and a
+  // release that finds every record slot live still sends
+  task automatic parked_window_phase();
+    int          conn;
+    int          waited;
+    int          inflight;
+    int          gain;
+    int          live;
+    int          unrecorded;
+    longint      previous;
+    longint      spacing;
+    longint      gap;
+    longint      latest;
+    logic [31:0] parks_before;
+    logic [31:0] early_before;
+    logic [31:0] parks;
+    logic [31:0] early;
+    conn = 5;
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    configure(ADDR_MSS, 32'd64);
+    configure(ADDR_CWND_GAIN, 32'd255);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd16);
+    end
+    ack_auto   = 1'b1;
+    wake_slack = 1500;
+    set_rtt(conn, 200);
+    post(conn, 200000);
+
+    // Window opened on a short round trip, then filled with the ACKs held
+    waited = 0;
+    do begin
+      repeat (10) @(posedge clk);
+      waited += 10;
+      inflight = int'(16'(next_seq[conn]) - state_ack_seq(ack_last(conn).state));
+    end while (inflight < 20 && waited < 8000);
+    ack_hold = 1'b1;
+    waited   = 0;
+    do begin
+      repeat (100) @(posedge clk);
+      waited += 100;
+    end while ((waited < 600 || cycle - last_desc_cycle[conn] < 300) && waited < 8000);
+    inflight = int'(16'(next_seq[conn]) - state_ack_seq(ack_last(conn).state));
+    live     = 0;
+    for (int i = 0; i < 4; i++) begin
+      live += int'(record_live(records[conn][i], state_ack_seq(ack_last(conn).state), 16'(next_seq[conn])));
+    end
+    if (inflight < 20 || live != 4) begin
+      fail($sformatf("parked window: %0d in flight with %0d live records, expected 20 or more with 4", inflight,
+                     live));
+    end
+
+    // The rate was measured in one-cycle ticks, so a 256-cycle tick stretches the next gap 256 times.
+    // The gain then brings it near 5,000 cycles. The gap field counts sixteenths of a cycle.
+    gap  = longint'(last_gap[conn][15:0]) << last_gap[conn][19:16];
+    gain = int'(5000 / (gap < 1 ? 1 : gap));
+    gain = gain < 1 ? 1 : gain > 255 ? 255 : gain;
+    configure(ADDR_TICK_SHIFT, 32'd8);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'(gain));
+    end
+    axil_read(ADDR_PARK, parks_before);
+    axil_read(ADDR_EARLY_POP, early_before);
+
+    // The oldest segment is acknowledged after each send, which keeps the window full. The
+    // records belong to newer segments, so these ACKs take no sample and only apply the new gap.
+    previous = last_desc_cycle[conn];
+    watch_cycle.delete();
+    watch_gap.delete();
+    watch_written.delete();
+    watch_conn = conn;
+    waited     = 0;
+    for (int sends = 0; sends < 5 && waited < 40000; sends++) begin
+      ack_manual.push_back({reserved_bits(), state_ack_seq(ack_last(conn).state) + 16'd1, 10'(conn)});
+      while (watch_cycle.size() <= sends && waited < 40000) begin
+        repeat (10) @(posedge clk);
+        waited += 10;
+      end
+    end
+    watch_conn = -1;
+
+    // Spacing against the rounded gap. Whether a record was written is checked against the slot on
+    // every descriptor, so here only a send without one must have occurred.
+    latest     = 0;
+    unrecorded = 0;
+    foreach (watch_cycle[i]) begin
+      gap     = gap_cycles(watch_gap[i]);
+      spacing = watch_cycle[i] - previous;
+      if (gap <= 960) begin
+        fail($sformatf("parked window: gap %05h is %0d cycles, not beyond the horizon", watch_gap[i], gap));
+      end
+      if (spacing < gap) begin
+        fail($sformatf("parked window: conn %0d sent %0d cycles after its previous segment, gap %0d", conn, spacing,
+                       gap));
+      end
+      if (spacing - gap > latest) begin
+        latest = spacing - gap;
+      end
+      unrecorded += int'(!watch_written[i]);
+      previous    = watch_cycle[i];
+    end
+    axil_read(ADDR_PARK, parks);
+    axil_read(ADDR_EARLY_POP, early);
+    $display("parked window: %0d in flight, %0d sends at gap %0d, %0d without a record, at most %0d cycles late",
+             inflight, watch_cycle.size(), watch_cycle.size() > 0 ? gap_cycles(watch_gap[0]) : 0, unrecorded, latest);
+    $display("parked window: %0d parks, %0d early pops", parks - parks_before, early - early_before);
+    if (unrecorded == 0) begin
+      fail("parked window: no send found every record slot live");
+    end
+    if (watch_cycle.size() < 5) begin
+      fail($sformatf("parked window: %0d sends in %0d cycles, expected 5", watch_cycle.size(), waited));
+    end
+    if (parks - parks_before < 32'(watch_cycle.size())) begin
+      fail("parked window: the connection was not parked before each send");
+    end
+    ack_auto = 1'b0;
+    stop_sources();
+    check_counters(1'b0);
+  endtask
+
   task automatic run_pacing();
     check_estimator_vectors();
     initial_reset(16, 8, 16);
@@ -2040,6 +2397,10 @@ module grignan_tb;
     configure(ADDR_CWND_GAIN, 32'd200);
     configure(ADDR_MSS, 32'd700);
     pacing_phase();
+
+    core_reset(4);
+    wait_core_ready();
+    parked_window_phase();
   endtask
 
   // ---------------------------------------------------------------------------

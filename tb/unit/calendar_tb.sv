@@ -137,6 +137,7 @@ module calendar_tb;
   int unsigned reinsert_gap;
   int unsigned reinsert_delay;
   bit          every_cycle_ready;
+  bit          banks_held;
   int unsigned held_writes;
   int unsigned forwards;
   int unsigned pop_cycles[$];
@@ -144,7 +145,7 @@ module calendar_tb;
   // Bank b reads on cycles with now[0] != b[1], so it is ready the cycle before
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      release_ready[b] = !rst && (now[0] == b[1] || every_cycle_ready);
+      release_ready[b] = !rst && !banks_held && (now[0] == b[1] || every_cycle_ready);
     end
   end
 
@@ -348,6 +349,7 @@ module calendar_tb;
     reinsert_gap  = 0;
     reinsert_delay = 0;
     every_cycle_ready = 1'b0;
+    banks_held    = 1'b0;
     held_writes   = 0;
     forwards      = 0;
     m_desc_tready = 1'b1;
@@ -501,19 +503,22 @@ module calendar_tb;
 
       delay             = run % 4;
       every_cycle_ready = run >= 4;
-      phase             = $sformatf("line rate, delay %0d%s", delay, every_cycle_ready ? ", banks always ready" : "");
+      phase             = $sformatf("line rate, delay %0d", delay);
+      if (every_cycle_ready) begin
+        phase = {phase, ", banks always ready"};
+      end
       reset_order();
       reinsert          = 1'b1;
       reinsert_from_due = 1'b1;
       reinsert_gap      = 512;
       reinsert_delay    = delay;
       held_before       = held_writes;
-      due = now + 300;
+
+      // Filled slowly, so that no insertion backlog hides the delay
+      due = now + 700;
       for (int i = 0; i < 512; i++) begin
         insert(i, due + i, 1'b1, 1'b0);
-        if (i % 2 == 1) begin
-          @(negedge clk);
-        end
+        @(negedge clk);
       end
       wait (now == due + 600);
       pop_cycles.delete();
@@ -530,6 +535,64 @@ module calendar_tb;
       wait_drained("line rate", 3000);
       every_cycle_ready = 1'b0;
     end
+    // Held write taken before it is written: five slots four apart on one
+    // SRAM, popped slowly, so that the last two wait for the read-ahead. A
+    // late insertion four slots further on meets their read-aheads in two
+    // successive cycles and is taken by the search in between.
+    every_cycle_ready = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      int unsigned first_slot;
+      int unsigned last_slot;
+      int unsigned lead;
+      int unsigned late_conn;
+      int unsigned forwards_before;
+
+      reset_order();
+      lead            = 2 + trial % 4;
+      forwards_before = forwards;
+      first_slot      = (now + 40) & ~32'd3;
+      first_slot      = first_slot + trial / 4;
+      last_slot       = first_slot + 16;
+      late_conn       = 700 + trial;
+      for (int i = 0; i < 5; i++) begin
+        insert(640 + 8 * trial + i, first_slot + 4 * i, 1'b1, 1'b0);
+      end
+
+      // Stall the pops until the last two slots are taken
+      wait (now == first_slot - 2);
+      @(negedge clk);
+      banks_held = 1'b1;
+      wait (now == last_slot + 4);
+      @(negedge clk);
+      while ((now + lead) % 4 != (last_slot + 4) % 4) begin
+        @(negedge clk);
+      end
+      insert(late_conn, now + lead, 1'b1, 1'b0);
+
+      // Pops resume the cycle after its insertion read
+      for (int wait_cycles = 0; wait_cycles < 20; wait_cycles++) begin
+        bit started;
+
+        started = 1'b0;
+        for (int e = 0; e < 4; e++) begin
+          started = started | (u_calendar.engine_start[e] && int'(u_calendar.start_conn[e]) == late_conn);
+        end
+        @(negedge clk);
+        if (started) begin
+          break;
+        end
+      end
+      banks_held = 1'b0;
+      wait_drained("held write taken", 400);
+      $display("tb: held write taken, trial %0d: %0d read-aheads served from a held write",
+               trial, forwards - forwards_before);
+    end
+    every_cycle_ready = 1'b0;
+    if (forwards == 0) begin
+      $display("ERROR tb: held write taken: no read-ahead was served from a held write");
+      errors++;
+    end
+
     if (held_writes == 0) begin
       $display("ERROR tb: line rate: no insertion write ever met the read-ahead");
       errors++;
