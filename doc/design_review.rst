@@ -69,20 +69,20 @@ table.
      - signoff ``ir`` at the virus workload, first placed power estimate
    * - S1. An insertion read a slot word, the search then took the slot for read-ahead, and the insertion's write-back was never popped, so the connection was lost.
      - serious
-     - A slot is closed to insertions once the search takes it, and an insertion that read before never writes after. It is retried past the calendar base.
+     - A slot is closed to insertions once the search takes it. Insertion targets are no earlier than two cycles ahead, a slot being written counts as occupied for the search, and a write held back by a read-ahead of its slot goes to that read-ahead, so nothing is retried.
      - ``calendar_tb``, ``collide`` with the lost-wakeup scoreboard
    * - S2. No due time was stored, so a parked connection popped early was sent before its gap had passed.
      - serious
      - A release-owned last send time in the ring header is used by every due test. A release with no free record slot sends without writing a record.
-     - ``pacing``, ``bank_tb``
+     - ``pacing``, ``stall``, ``bank_tb``
    * - S3. A slow connection was popped early at every pass of the horizon, which used up release bandwidth.
      - serious
-     - An outer timer entry per connection with a coarse 5-bit epoch inserts the connection once within the horizon.
-     - ``pacing`` with ``EARLY_POP_COUNT`` and ``PARK_COUNT``, ``bank_tb``
+     - An outer timer entry per connection with a coarse 5-bit epoch, taken from the due time less 256 cycles, inserts the connection once within the horizon.
+     - ``pacing`` with ``EARLY_POP_COUNT`` and ``PARK_COUNT``, ``stall``, ``bank_tb``
    * - S4. Post reads in every free cycle kept the write buffers from draining until a write was dropped.
      - serious
      - Posts read only in free cycles in which both write buffers of the bank are empty.
-     - ``bank_tb``, no-dropped-write assertion in ``workload``
+     - ``bank_tb``, ``unspread``, no-dropped-write assertion in ``workload``
    * - S5. A stuck cell fails in two read elements, and a signature over the whole run located a wrong cycle.
      - minor, diagnosis only
      - A signature per read element, cleared at each element start, the first failing element captured, and a sticky fail flag.

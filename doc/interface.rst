@@ -16,7 +16,7 @@ Grignan-PTS specification.
 1 Ports
 ------------------------------------------------------------------------------
 
-The top module is ``grignan #(parameter int ESTIMATORS = 4)``. Its ports are
+The top module is ``grignan #(parameter int ESTIMATORS = 2)``. Its ports are
 listed in the following tables. The outside delay applies to inputs and outputs
 alike in the ``func`` and ``bist`` modes. In the ``shift`` mode every port has
 3,000 ps, 30% of the 10 ns period.
@@ -111,8 +111,8 @@ contiguous byte offsets. The release decision of a send, the cycle whose ``now``
 is kept as the connection's last send time, is never earlier than the previous
 send's decision plus the gap in force. The gap in force is the one in the later
 descriptor, rounded to the nearest whole cycle, half up, and saturated at
-2^23 - 1 cycles. A
-descriptor leaves no later than 6 cycles after its slot pop while
+2^23 - 1 cycles. A connection idle for close to a multiple of 2^24 cycles can
+be held for at most one gap beyond that. A descriptor leaves no later than 6 cycles after its slot pop while
 ``m_desc_tready`` is high. While ``m_desc_tready`` is low, descriptors wait and
 no descriptor is lost.
 
@@ -158,7 +158,8 @@ Bits         Field
 ==============
 
 A descriptor on ``m_desc_tdata`` has the fields in the following table. Values
-"as read" are those that the release read from the connection's words.
+"as read" are the raw values that the release read from the connection's words,
+so a ``cwnd`` of 0 is sent as 0 and a ``round`` of 3 as 3.
 
 ===========  ==========================================================
 Bits         Field
@@ -166,7 +167,7 @@ Bits         Field
 [9:0]        connection
 [25:10]      segment sequence, ``next_seq`` before the send
 [49:26]      byte offset, ``bytes_sent`` before the send
-[63:50]      length in bytes, 1 to ``MSS``
+[63:50]      length in bytes, 1 to ``MSS`` (an ``MSS`` of 0 counts as 1)
 [80:64]      send tick, ``tick_now[16:0]`` at the release decision
 [91:81]      segments in flight before this one, ``next_seq - ack_seq``
              as read
@@ -194,21 +195,23 @@ Reset              Minimum length       Seen at the ports
                                         256-cycle SRAM sweep. A descriptor
                                         offered when the reset takes hold is
                                         withdrawn. ``awready``, ``wready`` and
-                                        ``arready`` stay low until the sweep
-                                        ends. The TAP returns to
-                                        Test-Logic-Reset.
+                                        ``arready`` fall up to 3 cycles after
+                                        the core reset takes hold and stay low
+                                        until the sweep ends. The TAP returns
+                                        to Test-Logic-Reset.
 ``lite_rst_n``     4 ``lite_clk``       every ``s_axil`` ready and valid output
-                   cycles               is low while the synchronized reset is
-                                        asserted
+                   cycles               is low from the second ``lite_clk``
+                                        edge after ``lite_rst_n`` falls until
+                                        the synchronized reset ends
 ``jtag_trst_n``    4 ``clk`` cycles     the TAP goes to Test-Logic-Reset with
                                         IDCODE selected, and a BIST run is
                                         aborted
 =================  ===================  ==========================================
 
-After ``rst_n`` is released, ``s_ack_tready`` and ``s_req_tready`` stay low for
-at least 256 cycles and can rise no later than 260 cycles after ``rst_n`` is
-first sampled high. They are first high in the cycle in which ``now`` is 256.
-``STATUS`` bit 0 shows the same condition. Everything that the core held before
+After ``rst_n`` is released, ``s_ack_tready`` and ``s_req_tready`` are first
+high in the cycle in which ``now`` is 257. That cycle starts at the 258th rising
+edge of ``clk`` after the edge at which ``rst_n`` is first sampled high.
+``STATUS`` bit 0 shows core ready one cycle earlier, from ``now`` = 256. Everything that the core held before
 the reset is lost, including ACKs and posts accepted in the cycles before it
 took hold. The configuration returns to its reset values and every counter to
 zero.
@@ -247,7 +250,7 @@ Address        Name                  Access  Reset         Bits
 0x104          ``POST_COUNT``        RO      0             posts accepted
 0x108          ``DESC_COUNT``        RO      0             descriptors sent
 0x10C          ``EARLY_POP_COUNT``   RO      0             pops that were not due
-0x110          ``DEFER_COUNT``       RO      0             insertions deferred from a full slot
+0x110          ``DEFER_COUNT``       RO      0             deferrals from a full slot
 0x114          ``PARK_COUNT``        RO      0             connections parked in the outer timer
 0x118          ``STALE_ACK_COUNT``   RO      0             ACKs that acknowledged nothing new
 =============  ====================  ======  ============  =====================================
@@ -261,7 +264,9 @@ writes. Every response is OKAY.
 The configuration registers live in the core domain. A write is carried to the
 core by a one-cycle transfer, and a read samples a core-domain read register.
 ``awready``, ``wready`` and ``arready`` are low while ``lite_rst_n`` is asserted
-and while the core is in reset or sweeping.
+and while the core is in reset or sweeping. ``DEFER_COUNT`` adds up the
+deferrals of the four insertion engines, so an insertion deferred twice counts
+twice.
 
 ``TICK_SHIFT`` sets the tick to 2^TICK_SHIFT cycles. A change while records are
 in flight mixes tick lengths in the RTT samples that follow. It is made only
@@ -272,11 +277,13 @@ after a core reset or while the connections are idle.
 ------------------------------------------------------------------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0001. It has no boundary-scan register. ``jtag_tck`` must be at most 1/8 of the
+0001. It has no boundary-scan register. It runs on the core clock and is reset
+by ``jtag_trst_n`` and also by a core reset. ``jtag_tck`` must be at most 1/8 of the
 core clock, and each of its phases must last at least four ``clk`` cycles.
 ``jtag_tms`` and ``jtag_tdi`` change at falling edges of ``jtag_tck``.
 ``jtag_tdo`` is registered in ``clk`` and changes after each falling edge of
-``jtag_tck``. It is stable before the next rising edge. The instructions are
+``jtag_tck``. It is stable before the next rising edge, and it is 0 outside
+the Shift-DR and Shift-IR states. The instructions are
 given in the following table. Every code not listed selects BYPASS.
 
 ======  ===============  ====  ===================================================
@@ -318,8 +325,11 @@ Bits        Field
 
 The read elements 0 to 4 are up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and
 up(r0). The failing word address is ``j`` in elements 0, 1 and 4, and
-``255 - j`` in elements 2 and 3. A run starts only while ``test_mode`` is 1 and
-takes 2,560 cycles of SRAM operations. During a run the stream inputs must be
+``255 - j`` in elements 2 and 3. A run starts only while ``test_mode`` is 1,
+waits for the end of the sweep, and takes 2,560 cycles of SRAM operations and a
+3-cycle drain before done is set. The locator runs after each run and after each
+SRAM select and needs up to about 258 core cycles. A capture before it has
+finished shows bit 31 at 0. During a run the stream inputs must be
 idle, and a core reset must follow a run before traffic, because the SRAMs then
 hold test patterns.
 
@@ -394,11 +404,11 @@ gap then read.
 7.8 Insertion into a slot being drained or read ahead
 =====================================================
 
-A slot is closed to insertions from the cycle in which the calendar search takes
-it. An insertion that targets such a slot, or one behind it, goes to the first
-slot after it. An insertion that read the slot word before the search took it
-abandons its write and is retried in that next slot. No connection is lost, and
-the slot's entries are released as read ahead.
+An insertion targets a slot no earlier than 2 cycles after the current time,
+and its slot counts as occupied from its write cycle. No insertion therefore
+writes a slot that the calendar search has taken, and nothing is retried. An
+insertion write held back by a read-ahead of the same slot reaches that
+read-ahead directly. No connection is lost.
 
 7.9 Full slot
 =============
@@ -406,16 +416,19 @@ the slot's entries are released as read ahead.
 An insertion into a slot that already holds six connections goes to the next
 slot, one cycle later, and is counted in ``DEFER_COUNT``. At 960 cycles from the
 calendar base, the last slot of the horizon, a full slot defers backward by one
-slot instead. Several insertions into one slot at once take its free entries in
+slot instead, and later deferrals of that insertion keep going backward.
+Several insertions into one slot at once take its free entries in
 an order that is free.
 
 7.10 Horizon and parking
 ========================
 
-A connection due more than 960 cycles after the calendar base is parked in the
-outer timer and counted in ``PARK_COUNT``. It is inserted into the calendar in
-the 512-cycle epoch that holds its due time, or 15 epochs ahead when it is due
-later than that. A pop before its due time sends nothing, is counted in
+A connection due more than 960 cycles after the current time is parked in the
+outer timer and counted in ``PARK_COUNT``. It is inserted into the calendar
+within the 512-cycle epoch that holds its due time less 256 cycles, or 15
+epochs (7,680 cycles) ahead when it is due later than that. An ACK that must
+schedule its connection while the bank's insertion queue is full also parks it,
+for the current epoch. A pop before its due time sends nothing, is counted in
 ``EARLY_POP_COUNT``, and inserts the connection again at its due time. No
 descriptor leaves before the due time.
 
@@ -442,8 +455,9 @@ whole.
 
 While the core is in reset or sweeping, no AXI4-Lite transfer is accepted, and
 a write waits until the core is ready. It then takes effect on the reset values.
-A write accepted before the reset whose transfer reaches the core during the
-reset has no effect, and its response is OKAY. A read in flight when the core
+The readies can follow the start of a core reset up to 3 core cycles late. A
+write accepted in that window, or accepted before the reset and carried during
+it, gets an OKAY response and is dropped whole. A read in flight when the core
 reset takes hold completes with data 0.
 
 7.14 BIST start while BIST runs

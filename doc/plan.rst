@@ -18,9 +18,11 @@ window. Host DMA posts ready bytes. A 1,024-slot calendar releases one
 connection per cycle, and every release sends one segment descriptor to the
 transmit framer and records the send in the connection's retention ring.
 
-The block is one flat level, ``grignan``, in ASAP7 at 900 MHz. It holds about
-50,000 instances and 12 SRAM macros. Its ports, records and registers are
-specified in the document Grignan-PTS interface.
+The block is one flat level, ``grignan``, in ASAP7 at 900 MHz, with 12 SRAM
+macros. The requirement sizes it at about 50,000 instances, and section 6.1
+gives the figure of the first full synthesis. Its ports, records and registers
+are specified in the document Grignan-PTS interface. Integration at the card
+top is described in the document Grignan-PTS integration notes.
 
 1.1 Data flow
 =============
@@ -122,20 +124,25 @@ Reset              Minimum length      Clears
 
 After a core reset the time base counts ``now`` from 0 in the first cycle after
 the synchronized reset ends. The initialization sweep writes zero to every word
-of all 12 SRAMs, one word per cycle, during ``now`` = 0 to 255. The stream
-ports accept nothing and no descriptor is produced until ``now`` = 256.
+of all 12 SRAMs, one word per cycle, during ``now`` = 0 to 255. The core is
+ready from ``now`` = 256. The stream readies are registered from that state, so
+they are first high in the cycle in which ``now`` is 257, and no descriptor is
+produced before it.
 
 A reset of one domain alone is contained as follows.
 
 * During a core reset and its sweep, the AXI4-Lite slave keeps running but holds
-  ``awready``, ``wready`` and ``arready`` low. A read already accepted completes
-  with data 0 and an OKAY response. The configuration returns to its reset
-  values and the counters to zero.
+  ``awready``, ``wready`` and ``arready`` low. They can follow the start of a
+  core reset up to 3 core cycles late, and a write accepted in that window gets
+  an OKAY response and is dropped whole. A read already accepted completes with
+  data 0 and an OKAY response. The configuration returns to its reset values and
+  the counters to zero.
 * During a reset of the AXI4-Lite domain alone, the core keeps running with its
   configuration. A write already carried to the core takes effect whole, and a
   write not yet carried is dropped whole.
 * A reset of the TAP alone aborts a BIST run and leaves the core and the
-  AXI4-Lite slave running.
+  AXI4-Lite slave running. The TAP runs on the core clock, so a core reset
+  resets it too.
 
 The configuration registers live in the core domain and have nonzero reset
 values. The estimators therefore always run on valid gains. An AXI4-Lite write reaches
@@ -255,7 +262,7 @@ Bits        Field               Owner     Meaning
 [171:131]   record 1            release
 [212:172]   record 2            release
 [253:213]   record 3            release
-[255:254]   zero
+[255:254]   zero                release   written as zero by every send
 ==========  ==================  ========  ========================================
 
 A send record is 41 bits wide, with the fields in the following table.
@@ -271,9 +278,13 @@ Bits        Field           Meaning
 ==========  ==============  ======================================================
 
 A record is live when ``(seq_lo - ack_seq[11:0]) mod 2^12`` is less than
-``(next_seq - ack_seq) mod 2^12``. Otherwise its slot is free. Because every
-word is zero after the sweep, no record is live then, and an ACK never has to
-write the ring word to free a record.
+``(next_seq - ack_seq) mod 2^12``. Otherwise its slot is free. An ACK therefore
+never has to write the ring word to free a record.
+
+Every word is zero after the sweep, so no record is live then. Record slots 1
+to 3 still hold zero words, which look live while segment 0 is in flight. A new
+connection therefore records only its first segment until segment 0 is
+acknowledged. This is a known weakness and is kept.
 
 4.4 Slot word
 =============
@@ -314,13 +325,25 @@ reads follow a fixed parity. Bank ``b`` has its ACK read cycles when
 * In a release cycle it reads both SRAMs for the release handed to it in the
   previous cycle.
 * A cycle with neither read is free. A post reads in a free cycle, and only when
-  both write buffers of the bank are empty. Posts wait in a 4-entry queue.
+  both write buffers of the bank are empty and the insertion queue has room.
+  Posts wait in a 4-entry queue.
 
-The bank raises ``release_ready`` when its next cycle is a release read cycle,
-no release is pending, and its ring write buffer has room for every ring write
-already in flight plus one. At the rated load each bank sees one ACK and one
-release every four cycles. The following table gives the accesses per four
-cycles that result.
+ACKs wait in a 2-entry queue per bank. The bank reports ``ack_space`` exactly,
+as whether an ACK will still wait after the read of the current cycle, and the
+ACK ingress uses it to keep the ACK bound (section 9.1).
+
+The bank raises ``release_ready`` one cycle ahead of the release read cycle
+that it offers, when no release is pending and both write buffers can take the
+writes to come. The ring writes held, those of the operations in stages 1 and 2,
+that of the current cycle's read and the release's own write must fit in the
+two entries of the ring buffer. The state writes held, the ACK write of the
+current cycle and the ACK writes due in the next three cycles must fit in the
+two entries of the state buffer. The ACK writes to come are known because the
+estimator latency is fixed. The insertion queue must also have room for the
+release.
+
+At the rated load each bank sees one ACK and one release every four cycles. The
+following table gives the accesses per four cycles that result.
 
 ====================  ===========  ============  ===========  ==================
 SRAM                  ACK          Release       Post         Total
@@ -337,11 +360,11 @@ and releases run at line rate, and they take whatever is left at lower load.
 5.2 Write buffers and field ownership
 =====================================
 
-Every write goes into a write buffer of four entries per SRAM. The newest entry
+Every write goes into a write buffer of two entries per SRAM. The newest entry
 for a word is forwarded to every later read of that word. A buffer drains its
-oldest entry in any cycle in which its SRAM is not read. ACK writes arrive at
-most once every two cycles and drain in the free cycles. The state write
-buffer therefore never overflows. The bank asserts that no write is ever dropped.
+oldest entry in any cycle in which its SRAM is not read. The rules of section
+5.1 keep both buffers from overflowing, and the bank asserts that no write is
+ever dropped.
 
 Every field has one owning operation type, as given in the word tables of
 section 4. A write takes the fields that it does not own from the newest value
@@ -355,10 +378,9 @@ another.
 
 The bank reads the state word S and the ring word W in its ACK cycle R and
 passes the connection, the ACK's sequence, its arrival tick, S and W to its
-estimator at R+1. The estimator returns the new state word no later than cycle
-13 after the ``s_ack`` handshake, and the bank writes it into the state write
-buffer in that cycle. The bank then makes the scheduling decision of section 5.6
-with the new state word and W.
+estimator at R+1. The estimator returns the new state word at R+9, and the bank
+writes it into the state write buffer in that cycle. The bank makes the
+scheduling decision of section 5.6 at R+10, with the new state word and W.
 
 5.4 Post
 ========
@@ -374,26 +396,31 @@ The release unit hands connection ``c`` to its bank in the pop cycle P. The bank
 reads at P+1, has the data at P+2 and decides at P+3. The release proceeds in
 the following steps.
 
-1. Due test. The due time is ``last_send + gap_cycles`` in 24 bits, where
-   ``gap_cycles`` is the gap rounded to the nearest whole cycle, half up, and
-   saturated at 2^23 - 1. No fraction is carried from one send to the next. If
-   ``(due - now[23:0]) mod 2^24`` lies in 1 to 2^23 - 1, the connection is early.
-   It is inserted again at ``due`` with no descriptor and no write. This is how a
-   connection released from the outer timer before its time is handled.
+1. Due test. The due time is ``due = last_send + gap_cycles`` in 24 bits. The
+   gap in whole cycles is ``gap_cycles = floor(G_m * 2^(G_e - 4) + 1/2)``,
+   saturated at 2^23 - 1. No fraction is carried from one send to the next. The
+   connection is early when ``0 < (due - now[23:0]) mod 2^24 <= gap_cycles``,
+   and due otherwise. An early connection is inserted again at ``due`` with no
+   descriptor and no write. This is how a connection released from the outer
+   timer before its time is handled. A connection idle for close to a multiple
+   of 2^24 cycles can therefore be held for at most one gap.
 2. Eligibility. The connection is eligible when its ready bytes are above zero
    and either nothing is in flight or the segments in flight
    (``next_seq - ack_seq`` modulo 2^16) are fewer than ``cwnd``. A ``cwnd`` of 0
    counts as 1.
 3. Send. An eligible connection sends one segment of
-   ``len = min(ready, mss)`` bytes. The bank puts the descriptor in the merge
-   register at P+4 and writes the ring word with ``next_seq + 1``,
-   ``bytes_sent + len`` and ``last_send = now[23:0]``. If the record slot
-   ``rec_slot`` is free, the record is written there and ``rec_slot`` advances.
-   If that slot is live, no record is written and ``rec_slot`` stays. If the
-   connection is still eligible after the send (ready bytes above ``len`` and
-   ``inflight + 1 < cwnd``), it is inserted again at ``now + gap_cycles``.
-   Otherwise it is unscheduled.
+   ``len = min(ready, mss)`` bytes, where an ``mss`` of 0 counts as 1. The bank
+   registers the descriptor at P+4 and writes the ring word with
+   ``next_seq + 1``, ``bytes_sent + len`` and ``last_send = now[23:0]``. If the
+   record slot ``rec_slot`` is free, the record is written there and
+   ``rec_slot`` advances. If that slot is live, no record is written and
+   ``rec_slot`` stays. If the connection is still eligible after the send
+   (ready bytes above ``len`` and ``inflight + 1 < cwnd``), it is inserted again
+   at ``now + gap_cycles``. Otherwise it is unscheduled.
 4. A connection that is not eligible is unscheduled.
+
+The descriptor carries the state word's ``gap``, ``cwnd`` and ``round`` as the
+raw values read, so a ``cwnd`` of 0 is sent as 0.
 
 5.6 In-calendar flag and the unscheduling rule
 ==============================================
@@ -409,8 +436,10 @@ flag follows these rules.
 
 * An ACK or a post, at its decision, sets ``sched`` and inserts the connection
   when ``sched`` is clear and the connection is eligible or the operation is
-  contended. The due time is ``last_send + gap_cycles`` when that lies 1 to
-  2^23 - 1 cycles after ``now[23:0]``, and ``now[23:0]`` otherwise.
+  contended. It inserts at ``due`` when the due test of section 5.5 calls the
+  connection early, and at ``now[23:0]`` otherwise.
+* A post that decides in the same cycle as an ACK of its connection leaves the
+  decision to the ACK, which sees the post as contention.
 * A release that would unschedule clears ``sched`` only when it is not
   contended. A contended release inserts the connection again at
   ``now + gap_cycles``, and the release that pops it decides again.
@@ -423,18 +452,30 @@ left unscheduled with no ACK to come.
 ==========================================
 
 A bank sends insertion requests ``{connection, due[23:0]}`` to the calendar
-through a 4-entry queue, and starts an operation only when its insertion can be
-queued. The calendar broadcasts ``cal_base_time`` (section 7.1).
+through a 4-entry queue. Every release and post claims a queue entry when it
+starts, so its insertion always fits. An ACK claims one at its read only when
+its connection is unscheduled and an entry is free, because its read cannot
+wait. An ACK that must schedule and finds the queue full parks the connection
+at the current epoch instead, so the ACK bound always holds.
 
-When ``due - cal_base_time``, as a signed 24-bit value, exceeds 960 cycles, the
-connection is parked instead. Its outer timer entry gets ``parked = 1`` and the
-5-bit epoch ``min(due, now + 15 * 512)[13:9]``. A scanner visits one entry per
-cycle. A pass takes 256 cycles, which gives two passes per 512-cycle epoch. A parked
-entry whose epoch equals ``now[13:9]`` is cleared and inserted with
-``due = now``. The scanner holds on such an entry until its insertion is
-queued. The pop that follows is early unless the connection is due, and the
-release then inserts it again at its exact due time, which lies within the
-horizon. A parked connection thus costs about one extra pop per send.
+Parking is decided at the head of the queue by ``due - now[23:0]``, taken as a
+signed 24-bit value. Under a backlog the calendar base lags the clock, and a
+connection that is already due must still join the calendar. When the distance
+exceeds 960 cycles, the connection is parked instead of sent to the calendar.
+Its outer timer entry gets ``parked = 1`` and the 5-bit epoch
+``(due - 256)[13:9]``. A distance above 7,680 cycles is capped, with the epoch
+``now[13:9] + 15``.
+
+A scanner visits one entry per cycle, so a pass takes 256 cycles and an epoch of
+512 cycles holds two passes. A parked entry is released when
+``(epoch - now[13:9]) mod 32`` is 0 or at least 16, that is, when its epoch has
+come or passed. It is cleared and inserted with ``due = now``, and the scanner
+holds on it until its insertion is queued. Because the epoch is taken 256 cycles
+before the due time, the release comes early rather than late. The pop that
+follows is early unless the connection is due, and the release then inserts it
+again at its exact due time, which lies within the horizon. A parked connection
+thus costs about one extra pop per send. Each outer timer entry sits behind its
+own clock gate.
 
 ------------------------------------------------------------------------------
 6 Estimator
@@ -443,23 +484,25 @@ horizon. A parked connection thus costs about one extra pop per send.
 6.1 Sharing
 ===========
 
-``ESTIMATORS`` sets the number of estimators, 2 to 4, and defaults to 4. Bank
-``b`` uses estimator ``b mod ESTIMATORS``. Two banks that share an estimator
-always have opposite ACK read parities (bank 0 with bank 2, bank 1 with bank 3,
-and bank 3 with bank 0 when there are three). An estimator accepts one ACK per
-cycle while each bank offers at most one every two cycles. Every value
-therefore keeps the ACK bound without an arbiter. Each estimator is worth a quarter ACK per
-cycle at the rated load. The value is chosen after the first synthesis to come
-nearest 50,000 instances, and every value in range must build.
+``ESTIMATORS`` sets the number of estimators, 2 to 4, and is 2. Bank ``b`` uses
+estimator ``b mod ESTIMATORS``. Two banks that share an estimator always have
+opposite ACK read parities (bank 0 with bank 2, bank 1 with bank 3, and bank 3
+with bank 0 when there are three). An estimator accepts one ACK per cycle while
+each bank offers at most one every two cycles, so every value keeps one ACK per
+cycle and the ACK bound without an arbiter. The first full synthesis with four
+estimators gave 258,259 instances against the 50,000 of the requirement, and
+two estimators are the value nearest that figure. Every value in range must
+build.
 
-An estimator is fully pipelined with a fixed latency of at most eight cycles,
-from its input at R+1 to the new state word at R+9.
+An estimator is fully pipelined. It takes one request per cycle and returns the
+new state word exactly 8 cycles later, from its input at R+1 to R+9.
 
 6.2 Configuration
 =================
 
 The estimator reads the configuration registers in the following table. Their
-addresses are given in the document Grignan-PTS interface, section 5.
+addresses are given in the document Grignan-PTS interface, section 5. Each is
+sampled in the pipeline stage that uses it (section 6.4).
 
 =================  ======  ==============  ===========================================
 Input              Bits    Reset value     Meaning
@@ -480,64 +523,154 @@ Input              Bits    Reset value     Meaning
 ========================
 
 This section is the bit-exact definition that the RTL and the reference model
-share. The inputs are the state word S, the ring word W, the ACK's sequence
-``ack_in`` and its arrival tick ``t_ack``. The steps are numbered in the order
-of their data dependences.
+(``model/estimator.py``) share. The inputs are the state word S, the ring word W,
+the ACK's sequence ``ack_in`` and its arrival tick ``t_ack``
+(``tick_now[23:0]`` of the handshake). ``msb(x)`` is the index of the highest
+set bit of a nonzero ``x``, and ``x >> n`` is 0 when ``n`` reaches the width of
+``x``.
 
-1. **Stale ACK.** If ``ack_in`` is not after ``ack_seq``, the ACK is stale. The
-   state word is written back unchanged and no sample is taken. Otherwise
-   ``ack_seq`` becomes ``ack_in``.
-2. **Record match.** Among the records that are live under the old ``ack_seq``
-   and W's ``next_seq``, the candidates are those whose offset
-   ``(seq_lo - ack_seq[11:0]) mod 2^12`` is less than
-   ``(ack_in - ack_seq) mod 2^12``. The record with the largest offset is
-   matched. With no candidate, steps 3 to 6 are skipped and the filters keep
-   their values.
-3. **Samples.** The RTT is ``(t_ack[15:0] - send_tick) mod 2^16``, at least 1.
-   The delivered count is ``d = (ack_in[11:0] - (seq_lo - inflight)) mod 2^12``,
-   at least 1.
-4. **Min-RTT filter.** If ``min_rtt`` is 0, or ``rtt <= min_rtt``, or
-   ``(t_ack[23:16] - min_rtt_stamp) mod 256 >= mrtt_window``, then ``min_rtt``
-   becomes ``rtt`` and ``min_rtt_stamp`` becomes ``t_ack[23:16]``.
-5. **Round.** If the matched record's ``round`` equals the state's ``round``,
-   the round ends. ``round`` advances modulo 3, ``phase`` advances modulo 4, and
-   the bandwidth sample of the new round is cleared.
-6. **Delivery rate.** Let ``k = msb(rtt)`` (0 to 15) and
-   ``n = rtt << (15 - k)``, which has bit 15 set. The reciprocal
-   ``R = RECIP[n[14:7]]`` is looked up, where
-   ``RECIP[i] = floor((2^31 + (256 + i) * 2^7 - 1) / ((256 + i) * 2^7))``,
-   clamped to 65,535. Then ``P = d * R`` (28 bits) and ``q = msb(P)``. The
-   mantissa is ``M = P >> (q - 15)`` when ``q >= 15`` and ``P << (15 - q)``
-   otherwise, and the exponent is ``E = q - k`` (0 to 27).
-   When all three samples are zero, ``bw_exp`` becomes ``E`` with no shift. When
-   ``E > bw_exp``, the three samples are shifted right by ``E - bw_exp`` (to zero
-   at 16 or more) and ``bw_exp`` becomes ``E``. Otherwise ``M`` is shifted right
-   by ``bw_exp - E``. The sample of the round after step 5
-   becomes ``max(bw[round], M)``.
-7. **Max filter.** ``Mb = max(bw0, bw1, bw2)`` with exponent ``bw_exp``.
-8. **Pacing gap.** If ``Mb`` is 0 the gap is ``init_gap``. Otherwise
-   ``kb = msb(Mb)``, ``nb = Mb << (15 - kb)``, ``Rb = RECIP[nb[14:7]]`` and
-   ``X = Rb * gain_inv[phase]`` (24 bits), with the phase after step 5. The gap
-   in cycles is ``v = X * 2^sh`` with ``sh = tick_shift + 9 - kb - bw_exp``,
-   which can be negative. ``G_e`` is the smallest value in 0 to 15 for which
-   ``floor(v / 2^(G_e - 4))`` is below 2^16, and ``G_m`` is that quotient,
-   formed by integer shifts of ``X`` that truncate. If no ``G_e`` fits, the gap
-   saturates at ``{15, 65535}``. A gap below one cycle (``G_e`` = 0 and ``G_m``
-   below 16) is clamped to ``{0, 16}``.
-9. **Window.** ``Y = cwnd_gain * min_rtt`` (24 bits) is formed beside the rate
-   multiply. If ``Mb`` or ``min_rtt`` is 0, ``cwnd`` is ``init_cwnd``. Otherwise
-   ``cwnd = (Y * Mb) >> (37 - bw_exp)``, clamped to 1 to 2,047.
-10. **ACKs of one connection in flight.** Each stage that consumes a state field
-    takes it from the youngest older ACK of the same connection in the
-    estimator when that ACK has already produced the field, and from the read
-    data otherwise. Connections are compared as ``{bank, word}``. The result
-    equals processing the ACKs one after another.
+**Stale ACK.** Let ``ahead = (ack_in - ack_seq) mod 2^16``. The ACK is stale when
+``ahead`` is 0 or at least 2^15. A stale ACK writes S back unchanged and is
+counted, and no other step applies. Otherwise ``ack_seq`` becomes ``ack_in``.
 
-The reciprocal table is generated by the reference model's generator and kept
-in the RTL together with that generator. The scaling follows from the formats of
-section 3. A rate ``Mb * 2^(bw_exp - 31)`` segments per tick gives a gap of
+**Record match.** Let ``a = ack_seq[11:0]``,
+``inflight = (next_seq - ack_seq) mod 2^12`` and ``acked = ahead mod 2^12``.
+Record ``i`` is a candidate when its offset
+``off_i = (seq_lo_i - a) mod 2^12`` is below both ``inflight`` and ``acked``.
+The candidate with the largest offset is matched, and among equal offsets the
+lowest record index wins. With no candidate there is no sample, and the filters,
+``round`` and ``phase`` keep their values. Note that an ``ahead`` that is a
+multiple of 4,096 gives ``acked = 0`` and never matches.
+
+**Samples and min-RTT filter.** For the matched record the samples are the
+following, with the record's 11-bit ``inflight`` field zero-extended.
+
+.. code-block:: text
+
+   rtt       = max(1, (t_ack[15:0] - send_tick) mod 2^16)
+   delivered = max(1, (ack_in[11:0] - seq_lo + inflight_rec) mod 2^12)
+
+``min_rtt`` becomes ``rtt`` and ``min_rtt_stamp`` becomes ``t_ack[23:16]`` when
+``min_rtt`` is 0, or ``rtt <= min_rtt``, or
+``(t_ack[23:16] - min_rtt_stamp) mod 2^8 >= mrtt_window``. An ``mrtt_window`` of
+0 therefore takes every sample.
+
+**Round end.** A ``round`` field of 3 is never written by the estimator and is
+read as round ``r = 0``, otherwise ``r = round``. The round ends when the
+matched record's ``round`` equals ``r``. Then ``round`` becomes
+``(r + 1) mod 3``, ``phase`` becomes ``(phase + 1) mod 4``, and the bandwidth
+sample of the new round is cleared before the merge below. The sample goes to
+slot ``s``, which is the new round after a round end and ``r`` otherwise.
+Without a round end the ``round`` field is written back as read, 3 included.
+
+**Rate sample and shared exponent.** The rate is formed as follows.
+
+.. code-block:: text
+
+   k = msb(rtt)     idx = ((rtt << (15 - k)) >> 7) mod 2^8     R = RECIP[idx]
+   P = delivered * R                                   (28 bits)
+   q = msb(P)       M = P >> (q - 15)      E = q - k   (M in [2^15, 2^16), E in 0..27)
+
+The table is ``RECIP[i] = min(65535, ceil(2^31 / ((256 + i) * 2^7)))``, so R lies
+in 32,833 to 65,535 and ``q`` is at least 15. It is generated into
+``rtl/grignan_recip_rom.sv`` by ``model/recip_table.py``. The sample then meets
+the three slots, after the clear of a round end, by the first row of the
+following table that applies.
+
+=========================  ========================  =============  ==================
+Condition                  Slots                     ``bw_exp``     Merged value ``m``
+=========================  ========================  =============  ==================
+all three slots are 0      unchanged                 ``E``          ``M``
+``E > bw_exp``             ``bw_i >> (E - bw_exp)``  ``E``          ``M``
+otherwise                  unchanged                 unchanged      ``M >> (bw_exp - E)``
+=========================  ========================  =============  ==================
+
+Finally ``bw[s] = max(bw[s], m)``. The exponent shrinks only through the first
+row. Note that ``m`` can be 0 when ``bw_exp - E`` is 16 or more, and that a
+``bw_exp`` above 27 in the state word follows the same rules.
+
+**Max filter and pacing gap.** ``Mb = max(bw0, bw1, bw2)`` after the merge, or
+as read without a sample, with exponent ``bw_exp``. The gap uses
+``g = gain_inv[phase]`` with the phase after the round end.
+
+.. code-block:: text
+
+   Mb == 0:           gap = init_gap
+   otherwise:         kb = msb(Mb)    Rb = RECIP[((Mb << (15 - kb)) >> 7) mod 2^8]
+                      u  = floor(Rb * g * 2^(tick_shift + 13 - kb - bw_exp))   (1/16 cycle)
+                      e  = msb(u) - 15 when u >= 2^16, else 0
+     e > 15:          gap = {15, 65535}
+     otherwise:       gap = {e, (u >> e)[15:0]}
+     e == 0, u < 16:  gap = {0, 16}
+
+The exponent of ``u`` can be negative, and ``u`` is then truncated toward zero.
+A gain of 0 gives ``u = 0`` and so the one-cycle minimum ``{0, 16}``.
+
+**Window.** ``min_rtt`` here is the value after the filter. The product is
+exact (40 bits) before the shift.
+
+.. code-block:: text
+
+   Mb == 0 or min_rtt == 0:  cwnd = init_cwnd   (as configured, 0 included)
+   otherwise:                cwnd = clamp(floor(cwnd_gain * min_rtt * Mb / 2^(37 - bw_exp)), 1, 2047)
+
+The scaling follows from the formats of section 3. A rate of
+``Mb * 2^(bw_exp - 31)`` segments per tick gives a gap of
 ``Rb * 2^(15 - kb - bw_exp)`` ticks, which the inverse gain in 1/64 and the tick
-length turn into ``X * 2^sh`` cycles.
+length turn into sixteenths of a cycle.
+
+**ACKs of one connection in flight.** Requests of one connection (same bank and
+word) must be at least two cycles apart, and an assertion checks this. The bank
+presents, for a request in cycle t, a state word that includes every response of
+that connection presented in cycle t - 2 or earlier. The state fields form the
+three groups of the following table, each final after a fixed stage. A request
+takes each group from the youngest older request of the same connection still in
+the pipeline, in the first stage in which that request has the group final and
+never later than the stage that consumes it. The result equals the reference
+model applied to the ACKs one after another.
+
+=========  ==================================================  ===========  ===========
+Group      Fields                                              Final after  Consumed in
+=========  ==================================================  ===========  ===========
+filter     ``ack_seq``, ``min_rtt``, ``min_rtt_stamp``,        stage 1      stages 0, 1
+           ``round``, ``phase``
+bandwidth  ``bw0`` to ``bw2``, ``bw_exp``                      stage 5      stage 4
+pacing     ``gap``, ``cwnd``                                   stage 7      stage 7
+=========  ==================================================  ===========  ===========
+
+Forwarding at a spacing of two cycles works because every group is final at most
+one stage after it is consumed. A new state field must keep to that rule.
+
+6.4 Pipeline
+============
+
+The estimator has 8 stages, numbered from 0 at its input. The following table
+gives the work of each stage.
+
+=====  =========================================================================
+Stage  Work
+=====  =========================================================================
+0      key compare with stages 1 to 8, filter-group forwarding, stale test,
+       record match by raw compares with a wrap bit, RTT and delivered count of
+       all four records in parallel, selection
+1      min-RTT filter, round end, RTT normalization and reciprocal lookup,
+       delivered normalization
+2      rate product and ``cwnd_gain * min_rtt``, both in carry-save form
+3      final adds, rate mantissa and exponent selected, window factor
+       normalized
+4      round-end clear, shared exponent, max-filter candidates
+5      max filter, slot merge, gain selection and normalization
+6      bandwidth reciprocal lookup, gap and window products in carry-save form
+7      final adds, gap encoding, window shift and clamp
+=====  =========================================================================
+
+The configuration is sampled where it is used: ``mrtt_window`` in stage 1,
+``cwnd_gain`` in stage 2, ``gain_inv0`` to ``gain_inv3`` in stage 5,
+``tick_shift`` in stage 6, and ``init_gap`` and ``init_cwnd`` in stage 7. An
+ACK in flight during a configuration write can therefore use old values for
+some registers and new values for others, each taken whole. The registers of
+each stage are clocked through one clock gate enabled by the valid bit entering
+it, and the valid bits are not gated.
 
 ------------------------------------------------------------------------------
 7 Calendar
@@ -547,77 +680,95 @@ length turn into ``X * 2^sh`` cycles.
 ========================
 
 The calendar keeps ``occ[1023:0]`` in flip-flops, one bit per slot, and the slot
-words in the four calendar SRAMs. A slot is one cycle long. ``base_slot``
-(10 bits) and ``base_time`` (24 bits) name the last slot closed to insertions,
-either handed to read-ahead or skipped as empty. The slot at distance ``d``
-after ``base_slot`` is due at ``base_time + d``, and ``base_time`` is broadcast
-to the banks as ``cal_base_time``.
+words in the four calendar SRAMs. A slot is one cycle long, and slot ``s`` is due
+at every time ``t`` with ``t[9:0] = s``. ``base_time`` (24 bits) is the time of
+the last slot closed to insertions, either handed to read-ahead or skipped as
+empty, and ``base_slot`` is ``base_time[9:0]``.
 
-The search finds the first occupied slot at distance 1 to ``L`` from
-``base_slot`` in one cycle, with ``L = min(now[23:0] - base_time, 1023)``. The
-lag is kept in 11 bits and clamped, so that a long stall on ``m_desc`` never
-makes overdue slots look like future ones. When a slot is found at distance
-``d``, ``base_slot`` and ``base_time`` advance by ``d`` and the slot's read-ahead
-is issued. When none is found they advance by ``L``. The search runs only when
-the pop buffer has room for one more slot word, counting the read-aheads in
-flight. It cannot be pipelined, because each search starts where the last one
-ended.
+In one cycle the search finds the first occupied slot after ``base_slot`` up to
+the slot of ``now[9:0]``. While the lag ``now[23:0] - base_time`` is 1,024 or
+more, the range is the 1,023 slots after ``base_slot`` instead, so that a long
+stall on ``m_desc`` never makes overdue slots look like future ones. This clamp
+is set one cycle late, and only when the lag will stay at 1,023 or more, so the
+search never reaches past ``now``. A found slot becomes the new base and joins a
+read-ahead queue of two slots. With nothing found, the base moves to ``now``, or
+by 1,023 slots under the clamp. The base stands still while the read-ahead queue
+is full. The search cannot be pipelined, because each search starts where the
+last one ended.
 
 7.2 Read-ahead and pop
 ======================
 
-A found slot's word is read one or two cycles after the search. When the data
-returns, the slot's occupancy bit is cleared and its entries enter the pop
-buffer, which holds two slot words. The release unit takes one connection per
-cycle from the pop buffer, and that cycle is the slot pop.
+The read-ahead of the oldest queued slot is issued when its word will have room
+in the pop buffer, which holds three slot words. When the data returns in the
+next cycle, the slot's occupancy bit is cleared and its entries join the pop
+buffer, which is kept packed toward its oldest word. The release unit takes one
+connection per cycle from the pop buffer, and that cycle is the slot pop.
 
 7.3 Insertion and deferral
 ==========================
 
-An insertion request ``{conn, due}`` targets distance ``k = due - base_time``,
-taken as signed. A ``k`` of 0 or less becomes 1, and a ``k`` above 960 is
-clamped to 960, although the banks park such requests. The target slot is
-``base_slot + k``.
+Each bank hands its insertion requests ``{conn, due}`` to one request register
+in the calendar. In the next cycle the target time is formed from ``due``,
+raised to no earlier than ``now + 2`` and lowered to no later than
+``base_time + 960``. When the base lags so far that ``base_time + 960`` is
+before ``now + 2``, the request is exposed. It then targets the horizon slot
+``base_time + 960``, or keeps its own slot when it defers backward from there
+(raised to ``base_time + 1`` when it is not after the base). An exposed request
+goes in while the base has stood still for two cycles. When its slot lies at
+least 800 slots after the base, it can also go in while two of the 24 groups of
+32 slots that follow the base's group hold an occupied slot, because those slots
+stop the searches of the next two cycles short of the target. The target slot
+is the low ten bits of the target time.
 
-Each calendar SRAM has one insertion engine. A 4-by-4 crossbar carries requests
-from the banks' queues to the engine chosen by the low two bits of the target
-slot, in round-robin order among the banks. The engine reads the slot word in
-cycle t and writes it back with the connection appended at t+1, setting the
-occupancy bit then. The SRAM port serves the write of an insertion first, then
-the read-ahead, then an insertion read.
+Each calendar SRAM has one insertion engine, chosen by the low two bits of the
+target slot. An engine takes deferred insertions first and then the banks'
+requests in round-robin order, and the banks wait while any deferral is held. It
+starts only in a cycle in which its port has no write waiting and no read-ahead.
+The engine reads the slot word and sets the occupancy bit in cycle t, and writes
+the word back with the connection appended at t+1. A slot being written
+therefore counts as occupied for the search in its write cycle. Because the
+target was at least ``now + 2`` when it was formed, or the search was held back
+for an exposed request, no search before the write cycle can pass it. No insertion ever writes a slot that the search has taken, and
+nothing is retried.
 
-* A slot is closed to insertions from the cycle in which the search takes it.
-  If at t+1 the target is no longer after ``base_slot``, the write is abandoned
-  and the insertion is retried at ``base_slot + 1``. An insertion that read a
-  slot before the search took it therefore never writes it afterwards.
-* A full slot (count 6) defers the insertion to the next slot. At distance 960 a
-  full slot defers backward, to distance 959.
+Each slot SRAM port serves, in order of priority, the read-ahead, the write of
+an insertion, a held write and the read of an insertion. An insertion write that
+meets a read-ahead on its port is held in a register and written in the next
+free cycle of the port. If the search takes that slot first, the held word is
+never written, and the slot's read-ahead takes the word from the register.
 
-Deferrals and retries are counted.
+A full slot (count 6) defers the insertion to the next slot through one of four
+spare registers. At 960 slots from ``base_slot``, the last slot of the horizon,
+a full slot defers backward, and every later deferral of that insertion keeps
+going backward. ``DEFER_COUNT`` adds up the deferrals of the four engines.
 
 7.4 Horizon and parking
 =======================
 
 The horizon is 960 slots from ``base_slot``. It leaves 63 slots of the 1,023
-that the search can reach for deferrals and retries. A connection whose due time
-lies beyond the horizon is parked in its bank's outer timer (section 5.7) and
-inserted once it comes within reach.
+that the search can reach for deferrals. Because the base never passes ``now``,
+a connection due more than 960 cycles after ``now`` lies beyond the horizon, and
+the bank parks it in its outer timer (section 5.7). A due time within 960 cycles
+of ``now`` but past the horizon of a lagging base is lowered to the horizon, and
+its early pop inserts it again.
 
 ------------------------------------------------------------------------------
 8 Release unit and descriptor merge
 ------------------------------------------------------------------------------
 
-The release unit takes a connection from the pop buffer only for a bank that
-shows ``release_ready``, and may pick any connection of the popped slots to do
-so. Release reads therefore never wait. In any cycle two banks have their next
-cycle as a release read cycle, and spread connections give one release per cycle.
-The unit pops only while the descriptor FIFO can hold every release in flight
-plus one.
+In every cycle the release unit takes the oldest connection in the pop buffer
+whose bank shows ``release_ready`` and hands it to that bank in the same cycle.
+Release reads therefore never wait. In any cycle two banks have their next cycle
+as a release read cycle, and spread connections give one release per cycle. The
+unit pops only while the descriptor queue holds at most one descriptor. Up to
+five more can then still come from the banks, and the queue holds six behind its
+output register.
 
-The bank engines produce descriptors at a fixed offset from the pop, and at
-most one descriptor arrives per cycle. The merge registers it and writes it into the
-output FIFO, whose head drives ``m_desc``. The descriptor format is given in the
-document Grignan-PTS interface, section 3.
+The bank engines produce descriptors at a fixed offset from the pop, and at most
+one descriptor arrives per cycle. The merge places it in the output register,
+which drives ``m_desc``, or behind it in the queue. The descriptor format is
+given in the document Grignan-PTS interface, section 3.
 
 ------------------------------------------------------------------------------
 9 Latency budgets
@@ -628,24 +779,22 @@ document Grignan-PTS interface, section 3.
 
 From the ``s_ack`` handshake (cycle 0) to the state write of that ACK the bound
 is 13 cycles. The read must be issued no later than cycle 4, because the
-estimator needs eight cycles and the write follows in the ninth. The ACK ingress
-lowers ``s_ack_tready`` early enough to keep that. The budget is given in the
-following table.
+estimator takes eight cycles from R+1. The ACK ingress raises ``s_ack_tready``
+only when no bank holds more than one unread ACK, counting the one in the input
+register and the one accepted in the cycle before. Two ACKs to one bank back to
+back are then accepted and a third waits. The budget is given in the following
+table.
 
 ===========  ==================================================================
 Cycle        Work
 ===========  ==================================================================
-0            handshake, record registered, arrival tick taken
-1            bank selected, ACK queued
+0            handshake, arrival tick taken, record into the input register
+1            record dispatched to its bank's ACK queue
 R = 2 to 4   read on the bank's next ACK read cycle, at most two cycles of wait
-R+1          read data, stale test, record match
-R+2          RTT and delivered count, min-RTT filter, round
-R+3          reciprocal lookup
-R+4, R+5     delivery-rate multiply, and ``cwnd_gain * min_rtt`` on its own
-             multiplier
-R+6          normalization, shared exponent, max filter
-R+7, R+8     pacing-gap multiply and window multiply
+R+1          read data, estimator stage 0
+R+2 to R+8   estimator stages 1 to 7
 R+9          state write into the write buffer, no later than cycle 13
+R+10         scheduling decision
 ===========  ==================================================================
 
 9.2 Release
@@ -660,11 +809,12 @@ Cycle    Work
 =======  ======================================================================
 0        slot pop, connection handed to a bank that showed ``release_ready``
 1        state and ring read
-2        read data, due test, eligibility
-3        decision, ring write into the write buffer, insertion request
-4        descriptor in the merge register
-5        descriptor into the output FIFO
-6        ``m_desc_tvalid`` high at the latest
+2        read data, elapsed time, eligibility, record slot state
+3        due test, decision, ring write into the write buffer, insertion
+         request
+4        descriptor in the bank's descriptor register
+5        descriptor in the output register, ``m_desc_tvalid`` high
+6        bound, which leaves room for one descriptor ahead in the queue
 =======  ======================================================================
 
 Both bounds are asserted in the RTL on every ACK and every descriptor.
@@ -694,29 +844,33 @@ enable on ``scan_en``. Every gated flop is therefore clocked in shift.
 ================
 
 The BIST runs March C- on all 12 SRAMs in parallel at the core clock. It is
-started through the TAP and runs only while ``test_mode`` is 1. The elements are
-up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). The five
-elements that read are numbered 0 to 4 in that order, and each reads 256 words,
-so a run reads 1,280 words per SRAM in 2,560 cycles.
+started through the TAP, runs only while ``test_mode`` is 1, and waits for the
+end of the sweep. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0) and up(r0). The five elements that read are numbered 0 to 4 in that
+order, and each reads 256 words, so a run takes 2,560 cycles of SRAM operations
+and 3 more cycles to drain the last compares.
 
 Each read is compared with the expected background of all zeros or all ones,
 which gives one fail bit per read. The fail bits of each SRAM are divided by the
-primitive polynomial ``x^16 + x^12 + x^3 + x + 1`` in a 16-bit signature
-register, as in the compaction method of the reference document Compact Testing
-with Error Localization. The register is cleared at the start of each read
-element. A sticky fail flag is set by any fail bit, because detection must not
-rest on the signature. The number and signature of the first failing element are
-captured.
+primitive polynomial ``x^16 + x^12 + x^3 + x + 1`` (feedback 0x100B) in a 16-bit
+signature register, as in the reference document "Development of design
+technique devices of the compact testing with localization of errors and
+research of their characteristics", section "The device of compact analysis".
+The register is cleared at the start of each read element and stops at the end
+of the first element with a fail, whose number it captures. A sticky fail flag
+is set by any fail bit, because detection must not rest on the signature.
 
 A single failing read at position ``j`` (0 to 255 in its element) leaves the
 signature ``x^(255 - j) mod p``. Because the polynomial is primitive with period
 65,535, the 256 possible signatures are distinct. The locator steps an LFSR from
 1 until it matches the signature after ``k`` steps, at most 256, and reports
-``j = 255 - k``. The failing address is ``j`` in elements 0, 1 and 4, and
-``255 - j`` in the descending elements 2 and 3. A stuck cell fails once in every
-element that reads it with the opposite value. The first failing element
-therefore locates its address. With more than one failing read in that element the
-located position has no meaning, while the fail flag remains exact.
+``j = 255 - k``. It starts at the end of a run and after every SRAM select, and
+needs up to about 258 core cycles. Position ``j`` is the failing address in
+elements 0, 1 and 4, and ``255 - j`` in the descending elements 2 and 3. A stuck
+cell fails once in every element that reads it with the opposite value, so the
+first failing element locates its address. With more than one failing read in
+that element the located position has no meaning, while the fail flag remains
+exact.
 
 After a BIST run the SRAMs hold test patterns, and a core reset must follow
 before traffic.
@@ -724,11 +878,12 @@ before traffic.
 10.4 Test access port
 =====================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It runs in the
-core domain on synchronized ``jtag_tck``, ``jtag_tms``, ``jtag_tdi`` and
-``jtag_trst_n``, and ``jtag_tck`` must be at most 1/8 of the core clock. Its
-instructions and data registers are specified in the document Grignan-PTS
-interface, section 6.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It runs on the
+core clock with synchronized ``jtag_tck``, ``jtag_tms``, ``jtag_tdi`` and
+``jtag_trst_n``, and ``jtag_tck`` must be at most 1/8 of the core clock. It is
+reset by ``jtag_trst_n`` and also by a core reset. ``jtag_tdo`` drives 0 outside
+the Shift-DR and Shift-IR states. The instructions and data registers are
+specified in the document Grignan-PTS interface, section 6.
 
 ------------------------------------------------------------------------------
 11 Floorplan
@@ -746,7 +901,13 @@ rectangle, which must then be about 60,070 um2.
 The first outline is 270 um by 225 um, with the notch from x = 162 um and
 y = 123.75 um. Its area is 49,815 um2, which gives 53.4% utilization. The
 floorplan script derives the final dimensions from the synthesized area in the
-same way and keeps the 6:5 aspect and the notch proportions.
+same way and keeps the 6:5 aspect and the notch proportions. The first full
+synthesis came out far above the cell estimate (section 6.1), so the first
+outline and the region, bump and power figures that rest on it in this section
+and in section 13 are taken again from the synthesized area.
+
+The die is the bounding rectangle. The notch is kept free by removing its rows,
+a hard placement blockage and routing blockages on M1 to M9.
 
 Signals use M1 to M7. M8 and M9 carry only power.
 
@@ -790,7 +951,9 @@ for estimators 2 and 3.
 =========
 
 Pins are placed by edge, as the following table shows. Pins on vertical edges
-use M4 and M6, and pins on the south edge use M5 and M7.
+use M4, and pins on the south edge use M5. The ``m_desc_*`` pins stand on the
+notch's inner vertical edge, inside the bounding rectangle, and are placed one
+by one on M4 tracks.
 
 =========================  ================================  =====  ============
 Edge                       Ports                             Pins   Length (um)
@@ -806,7 +969,7 @@ north, east, notch floor   none                              0
 =========================  ================================  =====  ============
 
 The block has 539 pins. The densest edge is the notch's inner vertical edge at
-0.78 um per pin, well above the routing pitch of M4 and M6.
+0.78 um per pin, well above the routing pitch of M4.
 
 ------------------------------------------------------------------------------
 12 Timing
@@ -845,9 +1008,10 @@ and clock buffers.
 ==========
 
 Bumps sit on a 50 um grid on M9, with VDD and VSS alternating, over the whole
-outline except the notch, whose bumps feed the framer. The grid is centred on
-the bounding rectangle, and a bump belongs to the block when its centre lies on
-the outline outside the notch. The first outline has 5 by 4 grid sites, of
+outline except the notch, whose bumps feed the framer. The grid sites start
+25 um from the die origin, and a site is VDD when the sum of its column and row
+indices is even. A bump belongs to the block when its pad lies on the outline
+clear of the notch. The first outline has 5 by 4 grid sites, of
 which 4 lie over the notch. It gets 16 bumps, 8 VDD and 8 VSS. Each rail then
 has one bump per 6,230 um2.
 
@@ -875,7 +1039,8 @@ SRAMs are accessed. Its power must exceed that of every other run.
 The limit is 3% per rail at 1.25 times the virus power. Static drop is
 proportional to current, which is proportional to power at a fixed supply, so
 the limit is held as 3% / 1.25 = 2.4% at the virus power. At 0.63 V this is
-15.1 mV on each of VDD and VSS.
+15.1 mV on each of VDD and VSS. No other level shares the drop, so this is the
+whole of the block's share.
 
 13.4 SRAM model and estimates
 =============================

@@ -794,7 +794,7 @@ module grignan_bank
   assign ack_insert = decide_ack && !scheduled[decide_ack_word] && (decide_ack_eligible || decide_ack_busy);
   // last_send + gap - now, with the lag taken one cycle before the decision
   assign ack_ahead  = decide_ack_lag + decide_ack_gap;
-  assign ack_due    = (ack_ahead != '0 && !ack_ahead[23]) ? decide_ack_last_send + decide_ack_gap : now24;
+  assign ack_due    = (ack_ahead != '0 && ack_ahead <= decide_ack_gap) ? decide_ack_last_send + decide_ack_gap : now24;
   assign ack_sets   = ack_insert;
 
   // ------------------------------------------------------------------------
@@ -830,7 +830,9 @@ module grignan_bank
 
   // last_send + gap - now, with the elapsed time taken one cycle before
   assign release_ahead = stage2_gap + ~stage2_elapsed;
-  assign release_early = release_ahead != '0 && !release_ahead[23];
+  // Early only within one gap of the last send, so a connection idle for a
+  // whole wrap of the 24-bit clock is held for at most one gap.
+  assign release_early = release_ahead != '0 && release_ahead <= stage2_gap;
 
   // segment
   assign release_length   = (stage2_backlog < 24'(mss_limit)) ? stage2_backlog[13:0] : mss_limit;
