@@ -8,6 +8,7 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= python3
 NUM_CORES    ?= 4
+GPL_TIMING_DRIVEN ?= 1
 BUILD        ?= build
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -21,7 +22,7 @@ include flow/config.mk
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VT_TAGS      := $(patsubst %VT,%,$(ASAP7_USE_VT))
 
-export PROJECT_ROOT DESIGN_DIR NUM_CORES
+export PROJECT_ROOT DESIGN_DIR NUM_CORES GPL_TIMING_DRIVEN
 export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export SRAM_LEFS  := $(ADDITIONAL_LEFS)
@@ -77,7 +78,7 @@ $(DESIGN_DIR)/pdn.hash: $(DESIGN_DIR)/floorplan.odb flow/pdn.tcl FORCE
 	$(content_hash)
 $(DESIGN_DIR)/scan.hash: $(DESIGN_DIR)/pdn.odb flow/scan_swap.tcl FORCE
 	$(content_hash)
-$(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/read_libraries.tcl $(SDC_FILES) FORCE
+$(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb $(DESIGN_DIR)/place.settings flow/place.tcl flow/scan_stitch.tcl flow/read_libraries.tcl $(SDC_FILES) FORCE
 	$(content_hash)
 
 $(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/floorplan.hash
@@ -86,6 +87,12 @@ $(DESIGN_DIR)/pdn.odb: $(DESIGN_DIR)/pdn.hash
 	$(OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl > /dev/null
 $(DESIGN_DIR)/scan.odb: $(DESIGN_DIR)/scan.hash
 	$(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan_swap.tcl > /dev/null
+# The placement setting joins the stage's inputs, so changing it redoes the stage
+$(DESIGN_DIR)/place.settings: FORCE
+	@mkdir -p $(dir $@)
+	@echo "GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(DESIGN_DIR)/place.odb: $(DESIGN_DIR)/place.hash
 	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null
 
@@ -151,7 +158,7 @@ unit:
 ci:
 	signoff run signoff/grignan.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 	$(MAKE) unit
-	$(MAKE) place
+	$(MAKE) place GPL_TIMING_DRIVEN=0
 	signoff run signoff/grignan.toml --early $(DESIGN_DIR)/place.odb --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan check-floorplan-bad
 	@echo "ci: 5 passed, 0 failed"

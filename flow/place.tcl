@@ -18,7 +18,14 @@ set_wire_rc -clock -layer M5
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# CI places without timing-driven weighting (GPL_TIMING_DRIVEN = 0), which
+# at this size takes a fraction of the time and still shows every
+# constraint, macro and supply fault.
+if {$env(GPL_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+} else {
+    global_placement -density 0.60 -pad_left 1 -pad_right 1
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains
