@@ -46,20 +46,31 @@ module grignan_calendar
   localparam int COUNT_W = 3;
   localparam int COUNT_LSB = SLOT_ENTRIES * CONN_W;
 
-  // Target slot time for a request, as {exposed, time}. The earliest slot is
-  // two past the current one, so the searches of this cycle and the next
-  // cannot pass it. When the horizon leaves no such slot the request is
-  // exposed and may only go in while the base stands still, and then any slot
-  // after the base will do.
-  function automatic logic [TIME_W:0] place(input logic [TIME_W-1:0] due,
-                                            input logic [TIME_W-1:0] now_time,
-                                            input logic [TIME_W-1:0] base);
+  // Insertions under a backlog go to the horizon slot, far from the base,
+  // and start while an occupied barrier lies between the base and them.
+  localparam int BARRIER_GROUPS = 24;
+  localparam int FAR_DISTANCE   = 32 * (BARRIER_GROUPS + 1);
+
+  // Target slot time for a request, as {exposed, far, time}. The earliest
+  // slot is two past the current one, so the searches of this cycle and the
+  // next cannot pass it. When the horizon leaves no such slot the request is
+  // exposed. It then takes the horizon slot less its lane, so that the four
+  // lanes meet four different engines, or keeps its own slot when it defers
+  // backward. It is far when that slot lies FAR_DISTANCE or more after the
+  // base.
+  function automatic logic [TIME_W+1:0] place(input logic [TIME_W-1:0] due,
+                                              input logic [TIME_W-1:0] now_time,
+                                              input logic [TIME_W-1:0] base,
+                                              input logic              backward,
+                                              input logic [1:0]        lane);
     logic [TIME_W-1:0] earliest;
     logic [TIME_W-1:0] latest;
     logic [TIME_W-1:0] window;
     logic [TIME_W-1:0] early_margin;
     logic [TIME_W-1:0] late_margin;
     logic [TIME_W-1:0] base_margin;
+    logic [TIME_W-1:0] far_margin;
+    logic [TIME_W-1:0] backlog_slot;
 
     earliest     = now_time + TIME_W'(2);
     latest       = base + TIME_W'(HORIZON);
@@ -67,16 +78,36 @@ module grignan_calendar
     early_margin = due - earliest;
     late_margin  = latest - due;
     base_margin  = due - base - TIME_W'(1);
+    far_margin   = due - base - TIME_W'(FAR_DISTANCE);
+    backlog_slot = base + TIME_W'(HORIZON) - TIME_W'(lane);
 
-    if (late_margin[TIME_W-1]) begin
-      return {window[TIME_W-1], latest};
+    if (window[TIME_W-1] && !backward) begin
+      return {2'b11, backlog_slot};
+    end else if (late_margin[TIME_W-1]) begin
+      return {window[TIME_W-1], 1'b1, latest};
     end else if (window[TIME_W-1]) begin
-      return {1'b1, base_margin[TIME_W-1] ? base + TIME_W'(1) : due};
+      return {1'b1, ~far_margin[TIME_W-1], base_margin[TIME_W-1] ? base + TIME_W'(1) : due};
     end else if (early_margin[TIME_W-1]) begin
-      return {1'b0, earliest};
+      return {2'b00, earliest};
     end else begin
-      return {1'b0, due};
+      return {2'b00, due};
     end
+  endfunction
+
+  // At least two bits set
+  function automatic logic several(input logic [31:0] bits);
+    logic [31:0] one;
+    logic [31:0] two;
+
+    one = bits;
+    two = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int n = 0; n < (16 >> level); n++) begin
+        two[n] = two[2*n] | two[2*n+1] | (one[2*n] & one[2*n+1]);
+        one[n] = one[2*n] | one[2*n+1];
+      end
+    end
+    return two[0];
   endfunction
 
   logic [TIME_W-1:0] now_time;
@@ -325,6 +356,7 @@ module grignan_calendar
   logic [BANKS-1:0][TIME_W-1:0]       stage_due;
   logic [BANKS-1:0][TIME_W-1:0]       stage_target;
   logic [BANKS-1:0]                   stage_exposed;
+  logic [BANKS-1:0]                   stage_far;
   logic [BANKS-1:0]                   stage_taken;
 
   // Deferred insertions waiting for their next slot
@@ -335,12 +367,62 @@ module grignan_calendar
   logic [SPARES-1:0]                  spare_backward;
   logic [SPARES-1:0][TIME_W-1:0]      spare_target;
   logic [SPARES-1:0]                  spare_exposed;
+  logic [SPARES-1:0]                  spare_far;
   logic [SPARES-1:0]                  spare_taken;
 
   logic open_exposed;
 
   assign ins_ready    = ~stage_valid;
   assign open_exposed = frozen & frozen_before;
+
+  // Barrier ahead of far targets
+  // ------------------------------------------------------------------------
+  // A far exposed request placed in cycle t-1 reads its slot in cycle t and
+  // writes it in t+1. Its occupancy bit is set at the end of t, so only the
+  // searches of t-1 and t could pass the slot unseen. The barrier register,
+  // loaded in t-1 like the target, is set when two groups of 32 slots at
+  // relative group 1..BARRIER_GROUPS after the base are not empty. Such a
+  // group lies within distance 1..32*BARRIER_GROUPS+31 of base(t-1), which is
+  // below FAR_DISTANCE. Whatever its range, the search of t-1 stops at or before
+  // the first occupied slot after base(t-1), so base(t) is at or before the
+  // slot in the nearer group. That of t stops at or before the slot in the
+  // farther group, which is still set in t. So base(t+1) is short of every
+  // far target, and the search of t+1 sees the bit. A stale bit of a taken
+  // slot that the base has lapped serves as well, but the group whose bit the
+  // read-ahead clears in t-1 is left out.
+  logic [31:0]       group_occupied;
+  logic [31:0]       barrier_window;
+  logic              barrier;
+  logic              barrier_previous;
+  logic [TIME_W-1:0] base_previous;
+  logic [TIME_W-1:0] base_earlier;
+
+  always_comb begin
+    logic [4:0] relative;
+
+    for (int g = 0; g < 32; g++) begin
+      relative          = 5'(g) - base_slot[9:5];
+      group_occupied[g] = |occupancy[32*g +: 32] & ~(return_valid && return_slot[9:5] == 5'(g));
+      barrier_window[g] = relative != 5'd0 && relative <= 5'(BARRIER_GROUPS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      barrier          <= 1'b0;
+      barrier_previous <= 1'b0;
+      base_previous    <= '0;
+      base_earlier     <= '0;
+    end else begin
+      barrier          <= several(group_occupied & barrier_window);
+      barrier_previous <= barrier;
+      base_previous    <= base_time;
+      base_earlier     <= base_previous;
+
+      assert (!barrier_previous || TIME_W'(base_time - base_earlier) < TIME_W'(FAR_DISTANCE))
+        else $error("calendar: base passed the barrier within two cycles");
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -350,6 +432,7 @@ module grignan_calendar
       stage_due     <= '0;
       stage_target  <= '0;
       stage_exposed <= '0;
+      stage_far     <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (ins_valid[b] && ins_ready[b]) begin
@@ -361,7 +444,8 @@ module grignan_calendar
         end
 
         stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
-        {stage_exposed[b], stage_target[b]} <= place(stage_due[b], now_time, base_time);
+        {stage_exposed[b], stage_far[b], stage_target[b]} <= place(stage_due[b], now_time, base_time, 1'b0,
+                                                                   2'(b));
       end
     end
   end
@@ -399,7 +483,7 @@ module grignan_calendar
       if (!write_valid[e] && !held_valid[e] && !ahead_port[e]) begin
         for (int p = 0; p < SPARES; p++) begin
           if (!granted && spare_placed[p] && spare_target[p][1:0] == 2'(e)
-              && (!spare_exposed[p] || open_exposed)) begin
+              && (!spare_exposed[p] || open_exposed || (spare_far[p] && barrier))) begin
             granted           = 1'b1;
             spare_grant[e][p] = 1'b1;
             start_conn[e]     = spare_conn[p];
@@ -410,7 +494,7 @@ module grignan_calendar
 
         for (int b0 = 0; b0 < BANKS; b0++) begin
           bank_wants[b0] = stage_placed[b0] && stage_target[b0][1:0] == 2'(e)
-                         && (!stage_exposed[b0] || open_exposed);
+                         && (!stage_exposed[b0] || open_exposed || (stage_far[b0] && barrier));
         end
 
         for (int n = 0; n < BANKS; n++) begin
@@ -445,6 +529,7 @@ module grignan_calendar
   logic [ENGINES-1:0][TIME_W-1:0]  defer_due;
   logic [ENGINES-1:0]              defer_backward;
   logic [ENGINES-1:0][9:0]         write_distance;
+  logic [ENGINES-1:0][TIME_W-1:0]  write_lead;
 
   always_comb begin
     logic [9:0]         slot;
@@ -471,6 +556,7 @@ module grignan_calendar
       // The horizon slot defers backward, and so does every later deferral
       // of the same insertion, to avoid bouncing between two full slots.
       write_distance[e] = slot - base_slot;
+      write_lead[e]     = write_target[e] - base_time;
       defer_backward[e] = write_backward[e] | (write_distance[e] == 10'(HORIZON));
       defer_due[e]      = defer_backward[e] ? write_target[e] - TIME_W'(1)
                                             : write_target[e] + TIME_W'(1);
@@ -507,6 +593,8 @@ module grignan_calendar
         // Never a write to a slot the search has passed
         assert (!write_valid[e] || (write_distance[e] != 10'd0 && write_distance[e] <= 10'(HORIZON)))
           else $error("calendar: insertion write behind the search base");
+        assert (!write_valid[e] || (write_lead[e] != '0 && write_lead[e] <= TIME_W'(HORIZON)))
+          else $error("calendar: insertion write outside base + 1 .. base + %0d", HORIZON);
       end
     end
   end
@@ -524,12 +612,14 @@ module grignan_calendar
       spare_backward <= '0;
       spare_target   <= '0;
       spare_exposed  <= '0;
+      spare_far      <= '0;
     end else begin
       free = ~spare_valid;
 
       for (int p = 0; p < SPARES; p++) begin
         spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
-        {spare_exposed[p], spare_target[p]} <= place(spare_due[p], now_time, base_time);
+        {spare_exposed[p], spare_far[p], spare_target[p]} <= place(spare_due[p], now_time, base_time,
+                                                                   spare_backward[p], 2'(p));
         if (spare_taken[p]) begin
           spare_valid[p] <= 1'b0;
         end

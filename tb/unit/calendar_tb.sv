@@ -141,6 +141,9 @@ module calendar_tb;
   int unsigned held_writes;
   int unsigned forwards;
   int unsigned pop_cycles[$];
+  int unsigned accepted;
+  int unsigned longest_wait;
+  int unsigned barrier_starts;
 
   // Bank b reads on cycles with now[0] != b[1], so it is ready the cycle before
   always_comb begin
@@ -180,6 +183,10 @@ module calendar_tb;
           // A late hand-over lands in the first open slot, out of due order
           if (int'(bank_queue[b][0].due - now) < 16) begin
             order_checked[bank_queue[b][0].conn] = 1'b0;
+          end
+          accepted++;
+          if (now - bank_queue[b][0].start > longest_wait) begin
+            longest_wait = now - bank_queue[b][0].start;
           end
           void'(bank_queue[b].pop_front());
         end
@@ -277,6 +284,15 @@ module calendar_tb;
       if (u_calendar.return_forward) begin
         forwards++;
       end
+
+      // Exposed insertions let in by the barrier alone
+      for (int e = 0; e < 4; e++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (u_calendar.bank_grant[e][b] && u_calendar.stage_exposed[b] && !u_calendar.open_exposed) begin
+            barrier_starts++;
+          end
+        end
+      end
     end
   end
 
@@ -352,6 +368,9 @@ module calendar_tb;
     banks_held    = 1'b0;
     held_writes   = 0;
     forwards      = 0;
+    accepted      = 0;
+    longest_wait  = 0;
+    barrier_starts = 0;
     m_desc_tready = 1'b1;
     reset_order();
 
@@ -414,10 +433,11 @@ module calendar_tb;
     m_desc_tready = 1'b0;
     repeat (1100) @(negedge clk);
 
-    // Beyond the horizon while the base is frozen: six fit, two defer back
+    // Beyond the horizon while the base is frozen, all from one bank so that
+    // they share a slot: six fit, two defer back
     defers_before = defers;
     for (int c = 0; c < 8; c++) begin
-      insert(600 + c, now + 100000, 1'b0);
+      insert(600 + 4 * c, now + 100000, 1'b0);
     end
     repeat (400) @(negedge clk);
     if (defers - defers_before != 2) begin
@@ -596,6 +616,64 @@ module calendar_tb;
     if (held_writes == 0) begin
       $display("ERROR tb: line rate: no insertion write ever met the read-ahead");
       errors++;
+    end
+
+    // Deep backlog: 1,000 connections two to a slot are held until the base
+    // lags the clock by more than 1,000 cycles. Then every pop reinserts its
+    // connection as already due, which is one insertion per cycle spread over
+    // the four banks, and every one of them is exposed.
+    begin
+      int unsigned accepted_before;
+      int unsigned barrier_before;
+      int unsigned window_start;
+      int unsigned least_lag;
+
+      reset_order();
+      every_cycle_ready = 1'b1;
+      due = now + 400;
+      for (int i = 0; i < 1000; i++) begin
+        insert(i, due + i / 2, 1'b1, 1'b0);
+        if (i % 4 == 3) begin
+          @(negedge clk);
+        end
+      end
+      wait (now == due - 2);
+      @(negedge clk);
+      banks_held = 1'b1;
+      wait (now == due + 1400);
+      @(negedge clk);
+      $display("tb: deep backlog: base lags the clock by %0d cycles", 24'(now[23:0] - base_time));
+      reinsert     = 1'b1;
+      reinsert_gap = 0;
+      banks_held   = 1'b0;
+      repeat (500) @(negedge clk);
+
+      accepted_before = accepted;
+      barrier_before  = barrier_starts;
+      window_start    = now;
+      longest_wait    = 0;
+      least_lag       = 24'hff_ffff;
+      pop_cycles.delete();
+      repeat (4000) begin
+        @(negedge clk);
+        if (24'(now[23:0] - base_time) < least_lag) begin
+          least_lag = 24'(now[23:0] - base_time);
+        end
+      end
+      pop_rate("deep backlog", bubbles);
+      $display("tb: deep backlog: %0d insertions accepted in %0d cycles, %0d by the barrier, longest wait %0d, least lag %0d",
+               accepted - accepted_before, now - window_start, barrier_starts - barrier_before, longest_wait, least_lag);
+      if (least_lag <= 1000) begin
+        $display("ERROR tb: deep backlog: the lag fell to %0d cycles", least_lag);
+        errors++;
+      end
+      if ((accepted - accepted_before) * 100 < 97 * (now - window_start) || longest_wait > 16) begin
+        $display("ERROR tb: deep backlog: insertions fell behind one per cycle");
+        errors++;
+      end
+      reinsert = 1'b0;
+      wait_drained("deep backlog", 20000);
+      every_cycle_ready = 1'b0;
     end
     $display("tb: %0d insertion writes held, %0d read-aheads served from a held write", held_writes, forwards);
 
