@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place.tcl  Timing-driven global placement and legalization
+# place.tcl  Global placement, repair and legalization
 # ---------------------------------------------------------------------------
 read_db $env(DESIGN_DIR)/scan.odb
 source flow/read_libraries.tcl
@@ -15,6 +15,9 @@ source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
+# Repair keeps to the cells that synthesis was allowed
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
@@ -28,6 +31,14 @@ if {$env(GPL_TIMING_DRIVEN)} {
 }
 
 # ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+# The synchronized core reset and the configuration registers fan out to
+# thousands of flops; repair_design builds their buffer trees.
+estimate_parasitics -placement
+repair_design
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 source flow/scan_stitch.tcl
@@ -36,12 +47,16 @@ source flow/scan_stitch.tcl
 # Detailed placement
 # ---------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
+estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
+report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 0
 
 write_db $env(DESIGN_DIR)/place.odb
