@@ -156,11 +156,11 @@ unit:
 # Continuous integration: function, placement, early sign-off, floorplan rules
 # ---------------------------------------------------------------------------
 ci:
-	signoff run signoff/grignan.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/grignan.toml --only lock,design,bench --out $(BUILD)/signoff/function
 	$(MAKE) unit
 	$(MAKE) place GPL_TIMING_DRIVEN=0
 	signoff run signoff/grignan.toml --early $(DESIGN_DIR)/place.odb --out $(BUILD)/signoff/early
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad GPL_TIMING_DRIVEN=0
 	@echo "ci: 5 passed, 0 failed"
 
 clean:

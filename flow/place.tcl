@@ -39,6 +39,12 @@ estimate_parasitics -placement
 repair_design
 
 # ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# Worst paths only at this stage; the full repair follows the clock tree.
+repair_timing -setup -repair_tns 0 -max_passes 20
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 source flow/scan_stitch.tcl
@@ -49,6 +55,9 @@ source flow/scan_stitch.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
+
+# Repair buffers join the supply nets here
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement
