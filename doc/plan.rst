@@ -334,9 +334,9 @@ ACK ingress uses it to keep the ACK bound (section 9.1).
 
 The bank raises ``release_ready`` one cycle ahead of the release read cycle
 that it offers, when no release is pending and both write buffers can take the
-writes to come. The ring writes held, those of the operations in stages 1 and 2,
-that of the current cycle's read and the release's own write must fit in the
-two entries of the ring buffer. The state writes held, the ACK write of the
+writes to come. The ring writes held, those of the operations in stages 1 and 2
+and that of the current cycle's read must leave room in the three entries of
+the ring buffer for the release's own write. The state writes held, the ACK write of the
 current cycle and the ACK writes due in the next three cycles must fit in the
 two entries of the state buffer. The ACK writes to come are known because the
 estimator latency is fixed. The insertion queue must also have room for the
@@ -360,7 +360,8 @@ and releases run at line rate, and they take whatever is left at lower load.
 5.2 Write buffers and field ownership
 =====================================
 
-Every write goes into a write buffer of two entries per SRAM. The newest entry
+Every write goes into a write buffer per SRAM, of three entries for the ring
+SRAM and two for the state SRAM. The newest entry
 for a word is forwarded to every later read of that word. A buffer drains its
 oldest entry in any cycle in which its SRAM is not read. The rules of section
 5.1 keep both buffers from overflowing, and the bank asserts that no write is

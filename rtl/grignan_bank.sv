@@ -360,7 +360,7 @@ module grignan_bank
 
   grignan_write_buffer #(
     .WIDTH (RING_W),
-    .DEPTH (2)
+    .DEPTH (3)
   ) u_ring_buffer (
     .clk         (clk),
     .rst         (rst),
@@ -1095,13 +1095,16 @@ module grignan_bank
   // ------------------------------------------------------------------------
   // release_ready is computed in the cycle before it is shown, for a read two
   // cycles later, and counts no drain or pop of this cycle so that it needs
-  // registers only. Both write buffers hold two entries, which the rules
-  // below keep from overflowing.
+  // registers only. The state buffer holds two entries and the ring buffer
+  // three, which the rules below keep from overflowing.
   //
   // Ring buffer: every ring write follows its read by two cycles, and a read
-  // blocks the drain. A release is granted only when the entries held, the
-  // writes of the operations in stage 2, stage 1 and in this cycle's read,
-  // and its own write fit in two. A post read needs both buffers empty.
+  // blocks the drain. A release is granted only when the entries held and
+  // the writes of the operations in stage 2, stage 1 and in this cycle's read
+  // come to at most three. Its own write can then meet a full buffer only
+  // when the rule refused a release two cycles later, so that cycle drains.
+  // A post read needs both buffers empty. An exhaustive search over all ACK,
+  // post and release arrivals finds no overflow.
   //
   // State buffer: ACK writes come every other cycle at most, from the
   // estimator at a fixed latency, so the writes of the next three cycles are
@@ -1138,7 +1141,7 @@ module grignan_bank
                             + 4'(decide_ack && !decide_ack_claimed) + 4'(scan_valid);
   assign release_ready_next = core_ready && !ack_turn
                            && state_writers <= 3'd2
-                           && ring_writers < 3'd2
+                           && ring_writers <= 3'd3
                            && insert_bound < 4'd4;
 
   always_ff @(posedge clk) begin

@@ -34,7 +34,14 @@ module grignan_write_buffer #(
   logic [7:0]         entry_addr [DEPTH];
   logic [WIDTH-1:0]   entry_data [DEPTH];
 
-  assign tail       = head + PTR_W'(count);
+  // pointer plus distance, modulo DEPTH
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] pointer, input logic [COUNT_W-1:0] distance);
+    logic [PTR_W:0] sum;
+    sum = (PTR_W+1)'(pointer) + (PTR_W+1)'(distance);
+    return (sum >= (PTR_W+1)'(DEPTH)) ? PTR_W'(sum - (PTR_W+1)'(DEPTH)) : PTR_W'(sum);
+  endfunction
+
+  assign tail       = advance(head, count);
   assign head_valid = count != 0;
   assign head_addr  = entry_addr[head];
   assign head_data  = entry_data[head];
@@ -50,7 +57,7 @@ module grignan_write_buffer #(
     end else begin
       count <= count_next;
       if (pop && head_valid) begin
-        head <= head + 1'b1;
+        head <= advance(head, COUNT_W'(1));
       end
     end
   end
@@ -102,7 +109,7 @@ module grignan_write_buffer #(
 
     match_next = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      index = head + PTR_W'(k);
+      index = advance(head, COUNT_W'(k));
       if (COUNT_W'(k) < count && entry_addr[index] == lookup_addr) begin
         match_next        = '0;
         match_next[index] = 1'b1;
