@@ -10,7 +10,7 @@ The plan was reviewed against the requirements before design work began, and
 the working specification was reviewed a second time before the RTL. Every
 finding below was shown with a concrete case and is fixed in the document
 Grignan-PTS specification. Rows R1 to R11 come from the first review, rows S1 to
-S5 from the second, and row C1 covers a later change to the plan. Bench runs are
+S6 from the second, and row C1 covers a later change to the plan. Bench runs are
 named by their ``+test`` argument, and unit testbenches by their name under
 ``tb/unit``. The findings are listed in the following
 table.
@@ -87,7 +87,11 @@ table.
      - minor, diagnosis only
      - A signature per read element, cleared at each element start, the first failing element captured, and a sticky fail flag.
      - ``bist`` with injected stuck cells, ``infra_tb``
+   * - S6. Four ACKs to one bank accepted back to back, with a registered ready that falls only after the fourth, left the fourth ACK reading four cycles late and writing 14 cycles after acceptance.
+     - serious
+     - The ready for a cycle rises only if no bank has more than one unread ACK at its start, counting the ACK accepted in the cycle before and the one in the input register, so an accepted ACK is read within four cycles. The bank asserts the 13-cycle bound on every ACK.
+     - ``bank_tb`` burst phase, ``unspread``, the bound assertion in every run
    * - C1. Banks that shared an estimator through an arbiter could wait one more cycle, so an ACK read at cycle 4 wrote at cycle 14.
      - serious for fewer than four estimators
      - Bank ``b`` uses estimator ``b mod ESTIMATORS``, and sharing banks have opposite ACK read parities (``b[1]``), so every value keeps the ACK bound with no arbiter.
-     - synthesis of each ``ESTIMATORS`` value, the bench at the chosen value
+     - the bench at the chosen value 2 (``+test=unspread`` drives ACK bursts to one bank), synthesis at 2 (run r02) and 4 (run r01), elaboration at 3 and 4 of the current RTL
