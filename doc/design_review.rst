@@ -6,10 +6,10 @@
 Grignan-PTS design review
 =========================
 
-The plan was reviewed against the requirements before design work began, and
-the working specification was reviewed a second time before the RTL. Every
-finding below was shown with a concrete case and is fixed in the document
-Grignan-PTS specification. Rows R1 to R11 come from the first review, rows S1 to
+The plan was reviewed against the requirements before design work began. A
+second set of cases was found later by reading the plan, and each was tested on
+the design as built. Every finding below was shown with a concrete case, and its
+fix is in the document Grignan-PTS specification. Rows R1 to R11 come from the first review, rows S1 to
 S6 from the second, and row C1 covers a later change to the plan. Bench runs are
 named by their ``+test`` argument, and unit testbenches by their name under
 ``tb/unit``. The findings are listed in the following
