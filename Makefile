@@ -28,6 +28,8 @@ export SC_LEFS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_
 export SRAM_LEFS  := $(ADDITIONAL_LEFS)
 export LIB_FILES  := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
                      $(ADDITIONAL_LIBS)
+export TT_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))) \
+                     $(ADDITIONAL_LIBS)
 
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -46,7 +48,7 @@ endef
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RTL_FILES    := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad unit ci clean FORCE
+.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad unit ci power-estimate clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -95,6 +97,11 @@ $(DESIGN_DIR)/place.settings: FORCE
 
 $(DESIGN_DIR)/place.odb: $(DESIGN_DIR)/place.hash
 	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null
+
+# Vectorless estimate of the virus power on the placed design
+power-estimate: $(DESIGN_DIR)/place.odb
+	$(OPENROAD) -log $(LOG_DIR)/power_estimate.log flow/power_estimate.tcl > /dev/null
+	grep -E '^Total|SRAM model' $(LOG_DIR)/power_estimate.log
 
 # Bump feed points for sign-off, committed; rerun when the outline changes
 bumps: $(DESIGN_DIR)/pdn.odb

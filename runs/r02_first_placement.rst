@@ -81,3 +81,22 @@ trial placement of the same RTL, are no longer among the worst after
 ``repair_timing``.
 
 Not run: clock trees, routing, the fast corner, power and IR.
+
+Power estimate
+--------------
+
+``make power-estimate`` on the same database (typical corner, placement
+parasitics, no clock tree, every input toggling in half the cycles and
+OpenSTA's own propagation inside, in place of the workload's activity) gave::
+
+   Sequential             8.06e-02   9.27e-03   6.46e-05   8.99e-02  32.8%
+   Combinational          6.66e-02   8.25e-02   2.94e-04   1.49e-01  54.4%
+   Clock                  1.59e-03   2.89e-03   3.34e-07   4.48e-03   1.6%
+   Macro                  2.92e-02   0.00e+00   1.55e-03   3.07e-02  11.2%
+   Total                  1.78e-01   9.47e-02   1.91e-03   2.74e-01 100.0%
+
+This is an estimate resting on an assumed activity and on the SRAMs' own
+Liberty power (30.7 mW, against the specification's model of 24.8 mW). At
+274 mW it is about four times the plan's 65 mW, so the static IR limit of 2.4%
+at virus power is at risk with the planned grid. The sign-off figure will come
+from the workload's simulated activity.

@@ -32,7 +32,7 @@ that made it. Runs are recorded in [runs/](runs/runs.rst).
 | SLVT share | at most 32% of cells | 15.3% of synthesized cells | r02 | met so far |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 54.0% of the notched core | r02 | met |
 | Layers | signals M1 to M7, M8 and M9 power | placement and grid settings | r02 | met so far |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run | | open |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run; vectorless virus power estimate 274 mW against the plan's 65 mW | r02 | open, at risk |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 177,291 instances, 157,255 without buffers and ties | r02, `84aa15c` | open |
 | BIST and scan shift in simulation on the final netlist | pass | BIST passes on RTL; netlist runs not made | bench `+test=bist` | open |
 
