@@ -48,7 +48,7 @@ endef
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RTL_FILES    := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad unit ci power-estimate clean FORCE
+.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad unit ci power-estimate xcheck clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -160,6 +160,15 @@ unit:
 	$(call unit_run,$(UNIT_DIR)/infra/Vinfra_tb +sram_fault=5:58:17:0,$(UNIT_DIR)/infra.log,passed. 0 failed)
 
 # ---------------------------------------------------------------------------
+# Four-state reset check of the synthesized netlist (Icarus)
+# ---------------------------------------------------------------------------
+# The run with every reset held released must fail.
+xcheck: $(DESIGN_DIR)/synth.v
+	scripts/xcheck.sh $(DESIGN_DIR)/synth.v $(BUILD)/xcheck
+	if scripts/xcheck.sh $(DESIGN_DIR)/synth.v $(BUILD)/xcheck_bad +no_reset; then \
+	    echo "xcheck passed a design that was never reset"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Continuous integration: function, placement, early sign-off, floorplan rules
 # ---------------------------------------------------------------------------
 ci:
@@ -168,7 +177,8 @@ ci:
 	$(MAKE) place GPL_TIMING_DRIVEN=0
 	signoff run signoff/grignan.toml --early $(DESIGN_DIR)/place.odb --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan check-floorplan-bad GPL_TIMING_DRIVEN=0
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) xcheck
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(DESIGN_DIR)

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# xcheck.sh  Four-state reset check of the synthesized netlist in Icarus
+# ---------------------------------------------------------------------------
+# Usage: scripts/xcheck.sh NETLIST WORKDIR [plusargs]
+# The kit ships simulation models for its RVT cells only, so run-time copies
+# renamed for the LVT and SLVT cells are made in WORKDIR.
+set -euo pipefail
+netlist=$1
+work=$2
+shift 2
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+mkdir -p "$work"
+models=()
+for file in "$cells"/asap7sc7p5t_*_RVT_*.v; do
+  models+=("$file")
+  for flavour in L SL; do
+    copy="$work/$(basename "$file" .v)_$flavour.v"
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$file" > "$copy"
+    models+=("$copy")
+  done
+done
+
+iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$netlist" "${models[@]}" \
+  tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv tb/xcheck_tb.sv \
+  > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+vvp -n "$work/xcheck.vvp" "$@" > "$work/run.log" 2>&1 || true
+grep "^xcheck:" "$work/run.log" | tail -1
+grep -q "^xcheck: PASS" "$work/run.log"

@@ -54,8 +54,10 @@ open items are the following.
   take one, and the pop buffer then often holds entries of the other two.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
   `signoff/pending`). Coverage, mutants and gate-level simulation have not been run.
-- **Not yet built.** Clock trees, routing, GDS, the hand-off views, the IR analysis, the scan shift simulation on the
-  netlist and the four-state simulation of the whole design. RTL freeze is not declared.
+- **Not yet built.** Clock trees, routing, GDS, the hand-off views, the IR analysis and the scan shift simulation on
+  the netlist. RTL freeze is not declared. The four-state check (`make xcheck`, Icarus on the synthesized netlist)
+  runs: no control output is unknown in the 400 cycles after reset, and the same run with the resets never asserted
+  fails as it must.
 
 ## Tools
 
@@ -72,7 +74,7 @@ make ci
 
 It runs `signoff run signoff/grignan.toml --only lock,design,bench` (mutants join once every bench run passes), the unit benches and the model's
 self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan
-rules of `scripts/check_floorplan.py`, which a copy with one pin moved must fail. CI places without timing-driven
+rules of `scripts/check_floorplan.py`, which a copy with one pin moved must fail, and the four-state reset check. CI places without timing-driven
 weighting. `build/` holds every result and is not committed.
 
 ## Layout
