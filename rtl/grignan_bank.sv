@@ -917,6 +917,7 @@ module grignan_bank
 
   logic [3:0] taken_base;
   logic [3:0] taken_claim;
+  logic       release_ready_next;
 
   // An unclaimed ACK at its decision is counted as if it inserts, so the
   // room checks below use registers only.
@@ -927,7 +928,7 @@ module grignan_bank
   assign post_room   = taken_base < 4'd4;
   assign ack_claim   = ack_read && !scheduled[ackq_word[ackq_head]] && taken_base < 4'd4;
   assign taken_claim = taken_base + 4'(post_read) + 4'(ack_claim);
-  assign scan_push   = scan_valid && taken_claim < 4'd4;
+  assign scan_push   = scan_valid && taken_claim + 4'(release_ready_next) < 4'd4;
 
   assign reserved          = 4'(insert_count) + claims;
   assign claims_next       = claims
@@ -1118,7 +1119,6 @@ module grignan_bank
   // the write at x - 2, which the rule held to 2 less the write at x. Either
   // way the count at x is at most one, a contradiction. An exhaustive search
   // over all arrivals for estimator latencies 4 to 8 finds no overflow.
-  logic                   release_ready_next;
   logic [2:0]             ring_writers;
   logic [3:0]             insert_bound;
   logic [EST_LATENCY-2:0] ack_history;
@@ -1137,8 +1137,10 @@ module grignan_bank
                             + 3'(ack_history[EST_LATENCY-3]) + 3'(ack_history[EST_LATENCY-4]);
   assign ring_writers       = 3'(ring_wb_count) + 3'(stage2_op != OP_NONE)
                             + 3'(release_read || post_read) + 3'(stage2_load);
+  // The outer-timer scanner is left out: it gives way to a release, which
+  // is the only operation that drains the calendar.
   assign insert_bound       = 4'(insert_count) + claims + 4'(post_read)
-                            + 4'(decide_ack && !decide_ack_claimed) + 4'(scan_valid);
+                            + 4'(decide_ack && !decide_ack_claimed);
   assign release_ready_next = core_ready && !ack_turn
                            && state_writers <= 3'd2
                            && ring_writers <= 3'd3

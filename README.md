@@ -25,7 +25,7 @@ that made it. Runs are recorded in [runs/](runs/runs.rst).
 | Corners | SS 0.63 V 100 C, hold also at FF | SS only so far | r02 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps | in the mode SDCs through `at_mean_arrival` | `constraints/` | not yet judged by sign-off |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 915 ACKs, 916 releases | bench `+test=workload`, `a1449a9` | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 918 ACKs, 921 releases | bench `+test=workload`, this commit's RTL | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `84aa15c` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `84aa15c` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; 901 ps unplaced (LVT) | unit synthesis | open with timing |
@@ -49,9 +49,13 @@ open items are the following.
 - **Size.** The design came out at 3.5 times the planned instance count. The plan's estimate left out the outer timer
   that parks slow connections, the write buffers and the per-operation copies of the 256-bit ring word. The function
   was kept whole and `ESTIMATORS` was set to 2, the value nearest the target (run r01).
-- **Throughput.** The workload reaches 916 releases and 915 ACKs per 1,000 cycles. The lost cycles come from the
+- **Throughput.** The workload reaches 921 releases and 918 ACKs per 1,000 cycles. The lost cycles come from the
   release parity: a bank reads releases only on every other cycle, so in any cycle only two of the four banks can
   take one, and the pop buffer then often holds entries of the other two.
+- **Calendar stall under backlog.** With the base more than 958 slots behind the clock, insertions go to the horizon
+  slots and a full horizon slot defers one slot at a time, so the pop buffer can freeze for hundreds of cycles (848
+  cycles without a pop in the workload run; about 2,000 with a five-word pop buffer, which was tried and set aside).
+  Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
   `signoff/pending`). Coverage, mutants and gate-level simulation have not been run.
 - **Not yet built.** Clock trees, routing, GDS, the hand-off views, the IR analysis and the scan shift simulation on
