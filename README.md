@@ -53,7 +53,7 @@ open items are the following.
   release parity: a bank reads releases only on every other cycle, so in any cycle only two of the four banks can
   take one, and the pop buffer then often holds entries of the other two.
 - **Calendar stall under backlog.** With the base more than 958 slots behind the clock, insertions go to the horizon
-  slots and a full horizon slot defers one slot at a time, so the pop buffer can freeze for hundreds of cycles (848
+  slots and a full horizon slot defers one slot at a time, so the pop buffer can freeze for hundreds of cycles (before the scanner change of this commit, 848
   cycles without a pop in the workload run; about 2,000 with a five-word pop buffer, which was tried and set aside).
   Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
