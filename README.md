@@ -58,6 +58,10 @@ open items are the following.
   Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
   `signoff/pending`). Coverage, mutants and gate-level simulation have not been run.
+- **Scan shift check.** `scripts/scan_shift.sh` shifts a random pattern through all 16 chains of the placed netlist
+  in Icarus. In a zero-delay run on r02 every chain carried the pattern, but chains 9 and 10 showed 53 and 565 stages
+  where 1,589 were stitched, because data shot through flops on separate gated clocks in the same edge. It is not a
+  valid check yet and is not in CI.
 - **Not yet built.** Clock trees, routing, GDS, the hand-off views, the IR analysis and the scan shift simulation on
   the netlist. RTL freeze is not declared. The four-state check (`make xcheck`, Icarus on the synthesized netlist)
   runs: no control output is unknown in the 400 cycles after reset, and the same run with the resets never asserted
