@@ -30,6 +30,8 @@ export LIB_FILES  := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/a
                      $(ADDITIONAL_LIBS)
 export TT_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))) \
                      $(ADDITIONAL_LIBS)
+export FF_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                     $(ADDITIONAL_LIBS)
 
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -48,7 +50,7 @@ endef
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RTL_FILES    := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn scan place bumps check-floorplan check-floorplan-bad unit ci power-estimate xcheck clean FORCE
+.PHONY: all synth floorplan pdn scan place cts repair grt route final gds views bumps check-floorplan check-floorplan-bad unit ci power-estimate xcheck signoff clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -98,6 +100,65 @@ $(DESIGN_DIR)/place.settings: FORCE
 $(DESIGN_DIR)/place.odb: $(DESIGN_DIR)/place.hash
 	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null
 
+# ---------------------------------------------------------------------------
+# Clock trees, routing and the final database (OpenROAD)
+# ---------------------------------------------------------------------------
+cts:   $(DESIGN_DIR)/cts.odb
+repair: $(DESIGN_DIR)/repair.odb
+grt:   $(DESIGN_DIR)/grt.odb
+route: $(DESIGN_DIR)/route.odb
+final: $(DESIGN_DIR)/final.odb
+gds:   $(DESIGN_DIR)/final.gds
+
+$(DESIGN_DIR)/cts.hash: $(DESIGN_DIR)/place.odb flow/cts.tcl flow/read_corners.tcl $(SDC_FILES) FORCE
+	$(content_hash)
+$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/read_corners.tcl $(SDC_FILES) FORCE
+	$(content_hash)
+$(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/read_corners.tcl $(SDC_FILES) FORCE
+	$(content_hash)
+$(DESIGN_DIR)/route.hash: $(DESIGN_DIR)/grt.odb flow/route.tcl FORCE
+	$(content_hash)
+$(DESIGN_DIR)/final.hash: $(DESIGN_DIR)/route.odb flow/final.tcl FORCE
+	$(content_hash)
+
+$(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/cts.hash
+	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl > /dev/null
+$(DESIGN_DIR)/repair.odb: $(DESIGN_DIR)/repair.hash
+	$(OPENROAD) -log $(LOG_DIR)/repair.log flow/repair.tcl > /dev/null
+$(DESIGN_DIR)/grt.odb: $(DESIGN_DIR)/grt.hash
+	$(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl > /dev/null
+$(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/route.hash
+	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > /dev/null
+$(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.hash
+	$(OPENROAD) -log $(LOG_DIR)/final.log flow/final.tcl > /dev/null
+
+# GDS streamed by KLayout from the final DEF, with the kit's cell layouts.
+# The SRAMs have no layout in the kit and stay as empty cells.
+KLAYOUT_LYT := $(DESIGN_DIR)/klayout.lyt
+CELL_GDS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(DESIGN_DIR)/final.gds: $(DESIGN_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(KLAYOUT_LYT) --lef-files $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) --reference-dir $(DESIGN_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=grignan -rd in_def=$(DESIGN_DIR)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+	tail -3 $(LOG_DIR)/gds.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views: LEF, Liberty per corner, SPEF, SDC and netlist
+# ---------------------------------------------------------------------------
+VIEW_DIR := $(DESIGN_DIR)/views
+views: $(VIEW_DIR)/grignan_ss.lib $(VIEW_DIR)/grignan_tt.lib $(VIEW_DIR)/grignan_ff.lib $(DESIGN_DIR)/final.gds
+
+# Each corner in a session of its own; the slow one also writes LEF, SPEF, SDC and netlist
+$(VIEW_DIR)/grignan_ss.lib: $(DESIGN_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+	VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" $(OPENROAD) -log $(LOG_DIR)/views_ss.log flow/views.tcl > /dev/null
+$(VIEW_DIR)/grignan_tt.lib: $(VIEW_DIR)/grignan_ss.lib
+	VIEW_CORNER=TT VIEW_LIB_FILES="$(TT_LIB_FILES)" $(OPENROAD) -log $(LOG_DIR)/views_tt.log flow/views.tcl > /dev/null
+$(VIEW_DIR)/grignan_ff.lib: $(VIEW_DIR)/grignan_ss.lib
+	VIEW_CORNER=FF VIEW_LIB_FILES="$(FF_LIB_FILES)" $(OPENROAD) -log $(LOG_DIR)/views_ff.log flow/views.tcl > /dev/null
+
 # Vectorless estimate of the virus power on the placed design
 power-estimate: $(DESIGN_DIR)/place.odb
 	$(OPENROAD) -log $(LOG_DIR)/power_estimate.log flow/power_estimate.tcl > /dev/null
@@ -106,6 +167,7 @@ power-estimate: $(DESIGN_DIR)/place.odb
 # Bump feed points for sign-off, committed; rerun when the outline changes
 bumps: $(DESIGN_DIR)/pdn.odb
 	$(OPENROAD) -python scripts/bump_sources.py $< signoff/grignan.bumps.toml
+	$(OPENROAD) -python scripts/bump_sources.py $< signoff/grignan.bumps.single.toml --single
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -179,6 +241,29 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad GPL_TIMING_DRIVEN=0
 	$(MAKE) xcheck
 	@echo "ci: 6 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Sign-off: the whole build, the signoff command and the own checks
+# ---------------------------------------------------------------------------
+# Every step runs even when one before it fails; the summary gives each
+# step's result and the target fails if any step did.
+SIGNOFF_DIR := $(BUILD)/signoff
+OWN_CHECKS  := check-floorplan check-floorplan-bad xcheck
+
+signoff: views
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/summary.txt
+	-signoff run signoff/grignan.toml --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
+	    echo "signoff run: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/full.log)" >> $(SIGNOFF_DIR)/summary.txt
+	-signoff run signoff/grignan.toml --only ir -D bump_feed=.single --out $(SIGNOFF_DIR)/ir_single \
+	    > $(SIGNOFF_DIR)/ir_single.log 2>&1; \
+	    echo "signoff ir, one feed point a bump: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/ir_single.log)" >> $(SIGNOFF_DIR)/summary.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$check: $$result" >> $(SIGNOFF_DIR)/summary.txt; \
+	done
+	@cat $(SIGNOFF_DIR)/summary.txt
+	@! grep -Eq 'exit [1-9]|FAIL' $(SIGNOFF_DIR)/summary.txt
 
 clean:
 	rm -rf $(DESIGN_DIR)

@@ -7,6 +7,7 @@
 # M9 strap of its own net under its 20 um pad.
 
 import argparse
+import os
 import sys
 
 import odb
@@ -69,7 +70,7 @@ def main():
 
     with open(args.output, "w") as out:
         out.write("# " + "-" * 75 + "\n")
-        out.write("# grignan.bumps.toml  Bump feed points, written by bump_sources.py\n")
+        out.write(f"# {os.path.basename(args.output)}  Bump feed points, written by bump_sources.py\n")
         out.write("# " + "-" * 75 + "\n")
         out.write("[power.sources]\n")
         for net, points in sources.items():

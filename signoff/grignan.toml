@@ -1,8 +1,16 @@
 # ---------------------------------------------------------------------------
 # grignan.toml  Sign-off configuration of the grignan block
 # ---------------------------------------------------------------------------
-include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps.toml"]
+include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps$bump_feed.toml"]
 design  = "design.json"
+
+# About 180,000 cells flat: every tool gets four times its usual time
+patience = 4
+
+# Bump feed points: under each bump's pad by default, or one at each bump's
+# centre with -D bump_feed=.single
+[vars]
+bump_feed = ""
 
 # lite_clk is divided from clk outside the block and rises with every other clk edge
 related_clocks = [["clk", "lite_clk"]]

@@ -1,0 +1,229 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock trees for clk and lite_clk
+# ---------------------------------------------------------------------------
+read_db $env(DESIGN_DIR)/place.odb
+source flow/read_corners.tcl
+read_sdc constraints/grignan_func.sdc
+source $env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+# The tree builder would give the 12 SRAMs a macro tree of their own,
+# clocked well ahead of the flops around them. Their clock pins are taken
+# off the net here and hung on the nearest leaf of the register tree below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+
+# ---------------------------------------------------------------------------
+# Clock tree synthesis
+# ---------------------------------------------------------------------------
+# LVT buffers, 12 sinks a cluster at most 30 um across; the root buffers
+# get the router's default non-default rule of double spacing. Dummy loads
+# are left out: with them the builder stopped on CTS-0118, finding no
+# physical master for the inverter that it chose.
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 30 \
+    -repair_clock_nets \
+    -dont_use_dummy_load
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ---------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest register leaf buffer, so that it is clocked
+# with the flops of that leaf. A leaf qualifies when it drives flops and
+# no clock gate, and buffers alone lead back to the clock port, so the
+# SRAM is clocked like an ungated register.
+proc ungated_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+set sram_index 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set flops 0
+    set gates 0
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+        set master [[[$sink getInst] getMaster] getName]
+        if {[string match SDFH* $master]} { incr flops }
+        if {[string match ICG* $master]} { incr gates }
+    }
+    if {$flops && !$gates && [ungated_root $input] ne ""} {
+        lappend leaves [list $input [ungated_root $input] {*}[$inst getLocation]]
+    }
+}
+
+foreach entry $sram_pins {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign $leaf net leaf_root leaf_x leaf_y
+        if {$leaf_root ne $root} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of $root for [[$iterm getInst] getName]"
+    }
+    set sram [[$iterm getInst] getName]
+    incr sram_index
+    $iterm connect $best
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$best getName] -load_pins [list $sram/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+    puts [format "SRAM %s clocked from %s, leaf %.1f um away" $sram [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Buffers away from the inner corner
+# ---------------------------------------------------------------------------
+# The crossbar and the descriptor port already crowd the notch's inner
+# corner, where bump coverage is thinnest. Clock buffers within 20 um of it
+# are moved out along the line from the corner, before legalization.
+set die [$block getDieArea]
+set corner_x 0
+set corner_y 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set corner_x [$box xMin]
+        set corner_y [$box yMin]
+    }
+}
+if {!$corner_x} {
+    error "notch blockage not found"
+}
+set keep_out [expr {20.0 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clk* [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set dx [expr {double($x - $corner_x)}]
+    set dy [expr {double($y - $corner_y)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$distance >= $keep_out} {
+        continue
+    }
+    if {$distance < 1.0} {
+        set dx -1.0
+        set dy -1.0
+        set distance [expr {sqrt(2.0)}]
+    }
+    # Points inside the notch go west or south, out of the blockage
+    if {$dx > 0 && $dy > 0} {
+        if {$dx < $dy} { set dx -$dx } else { set dy -$dy }
+    }
+    set scale [expr {$keep_out / $distance}]
+    $inst setLocation [expr {int($corner_x + $dx * $scale)}] [expr {int($corner_y + $dy * $scale)}]
+    incr moved
+}
+puts "Clock buffers moved away from the inner corner: $moved"
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {500 100}
+
+# ---------------------------------------------------------------------------
+# Propagated clocks
+# ---------------------------------------------------------------------------
+# The SDC is read again with the tree built, so that the port budgets count
+# from the registers' mean arrival. The mode pins are left free, so that
+# one repair covers scan shift and the reset bypass too.
+set ::clock_tree_built 1
+read_sdc constraints/grignan_func.sdc
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# lite_clk against clk
+# ---------------------------------------------------------------------------
+# lite_clk is synchronous to clk and its tree is far shallower, so a chain
+# of buffers goes in ahead of its root until its mean arrival at the slow
+# corner meets that of clk. Crossings between the two are then timed with
+# little skew. Each measurement walks every register, so the chain is
+# sized from a first estimate of 25 ps a buffer and corrected once.
+proc lite_delay_chain {count} {
+    global block dbu
+    set root [$block findInst clkbuf_0_lite_clk]
+    lassign [$root getLocation] root_x root_y
+    for {set i 0} {$i < $count} {incr i} {
+        set index [incr ::lite_delays]
+        set feed [[$root findITerm A] getNet]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$feed getName] -load_pins {clkbuf_0_lite_clk/A} \
+            -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) + 0.27 * $index}]] \
+            -buffer_name clkbuf_lite_delay_$index -net_name clknet_lite_delay_$index
+    }
+    estimate_parasitics -placement
+}
+
+set lite_delays 0
+set clk_arrival [mean_clock_arrival clk slow]
+set lite_arrival [mean_clock_arrival lite_clk slow]
+puts [format "Mean arrival at the slow corner: clk %.1f ps, lite_clk %.1f ps" $clk_arrival $lite_arrival]
+lite_delay_chain [expr {max(0, int(round(($clk_arrival - $lite_arrival) / 25.0)))}]
+set step [expr {$lite_delays ? max(5.0, ([mean_clock_arrival lite_clk slow] - $lite_arrival) / $lite_delays) : 25.0}]
+lite_delay_chain [expr {max(0, int(round(($clk_arrival - [mean_clock_arrival lite_clk slow]) / $step)))}]
+puts [format "lite_clk delay buffers: %d, mean arrival %.1f ps against clk %.1f ps" $lite_delays \
+    [mean_clock_arrival lite_clk slow] $clk_arrival]
+detailed_placement -max_displacement {500 100}
+estimate_parasitics -placement
+
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold  -scenes fast
+report_clock_latency -clocks clk -scenes slow
+report_worst_slack -max
+report_worst_slack -min
+
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -path_delay min -group_path_count 20 -format end -scenes fast
+
+write_db $env(DESIGN_DIR)/cts.odb

@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# repair.tcl  Hold and setup repair after the clock tree
+# ---------------------------------------------------------------------------
+read_db $env(DESIGN_DIR)/cts.odb
+source flow/read_corners.tcl
+source $env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Propagated clocks, mode pins free as in the clock tree stage
+set ::clock_tree_built 1
+read_sdc constraints/grignan_func.sdc
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Hold first, at both corners with 10 ps beyond the 8 ps uncertainty, then
+# the worst setup paths only; the RTL still owes most of the setup gap.
+repair_design
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 15
+repair_timing -setup -repair_tns 0 -max_passes 20
+
+detailed_placement -max_displacement {500 100}
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold  -scenes fast
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end -scenes fast
+
+write_db $env(DESIGN_DIR)/repair.odb

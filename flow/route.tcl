@@ -1,0 +1,16 @@
+# ---------------------------------------------------------------------------
+# route.tcl  Detailed routing
+# ---------------------------------------------------------------------------
+read_db $env(DESIGN_DIR)/grt.odb
+source $env(PLATFORM_DIR)/setRC.tcl
+
+file mkdir $env(DESIGN_DIR)/reports
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $env(DESIGN_DIR)/reports/route_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+check_antennas -report_file $env(DESIGN_DIR)/reports/antennas.rpt
+write_db $env(DESIGN_DIR)/route.odb
