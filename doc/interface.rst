@@ -256,7 +256,8 @@ Address        Name                  Access  Reset         Bits
 =============  ====================  ======  ============  =====================================
 
 Core ready in ``STATUS`` means that the core reset has ended and the sweep is
-done. The counters are 32-bit and wrap. Bits outside a register's field read 0.
+done. The counters are 32-bit and wrap, and each counts an event three core
+cycles after it occurs. Bits outside a register's field read 0.
 An ``MSS`` of 0 reads as 0 and counts as 1. Writes honour ``wstrb`` per byte.
 Writes to read-only registers are ignored. Other addresses read 0 and ignore
 writes. Every response is OKAY.
@@ -270,7 +271,8 @@ twice.
 
 ``TICK_SHIFT`` sets the tick to 2^TICK_SHIFT cycles. A change while records are
 in flight mixes tick lengths in the RTT samples that follow. It is made only
-after a core reset or while the connections are idle.
+after a core reset or while the connections are idle. The tick follows a new
+value two core cycles after the register takes it.
 
 ------------------------------------------------------------------------------
 6 Test access port
@@ -328,7 +330,7 @@ up(r0). The failing word address is ``j`` in elements 0, 1 and 4, and
 ``255 - j`` in elements 2 and 3. A run starts only while ``test_mode`` is 1,
 waits for the end of the sweep, and takes 2,560 cycles of SRAM operations and a
 3-cycle drain before done is set. The locator runs after each run and after each
-SRAM select and needs up to about 258 core cycles. A capture before it has
+SRAM select and needs up to about 260 core cycles. A capture before it has
 finished shows bit 31 at 0. During a run the stream inputs must be
 idle, and a core reset must follow a run before traffic, because the SRAMs then
 hold test patterns.

@@ -866,7 +866,7 @@ signature ``x^(255 - j) mod p``. Because the polynomial is primitive with period
 65,535, the 256 possible signatures are distinct. The locator steps an LFSR from
 1 until it matches the signature after ``k`` steps, at most 256, and reports
 ``j = 255 - k``. It starts at the end of a run and after every SRAM select, and
-needs up to about 258 core cycles. Position ``j`` is the failing address in
+needs up to about 260 core cycles. Position ``j`` is the failing address in
 elements 0, 1 and 4, and ``255 - j`` in the descending elements 2 and 3. A stuck
 cell fails once in every element that reads it with the opposite value, so the
 first failing element locates its address. With more than one failing read in

@@ -68,7 +68,14 @@ module grignan_bist
   logic [15:0] signature [SRAMS];
   logic [2:0]  first_element [SRAMS];
 
+  logic [SRAMS-1:0] part_hit;
+  logic [15:0]      part_signature [SRAMS];
+  logic [2:0]       part_element [SRAMS];
+  logic [15:0]      any_signature;
+  logic [2:0]       any_element;
+
   logic        locate_request;
+  logic        locate_settle;
   logic        locate_restart;
   logic        locating;
   logic [15:0] locate_power;
@@ -218,24 +225,51 @@ module grignan_bist
   end
 
   // Selected result
+  // The selection takes two register stages. Each SRAM's signature is first
+  // masked by the select into a register of its own, and the twelve masked
+  // values are then ORed, so that no multiplexer sits on the wires that
+  // gather them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_hit <= '0;
+      for (int i = 0; i < SRAMS; i++) begin
+        part_signature[i] <= '0;
+        part_element[i]   <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SRAMS; i++) begin
+        part_hit[i]       <= select == 4'(i);
+        part_signature[i] <= (select == 4'(i)) ? signature[i] : '0;
+        part_element[i]   <= (select == 4'(i)) ? first_element[i] : '0;
+      end
+    end
+  end
+
+  always_comb begin
+    any_signature = '0;
+    any_element   = '0;
+    for (int i = 0; i < SRAMS; i++) begin
+      any_signature = any_signature | part_signature[i];
+      any_element   = any_element | part_element[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_element   <= 3'd7;
       result_signature <= '0;
       locate_request   <= 1'b0;
+      locate_settle    <= 1'b0;
       locate_restart   <= 1'b0;
     end else begin
-      if (select < 4'(SRAMS)) begin
-        result_element   <= first_element[select];
-        result_signature <= signature[select];
-      end else begin
-        result_element   <= 3'd7;
-        result_signature <= '0;
-      end
-      // The restart waits a second cycle so that a capture made by the last
-      // fail bit has reached the result registers.
+      result_element   <= (|part_hit) ? any_element : 3'd7;
+      result_signature <= any_signature;
+
+      // The restart waits until a capture made by the last fail bit has
+      // passed both result stages.
       locate_request <= select_update | run_done;
-      locate_restart <= locate_request;
+      locate_settle  <= locate_request;
+      locate_restart <= locate_settle;
     end
   end
 

@@ -78,6 +78,14 @@ module grignan_regs (
   logic [3:0]  park_pending;
   logic [3:0]  stale_ack_pending;
 
+  logic        ack_step;
+  logic        post_step;
+  logic        desc_step;
+  logic [2:0]  early_pop_step;
+  logic [2:0]  defer_step;
+  logic [2:0]  park_step;
+  logic [2:0]  stale_ack_step;
+
   logic [31:0] ack_count;
   logic [31:0] post_count;
   logic [31:0] desc_count;
@@ -93,8 +101,8 @@ module grignan_regs (
     return (old_value & ~mask) | (new_value & mask);
   endfunction
 
-  function automatic logic [31:0] count_of(input logic [3:0] events);
-    return 32'(events[0]) + 32'(events[1]) + 32'(events[2]) + 32'(events[3]);
+  function automatic logic [2:0] count_of(input logic [3:0] events);
+    return 3'(events[0]) + 3'(events[1]) + 3'(events[2]) + 3'(events[3]);
   endfunction
 
   // Write detection
@@ -148,7 +156,9 @@ module grignan_regs (
   assign mss = (mss_value == 14'd0) ? 14'd1 : mss_value;
 
   // Event counters
-  // Events are registered first because they arrive from across the die.
+  // Events are registered twice before they count, once where they arrive
+  // from across the die and once more with each group of four summed, so
+  // that the 32-bit adders start from local registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_pending       <= 1'b0;
@@ -171,6 +181,26 @@ module grignan_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      ack_step       <= 1'b0;
+      post_step      <= 1'b0;
+      desc_step      <= 1'b0;
+      early_pop_step <= '0;
+      defer_step     <= '0;
+      park_step      <= '0;
+      stale_ack_step <= '0;
+    end else begin
+      ack_step       <= ack_pending;
+      post_step      <= post_pending;
+      desc_step      <= desc_pending;
+      early_pop_step <= count_of(early_pop_pending);
+      defer_step     <= count_of(defer_pending);
+      park_step      <= count_of(park_pending);
+      stale_ack_step <= count_of(stale_ack_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       ack_count       <= '0;
       post_count      <= '0;
       desc_count      <= '0;
@@ -179,13 +209,13 @@ module grignan_regs (
       park_count      <= '0;
       stale_ack_count <= '0;
     end else begin
-      ack_count       <= ack_count + 32'(ack_pending);
-      post_count      <= post_count + 32'(post_pending);
-      desc_count      <= desc_count + 32'(desc_pending);
-      early_pop_count <= early_pop_count + count_of(early_pop_pending);
-      defer_count     <= defer_count + count_of(defer_pending);
-      park_count      <= park_count + count_of(park_pending);
-      stale_ack_count <= stale_ack_count + count_of(stale_ack_pending);
+      ack_count       <= ack_count + 32'(ack_step);
+      post_count      <= post_count + 32'(post_step);
+      desc_count      <= desc_count + 32'(desc_step);
+      early_pop_count <= early_pop_count + 32'(early_pop_step);
+      defer_count     <= defer_count + 32'(defer_step);
+      park_count      <= park_count + 32'(park_step);
+      stale_ack_count <= stale_ack_count + 32'(stale_ack_step);
     end
   end
 

@@ -13,19 +13,34 @@ module grignan_time_base (
 );
 
   logic [31:0] now_next;
-  logic [23:0] tick_next;
+  logic [31:0] now_ahead;
+  logic [3:0]  shift;
 
-  assign now_next  = now + 32'd1;
-  assign tick_next = 24'(now_next >> tick_shift);
+  assign now_next = now + 32'd1;
 
   // Counters
   always_ff @(posedge clk) begin
     if (rst) begin
-      now      <= '0;
-      tick_now <= '0;
+      now <= '0;
     end else begin
-      now      <= now_next;
-      tick_now <= tick_next;
+      now <= now_next;
+    end
+  end
+
+  // Tick
+  // The tick is shifted from a private copy of now + 1 and a local copy of
+  // tick_shift, so that neither the count's fanout across the block nor the
+  // register file's distance lies on the shifter path. A new tick_shift
+  // therefore reaches tick_now one cycle later than before.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now_ahead <= 32'd1;
+      shift     <= 4'd4;
+      tick_now  <= '0;
+    end else begin
+      now_ahead <= now_ahead + 32'd1;
+      shift     <= tick_shift;
+      tick_now  <= 24'(now_ahead >> shift);
     end
   end
 
