@@ -94,6 +94,21 @@ module grignan_calendar
     end
   endfunction
 
+  // Occupancy bit of one slot, looked up as a group of 32 and a bit within
+  // it, so that each decoded line drives at most 32 gates
+  function automatic logic occupied_at(input logic [SLOTS-1:0] bits, input logic [9:0] slot);
+    logic [31:0] group_hit;
+    logic [31:0] bit_hit;
+    logic [31:0] group_any;
+
+    group_hit = 32'd1 << slot[9:5];
+    bit_hit   = 32'd1 << slot[4:0];
+    for (int g = 0; g < 32; g++) begin
+      group_any[g] = |(bits[32*g +: 32] & bit_hit);
+    end
+    return |(group_any & group_hit);
+  endfunction
+
   // At least two bits set
   function automatic logic several(input logic [31:0] bits);
     logic [31:0] one;
@@ -133,6 +148,13 @@ module grignan_calendar
   logic [ENGINES-1:0][TIME_W-1:0] write_target;
   logic [ENGINES-1:0]             write_backward;
   logic [ENGINES-1:0]             write_occupied;
+
+  logic [ENGINES-1:0]             engine_start;
+  logic [ENGINES-1:0]             engine_granted;
+  logic [ENGINES-1:0][CONN_W-1:0] start_conn;
+  logic [ENGINES-1:0][TIME_W-1:0] start_target;
+  logic [ENGINES-1:0]             start_backward;
+  logic [ENGINES-1:0]             start_occupied;
 
   logic       next_whole_ring;
   logic [9:0] skip_slot;
@@ -257,9 +279,11 @@ module grignan_calendar
 
   logic                    return_forward;
   logic [SLOT_W-2:0]       return_forward_word;
+  logic                    return_occupied;
+  logic                    ahead_occupied;
 
   assign return_word     = return_forward ? return_forward_word : read_data[return_slot[1:0]][SLOT_W-2:0];
-  assign return_count    = occupancy[return_slot] ? return_word[COUNT_LSB +: COUNT_W] : '0;
+  assign return_count    = return_occupied ? return_word[COUNT_LSB +: COUNT_W] : '0;
   assign return_position = words_kept;
 
   always_comb begin
@@ -268,17 +292,32 @@ module grignan_calendar
     end
   end
 
+  // The occupancy bit of a returning slot is taken in the issue cycle, with
+  // that cycle's own clear and sets applied, so that no 1,024-way select by
+  // the returning slot number lies on the return path. The bit can be clear
+  // when the base lapped the ring and took a slot twice.
+  always_comb begin
+    ahead_occupied = occupied_at(occupancy, ahead_slot) & ~(return_valid && return_slot == ahead_slot);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine_start[e] && ahead_slot == {start_target[e][9:2], 2'(e)}) begin
+        ahead_occupied = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_slot  <= '0;
-      pending_count <= '0;
-      return_valid  <= 1'b0;
-      return_slot   <= '0;
-      word_valid    <= '0;
+      pending_slot    <= '0;
+      pending_count   <= '0;
+      return_valid    <= 1'b0;
+      return_slot     <= '0;
+      return_occupied <= 1'b0;
+      word_valid      <= '0;
     end else begin
       return_valid <= ahead_issue;
       if (ahead_issue) begin
-        return_slot <= ahead_slot;
+        return_slot     <= ahead_slot;
+        return_occupied <= ahead_occupied;
       end
 
       // Pending queue
@@ -453,16 +492,27 @@ module grignan_calendar
   // ========================================================================
   // Insertion engines, one per calendar SRAM
   // ========================================================================
-  logic [ENGINES-1:0]                     engine_start;
-  logic [ENGINES-1:0][CONN_W-1:0]         start_conn;
-  logic [ENGINES-1:0][TIME_W-1:0]         start_target;
-  logic [ENGINES-1:0]                     start_backward;
   logic [ENGINES-1:0][1:0]                bank_turn;
   logic [ENGINES-1:0][SPARES-1:0]         spare_grant;
   logic [ENGINES-1:0][BANKS-1:0]          bank_grant;
+  logic [BANKS-1:0]                       stage_occupied;
+  logic [SPARES-1:0]                      spare_occupied;
+
+  // Occupancy of every candidate's target, looked up from the registered
+  // targets in parallel with the arbitration
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      stage_occupied[b] = occupied_at(occupancy, stage_target[b][9:0]);
+    end
+    for (int p = 0; p < SPARES; p++) begin
+      spare_occupied[p] = occupied_at(occupancy, spare_target[p][9:0]);
+    end
+  end
 
   // Requests for each engine: deferred ones first, then the banks in turn.
   // Banks wait while any deferral is held, so the spares never overflow.
+  // The choice is made from registers alone, and a read-ahead on the port
+  // only withholds the start at the end.
   always_comb begin
     logic [BANKS-1:0] bank_wants;
     logic             granted;
@@ -471,16 +521,17 @@ module grignan_calendar
     b              = 0;
     spare_grant    = '0;
     bank_grant     = '0;
-    engine_start   = '0;
+    engine_granted = '0;
     start_conn     = '0;
     start_target   = '0;
     start_backward = '0;
+    start_occupied = '0;
 
     for (int e = 0; e < ENGINES; e++) begin
       granted    = 1'b0;
       bank_wants = '0;
 
-      if (!write_valid[e] && !held_valid[e] && !ahead_port[e]) begin
+      if (!write_valid[e] && !held_valid[e]) begin
         for (int p = 0; p < SPARES; p++) begin
           if (!granted && spare_placed[p] && spare_target[p][1:0] == 2'(e)
               && (!spare_exposed[p] || open_exposed || (spare_far[p] && barrier))) begin
@@ -489,6 +540,7 @@ module grignan_calendar
             start_conn[e]     = spare_conn[p];
             start_target[e]   = spare_target[p];
             start_backward[e] = spare_backward[p];
+            start_occupied[e] = spare_occupied[p];
           end
         end
 
@@ -505,13 +557,20 @@ module grignan_calendar
             start_conn[e]     = stage_conn[b];
             start_target[e]   = stage_target[b];
             start_backward[e] = 1'b0;
+            start_occupied[e] = stage_occupied[b];
           end
         end
       end
 
-      engine_start[e] = granted;
+      engine_granted[e] = granted;
+      if (ahead_port[e]) begin
+        spare_grant[e] = '0;
+        bank_grant[e]  = '0;
+      end
     end
   end
+
+  assign engine_start = engine_granted & ~ahead_port;
 
   always_comb begin
     stage_taken = '0;
@@ -577,11 +636,11 @@ module grignan_calendar
       defer_event <= write_valid & write_full;
 
       for (int e = 0; e < ENGINES; e++) begin
-        if (engine_start[e]) begin
+        if (engine_granted[e]) begin
           write_conn[e]     <= start_conn[e];
           write_target[e]   <= start_target[e];
           write_backward[e] <= start_backward[e];
-          write_occupied[e] <= occupancy[start_target[e][9:0]];
+          write_occupied[e] <= start_occupied[e];
         end
 
         for (int b = 0; b < BANKS; b++) begin
@@ -702,16 +761,32 @@ module grignan_calendar
   // ========================================================================
   // The bit is set by the insertion read, so the search sees the slot from
   // the write cycle on. A slot that turns out full was occupied already.
+  // Updates are decoded as a group of 32 slots and a slot within it, with
+  // the enable folded into the group, so that no signal fans out to every
+  // bit. Engine e only sets slots whose low two bits are e.
+  logic [31:0]              clear_group;
+  logic [31:0]              clear_bit;
+  logic [ENGINES-1:0][31:0] set_group;
+  logic [ENGINES-1:0][7:0]  set_bit;
+
+  always_comb begin
+    clear_group = return_valid ? 32'd1 << return_slot[9:5] : '0;
+    clear_bit   = 32'd1 << return_slot[4:0];
+    for (int e = 0; e < ENGINES; e++) begin
+      set_group[e] = engine_start[e] ? 32'd1 << start_target[e][9:5] : '0;
+      set_bit[e]   = 8'd1 << start_target[e][4:2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
     end else begin
-      if (return_valid) begin
-        occupancy[return_slot] <= 1'b0;
-      end
-      for (int e = 0; e < ENGINES; e++) begin
-        if (engine_start[e]) begin
-          occupancy[start_target[e][9:0]] <= 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (set_group[s % 4][s / 32] && set_bit[s % 4][(s / 4) % 8]) begin
+          occupancy[s] <= 1'b1;
+        end else if (clear_group[s / 32] && clear_bit[s % 32]) begin
+          occupancy[s] <= 1'b0;
         end
       end
     end
@@ -743,7 +818,7 @@ module grignan_calendar
         addr  = held_slot[e][9:2];
         wdata = held_word[e];
       end else begin
-        ce   = engine_start[e];
+        ce   = engine_granted[e];
         we   = 1'b0;
         addr = start_target[e][9:2];
       end
