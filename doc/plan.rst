@@ -653,7 +653,7 @@ Stage  Work
 =====  =========================================================================
 0      key compare with stages 1 to 8, filter-group forwarding, stale test,
        record match by raw compares with a wrap bit, RTT and delivered count of
-       all four records in parallel, selection
+       all four records and their leading ones in parallel, selection
 1      min-RTT filter, round end, RTT normalization and reciprocal lookup,
        delivered normalization
 2      rate product and ``cwnd_gain * min_rtt``, both in carry-save form

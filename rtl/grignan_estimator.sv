@@ -233,8 +233,12 @@ module grignan_estimator
   logic [3:0]         chosen;
   logic [15:0]        record_rtt [4];
   logic [11:0]        record_delivered [4];
+  logic [3:0]         record_rtt_msb [4];
+  logic [3:0]         record_delivered_msb [4];
   logic [15:0]        chosen_rtt;
   logic [11:0]        chosen_delivered;
+  logic [3:0]         chosen_rtt_msb;
+  logic [3:0]         chosen_delivered_msb;
   logic [1:0]         chosen_round;
 
   assign request_key = {req_bank, req_word};
@@ -285,6 +289,11 @@ module grignan_estimator
                             && offset_less(record_seq[i], record_wrap[i], req_ack[11:0], ack_wrap);
       record_rtt[i]       = req_tick[15:0] - record_word[i][RC_SEND_TICK +: 16];
       record_delivered[i] = req_ack[11:0] - record_seq[i] + 12'(record_word[i][RC_INFLIGHT +: 11]);
+
+      // Leading ones for stage 1, which are the same for 0 and the 1 it becomes
+      record_rtt_msb[i]       = leading_one16(record_rtt[i]);
+      record_delivered_msb[i] = leading_one16({4'd0, record_delivered[i]});
+
       if (record_rtt[i] == '0) begin
         record_rtt[i] = 16'd1;
       end
@@ -313,13 +322,17 @@ module grignan_estimator
   end
 
   always_comb begin
-    chosen_rtt       = '0;
-    chosen_delivered = '0;
-    chosen_round     = '0;
+    chosen_rtt           = '0;
+    chosen_delivered     = '0;
+    chosen_rtt_msb       = '0;
+    chosen_delivered_msb = '0;
+    chosen_round         = '0;
     for (int i = 0; i < 4; i++) begin
-      chosen_rtt       |= chosen[i] ? record_rtt[i] : '0;
-      chosen_delivered |= chosen[i] ? record_delivered[i] : '0;
-      chosen_round     |= chosen[i] ? record_word[i][RC_ROUND +: 2] : '0;
+      chosen_rtt           |= chosen[i] ? record_rtt[i] : '0;
+      chosen_delivered     |= chosen[i] ? record_delivered[i] : '0;
+      chosen_rtt_msb       |= chosen[i] ? record_rtt_msb[i] : '0;
+      chosen_delivered_msb |= chosen[i] ? record_delivered_msb[i] : '0;
+      chosen_round         |= chosen[i] ? record_word[i][RC_ROUND +: 2] : '0;
     end
   end
 
@@ -335,22 +348,28 @@ module grignan_estimator
 
   logic [15:0] s1_rtt;
   logic [11:0] s1_delivered;
+  logic [3:0]  s1_rtt_msb;
+  logic [3:0]  s1_delivered_msb;
   logic [1:0]  s1_record_round;
   logic [7:0]  s1_tick_high;
 
   always_ff @(posedge stage_clock[1]) begin
     if (rst) begin
-      s1_carry        <= '0;
-      s1_rtt          <= '0;
-      s1_delivered    <= '0;
-      s1_record_round <= '0;
-      s1_tick_high    <= '0;
+      s1_carry         <= '0;
+      s1_rtt           <= '0;
+      s1_delivered     <= '0;
+      s1_rtt_msb       <= '0;
+      s1_delivered_msb <= '0;
+      s1_record_round  <= '0;
+      s1_tick_high     <= '0;
     end else begin
-      s1_carry        <= carry_d[1];
-      s1_rtt          <= chosen_rtt;
-      s1_delivered    <= chosen_delivered;
-      s1_record_round <= chosen_round;
-      s1_tick_high    <= req_tick[23:16];
+      s1_carry         <= carry_d[1];
+      s1_rtt           <= chosen_rtt;
+      s1_delivered     <= chosen_delivered;
+      s1_rtt_msb       <= chosen_rtt_msb;
+      s1_delivered_msb <= chosen_delivered_msb;
+      s1_record_round  <= chosen_round;
+      s1_tick_high     <= req_tick[23:16];
     end
   end
 
@@ -394,9 +413,9 @@ module grignan_estimator
   assign round_next = round_now == 2'd2 ? 2'd0 : round_now + 2'd1;
   assign round_end  = carry_q[1].sample && s1_record_round == round_now;
 
-  assign rtt_msb       = leading_one16(s1_rtt);
+  assign rtt_msb       = s1_rtt_msb;
   assign rtt_index     = 8'((s1_rtt << (4'd15 - rtt_msb)) >> 7);
-  assign delivered_msb = leading_one16({4'd0, s1_delivered});
+  assign delivered_msb = s1_delivered_msb;
 
   grignan_recip_rom u_rtt_recip (
     .index (rtt_index),
