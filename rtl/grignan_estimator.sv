@@ -722,6 +722,9 @@ module grignan_estimator
   logic        s6_bw_nonzero;
   logic [3:0]  s6_bw_kb;
   logic [15:0] s6_bw_nb;
+  logic        s6_pick_old;
+  logic [7:0]  s6_old_index;
+  logic [7:0]  s6_new_index;
   logic        s6_gain_zero;
   logic [2:0]  s6_gain_msb;
   logic [7:0]  s6_gain_norm;
@@ -735,6 +738,9 @@ module grignan_estimator
       s6_bw_nonzero  <= '0;
       s6_bw_kb       <= '0;
       s6_bw_nb       <= '0;
+      s6_pick_old    <= '0;
+      s6_old_index   <= '0;
+      s6_new_index   <= '0;
       s6_gain_zero   <= '0;
       s6_gain_msb    <= '0;
       s6_gain_norm   <= '0;
@@ -746,6 +752,9 @@ module grignan_estimator
       s6_bw_nonzero  <= pick_old ? s5_old_nonzero : s5_new_nonzero;
       s6_bw_kb       <= pick_old ? s5_old_kb : s5_new_kb;
       s6_bw_nb       <= pick_old ? s5_old_nb : s5_new_nb;
+      s6_pick_old    <= pick_old;
+      s6_old_index   <= s5_old_nb[14:7];
+      s6_new_index   <= s5_new_nb[14:7];
       s6_gain_zero   <= gain == '0;
       s6_gain_msb    <= gain_msb;
       s6_gain_norm   <= gain << (3'd7 - gain_msb);
@@ -758,6 +767,7 @@ module grignan_estimator
   // ------------------------------------------------------------------------
   // Stage 6: reciprocal of the bandwidth, gap and window partial products
   // ------------------------------------------------------------------------
+  logic [7:0]        bw_index;
   logic [15:0]       bw_recip;
   logic [15:0][39:0] gap_rows;
   logic [1:0][39:0]  gap_pair;
@@ -766,8 +776,13 @@ module grignan_estimator
   logic signed [7:0] gap_exponent_base;
   logic [6:0]        window_shift;
 
+  // The lookup index is selected here from both candidates rather than taken
+  // from s6_bw_nb. Synthesis folds a register that drives a ROM address into
+  // the ROM, which would move the lookup into stage 5 behind the compare.
+  assign bw_index = s6_pick_old ? s6_old_index : s6_new_index;
+
   grignan_recip_rom u_bw_recip (
-    .index (s6_bw_nb[14:7]),
+    .index (bw_index),
     .value (bw_recip)
   );
 
