@@ -88,6 +88,12 @@ module grignan_bank
   localparam logic [1:0] OP_RELEASE = 2'd2;
   localparam logic [1:0] OP_POST    = 2'd3;
 
+  localparam int                INSERT_DEPTH   = 8;
+  localparam int                INSERT_PTR_W   = $clog2(INSERT_DEPTH);
+  localparam int                INSERT_COUNT_W = INSERT_PTR_W + 1;
+  localparam int                ROOM_W         = INSERT_PTR_W + 2;
+  localparam logic [ROOM_W-1:0] INSERT_ROOM    = ROOM_W'(INSERT_DEPTH);
+
   localparam logic [23:0] HORIZON_CYCLES = 24'(HORIZON);
   localparam logic [23:0] PARK_LIMIT     = 24'd7680;
 
@@ -273,18 +279,26 @@ module grignan_bank
   // ------------------------------------------------------------------------
   logic       ack_read;
   logic       release_read;
+  logic       wake_read;
   logic       post_read;
   logic       any_read;
   logic [7:0] read_word;
+  logic       scan_valid;
+  logic [7:0] scan_word;
+  logic       wake_room;
   logic       post_room;
   logic       state_wb_empty;
   logic       ring_wb_empty;
 
+  // A connection that the outer timer releases is read as a release with no
+  // pop (a wake). It sends nothing and is inserted at its due time when it is
+  // early, so the calendar sees no early pop for it.
   assign ack_read     = core_ready && ack_turn && ackq_count != '0;
   assign release_read = release_pending;
-  assign post_read    = core_ready && !ack_read && !release_read && postq_count != '0
+  assign wake_read    = core_ready && !ack_read && !release_read && scan_valid && wake_room;
+  assign post_read    = core_ready && !ack_read && !release_read && !wake_read && postq_count != '0
                      && state_wb_empty && ring_wb_empty && post_room;
-  assign any_read     = ack_read || release_read || post_read;
+  assign any_read     = ack_read || release_read || wake_read || post_read;
   assign ackq_pop     = ack_read;
   assign postq_pop    = post_read;
 
@@ -293,6 +307,8 @@ module grignan_bank
       read_word = ackq_word[ackq_head];
     end else if (release_read) begin
       read_word = release_pending_word;
+    end else if (wake_read) begin
+      read_word = scan_word;
     end else begin
       read_word = postq_word[postq_head];
     end
@@ -422,6 +438,7 @@ module grignan_bank
   // Stage 1: read data, forwarding and snooping
   // ------------------------------------------------------------------------
   logic [1:0]         stage1_op;
+  logic               stage1_wake;
   logic               stage1_claimed;
   logic [15:0]        stage1_ack;
   logic [23:0]        stage1_tick;
@@ -432,6 +449,7 @@ module grignan_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_op      <= OP_NONE;
+      stage1_wake    <= 1'b0;
       stage1_word    <= '0;
       stage1_claimed <= 1'b0;
       stage1_ack     <= '0;
@@ -439,7 +457,11 @@ module grignan_bank
       stage1_cycle   <= '0;
       stage1_bytes   <= '0;
     end else begin
-      stage1_op <= ack_read ? OP_ACK : release_read ? OP_RELEASE : post_read ? OP_POST : OP_NONE;
+      stage1_op   <= ack_read ? OP_ACK
+                   : (release_read || wake_read) ? OP_RELEASE
+                   : post_read ? OP_POST
+                   : OP_NONE;
+      stage1_wake <= wake_read;
       if (any_read) begin
         stage1_word    <= read_word;
         stage1_claimed <= ack_read ? ack_claim : 1'b1;
@@ -635,6 +657,7 @@ module grignan_bank
   // carries the newest fields it does not own. A write in this cycle marks
   // the operation contended, which covers any decision input it changed.
   logic [1:0]        stage2_op;
+  logic              stage2_wake;
   logic [7:0]        stage2_word;
   logic [31:0]       stage2_pop_cycle;
   logic [23:0]       stage2_bytes;
@@ -681,6 +704,7 @@ module grignan_bank
   always_ff @(posedge stage2_clock) begin
     if (rst) begin
       stage2_word        <= '0;
+      stage2_wake        <= 1'b0;
       stage2_pop_cycle   <= '0;
       stage2_bytes       <= '0;
       stage2_contended   <= 1'b0;
@@ -696,6 +720,7 @@ module grignan_bank
       stage2_record_live <= 1'b0;
     end else begin
       stage2_word        <= stage1_word;
+      stage2_wake        <= stage1_wake;
       stage2_pop_cycle   <= stage1_cycle;
       stage2_bytes       <= stage1_bytes;
       stage2_contended   <= stage1_ring_snoop || stage1_state_snoop;
@@ -839,9 +864,9 @@ module grignan_bank
   assign release_again    = stage2_backlog > 24'(mss_limit)
                          && 17'(stage2_inflight) + 17'd1
                             < 17'((stage2_cwnd == '0) ? CWND_W'(1) : stage2_cwnd);
-  assign release_send     = stage2_release && !release_early && stage2_eligible;
+  assign release_send     = stage2_release && !stage2_wake && !release_early && stage2_eligible;
   assign release_reinsert = stage2_release
-                         && (release_early || (release_send && release_again) || stage2_busy);
+                         && (stage2_wake || release_early || (release_send && release_again) || stage2_busy);
 
   assign new_record = {stage2_round, stage2_inflight[10:0], tick_now[15:0], ring_next_seq[11:0]};
 
@@ -880,7 +905,7 @@ module grignan_bank
   assign stage2_clears = stage2_release && !release_reinsert;
   assign stage2_insert = stage2_sets || release_reinsert;
   assign stage2_due    = release_early ? ring_last_send + stage2_gap
-                       : stage2_post ? now24
+                       : (stage2_post || stage2_wake) ? now24
                        : now24 + stage2_gap;
 
   // ring write
@@ -902,40 +927,37 @@ module grignan_bank
   // unscheduled at the read and an entry is free, because its read may not
   // wait. An unclaimed ACK that finds the queue full parks its connection for
   // the scanner's next visit instead.
-  logic [2:0] insert_count;
-  logic [3:0] claims;
-  logic [3:0] reserved;
-  logic       ack_fits;
-  logic       ack_push;
-  logic       ack_park;
-  logic       scan_valid;
-  logic [7:0] scan_word;
-  logic       scan_push;
-  logic       insert_pop;
-  logic [3:0] claims_next;
-  logic [2:0] insert_count_next;
+  logic [INSERT_COUNT_W-1:0] insert_count;
+  logic [ROOM_W-1:0]         claims;
+  logic [ROOM_W-1:0]         reserved;
+  logic                      ack_fits;
+  logic                      ack_push;
+  logic                      ack_park;
+  logic                      insert_pop;
+  logic [ROOM_W-1:0]         claims_next;
+  logic [INSERT_COUNT_W-1:0] insert_count_next;
 
-  logic [3:0] taken_base;
-  logic [3:0] taken_claim;
-  logic       release_ready_next;
+  logic [ROOM_W-1:0]         taken_base;
+  logic                      release_ready_next;
 
   // An unclaimed ACK at its decision is counted as if it inserts, so the
   // room checks below use registers only.
-  assign taken_base  = 4'(insert_count) + claims + 4'(release_ready) + 4'(decide_ack && !decide_ack_claimed);
-  assign ack_fits    = 4'(insert_count) + claims + 4'(release_ready) < 4'd4;
+  assign taken_base  = ROOM_W'(insert_count) + claims + ROOM_W'(release_ready)
+                     + ROOM_W'(decide_ack && !decide_ack_claimed);
+  assign ack_fits    = ROOM_W'(insert_count) + claims + ROOM_W'(release_ready) < INSERT_ROOM;
   assign ack_push    = ack_insert && (decide_ack_claimed || ack_fits);
   assign ack_park    = ack_insert && !ack_push;
-  assign post_room   = taken_base < 4'd4;
-  assign ack_claim   = ack_read && !scheduled[ackq_word[ackq_head]] && taken_base < 4'd4;
-  assign taken_claim = taken_base + 4'(post_read) + 4'(ack_claim);
-  assign scan_push   = scan_valid && taken_claim + 4'(release_ready_next) < 4'd4;
+  assign post_room   = taken_base < INSERT_ROOM;
+  assign ack_claim   = ack_read && !scheduled[ackq_word[ackq_head]] && taken_base < INSERT_ROOM;
 
-  assign reserved          = 4'(insert_count) + claims;
+  assign reserved          = ROOM_W'(insert_count) + claims;
   assign claims_next       = claims
-                           + 4'(release_valid) + 4'(post_read) + 4'(ack_claim)
-                           - 4'(stage2_op != OP_NONE) - 4'(decide_ack && decide_ack_claimed);
+                           + ROOM_W'(release_valid) + ROOM_W'(wake_read) + ROOM_W'(post_read)
+                           + ROOM_W'(ack_claim)
+                           - ROOM_W'(stage2_op != OP_NONE) - ROOM_W'(decide_ack && decide_ack_claimed);
   assign insert_count_next = insert_count
-                           + 3'(ack_push) + 3'(stage2_insert) + 3'(scan_push) - 3'(insert_pop);
+                           + INSERT_COUNT_W'(ack_push) + INSERT_COUNT_W'(stage2_insert)
+                           - INSERT_COUNT_W'(insert_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -948,28 +970,26 @@ module grignan_bank
   // ------------------------------------------------------------------------
   // Insertion queue
   // ------------------------------------------------------------------------
-  logic [1:0]  insert_head;
-  logic [1:0]  insert_tail;
-  logic [7:0]  insert_word [4];
-  logic [23:0] insert_due  [4];
-  logic [3:0]  insert_fresh;
-  logic [3:0]  insert_far;
-  logic        head_ready;
-  logic        head_far;
-  logic [23:0] head_due;
-  logic [4:0]  head_early;
-  logic [23:0] park_ahead;
-  logic        park_far;
-  logic        park_request;
-  logic        park;
-  logic [7:0]  park_word;
-  logic [4:0]  park_epoch;
-  logic [1:0]  stage2_slot;
-  logic [1:0]  scan_slot;
+  logic [INSERT_PTR_W-1:0] insert_head;
+  logic [INSERT_PTR_W-1:0] insert_tail;
+  logic [7:0]              insert_word  [INSERT_DEPTH];
+  logic [23:0]             insert_due   [INSERT_DEPTH];
+  logic [INSERT_DEPTH-1:0] insert_fresh;
+  logic [INSERT_DEPTH-1:0] insert_far;
+  logic                    head_ready;
+  logic                    head_far;
+  logic [23:0]             head_due;
+  logic [4:0]              head_early;
+  logic [23:0]             park_ahead;
+  logic                    park_far;
+  logic                    park_request;
+  logic                    park;
+  logic [7:0]              park_word;
+  logic [4:0]              park_epoch;
+  logic [INSERT_PTR_W-1:0] stage2_slot;
 
-  assign insert_tail = insert_head + insert_count[1:0];
-  assign stage2_slot = insert_tail + 2'(ack_push);
-  assign scan_slot   = stage2_slot + 2'(stage2_insert);
+  assign insert_tail = insert_head + INSERT_PTR_W'(insert_count);
+  assign stage2_slot = insert_tail + INSERT_PTR_W'(ack_push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -983,22 +1003,20 @@ module grignan_bank
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_insert
+  for (genvar i = 0; i < INSERT_DEPTH; i++) begin : g_insert
     logic        entry_clock;
     logic [7:0]  word_q;
     logic [23:0] due_q;
     logic        from_ack;
     logic        from_stage2;
-    logic        from_scan;
     logic [23:0] distance;
 
-    assign from_ack    = ack_push && insert_tail == 2'(i);
-    assign from_stage2 = stage2_insert && stage2_slot == 2'(i);
-    assign from_scan   = scan_push && scan_slot == 2'(i);
+    assign from_ack    = ack_push && insert_tail == INSERT_PTR_W'(i);
+    assign from_stage2 = stage2_insert && stage2_slot == INSERT_PTR_W'(i);
 
     grignan_clock_gate u_gate (
       .clk     (clk),
-      .enable  (rst | from_ack | from_stage2 | from_scan),
+      .enable  (rst | from_ack | from_stage2),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
@@ -1010,12 +1028,9 @@ module grignan_bank
       end else if (from_ack) begin
         word_q <= decide_ack_word;
         due_q  <= ack_due;
-      end else if (from_stage2) begin
+      end else begin
         word_q <= stage2_word;
         due_q  <= stage2_due;
-      end else begin
-        word_q <= scan_word;
-        due_q  <= now24;
       end
     end
 
@@ -1029,7 +1044,7 @@ module grignan_bank
         insert_fresh[i] <= 1'b0;
         insert_far[i]   <= 1'b0;
       end else begin
-        insert_fresh[i] <= from_ack || from_stage2 || from_scan;
+        insert_fresh[i] <= from_ack || from_stage2;
         insert_far[i]   <= !distance[23] && distance > HORIZON_CYCLES;
       end
     end
@@ -1088,41 +1103,36 @@ module grignan_bank
     .park_epoch (park_epoch),
     .scan_valid (scan_valid),
     .scan_word  (scan_word),
-    .scan_take  (scan_push)
+    .scan_take  (wake_read)
   );
 
   // ------------------------------------------------------------------------
   // Flow control to the ingress and the release unit
   // ------------------------------------------------------------------------
-  // release_ready is computed in the cycle before it is shown, for a read two
-  // cycles later, and counts no drain or pop of this cycle so that it needs
-  // registers only. The state buffer holds two entries and the ring buffer
-  // three, which the rules below keep from overflowing.
+  // A release offer is computed two cycles ahead of its read and counts no
+  // drain or pop of this cycle, so that it needs registers only. Offers are
+  // made for both parities. A read that falls on an ACK cycle is shown only
+  // when no ACK is queued or being dispatched, because the ACK read cannot
+  // wait. The offer then takes an ACK cycle that would have stayed idle.
   //
-  // Ring buffer: every ring write follows its read by two cycles, and a read
-  // blocks the drain. A release is granted only when the entries held and
-  // the writes of the operations in stage 2, stage 1 and in this cycle's read
-  // come to at most three. Its own write can then meet a full buffer only
-  // when the rule refused a release two cycles later, so that cycle drains.
-  // A post read needs both buffers empty. An exhaustive search over all ACK,
-  // post and release arrivals finds no overflow.
+  // Ring buffer: every ring write follows its read by two cycles. An offer
+  // is made only when the entries held, the writes of the operations in
+  // stage 2, stage 1 and this cycle's read, and the release shown now come
+  // to at most three. A post read needs both buffers empty.
   //
-  // State buffer: ACK writes come every other cycle at most, from the
-  // estimator at a fixed latency, so the writes of the next three cycles are
-  // known now. Take t as the decision cycle and x as the first cycle with two
-  // entries, a write and no drain. A cycle without a read drains, and only a
-  // granted release or an ACK read blocks it. If writes fall on release
-  // cycles, x holds a release granted at x - 2, so the count at x is at most
-  // the count at x - 2 plus its write, which the rule held to 2 less the
-  // write at x. If writes fall on ACK cycles, x - 1 must hold a release read
-  // granted at x - 3, and the count at x is at most the count at x - 3 plus
-  // the write at x - 2, which the rule held to 2 less the write at x. Either
-  // way the count at x is at most one, a contradiction. An exhaustive search
-  // over all arrivals for estimator latencies 4 to 8 finds no overflow.
+  // State buffer: ACK writes come from the estimator at a fixed latency, so
+  // the writes of the next three cycles are known now, and an offer is made
+  // only when they fit in the two entries with those held.
+  //
+  // An exhaustive search of the port schedule over every ACK, post, release
+  // and send pattern, for estimator latencies 4 to 8, finds no overflow of
+  // either buffer and no ACK read later than four cycles after its accept.
   logic [2:0]             ring_writers;
-  logic [3:0]             insert_bound;
+  logic [ROOM_W-1:0]      insert_bound;
   logic [EST_LATENCY-2:0] ack_history;
   logic [2:0]             state_writers;
+  logic                   release_offer;
+  logic                   ack_cycle_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1137,28 +1147,37 @@ module grignan_bank
                             + 3'(ack_history[EST_LATENCY-3]) + 3'(ack_history[EST_LATENCY-4]);
   assign ring_writers       = 3'(ring_wb_count) + 3'(stage2_op != OP_NONE)
                             + 3'(release_read || post_read) + 3'(stage2_load);
-  // The outer-timer scanner is left out: it gives way to a release, which
-  // is the only operation that drains the calendar.
-  assign insert_bound       = 4'(insert_count) + claims + 4'(post_read)
-                            + 4'(decide_ack && !decide_ack_claimed);
-  assign release_ready_next = core_ready && !ack_turn
+  // An ACK read of this cycle is counted as if it claims
+  assign insert_bound       = taken_base + ROOM_W'(wake_read) + ROOM_W'(post_read) + ROOM_W'(ack_read);
+
+  // A wake checks the buffers as an offer would, in its own read cycle, and
+  // leaves one queue entry for the next offer.
+  assign wake_room          = state_writers <= 3'd2
+                           && 3'(ring_wb_count) + 3'(stage2_op != OP_NONE) + 3'(stage2_load)
+                            + 3'(release_ready) <= 3'd3
+                           && taken_base + ROOM_W'(1) < INSERT_ROOM;
+  assign release_ready_next = core_ready
                            && state_writers <= 3'd2
-                           && ring_writers <= 3'd3
-                           && insert_bound < 4'd4;
+                           && 3'(ring_writers) + 3'(release_ready) <= 3'd3
+                           && insert_bound < INSERT_ROOM;
+
+  assign ack_cycle_free = ackq_count == '0 && !ack_valid;
+  assign release_ready  = release_offer && (ack_turn || ack_cycle_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_ready <= 1'b0;
+      release_offer <= 1'b0;
       ack_space     <= 1'b0;
       post_space    <= 1'b0;
     end else begin
-      release_ready <= release_ready_next;
+      release_offer <= release_ready_next;
       ack_space     <= ackq_count_next == '0 || (ackq_count_next == 2'd1 && !ack_turn);
       post_space    <= postq_count_next < 3'd4;
     end
   end
 
-  assign release_in_flight = release_pending || stage1_op == OP_RELEASE || stage2_release || desc_valid;
+  assign release_in_flight = release_pending || (stage1_op == OP_RELEASE && !stage1_wake)
+                          || (stage2_release && !stage2_wake) || desc_valid;
 
   // ------------------------------------------------------------------------
   // Descriptor and events
@@ -1190,7 +1209,7 @@ module grignan_bank
       stale_ack_event <= 1'b0;
     end else begin
       desc_valid      <= release_send;
-      early_pop_event <= stage2_release && release_early;
+      early_pop_event <= stage2_release && !stage2_wake && release_early;
       park_event      <= park_request;
       stale_ack_event <= est_resp_valid && est_resp_stale;
     end
@@ -1213,10 +1232,10 @@ module grignan_bank
         else $error("bank %0d: release handed without release_ready", BANK);
       assert (!(track_push && track_valid[track_alloc]))
         else $error("bank %0d: ACK tracker overflow", BANK);
-      assert (reserved <= 4'd4)
+      assert (reserved <= INSERT_ROOM)
         else $error("bank %0d: insertion queue over-claimed", BANK);
-      assert (!(release_read && ack_turn))
-        else $error("bank %0d: release read on an ACK cycle", BANK);
+      assert (!(release_read && ack_read))
+        else $error("bank %0d: release read on an ACK read cycle", BANK);
     end
   end
 

@@ -639,17 +639,30 @@ module bank_tb
     report("drain");
 
     // insertion backpressure, ACKs on unscheduled connections park
-    ins_ready_pct   = 90;
-    config_cwnd     = 11'd1;
-    hold_insertions = 1'b1;
-    for (int n = 0; n < 24; n++) begin
-      post(40 + n, 2500);
+    begin
+      int fallback_before;
+      fallback_before = fallback_parks;
+      ins_ready_pct   = 90;
+      config_cwnd     = 11'd1;
+      hold_insertions = 1'b1;
+      for (int n = 0; n < 24; n++) begin
+        post(40 + n, 2500);
+      end
+      repeat (600) @(posedge clk);
+      hold_insertions = 1'b0;
+
+      // A slow calendar keeps the queue full while the ACKs come back
+      ins_ready_pct = 10;
+      repeat (3000) @(posedge clk);
+      ins_ready_pct = 90;
+      wait_quiet(40000, "hold");
+      check_memories("hold");
+      report("hold");
+      if (fallback_parks == fallback_before) begin
+        $error("hold: no ACK found the insertion queue full");
+        errors++;
+      end
     end
-    repeat (600) @(posedge clk);
-    hold_insertions = 1'b0;
-    wait_quiet(40000, "hold");
-    check_memories("hold");
-    report("hold");
 
     // wide window with slow ACKs, records only go into free slots
     config_cwnd = 11'd10;
@@ -690,18 +703,31 @@ module bank_tb
     report("order");
 
     // long gaps park in the outer timer and come back through the scanner
-    config_gap    = {4'd4, 16'd3000};
-    config_cwnd   = 11'd8;
-    early_pop_pct = 0;
-    min_gap_seen  = 1 << 30;
-    post(70, 6000);
-    post(71, 6000);
-    wait_quiet(60000, "park");
-    check_memories("park");
-    report("park");
-    if (parks == 0 || min_gap_seen < 3000) begin
-      $error("park: parks %0d, smallest spacing %0d", parks, min_gap_seen);
-      errors++;
+    begin
+      int parks_before;
+      int early_before;
+      parks_before  = parks;
+      early_before  = early_pops;
+      config_gap    = {4'd4, 16'd3000};
+      config_cwnd   = 11'd8;
+      early_pop_pct = 0;
+      min_gap_seen  = 1 << 30;
+      post(70, 6000);
+      post(71, 6000);
+      wait_quiet(60000, "park");
+      check_memories("park");
+      report("park");
+      if (parks == parks_before || min_gap_seen < 3000) begin
+        $error("park: parks %0d, smallest spacing %0d", parks - parks_before, min_gap_seen);
+        errors++;
+      end
+
+      // The bank reads a woken connection and inserts it at its due time, so
+      // the calendar never pops it early.
+      if (early_pops != early_before) begin
+        $error("park: %0d early pops of woken connections", early_pops - early_before);
+        errors++;
+      end
     end
 
     if (max_ack_delay > ACK_BOUND || ready_low == 0) begin
