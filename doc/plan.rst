@@ -317,30 +317,44 @@ performs three operations: ACK, post and release.
 5.1 Port schedule
 =================
 
-An ACK and a release each need both SRAMs of the bank in their read cycle, so
-reads follow a fixed parity. Bank ``b`` has its ACK read cycles when
-``now[0] == b[1]`` and its release read cycles on the other parity.
+An ACK and a release each need both SRAMs of the bank in their read cycle.
+ACK reads follow a fixed parity, and bank ``b`` has its ACK cycles when
+``now[0] == b[1]``. A release reads in the cycle after its hand-off, in any cycle
+that no ACK read takes.
 
-* In an ACK cycle the bank reads both SRAMs for its oldest waiting ACK.
-* In a release cycle it reads both SRAMs for the release handed to it in the
-  previous cycle.
-* A cycle with neither read is free. A post reads in a free cycle, and only when
-  both write buffers of the bank are empty and the insertion queue has room.
-  Posts wait in a 4-entry queue.
+* In an ACK cycle with an ACK waiting, the bank reads both SRAMs for the oldest
+  one.
+* A release handed to the bank in the previous cycle reads both SRAMs. It can
+  fall on an ACK cycle only when that cycle has no ACK to read.
+* A cycle with neither read is free. A wake of the outer timer (section 5.7)
+  reads in a free cycle. A post reads in a free cycle that no wake takes, and
+  only when both write buffers of the bank are empty and the insertion queue
+  has room. Posts wait in a 4-entry queue.
 
 ACKs wait in a 2-entry queue per bank. The bank reports ``ack_space`` exactly,
 as whether an ACK will still wait after the read of the current cycle, and the
 ACK ingress uses it to keep the ACK bound (section 9.1).
 
-The bank raises ``release_ready`` one cycle ahead of the release read cycle
-that it offers, when no release is pending and both write buffers can take the
-writes to come. The ring writes held, those of the operations in stages 1 and 2
-and that of the current cycle's read must leave room in the three entries of
-the ring buffer for the release's own write. The state writes held, the ACK write of the
-current cycle and the ACK writes due in the next three cycles must fit in the
-two entries of the state buffer. The ACK writes to come are known because the
-estimator latency is fixed. The insertion queue must also have room for the
-release.
+The bank forms a release offer two cycles ahead of the read and shows it as
+``release_ready`` in the cycle before the read. An offer is made in every cycle
+in which both write buffers can take the writes to come. The ring writes held,
+those of the operations in stages 1 and 2, that of the current cycle's read and
+that of the release shown in the current cycle must come to at most three. The
+state writes held, the ACK write of the current cycle and the ACK writes due in
+the next three cycles must fit in the two entries of the state buffer. The ACK
+writes to come are known because the estimator latency is fixed. The insertion
+queue must also have room for the release, counting the claims of the current
+cycle's reads.
+
+When the offered read falls on an ACK cycle, ``release_ready`` is shown only if
+the bank's ACK queue is empty and no ACK is being dispatched to it. The ACK read
+therefore never has to wait for a release. A release thus takes an ACK cycle
+that would have stayed idle, and each bank can take a release in most cycles.
+
+A wake checks the same buffer room in its own read cycle. An exhaustive search
+of this schedule (``model/port_schedule.py``) covers every pattern of ACK
+arrival, release, wake, post and send for estimator latencies 4 to 8. It finds
+no buffer overflow and no ACK read later than 4 cycles after its accept.
 
 At the rated load each bank sees one ACK and one release every four cycles. The
 following table gives the accesses per four cycles that result.
@@ -402,9 +416,9 @@ the following steps.
    saturated at 2^23 - 1. No fraction is carried from one send to the next. The
    connection is early when ``0 < (due - now[23:0]) mod 2^24 <= gap_cycles``,
    and due otherwise. An early connection is inserted again at ``due`` with no
-   descriptor and no write. This is how a connection released from the outer
-   timer before its time is handled. A connection idle for close to a multiple
-   of 2^24 cycles can therefore be held for at most one gap.
+   descriptor and no write. This handles a connection whose slot a lagging
+   calendar base lowered to the horizon. A connection idle for close to a
+   multiple of 2^24 cycles can therefore be held for at most one gap.
 2. Eligibility. The connection is eligible when its ready bytes are above zero
    and either nothing is in flight or the segments in flight
    (``next_seq - ack_seq`` modulo 2^16) are fewer than ``cwnd``. A ``cwnd`` of 0
@@ -453,7 +467,7 @@ left unscheduled with no ACK to come.
 ==========================================
 
 A bank sends insertion requests ``{connection, due[23:0]}`` to the calendar
-through a 4-entry queue. Every release and post claims a queue entry when it
+through an 8-entry queue. Every release and post claims a queue entry when it
 starts, so its insertion always fits. An ACK claims one at its read only when
 its connection is unscheduled and an entry is free, because its read cannot
 wait. An ACK that must schedule and finds the queue full parks the connection
@@ -470,12 +484,18 @@ Its outer timer entry gets ``parked = 1`` and the 5-bit epoch
 A scanner visits one entry per cycle, so a pass takes 256 cycles and an epoch of
 512 cycles holds two passes. A parked entry is released when
 ``(epoch - now[13:9]) mod 32`` is 0 or at least 16, that is, when its epoch has
-come or passed. It is cleared and inserted with ``due = now``, and the scanner
-holds on it until its insertion is queued. Because the epoch is taken 256 cycles
-before the due time, the release comes early rather than late. The pop that
-follows is early unless the connection is due, and the release then inserts it
-again at its exact due time, which lies within the horizon. A parked connection
-thus costs about one extra pop per send. Each outer timer entry sits behind its
+come or passed. Because the epoch is taken 256 cycles before the due time, the
+release comes early rather than late. The scanner holds on the entry until the
+bank reads the connection in a free cycle. This read is a wake, and the entry is
+cleared in its read cycle. A wake claims an insertion entry at its read and
+leaves one entry free for the next release offer.
+
+A wake runs the due test of section 5.5 on the words it read, with no pop, no
+descriptor and no write. An early connection is inserted at ``due``, and a due
+one at ``now[23:0]``. A wake never clears ``sched``. A connection whose park was
+capped is therefore parked again at its exact epoch when it is still far. The
+calendar pops a woken connection at its due time, unless a lagging base lowers
+its slot to the horizon (section 7.4). Each outer timer entry sits behind its
 own clock gate.
 
 ------------------------------------------------------------------------------
@@ -760,11 +780,11 @@ its early pop inserts it again.
 
 In every cycle the release unit takes the oldest connection in the pop buffer
 whose bank shows ``release_ready`` and hands it to that bank in the same cycle.
-Release reads therefore never wait. In any cycle two banks have their next cycle
-as a release read cycle, and spread connections give one release per cycle. The
-unit pops only while the descriptor queue holds at most one descriptor. Up to
-five more can then still come from the banks, and the queue holds six behind its
-output register.
+Release reads therefore never wait. A bank shows ``release_ready`` in most
+cycles (section 5.1), so the pop buffer seldom holds only connections of banks
+that cannot read. The unit pops only while the descriptor queue holds at most
+one descriptor. Up to five more can then still come from the banks, and the
+queue holds six behind its output register.
 
 The bank engines produce descriptors at a fixed offset from the pop, and at most
 one descriptor arrives per cycle. The merge places it in the output register,
