@@ -39,7 +39,9 @@ module grignan_ack_ingress
   // ------------------------------------------------------------------------
   // The register is the skid stage behind the registered ready. It always
   // empties into its bank's queue in the next cycle, because the ready rule
-  // below never lets a bank hold more than two unread ACKs.
+  // below never lets a bank hold more than two unread ACKs. The record is
+  // taken in every cycle and is used only when held is set, which keeps the
+  // input port off a wide load enable.
   always_ff @(posedge clk) begin
     if (rst) begin
       held      <= 1'b0;
@@ -52,13 +54,11 @@ module grignan_ack_ingress
     end else begin
       held      <= accept;
       ack_event <= accept;
-      if (accept) begin
-        held_bank <= s_ack_tdata[1:0];
-        ack_word  <= s_ack_tdata[9:2];
-        ack_seq   <= s_ack_tdata[25:10];
-        ack_tick  <= tick_now;
-        ack_cycle <= now;
-      end
+      held_bank <= s_ack_tdata[1:0];
+      ack_word  <= s_ack_tdata[9:2];
+      ack_seq   <= s_ack_tdata[25:10];
+      ack_tick  <= tick_now;
+      ack_cycle <= now;
     end
   end
 

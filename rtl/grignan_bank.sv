@@ -1092,12 +1092,19 @@ module grignan_bank
   // ------------------------------------------------------------------------
   // Outer timer
   // ------------------------------------------------------------------------
+  logic [13:0] now_next;
+  logic [4:0]  next_epoch;
+
+  assign now_next   = now[13:0] + 14'd1;
+  assign next_epoch = now_next[13:9];
+
   grignan_outer_timer u_outer_timer (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .enable     (core_ready),
     .now_epoch  (now[13:9]),
+    .next_epoch (next_epoch),
     .park       (park),
     .park_word  (park_word),
     .park_epoch (park_epoch),

@@ -86,22 +86,24 @@ module grignan_desc_merge
       end
 
       // Output register
+      if (out_free) begin
+        m_desc_tvalid <= from_store || from_input;
+        m_desc_tdata  <= (stored != '0) ? store_data[head] : in_data;
+      end
       if (from_store) begin
-        m_desc_tvalid <= 1'b1;
-        m_desc_tdata  <= store_data[head];
-        head          <= advance(head);
-      end else if (from_input) begin
-        m_desc_tvalid <= 1'b1;
-        m_desc_tdata  <= in_data;
-      end else if (out_free) begin
-        m_desc_tvalid <= 1'b0;
+        head <= advance(head);
       end
 
       // Storage
-      if (to_store) begin
+      // Every arriving descriptor is written at the tail, and the tail moves
+      // on only when it stays. This keeps m_desc_tready off the write enables
+      // of the queue.
+      if (in_valid) begin
         store_data[tail]      <= in_data;
         store_pop_cycle[tail] <= in_pop_cycle;
-        tail                  <= advance(tail);
+      end
+      if (to_store) begin
+        tail <= advance(tail);
       end
 
       stored <= stored + (POINTER_W+1)'(to_store) - (POINTER_W+1)'(from_store);

@@ -7,6 +7,7 @@ module grignan_outer_timer (
   input  logic       scan_en,
   input  logic       enable,
   input  logic [4:0] now_epoch,
+  input  logic [4:0] next_epoch,
 
   input  logic       park,
   input  logic [7:0] park_word,
@@ -20,8 +21,14 @@ module grignan_outer_timer (
   logic [255:0] parked;
   logic [4:0]   epoch [256];
   logic [7:0]   pointer;
-  logic [4:0]   epoch_age;
+  logic [7:0]   pointer_ahead;
+  logic [15:0]  ahead_row;
+  logic [15:0]  ahead_column;
   logic         due_here;
+  logic         advance;
+  logic         due_ahead;
+  logic         parked_ahead;
+  logic [4:0]   epoch_ahead;
 
   // ------------------------------------------------------------------------
   // Scanner
@@ -31,16 +38,59 @@ module grignan_outer_timer (
   // also releases an entry that a stalled scanner reaches late. A take waits
   // out a cycle with a park, so that every entry written in a cycle gets the
   // same value.
-  assign epoch_age  = now_epoch - epoch[pointer];
-  assign due_here   = parked[pointer] && epoch_age < 5'd16;
+  //
+  // The due flag of the next entry is formed one cycle ahead against the
+  // next cycle's epoch and registered, so that scan_valid leaves a register.
+  // A park of that entry in the same cycle is taken from the park inputs.
+  // The entry is selected by one-hot row and column copies of the pointer,
+  // which keep each select bit at a fanout of about 100 gates.
+  function automatic logic epoch_due(input logic [4:0] entry_epoch, input logic [4:0] reference);
+    logic [4:0] age;
+    age = reference - entry_epoch;
+    return age < 5'd16;
+  endfunction
+
+  always_comb begin
+    logic [15:0]      row_parked;
+    logic [15:0][4:0] row_epoch;
+
+    row_parked = '0;
+    row_epoch  = '0;
+    for (int r = 0; r < 16; r++) begin
+      for (int c = 0; c < 16; c++) begin
+        row_parked[r] |= parked[16 * r + c] & ahead_column[c];
+        row_epoch[r]  |= epoch[16 * r + c] & {5{ahead_column[c]}};
+      end
+    end
+
+    parked_ahead = |(row_parked & ahead_row);
+    epoch_ahead  = '0;
+    for (int r = 0; r < 16; r++) begin
+      epoch_ahead |= row_epoch[r] & {5{ahead_row[r]}};
+    end
+  end
+
+  assign advance    = enable && (!due_here || scan_take);
+  assign due_ahead  = (park && park_word == pointer_ahead) ? epoch_due(park_epoch, next_epoch)
+                    : parked_ahead && epoch_due(epoch_ahead, next_epoch);
   assign scan_valid = enable && due_here && !park;
   assign scan_word  = pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= '0;
-    end else if (enable && (!due_here || scan_take)) begin
-      pointer <= pointer + 1'b1;
+      pointer       <= '0;
+      pointer_ahead <= 8'd1;
+      ahead_row     <= 16'd1;
+      ahead_column  <= 16'd2;
+      due_here      <= 1'b0;
+    end else if (advance) begin
+      pointer       <= pointer_ahead;
+      pointer_ahead <= pointer_ahead + 1'b1;
+      ahead_column  <= {ahead_column[14:0], ahead_column[15]};
+      if (ahead_column[15]) begin
+        ahead_row <= {ahead_row[14:0], ahead_row[15]};
+      end
+      due_here      <= due_ahead;
     end
   end
 
@@ -102,6 +152,12 @@ module grignan_outer_timer (
         else $error("outer timer take without a due entry");
       assert (!(park && scan_take))
         else $error("outer timer park and take in one cycle");
+      assert (!(enable && due_here && !parked[pointer]))
+        else $error("outer timer entry %0d flagged due but not parked", pointer);
+      assert (!(advance && !due_here && parked[pointer] && epoch_due(epoch[pointer], now_epoch)))
+        else $error("outer timer passed due entry %0d", pointer);
+      assert (!enable || (ahead_row == 16'(1) << pointer_ahead[7:4] && ahead_column == 16'(1) << pointer_ahead[3:0]))
+        else $error("outer timer one-hot pointer out of step");
     end
   end
 

@@ -43,6 +43,9 @@ module grignan_req_ingress
   // ------------------------------------------------------------------------
   // Main and skid registers
   // ------------------------------------------------------------------------
+  // Data loads on enables that depend on registers only. A free register
+  // takes the port's data in every cycle, and its valid bit says whether
+  // that data was a transfer, so the input valid drives no wide enable.
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid <= 1'b0;
@@ -55,7 +58,7 @@ module grignan_req_ingress
         main_bank  <= skid_bank;
         post_word  <= skid_word;
         post_bytes <= skid_bytes;
-      end else if (accept) begin
+      end else begin
         main_bank  <= s_req_tdata[1:0];
         post_word  <= s_req_tdata[9:2];
         post_bytes <= s_req_tdata[33:10];
@@ -73,7 +76,7 @@ module grignan_req_ingress
       skid_bytes <= '0;
     end else begin
       skid_valid <= skid_valid_next;
-      if (accept && (skid_valid || !main_free)) begin
+      if (!skid_valid || main_free) begin
         skid_bank  <= s_req_tdata[1:0];
         skid_word  <= s_req_tdata[9:2];
         skid_bytes <= s_req_tdata[33:10];
