@@ -809,6 +809,32 @@ module grignan_bank
     assign scheduled[g * 16 +: 16] = group_flags;
   end
 
+  // The decisions take the flag of their word from a register loaded as the
+  // operation enters its decision stage, which keeps the 256-way flag mux out
+  // of the insertion path. Updates of that cycle come from the set and clear
+  // terms, so the register always equals the flag.
+  function automatic logic scheduled_after(input logic [7:0] word);
+    return (ack_sets && decide_ack_word == word) || (stage2_sets && stage2_word == word)
+        || (scheduled[word] && !(stage2_clears && stage2_word == word));
+  endfunction
+
+  logic decide_ack_scheduled;
+  logic stage2_scheduled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_ack_scheduled <= 1'b0;
+      stage2_scheduled     <= 1'b0;
+    end else begin
+      if (est_resp_valid) begin
+        decide_ack_scheduled <= scheduled_after(track_word[track_head]);
+      end
+      if (stage2_load) begin
+        stage2_scheduled <= scheduled_after(stage1_word);
+      end
+    end
+  end
+
   // ------------------------------------------------------------------------
   // ACK decision
   // ------------------------------------------------------------------------
@@ -816,7 +842,7 @@ module grignan_bank
   logic [23:0] ack_ahead;
   logic [23:0] ack_due;
 
-  assign ack_insert = decide_ack && !scheduled[decide_ack_word] && (decide_ack_eligible || decide_ack_busy);
+  assign ack_insert = decide_ack && !decide_ack_scheduled && (decide_ack_eligible || decide_ack_busy);
   // last_send + gap - now, with the lag taken one cycle before the decision
   assign ack_ahead  = decide_ack_lag + decide_ack_gap;
   assign ack_due    = (ack_ahead != '0 && ack_ahead <= decide_ack_gap) ? decide_ack_last_send + decide_ack_gap : now24;
@@ -900,7 +926,7 @@ module grignan_bank
   // A post that decides in the same cycle as an ACK of its connection leaves
   // the decision to the ACK, which sees the post in flight as contention.
   assign stage2_shared = decide_ack && decide_ack_word == stage2_word;
-  assign stage2_sets   = stage2_post && !stage2_shared && !scheduled[stage2_word]
+  assign stage2_sets   = stage2_post && !stage2_shared && !stage2_scheduled
                       && (stage2_eligible || stage2_busy);
   assign stage2_clears = stage2_release && !release_reinsert;
   assign stage2_insert = stage2_sets || release_reinsert;
@@ -1241,6 +1267,10 @@ module grignan_bank
         else $error("bank %0d: ACK tracker overflow", BANK);
       assert (reserved <= INSERT_ROOM)
         else $error("bank %0d: insertion queue over-claimed", BANK);
+      assert (!decide_ack || decide_ack_scheduled == scheduled[decide_ack_word])
+        else $error("bank %0d: ACK decision flag out of step", BANK);
+      assert (stage2_op == OP_NONE || stage2_scheduled == scheduled[stage2_word])
+        else $error("bank %0d: stage 2 flag out of step", BANK);
       assert (!(release_read && ack_read))
         else $error("bank %0d: release read on an ACK read cycle", BANK);
     end
