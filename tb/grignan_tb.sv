@@ -116,6 +116,7 @@ module grignan_tb;
   longint      ready_delay = -1;
   int          core_resets = 0;
   bit          first_access_pending = 1'b0;
+  bit          first_access_enable = 1'b1;
   logic [9:0]  first_conn = 10'd1023;
 
   // Per-connection scoreboard
@@ -214,6 +215,7 @@ module grignan_tb;
   int          watch_conn = -1;
   longint      watch_cycle [$];
   logic [19:0] watch_gap [$];
+  logic [10:0] watch_window [$];
   bit          watch_written [$];
 
   // Lost-wakeup check
@@ -659,6 +661,7 @@ module grignan_tb;
     if (conn == watch_conn) begin
       watch_cycle.push_back(cycle);
       watch_gap.push_back(gap);
+      watch_window.push_back(cwnd);
       watch_written.push_back(written);
     end
 
@@ -886,7 +889,7 @@ module grignan_tb;
     end
 
     // First access after reset, held from the fourth reset cycle
-    if (core_phase != CORE_RUN && cycle - reset_start == 4) begin
+    if (core_phase != CORE_RUN && cycle - reset_start == 4 && first_access_enable) begin
       s_ack_tvalid         <= 1'b1;
       s_ack_tdata          <= {reserved_bits(), 16'd0, first_conn};
       s_req_tvalid         <= 1'b1;
@@ -1111,18 +1114,21 @@ module grignan_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // JTAG master (TCK at clk / 16)
+  // JTAG master
   // ---------------------------------------------------------------------------
+
+  // TCK runs at clk / 16 unless a phase sets the fastest allowed rate, clk / 8
+  int jtag_half = 8;
 
   task automatic jtag_step(input bit tms, input bit tdi, output bit tdo);
     @(posedge clk);
     jtag_tck <= 1'b0;
     jtag_tms <= tms;
     jtag_tdi <= tdi;
-    repeat (8) @(posedge clk);
+    repeat (jtag_half) @(posedge clk);
     tdo = jtag_tdo;
     jtag_tck <= 1'b1;
-    repeat (7) @(posedge clk);
+    repeat (jtag_half - 1) @(posedge clk);
   endtask
 
   task automatic tap_idle();
@@ -1180,6 +1186,77 @@ module grignan_tb;
     if (value[31:0] != IDCODE_VALUE) begin
       fail($sformatf("IDCODE %s reads %08h", when, value[31:0]));
     end
+  endtask
+
+  // Steps outside Shift-DR and Shift-IR, where TDO must stay low
+  task automatic jtag_idle_step(input bit tms, input string where);
+    bit tdo;
+    jtag_step(tms, 1'b0, tdo);
+    if (tdo !== 1'b0) begin
+      fail($sformatf("TDO high in %s", where));
+    end
+  endtask
+
+  // Shift-DR split by Pause-DR after bit split, then Exit1, Pause and Exit2 into Update-DR
+  task automatic dr_scan_paused(input logic [63:0] data_in, input int length, input int split,
+                                output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == split - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == split - 1) begin
+        jtag_idle_step(1'b0, "Exit1-DR");
+        jtag_idle_step(1'b0, "Pause-DR");
+        jtag_idle_step(1'b1, "Pause-DR");
+        jtag_idle_step(1'b0, "Exit2-DR");
+      end
+    end
+    jtag_idle_step(1'b0, "Exit1-DR");
+    jtag_idle_step(1'b1, "Pause-DR");
+    jtag_idle_step(1'b1, "Exit2-DR");
+    jtag_idle_step(1'b0, "Update-DR");
+  endtask
+
+  // Shift-IR split by Pause-IR after two bits, then Exit1, Pause and Exit2 into Update-IR
+  task automatic ir_scan_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    bit tdo;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      jtag_step(i == 1 || i == 3, instruction[i], tdo);
+      captured[i] = tdo;
+      if (i == 1) begin
+        jtag_idle_step(1'b0, "Exit1-IR");
+        jtag_idle_step(1'b0, "Pause-IR");
+        jtag_idle_step(1'b1, "Pause-IR");
+        jtag_idle_step(1'b0, "Exit2-IR");
+      end
+    end
+    jtag_idle_step(1'b0, "Exit1-IR");
+    jtag_idle_step(1'b1, "Pause-IR");
+    jtag_idle_step(1'b1, "Exit2-IR");
+    jtag_idle_step(1'b0, "Update-IR");
+  endtask
+
+  // Capture-DR, then Capture-IR, each straight to Exit1 and Update with nothing shifted. The
+  // instruction register then holds its capture value, 0001, which is IDCODE.
+  task automatic capture_without_shift();
+    jtag_idle_step(1'b1, "Run-Test/Idle");
+    jtag_idle_step(1'b0, "Select-DR");
+    jtag_idle_step(1'b1, "Capture-DR");
+    jtag_idle_step(1'b1, "Exit1-DR");
+    jtag_idle_step(1'b1, "Update-DR");
+    jtag_idle_step(1'b1, "Select-DR");
+    jtag_idle_step(1'b0, "Select-IR");
+    jtag_idle_step(1'b1, "Capture-IR");
+    jtag_idle_step(1'b1, "Exit1-IR");
+    jtag_idle_step(1'b0, "Update-IR");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1740,6 +1817,25 @@ module grignan_tb;
     end
     drain(20000);
     check_counters(1'b1);
+    long_stall_phase();
+  endtask
+
+  // The descriptor port is held for close to three calendar turns while only a few slots are
+  // occupied, so once it opens the calendar base has more than 1,023 slots of lag to make up
+  // with nothing to find
+  task automatic long_stall_phase();
+    desc_ready_mode    = READY_ALWAYS;
+    ack_double_percent = 0;
+    for (int c = 0; c < 10; c++) begin
+      set_rtt(100 + c, 20 + 5 * c);
+      post(100 + c, 30000 + 3 * c);
+    end
+    repeat (800) @(posedge clk);
+    desc_ready_mode = READY_LOW;
+    repeat (2800) @(posedge clk);
+    desc_ready_mode = READY_ALWAYS;
+    drain(30000);
+    check_counters(1'b1);
   endtask
 
   // Posts in every free cycle of a bank must not keep its write buffers from draining, so every
@@ -1984,6 +2080,41 @@ module grignan_tb;
     if (max_cwnd_seen > 1) begin
       fail($sformatf("window reached %0d with the smallest gain", max_cwnd_seen));
     end
+    zero_gain_phase();
+  endtask
+
+  // Gains of zero give the one-cycle gap and a window of one segment
+  task automatic zero_gain_phase();
+    int minimum;
+    configure(ADDR_CWND_GAIN, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd0);
+    end
+    ack_drop_percent = 0;
+    watch_cycle.delete();
+    watch_gap.delete();
+    watch_window.delete();
+    watch_written.delete();
+    watch_conn = 41;
+    for (int c = 40; c < 48; c++) begin
+      set_rtt(c, 30 + 7 * (c - 40));
+      post(c, 6 * 1024 + c);
+    end
+    drain(20000);
+    watch_conn = -1;
+    check_counters(1'b1);
+    minimum = 0;
+    for (int i = 1; i < watch_gap.size(); i++) begin
+      minimum += int'(watch_gap[i] == 20'h00010 && watch_window[i] == 11'd1);
+    end
+    $display("zero gains: %0d of %0d descriptors at gap 00010 and window 1", minimum, watch_gap.size());
+    if (watch_gap.size() < 6 || minimum != watch_gap.size() - 1) begin
+      fail($sformatf("zero gains: %0d of %0d descriptors after the first at gap 00010 and window 1", minimum,
+                     watch_gap.size() - 1));
+    end
+    if (max_cwnd_seen > 1) begin
+      fail($sformatf("window reached %0d with a window gain of zero", max_cwnd_seen));
+    end
   endtask
 
   // Largest window, reached through a short round trip that is then lengthened
@@ -2027,9 +2158,57 @@ module grignan_tb;
     if (max_cwnd_seen != 2047 || max_inflight_seen != 2046) begin
       fail($sformatf("largest window not exercised (window %0d, in flight %0d)", max_cwnd_seen, max_inflight_seen));
     end
+    mid_window_phase();
     ack_auto = 1'b0;
     stop_sources();
     check_counters(1'b0);
+  endtask
+
+  // The window gain is lowered so that the window of connection 0 falls to about 1,536 segments,
+  // the range just below the clamp
+  task automatic mid_window_phase();
+    logic [127:0] state;
+    logic [15:0]  bandwidth;
+    longint       product;
+    longint       gain;
+    int           exponent;
+    int           waited;
+    int           found;
+    state     = ack_last(0).state;
+    bandwidth = state[55:40];
+    if (state[71:56] > bandwidth) begin
+      bandwidth = state[71:56];
+    end
+    if (state[87:72] > bandwidth) begin
+      bandwidth = state[87:72];
+    end
+    exponent = int'(state[92:88]);
+    product  = longint'(state[31:16]) * longint'(bandwidth);
+    gain     = product == 0 ? 255 : (longint'(1536) << (37 - exponent)) / product;
+    gain     = gain < 1 ? 1 : gain > 255 ? 255 : gain;
+    configure(ADDR_CWND_GAIN, 32'(gain));
+    watch_cycle.delete();
+    watch_gap.delete();
+    watch_window.delete();
+    watch_written.delete();
+    watch_conn = 0;
+    waited     = 0;
+    found      = -1;
+    while (found < 0 && waited < 20000) begin
+      repeat (100) @(posedge clk);
+      waited += 100;
+      foreach (watch_window[i]) begin
+        if (found < 0 && watch_window[i] >= 11'd1024 && watch_window[i] < 11'd2047) begin
+          found = i;
+        end
+      end
+    end
+    watch_conn = -1;
+    $display("mid window: window gain %0d, window %0d after %0d cycles", gain,
+             found < 0 ? -1 : int'(watch_window[found]), waited);
+    if (found < 0) begin
+      fail($sformatf("mid window: no descriptor with a window of 1,024 to 2,046 within %0d cycles", waited));
+    end
   endtask
 
   // Memory BIST through the TAP
@@ -2094,6 +2273,17 @@ module grignan_tb;
       end
     end
 
+    // Selects 12 to 15 name no memory, so none of them shows a failure
+    for (int s = 12; s < 16; s++) begin
+      dr_scan(64'(s), 32, result);
+      repeat (400) @(posedge clk);
+      dr_scan(64'(s), 32, result);
+      if (result[3:0] != 4'(s) || result[6:4] != 3'd7 || result[31]) begin
+        fail($sformatf("BIST result of select %0d: select %0d element %0d valid %0d", s, result[3:0], result[6:4],
+                       result[31]));
+      end
+    end
+
     // Abort by a TAP reset
     load_instruction(4'h8);
     dr_scan(64'h1, 2, status);
@@ -2110,12 +2300,37 @@ module grignan_tb;
     if (value[1]) begin
       fail($sformatf("STATUS %08h shows BIST busy after the abort", value));
     end
+
+    // Start written during the sweep of a core reset, at the fastest TCK. The run must wait for
+    // the sweep to end and then complete as before. The streams stay idle, as a run requires.
+    first_access_enable = 1'b0;
+    core_reset(4);
+    jtag_half = 4;
+    tap_idle();
+    load_instruction(4'h8);
+    dr_scan(64'h1, 2, status);
+    jtag_half = 8;
+    if (core_phase == CORE_RUN) begin
+      fail("BIST start after a core reset came too late to fall within the sweep");
+    end
+    load_instruction(4'h9);
+    polls = 0;
+    do begin
+      dr_scan(64'h0, 26, status);
+      polls++;
+    end while (!status[0] && polls < 60);
+    if (!status[0] || status[1] || status[13:2] != expected_fail) begin
+      fail($sformatf("BIST started in the sweep: status %07h, expected done with fail bits %03h", status[25:0],
+                     expected_fail));
+    end
+    $display("BIST started in the sweep done after %0d polls, fail bits %03h", polls, status[13:2]);
   endtask
 
   // Register file, counters and TAP
   task automatic run_regs();
     logic [31:0] value;
     logic [63:0] shifted;
+    logic [3:0]  captured;
     logic [11:0] unmapped [5];
     initial_reset(16, 8, 16);
 
@@ -2240,6 +2455,22 @@ module grignan_tb;
     end
     load_instruction(4'h1);
     expect_idcode("after loading IDCODE");
+
+    // Pause states, and captures with nothing shifted
+    dr_scan_paused(64'd0, 32, 13, shifted);
+    if (shifted[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read across Pause-DR reads %08h", shifted[31:0]));
+    end
+    ir_scan_paused(4'hF, captured);
+    if (captured != 4'b0001) begin
+      fail($sformatf("IR capture across Pause-IR %04b, expected 0001", captured));
+    end
+    dr_scan_paused(64'h1A5, 9, 4, shifted);
+    if (shifted[8:0] != {8'hA5, 1'b0}) begin
+      fail($sformatf("BYPASS across Pause-DR shifted %03h", shifted[8:0]));
+    end
+    capture_without_shift();
+    expect_idcode("after an IR capture with nothing shifted");
   endtask
 
   // Known ACK timing, bit-exact gap and window
@@ -2381,6 +2612,20 @@ module grignan_tb;
     check_counters(1'b0);
   endtask
 
+  // Round trips of 244 to 523 one-cycle ticks, so that the RTT reciprocal is read at each of its
+  // 256 entries, and every gap and window that follows is checked against the model
+  task automatic reciprocal_sweep_phase();
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    ack_auto   = 1'b1;
+    wake_slack = 1500;
+    for (int i = 0; i < 280; i++) begin
+      set_rtt(i, 244 + i);
+      post(i, 1500 + i);
+    end
+    drain(30000);
+    check_counters(1'b1);
+  endtask
+
   task automatic run_pacing();
     check_estimator_vectors();
     initial_reset(16, 8, 16);
@@ -2401,6 +2646,10 @@ module grignan_tb;
     core_reset(4);
     wait_core_ready();
     parked_window_phase();
+
+    core_reset(4);
+    wait_core_ready();
+    reciprocal_sweep_phase();
   endtask
 
   // ---------------------------------------------------------------------------
