@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # grignan.toml  Sign-off configuration of the grignan block
 # ---------------------------------------------------------------------------
-include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps.toml"]
+include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps.toml", "signoff/grignan.coverage.toml"]
 design  = "design.json"
 
 # lite_clk is divided from clk outside the block and rises with every other clk edge
