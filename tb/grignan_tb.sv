@@ -2613,17 +2613,58 @@ module grignan_tb;
   endtask
 
   // Round trips of 244 to 523 one-cycle ticks, so that the RTT reciprocal is read at each of its
-  // 256 entries, and every gap and window that follows is checked against the model
+  // 256 entries, and every gap and window that follows is checked against the model. Each round
+  // trip is given twice, in rising and then in falling order, because the queueing of the first
+  // descriptors adds a few cycles that can step over one value.
   task automatic reciprocal_sweep_phase();
     configure(ADDR_TICK_SHIFT, 32'd0);
     ack_auto   = 1'b1;
     wake_slack = 1500;
-    for (int i = 0; i < 280; i++) begin
-      set_rtt(i, 244 + i);
-      post(i, 1500 + i);
+    for (int i = 0; i < 560; i++) begin
+      set_rtt(i, i < 280 ? 244 + i : 803 - i);
+      post(i, 1500 + i % 256);
     end
     drain(30000);
     check_counters(1'b1);
+  endtask
+
+  // A tick four times longer turns the parked connection's gap into about 20,000 cycles, beyond
+  // what one outer-timer entry can hold. It is parked at the 15-epoch cap, released about 7,680
+  // cycles later, popped early and parked at the cap again.
+  task automatic far_park_phase();
+    int          conn;
+    longint      gap;
+    longint      start;
+    longint      spacing;
+    longint      park_at [$];
+    logic [31:0] parks;
+    logic [31:0] parks_seen;
+    conn = 5;
+    configure(ADDR_TICK_SHIFT, 32'd10);
+    axil_read(ADDR_PARK, parks_seen);
+    ack_manual.push_back({reserved_bits(), state_ack_seq(ack_last(conn).state) + 16'd1, 10'(conn)});
+    repeat (40) @(posedge clk);
+    gap = gap_cycles(state_gap(ack_last(conn).state));
+    if (gap <= 8640) begin
+      fail($sformatf("far park: gap of %0d cycles is within reach of one parking", gap));
+    end
+
+    // Park times, polled about every 90 cycles
+    start = cycle;
+    while (park_at.size() < 2 && cycle - start < 16000) begin
+      repeat (64) @(posedge clk);
+      axil_read(ADDR_PARK, parks);
+      if (parks != parks_seen) begin
+        park_at.push_back(cycle);
+        parks_seen = parks;
+      end
+    end
+    spacing = park_at.size() == 2 ? park_at[1] - park_at[0] : -1;
+    $display("far park: gap %0d cycles, %0d parks, %0d cycles apart", gap, park_at.size(), spacing);
+    if (spacing < 7000 || spacing > 8300) begin
+      fail($sformatf("far park: parks %0d cycles apart, expected 15 epochs of 512 cycles", spacing));
+    end
+    stop_sources();
   endtask
 
   task automatic run_pacing();
@@ -2646,6 +2687,7 @@ module grignan_tb;
     core_reset(4);
     wait_core_ready();
     parked_window_phase();
+    far_park_phase();
 
     core_reset(4);
     wait_core_ready();
