@@ -15,7 +15,7 @@ reason = "The register block already turns an MSS of zero into one before it rea
 # ---------------------------------------------------------------------------
 [[coverage.exclude]]
 module = "grignan_calendar"
-text   = ["if (pending_count == 2'd1) begin", "pending_slot[0] <= pending_slot[1];", "pending_slot[1] <= found_slot;"]
+text   = ["if (pending_count == 2'd1) begin"]
 reason = "A take needs a read-ahead queue that is not full and a read-ahead issue needs one that is not empty, so a take and an issue in the same cycle always find exactly one slot queued."
 
 [[coverage.exclude]]
