@@ -57,7 +57,14 @@ open items are the following.
   cycles without a pop in the workload run; about 2,000 with a five-word pop buffer, which was tried and set aside).
   Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
-  `signoff/pending`). Coverage, mutants and gate-level simulation have not been run.
+  `signoff/pending`). Because one run fails, the coverage check cannot give its figure. Over the other 11 runs it
+  gives 99.85% of lines and 99.54% of branches, with the exclusions and their reasons in
+  `signoff/grignan.coverage.toml`.
+- **RTL as Yosys reads it.** The variable part-select that writes a send record into the ring word
+  (`grignan_bank`, `release_ring[RG_REC0 + REC_W * int'(record_slot) +: REC_W]`) is dropped by `read_slang`, so the
+  synthesized design writes no records. The bank unit bench fails on the Yosys-read bank, and every top-level run
+  but `bist` fails on the Yosys-read design. A loop over the four slots with constant part-selects reads correctly.
+  Mutants therefore cannot run on this RTL, and gate-level simulation has not been run.
 - **Scan shift check.** `scripts/scan_shift.sh` shifts a random pattern through all 16 chains of the placed netlist
   in Icarus. In a zero-delay run on r02 every chain carried the pattern, but chains 9 and 10 showed 53 and 565 stages
   where 1,589 were stitched, because data shot through flops on separate gated clocks in the same edge. It is not a
@@ -80,7 +87,7 @@ read in place. Only a `signoff run` that ends in SIGNOFF PASS signs the design o
 make ci
 ```
 
-It runs `signoff run signoff/grignan.toml --only lock,design,bench` (mutants join once every bench run passes), the unit benches and the model's
+It runs `signoff run signoff/grignan.toml --only lock,design,bench,coverage` (mutants join once every bench run passes), the unit benches and the model's
 self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan
 rules of `scripts/check_floorplan.py`, which a copy with one pin moved must fail, and the four-state reset check. CI places without timing-driven
 weighting. `build/` holds every result and is not committed.
