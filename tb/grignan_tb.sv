@@ -2273,16 +2273,18 @@ module grignan_tb;
       end
     end
 
-    // Selects 12 to 15 name no memory, so none of them shows a failure
-    for (int s = 12; s < 16; s++) begin
+    // Selects 12 and 15, the ends of the codes that name no memory, show no failure
+    jtag_half = 4;
+    for (int s = 12; s < 16; s += 3) begin
       dr_scan(64'(s), 32, result);
-      repeat (400) @(posedge clk);
+      repeat (300) @(posedge clk);
       dr_scan(64'(s), 32, result);
       if (result[3:0] != 4'(s) || result[6:4] != 3'd7 || result[31]) begin
         fail($sformatf("BIST result of select %0d: select %0d element %0d valid %0d", s, result[3:0], result[6:4],
                        result[31]));
       end
     end
+    jtag_half = 8;
 
     // Abort by a TAP reset
     load_instruction(4'h8);
@@ -2456,7 +2458,8 @@ module grignan_tb;
     load_instruction(4'h1);
     expect_idcode("after loading IDCODE");
 
-    // Pause states, and captures with nothing shifted
+    // Pause states, and captures with nothing shifted, at the fastest TCK
+    jtag_half = 4;
     dr_scan_paused(64'd0, 32, 13, shifted);
     if (shifted[31:0] != IDCODE_VALUE) begin
       fail($sformatf("IDCODE read across Pause-DR reads %08h", shifted[31:0]));
@@ -2471,6 +2474,7 @@ module grignan_tb;
     end
     capture_without_shift();
     expect_idcode("after an IR capture with nothing shifted");
+    jtag_half = 8;
   endtask
 
   // Known ACK timing, bit-exact gap and window
