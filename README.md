@@ -58,7 +58,7 @@ open items are the following.
   Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
   `signoff/pending`). Because one run fails, the coverage check cannot give its figure. Over the other 11 runs it
-  gives 99.85% of lines and 99.54% of branches, with the exclusions and their reasons in
+  gives 99.90% of lines and 99.77% of branches, with the exclusions and their reasons in
   `signoff/grignan.coverage.toml`.
 - **RTL as Yosys reads it.** The variable part-select that writes a send record into the ring word
   (`grignan_bank`, `release_ring[RG_REC0 + REC_W * int'(record_slot) +: REC_W]`) is dropped by `read_slang`, so the
