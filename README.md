@@ -61,10 +61,11 @@ open items are the following.
   gives 99.90% of lines and 99.77% of branches, with the exclusions and their reasons in
   `signoff/grignan.coverage.toml`.
 - **RTL as Yosys reads it.** The variable part-select that writes a send record into the ring word
-  (`grignan_bank`, `release_ring[RG_REC0 + REC_W * int'(record_slot) +: REC_W]`) is dropped by `read_slang`, so the
-  synthesized design writes no records. The bank unit bench fails on the Yosys-read bank, and every top-level run
-  but `bist` fails on the Yosys-read design. A loop over the four slots with constant part-selects reads correctly.
-  Mutants therefore cannot run on this RTL, and gate-level simulation has not been run.
+  (`grignan_bank`, `release_ring[RG_REC0 + REC_W * int'(record_slot) +: REC_W]`) is not read correctly by
+  `read_slang`. Records in slots 0 to 2 are not written and slot 3 gets a wrong value. The bank unit bench fails on
+  the Yosys-read bank, and every top-level run but `bist` fails on the Yosys-read design. A loop over the four slots
+  with constant part-selects reads correctly. Synthesis reads the RTL the same way, so the netlist is expected to
+  carry the fault, but it has not been simulated. Mutants cannot run until the RTL avoids this construct.
 - **Scan shift check.** `scripts/scan_shift.sh` shifts a random pattern through all 16 chains of the placed netlist
   in Icarus. In a zero-delay run on r02 every chain carried the pattern, but chains 9 and 10 showed 53 and 565 stages
   where 1,589 were stitched, because data shot through flops on separate gated clocks in the same edge. It is not a
