@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # grignan.toml  Sign-off configuration of the grignan block
 # ---------------------------------------------------------------------------
-include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps$bump_feed.toml"]
+include = ["signoff/grignan.limits.toml", "signoff/grignan.bumps$bump_feed.toml", "signoff/grignan.coverage.toml"]
 design  = "design.json"
 
 # About 180,000 cells flat: every tool gets four times its usual time
