@@ -123,6 +123,9 @@ check-floorplan-bad: $(DESIGN_DIR)/place.odb
 	    echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep '^FAIL' $(LOG_DIR)/check_floorplan_bad.log
 
+# Scan shift, SLVT share, utilization and power-virus checks
+include flow/checks.mk
+
 # ---------------------------------------------------------------------------
 # Unit benches and model self-test
 # ---------------------------------------------------------------------------
