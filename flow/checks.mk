@@ -4,9 +4,36 @@
 # Each check has a -bad target that runs it on a damaged copy of its input
 # and succeeds only when the check fails.
 
-.PHONY: vt-share vt-share-bad check-floorplan-utilization-bad
+.PHONY: scan-shift scan-shift-bad vt-share vt-share-bad check-floorplan-utilization-bad
 
+SCAN_NETLIST ?= $(DESIGN_DIR)/final.v
+PLACE_DB     ?= $(DESIGN_DIR)/place.odb
+FLOORPLAN_DB ?= $(DESIGN_DIR)/floorplan.odb
 VT_DESIGN    ?= $(DESIGN_DIR)/final.v
+
+# ---------------------------------------------------------------------------
+# Placed netlist
+# ---------------------------------------------------------------------------
+$(DESIGN_DIR)/place.v: $(DESIGN_DIR)/place.odb
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -log $(LOG_DIR)/place_netlist.log flow/write_netlist.tcl > /dev/null
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+$(DESIGN_DIR)/scan_chains.txt: $(PLACE_DB) scripts/scan_chains.py
+	$(OPENROAD) -python scripts/scan_chains.py $(PLACE_DB) $@
+
+scan-shift: $(SCAN_NETLIST) $(DESIGN_DIR)/scan_chains.txt
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(DESIGN_DIR)/scan_chains.txt $(BUILD)/scan_shift
+
+# Flop 101 of chain 5 is bypassed, so that chain is one flop short
+scan-shift-bad: $(SCAN_NETLIST) $(DESIGN_DIR)/scan_chains.txt
+	@mkdir -p $(BUILD)/scan_shift_bad
+	$(PYTHON_EXE) scripts/scan_break.py $(SCAN_NETLIST) $(BUILD)/scan_shift_bad/broken.v --chain 5 --stage 100
+	if scripts/scan_shift.sh $(BUILD)/scan_shift_bad/broken.v $(DESIGN_DIR)/scan_chains.txt $(BUILD)/scan_shift_bad \
+	    > $(BUILD)/scan_shift_bad/check.log 2>&1; then \
+	    echo "scan_shift passed a broken chain"; exit 1; fi
+	grep -E '^scan_shift: chain  5 .*stitched|^scan_shift: FAIL' $(BUILD)/scan_shift_bad/check.log
 
 # ---------------------------------------------------------------------------
 # SLVT share
@@ -30,10 +57,11 @@ vt-share-bad: $(VT_DESIGN)
 # ---------------------------------------------------------------------------
 # check-floorplan judges the utilization; a floorplan copy with a sixth of
 # its cells removed must fail that rule.
-check-floorplan-utilization-bad: $(DESIGN_DIR)/place.odb
-	THIN_FROM=$(DESIGN_DIR)/floorplan.odb THIN_TO=$(DESIGN_DIR)/thinned.odb \
-	    $(OPENROAD) -log $(LOG_DIR)/thinned.log scripts/thin_cells.tcl > /dev/null
-	if $(OPENROAD) -python scripts/check_floorplan.py $(DESIGN_DIR)/thinned.odb $(DESIGN_DIR)/place.odb \
-	    > $(LOG_DIR)/check_floorplan_thinned.log 2>&1; then \
+check-floorplan-utilization-bad: $(FLOORPLAN_DB) $(PLACE_DB)
+	@mkdir -p $(BUILD)/utilization_bad
+	THIN_FROM=$(FLOORPLAN_DB) THIN_TO=$(BUILD)/utilization_bad/thinned.odb \
+	    $(OPENROAD) -log $(BUILD)/utilization_bad/thinned.log scripts/thin_cells.tcl > /dev/null
+	if $(OPENROAD) -python scripts/check_floorplan.py $(BUILD)/utilization_bad/thinned.odb $(PLACE_DB) \
+	    > $(BUILD)/utilization_bad/check.log 2>&1; then \
 	    echo "check_floorplan passed a thinned floorplan"; exit 1; fi
-	grep '^FAIL floorplan: utilization' $(LOG_DIR)/check_floorplan_thinned.log
+	grep '^FAIL floorplan: utilization' $(BUILD)/utilization_bad/check.log

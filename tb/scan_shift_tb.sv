@@ -4,15 +4,18 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
-  localparam int CYCLES = 4200;
-  localparam int LONGEST = 2000;
+  localparam int CHAINS     = 16;
+  localparam int PATTERN    = 256;
+  localparam int MAX_CYCLES = 16384;
 
   logic              clk = 1'b0;
-  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
-  logic [CHAINS-1:0] sent     [CYCLES];
-  logic [CHAINS-1:0] received [CYCLES];
+  logic [CHAINS-1:0] sent     [MAX_CYCLES];
+  logic [CHAINS-1:0] received [MAX_CYCLES];
+  int                stitched [CHAINS];
+  int                longest = 0;
+  int                cycles;
   int                errors = 0;
 
   // Both clocks at the shift period of 10 ns
@@ -60,57 +63,100 @@ module scan_shift_tb;
     .s_axil_rready  (1'b1)
   );
 
-  // Shift a random pattern and record what leaves each chain. A run with
-  // +stuck=N holds scan_in[N] at zero, which must fail.
+  // Stitched lengths, one "chain length" line each
   initial begin
-    int stuck;
-    stuck = -1;
-    void'($value$plusargs("stuck=%d", stuck));
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      sent[cycle] = CHAINS'($urandom);
-      if (stuck >= 0) begin
-        sent[cycle][stuck] = 1'b0;
+    string path;
+    int    file;
+    int    chain;
+    int    length;
+    if (!$value$plusargs("lengths=%s", path)) begin
+      $display("scan_shift: FAIL, no +lengths file");
+      $finish;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("scan_shift: FAIL, cannot open %s", path);
+      $finish;
+    end
+    for (int index = 0; index < CHAINS; index++) begin
+      if ($fscanf(file, "%d %d\n", chain, length) != 2 || chain != index || length < 1) begin
+        $display("scan_shift: FAIL, line %0d of %s is not 'chain length'", index + 1, path);
+        $finish;
+      end
+      stitched[index] = length;
+      longest = length > longest ? length : longest;
+    end
+    $fclose(file);
+
+    // Every chain gets its own pattern of random runs of one to eight equal
+    // bits, then zeros until the pattern has left the longest chain. Runs keep
+    // the netlist's activity, and so the simulation time, well below that of
+    // random bits.
+    cycles = longest + PATTERN + 16;
+    if (cycles > MAX_CYCLES) begin
+      $display("scan_shift: FAIL, chains of %0d flops exceed the bench's %0d cycles", longest, MAX_CYCLES);
+      $finish;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bit level;
+      int run;
+      level = 1'($urandom);
+      run   = 0;
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        if (run == 0) begin
+          level = ~level;
+          run   = 1 + $urandom_range(7);
+        end
+        sent[cycle][chain] = cycle < PATTERN ? level : 1'b0;
+        run--;
       end
     end
-
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge clk);
+    @(negedge clk);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = sent[cycle];
-      @(posedge clk);
-      #1;
+      @(negedge clk);
       received[cycle] = scan_out;
     end
 
-    // Length and polarity of each chain
+    // A bit shifted in at cycle c leaves an L-flop chain at cycle c + L - 1
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int found;
+      int    found;
+      bit    inverted;
+      string polarity_name;
       found = -1;
-      for (int length = 1; length <= LONGEST && found < 0; length++) begin
+      for (int length = 1; length <= cycles - PATTERN + 1 && found < 0; length++) begin
         for (int polarity = 0; polarity < 2 && found < 0; polarity++) begin
           bit match;
           match = 1'b1;
-          for (int cycle = LONGEST; cycle < CYCLES && match; cycle++) begin
-            if (received[cycle - 1][chain] !== (sent[cycle - length][chain] ^ polarity[0])) begin
+          for (int cycle = length - 1; cycle < cycles && match; cycle++) begin
+            if (received[cycle][chain] !== (sent[cycle - length + 1][chain] ^ polarity[0])) begin
               match = 1'b0;
             end
           end
           if (match) begin
-            found = length;
-            $display("scan_shift: chain %0d shifts through %0d flops, %s", chain, length,
-                     polarity ? "inverted" : "true");
+            found    = length;
+            inverted = polarity[0];
           end
         end
       end
-      if (found < 0) begin
+      polarity_name = inverted ? "inverted" : "true";
+      if (found == stitched[chain]) begin
+        $display("scan_shift: chain %2d  %5d flops as stitched, pattern of %0d bits out exactly, %s", chain,
+                 found, PATTERN, polarity_name);
+      end else if (found > 0) begin
         errors++;
-        $display("scan_shift: chain %0d does not carry the pattern to scan_out[%0d]", chain, chain);
+        $display("scan_shift: chain %2d  %5d flops, stitched %0d", chain, found, stitched[chain]);
+      end else begin
+        errors++;
+        $display("scan_shift: chain %2d  pattern never reaches scan_out[%0d], stitched %0d", chain, chain,
+                 stitched[chain]);
       end
     end
 
     if (errors == 0) begin
-      $display("scan_shift: PASS, %0d chains", CHAINS);
+      $display("scan_shift: PASS, %0d chains over %0d shift cycles", CHAINS, cycles);
     end else begin
-      $display("scan_shift: FAIL, %0d chains broken", errors);
+      $display("scan_shift: FAIL, %0d of %0d chains wrong", errors, CHAINS);
     end
     $finish;
   end
