@@ -4,12 +4,14 @@
 # Each check has a -bad target that runs it on a damaged copy of its input
 # and succeeds only when the check fails.
 
-.PHONY: scan-shift scan-shift-bad vt-share vt-share-bad check-floorplan-utilization-bad
+.PHONY: scan-shift scan-shift-bad vt-share vt-share-bad check-floorplan-utilization-bad power-runs power-runs-bad
 
 SCAN_NETLIST ?= $(DESIGN_DIR)/final.v
 PLACE_DB     ?= $(DESIGN_DIR)/place.odb
 FLOORPLAN_DB ?= $(DESIGN_DIR)/floorplan.odb
 VT_DESIGN    ?= $(DESIGN_DIR)/final.v
+POWER_NETLIST ?= $(DESIGN_DIR)/final.v
+CHECK_JOBS   ?= 3
 
 # ---------------------------------------------------------------------------
 # Placed netlist
@@ -65,3 +67,23 @@ check-floorplan-utilization-bad: $(FLOORPLAN_DB) $(PLACE_DB)
 	    > $(BUILD)/utilization_bad/check.log 2>&1; then \
 	    echo "check_floorplan passed a thinned floorplan"; exit 1; fi
 	grep '^FAIL floorplan: utilization' $(BUILD)/utilization_bad/check.log
+
+# ---------------------------------------------------------------------------
+# Power virus against every bench run
+# ---------------------------------------------------------------------------
+power-runs: $(POWER_NETLIST)
+	$(PYTHON_EXE) scripts/power_runs.py $(POWER_NETLIST) $(BUILD)/power_runs --jobs $(CHECK_JOBS)
+
+# Runs after power-runs. The workload's window in a copy of its results is
+# replaced by the first window of the lite reset run, which is mostly idle.
+power-runs-bad: $(POWER_NETLIST)
+	rm -rf $(BUILD)/power_runs_bad
+	mkdir -p $(BUILD)/power_runs_bad
+	rsync -a --exclude '*.saif' $(BUILD)/power_runs/runs $(BUILD)/power_runs_bad/
+	for ext in power annotation sram; do \
+	    cp $(BUILD)/power_runs/runs/test=reset_lite/activity_0.pins.$$ext \
+	        $(BUILD)/power_runs_bad/runs/test=workload/activity_0.pins.$$ext; done
+	if $(PYTHON_EXE) scripts/power_runs.py $(POWER_NETLIST) $(BUILD)/power_runs_bad --compare-only \
+	    > $(BUILD)/power_runs_bad/check.log 2>&1; then \
+	    echo "power_runs passed a workload window with idle activity"; exit 1; fi
+	grep '^FAIL' $(BUILD)/power_runs_bad/check.log
