@@ -28,8 +28,8 @@ SLVT share       ``vt-share``                         ``final.v`` or a database 
 utilization      ``check-floorplan``                  ``floorplan.odb``            a sixth of the cells removed
                  (``check-floorplan-utilization-bad``)
 power virus      ``power-runs``                       ``final.v``                  the workload's window replaced by
-                                                                                   the first window of the
-                                                                                   ``reset_lite`` run
+                                                                                   an idle tile of the ``pacing``
+                                                                                   run
 ===============  ===================================  ===========================  ==================================
 
 The inputs are make variables (``SCAN_NETLIST``, ``SCAN_DB``, ``VT_DESIGN``,

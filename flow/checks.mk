@@ -75,13 +75,13 @@ power-runs: $(POWER_NETLIST)
 	$(PYTHON_EXE) scripts/power_runs.py $(POWER_NETLIST) $(BUILD)/power_runs --jobs $(CHECK_JOBS)
 
 # Runs after power-runs. The workload's window in a copy of its results is
-# replaced by the first window of the lite reset run, which is mostly idle.
+# replaced by tile 15 of the pacing run, in which the block is idle.
 power-runs-bad: $(POWER_NETLIST)
 	rm -rf $(BUILD)/power_runs_bad
 	mkdir -p $(BUILD)/power_runs_bad
 	rsync -a --exclude '*.saif' $(BUILD)/power_runs/runs $(BUILD)/power_runs_bad/
 	for ext in power annotation sram; do \
-	    cp $(BUILD)/power_runs/runs/test=reset_lite/activity_0.pins.$$ext \
+	    cp $(BUILD)/power_runs/runs/test=pacing/activity_15.pins.$$ext \
 	        $(BUILD)/power_runs_bad/runs/test=workload/activity_0.pins.$$ext; done
 	if $(PYTHON_EXE) scripts/power_runs.py $(POWER_NETLIST) $(BUILD)/power_runs_bad --compare-only \
 	    > $(BUILD)/power_runs_bad/check.log 2>&1; then \

@@ -273,7 +273,8 @@ def compare(work, macros):
         folder = os.path.join(work, "runs", name)
         with open(os.path.join(folder, "run.log")) as handle:
             log = handle.read()
-        verdict = "PASS" if log.rstrip().splitlines()[-1:] == ["BENCH PASS"] else "FAIL"
+        lines = log.splitlines()
+        verdict = "PASS" if "BENCH PASS" in lines and not any(l.startswith("BENCH FAIL") for l in lines) else "FAIL"
         cycles = re.search(r"^FIGURE cycles (\d+)", log, re.M)
         tiles = []
         for index, start, end, path in windows_of(folder):

@@ -29,12 +29,13 @@ that made it. Runs are recorded in [runs/](runs/runs.rst).
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `84aa15c` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `84aa15c` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; 901 ps unplaced (LVT) | unit synthesis | open with timing |
-| SLVT share | at most 32% of cells | 15.3% of synthesized cells | r02 | met so far |
+| SLVT share | at most 32% of cells | 15.0% of 180,616 synthesized cells (`make vt-share`) | synthesis of `b704336` | met so far |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 54.0% of the notched core | r02 | met |
 | Layers | signals M1 to M7, M8 and M9 power | placement and grid settings | r02 | met so far |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run; vectorless virus power estimate 274 mW against the plan's 65 mW | r02 | open, at risk |
+| Power virus above every other run | workload highest | workload 39.2 mW; highest other 4,096-cycle window 37.5 mW (`reset_all`), then `stall` 36.1 mW, at typical on the synthesized netlist without parasitics (`make power-runs`) | synthesis of `b704336` | met by 4%, estimate |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 177,291 instances, 157,255 without buffers and ties | r02, `84aa15c` | open |
-| BIST and scan shift in simulation on the final netlist | pass | BIST passes on RTL; netlist runs not made | bench `+test=bist` | open |
+| BIST and scan shift in simulation on the final netlist | pass | BIST passes on RTL; all 16 chains shift as stitched on the placed netlist (`make scan-shift`) | bench `+test=bist`; placement of `b704336` | open until the final netlist |
 
 ## What is open
 
@@ -58,12 +59,11 @@ open items are the following.
   Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
 - **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
   `signoff/pending`). Coverage, mutants and gate-level simulation have not been run.
-- **Scan shift check.** `scripts/scan_shift.sh` shifts a random pattern through all 16 chains of the placed netlist
-  in Icarus. In a zero-delay run on r02 every chain carried the pattern, but chains 9 and 10 showed 53 and 565 stages
-  where 1,589 were stitched, because data shot through flops on separate gated clocks in the same edge. It is not a
-  valid check yet and is not in CI.
-- **Not yet built.** Clock trees, routing, GDS, the hand-off views, the IR analysis and the scan shift simulation on
-  the netlist. RTL freeze is not declared. The four-state check (`make xcheck`, Icarus on the synthesized netlist)
+- **Project checks.** The scan shift, SLVT share and power-virus checks of [doc/checks.rst](doc/checks.rst) run on
+  the outputs of `make signoff` and are not in CI. The scan shift passed on the placed netlist; the final netlist
+  has not been built yet. The power virus leads the reset runs by only 4% (39.2 mW against 37.5 mW in `reset_all`),
+  because those runs drive traffic at nearly the same SRAM rate; the check must be repeated on the final netlist.
+- **Not yet built.** Clock trees, routing, GDS, the hand-off views and the IR analysis. RTL freeze is not declared. The four-state check (`make xcheck`, Icarus on the synthesized netlist)
   runs: no control output is unknown in the 400 cycles after reset, and the same run with the resets never asserted
   fails as it must.
 
@@ -96,6 +96,6 @@ weighting. `build/` holds every result and is not committed.
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | ORFS synthesis settings and the project's own floorplan, grid, scan and placement stages |
 | `signoff/` | sign-off configuration, the locked limits, open items |
-| `scripts/` | floorplan rule check, bump sources, layout picture |
+| `scripts/` | floorplan rule check, project checks, bump sources, layout picture |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
