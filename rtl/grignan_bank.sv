@@ -116,7 +116,13 @@ module grignan_bank
     logic [11:0] offset;
     logic [11:0] span;
     slot   = ring[RG_REC_SLOT +: 2];
-    offset = ring[RG_REC0 + REC_W * int'(slot) + RC_SEQ_LO +: 12] - acked;
+    offset = '0;
+    // Constant part-selects: Yosys misreads a part-select at a variable base
+    for (int index = 0; index < 4; index++) begin
+      if (slot == 2'(index)) begin
+        offset = ring[RG_REC0 + REC_W * index + RC_SEQ_LO +: 12] - acked;
+      end
+    end
     span   = ring[RG_NEXT_SEQ +: 12] - acked;
     return offset < span;
   endfunction
@@ -902,8 +908,13 @@ module grignan_bank
     release_ring[RG_BYTES_SENT +: BYTES_W] = ring_sent + 24'(release_length);
     release_ring[RG_LAST_SEND +: 24]       = now24;
     if (!stage2_record_live) begin
-      release_ring[RG_REC0 + REC_W * int'(record_slot) +: REC_W] = new_record;
-      release_ring[RG_REC_SLOT +: 2]                             = record_slot + 1'b1;
+      // Constant part-selects: Yosys misreads a part-select at a variable base
+      for (int index = 0; index < 4; index++) begin
+        if (record_slot == 2'(index)) begin
+          release_ring[RG_REC0 + REC_W * index +: REC_W] = new_record;
+        end
+      end
+      release_ring[RG_REC_SLOT +: 2] = record_slot + 1'b1;
     end
   end
 
