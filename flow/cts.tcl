@@ -47,6 +47,58 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 
 # ---------------------------------------------------------------------------
+# Small gated nets
+# ---------------------------------------------------------------------------
+# Each outer-timer entry has a clock gate for its six flops, and the builder
+# gave every one of the 1,024 a subtree of three buffers. Packed beside the
+# gates and their hold buffers, they left the densest spots of the first
+# routed trial. A gate with eight sinks or fewer drives them directly.
+set flattened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated    [[$inst findITerm GCLK] getNet]
+    set buffers  {}
+    set sinks    {}
+    set frontier [list $gated]
+    while {[llength $frontier]} {
+        set net      [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match clkbuf* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+                lappend buffers $load
+                lappend frontier [[$load findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    if {![llength $buffers] || [llength $sinks] > 8} {
+        continue
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+    foreach buffer $buffers {
+        odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+        if {![llength [$net getITerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    incr flattened
+}
+puts "Clock gates driving their sinks directly: $flattened"
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ---------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
