@@ -241,9 +241,11 @@ ci:
 	$(MAKE) unit
 	$(MAKE) place GPL_TIMING_DRIVEN=0
 	signoff run signoff/grignan.toml --early $(DESIGN_DIR)/place.odb --out $(BUILD)/signoff/early
-	$(MAKE) check-floorplan check-floorplan-bad GPL_TIMING_DRIVEN=0
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-utilization-bad GPL_TIMING_DRIVEN=0
+	$(MAKE) vt-share vt-share-bad scan-shift scan-shift-bad GPL_TIMING_DRIVEN=0 \
+	    VT_DESIGN=$(DESIGN_DIR)/place.v SCAN_NETLIST=$(DESIGN_DIR)/place.v
 	$(MAKE) xcheck
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Sign-off: the whole build, the signoff command and the own checks
@@ -251,7 +253,8 @@ ci:
 # Every step runs even when one before it fails; the summary gives each
 # step's result and the target fails if any step did.
 SIGNOFF_DIR := $(BUILD)/signoff
-OWN_CHECKS  := check-floorplan check-floorplan-bad xcheck
+OWN_CHECKS  := check-floorplan check-floorplan-bad check-floorplan-utilization-bad xcheck \
+               vt-share vt-share-bad scan-shift scan-shift-bad power-runs power-runs-bad
 
 signoff: views
 	@mkdir -p $(SIGNOFF_DIR)
