@@ -8,12 +8,18 @@ Grignan-PTS design review
 
 The plan was reviewed against the requirements before design work began. A
 second set of cases was found later by reading the plan, and each was tested on
-the design as built. Every finding below was shown with a concrete case, and its
-fix is in the document Grignan-PTS specification. Rows R1 to R11 come from the first review, rows S1 to
-S6 from the second, and row C1 covers a later change to the plan. Bench runs are
-named by their ``+test`` argument, and unit testbenches by their name under
-``tb/unit``. The findings are listed in the following
-table.
+the design as built. Every finding below was shown with a concrete case. Rows R1
+to R11 come from the first review, rows S1 to S6 from the second, and row C1
+covers a later change to the plan. Rows C2 to C6 come from a review of the
+changed sections of the plan against the requirements, after the port schedule
+was changed to offer release reads on either parity, the insertion queue grew
+to eight entries and parked connections are now woken by their bank. Their
+severity is high when data is lost or corrupted, a bound is broken or a queue
+deadlocks, medium when a rate or goal is missed, and low when the text is
+unclear or incomplete. A fix marked open is not yet in the plan, and the other
+fixes are in the document Grignan-PTS specification. Bench runs are named by
+their ``+test`` argument, and unit testbenches by their name under ``tb/unit``.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +101,23 @@ table.
      - serious for fewer than four estimators
      - Bank ``b`` uses estimator ``b mod ESTIMATORS``, and sharing banks have opposite ACK read parities (``b[1]``), so every value keeps the ACK bound with no arbiter.
      - the bench at the chosen value 2 (``+test=unspread`` drives ACK bursts to one bank), synthesis at 2 (run r02) and 4 (run r01), elaboration at 3 and 4 of the current RTL
+   * - C2. Release offers reserve no insertion entry, and a wake leaves one entry for the next offer although two can be open, because offers are formed two cycles ahead. Bank 0 has 2 of its 8 entries free, and the calendar takes none of its requests from cycle t-1 to t+4 because a deferral is held. At t-1 the offer for release C (read at t+1) sees 2 free. At t, C is handed, the cycle is free, and a wake reads and claims an entry, which leaves 1. The offer for release D formed at t counts only the claims of the current cycle's reads, so it also sees 1 free. Whether C claims at its hand-off or at its read, neither check counts it. C and D then claim the last entry between them, and D's insertion request has no place. D's connection keeps ``sched`` set while it is in neither the calendar nor the outer timer, so it never sends again. An ACK of an unscheduled connection that reads at t with 1 entry free does the same to C.
+     - high
+     - Open. Proposed: an offer claims its entry when it is formed and returns it when no connection is handed, so that ACKs, wakes, posts and later offers all count it. A wake then leaves one entry beyond the open offers. The plan should also state that a claim left unused at its decision is returned, as for a release that unschedules or an ACK or post that finds ``sched`` set.
+     - ``bank_tb`` phase with the calendar's insertion input held and 6 or 7 entries in use, offers, wakes and ACKs of unscheduled connections in adjacent cycles, and an assertion that no insertion request finds the queue full. ``collide`` with the lost-wakeup scoreboard.
+   * - C3. Section 5.1 does not say in which cycle the ACK condition on ``release_ready`` is taken. If it is taken when the offer is formed (cycle P-1), an ACK accepted in that cycle is missed. Bank 0 has ACK cycles at P+1 and P+3. ACK A is accepted at P-1, while the queue is empty and nothing is dispatched, so the offer for a read at P+1 stands. ACK B to bank 0 is accepted at P, because only A is unread at the start of P. The release handed at P reads at P+1, A reads at P+3 and B at P+5. B's state write at P+14 comes 14 cycles after its handshake, against a bound of 13.
+     - low as written, because the condition taken in the cycle in which ``release_ready`` is shown keeps the bound. High if it is built at the offer's formation.
+     - Open. Proposed: state that the condition is taken in the cycle in which ``release_ready`` is shown, from the bank's ACK queue and the ACK in the ingress input register.
+     - ``unspread`` with ACK pairs to one bank accepted one and two cycles before a release offer on an ACK cycle, and the 13-cycle bound assertion.
+   * - C4. Section 1.2 requires at least 1,000 releases per 1,000 cycles, which leaves no cycle without a hand-off, but the release unit chooses only among three slot words. By the ring count of section 5.1 a bank takes at most four releases back to back. The offer formed at cycle 3 for a read at 5 counts R1 in stage 2, R2 in stage 1, R3 reading and R4 shown, which makes four against three, and the next offer is for a read at 8. Slots s to s+6 hold one connection each, all of bank 0, and no ACKs arrive. Releases read at cycles 1 to 4. From cycle 4 the pop buffer holds only slots s+4 to s+6, so the block makes no release read in cycles 5 to 7. Each such run of one bank costs three releases, and the figure has no margin for any.
+     - medium
+     - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from.
+     - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank.
+   * - C5. Interface section 7.10 states that a parked connection is woken within the epoch that holds its due time less 256 cycles. A bank wakes at most one connection per free cycle, and only in cycles that its releases leave. Bank 0 connections have different gaps, so 256 of them can share a due time D, with D - 256 at the start of an epoch. ACKs to bank 0 arrive one every two cycles and take every ACK cycle, so wakes run at most one every two cycles from D - 256, and about 128 are done at D. From D the woken connections are popped, and their releases take the free cycles ahead of the remaining wakes. The other wakes cannot all fit before the epoch ends at D + 256, so some connections are woken in the next epoch and inserted at ``now``.
+     - low
+     - Open. Proposed: give the epoch as the earliest wake and state that a wake can come later under load, in which case the descriptor also leaves later but never before the due time.
+     - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time.
+   * - C6. Section 5.2 forwards a write to every later read and updates an operation's copy with writes that enter after its read, but it does not cover a write that enters in the read's own cycle. A post of connection c reads at P-1 and writes the ring word at P+1, which is the read cycle of the release of c handed at P. If neither rule covers this pair and contention is judged at the decision, the release decides at P+3 on ready bytes that leave out the post. It finds none, is not contended and clears ``sched``, while the post saw ``sched`` set at P+1. With nothing in flight the posted bytes are never sent. Release reads on ACK cycles add a second such pair, a release's ring write in the read cycle of an ACK of the same connection, which was worked and does no harm.
+     - low as written, high under the literal reading
+     - Open. Proposed: state that a write entering a buffer in the cycle of a read of the same word is forwarded to that read.
+     - ``collide`` with a post read two cycles before a release read of the same connection, and the lost-wakeup scoreboard.
