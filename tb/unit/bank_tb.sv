@@ -11,7 +11,8 @@ module bank_tb
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int WORDS = 256;
+  localparam int WORDS      = 256;
+  localparam int ACK_PARITY = (BANK >> 1) & 1;
 
   // ------------------------------------------------------------------------
   // Clock, reset and time base
@@ -328,22 +329,31 @@ module bank_tb
   } ack_item_t;
 
   typedef struct {
+    int          time_due;
     logic [7:0]  word;
     logic [23:0] bytes;
   } post_item_t;
 
   ack_item_t  ack_items[$];
+  int         accepts[$];
+  int         post_accept = 0;
   post_item_t post_items[$];
-  int         ack_delay       = 40;
-  int         ins_ready_pct   = 90;
-  int         early_pop_pct   = 5;
-  logic       hold_insertions = 1'b0;
-  logic       acks_on         = 1'b1;
+  int         ack_delay        = 40;
+  int         ins_ready_pct    = 90;
+  int         early_pop_pct    = 5;
+  logic       hold_insertions  = 1'b0;
+  logic       pulse_insertions = 1'b0;
+  int         pulse_wait       = 0;
+  logic       acks_on          = 1'b1;
+  logic       auto_acks        = 1'b1;
 
   // ACK and post streams
   always @(posedge clk) begin
     if (!rst) begin
       if (s_ack_tvalid && s_ack_tready) begin
+        if (release_gate) begin
+          accepts.push_back(int'(now));
+        end
         if (ack_items[0].bank == 2'(BANK)
             && 16'(ack_items[0].seq - model_acked[ack_items[0].word]) - 16'd1 < 16'd32767) begin
           model_acked[ack_items[0].word] <= ack_items[0].seq;
@@ -355,6 +365,7 @@ module bank_tb
         ready_low++;
       end
       if (s_req_tvalid && s_req_tready) begin
+        post_accept = int'(now);
         model_posted[post_items[0].word] <= model_posted[post_items[0].word] + post_items[0].bytes;
         void'(post_items.pop_front());
       end
@@ -365,11 +376,21 @@ module bank_tb
       s_ack_tvalid <= 1'b1;
       s_ack_tdata  <= {102'd0, ack_items[0].seq, ack_items[0].word, ack_items[0].bank};
     end
-    if (!rst && post_items.size() > 0) begin
+    if (!rst && post_items.size() > 0 && post_items[0].time_due <= int'(now) + 1) begin
       s_req_tvalid <= 1'b1;
       s_req_tdata  <= {94'd0, post_items[0].bytes, post_items[0].word, 2'(BANK)};
     end
     ins_ready <= !hold_insertions && ($urandom_range(99) < ins_ready_pct);
+
+    // One request taken, then 4 to 12 cycles held, keeps the queue close to full
+    if (pulse_insertions) begin
+      ins_ready <= pulse_wait == 0;
+      if (pulse_wait == 0) begin
+        pulse_wait <= $urandom_range(4, 12);
+      end else begin
+        pulse_wait <= pulse_wait - 1;
+      end
+    end
     if (!core_ready && (s_ack_tready || s_req_tready || release_ready)) begin
       $error("ready before the sweep ended");
       errors++;
@@ -396,7 +417,17 @@ module bank_tb
     end
   end
 
-  assign release_valid     = release_ready && pick_found;
+  // With the gate set, one connection is handed at release_at, or at the first
+  // offer from then on when release_exact is clear.
+  logic release_gate  = 1'b0;
+  logic release_exact = 1'b0;
+  int   release_at    = 0;
+  int   handed_cycle  = 0;
+  logic gate_open;
+  logic ready_at_gate = 1'b0;
+
+  assign gate_open         = !release_gate || (release_exact ? int'(now) == release_at : int'(now) >= release_at);
+  assign release_valid     = release_ready && pick_found && gate_open;
   assign release_word      = pick_word;
   assign release_pop_cycle = now;
 
@@ -406,6 +437,13 @@ module bank_tb
       if (release_valid) begin
         in_calendar[release_word] <= 1'b0;
         releases++;
+        handed_cycle = int'(now);
+        if (release_gate) begin
+          release_at <= 32'h7fff_ffff;
+        end
+      end
+      if (release_gate && int'(now) == release_at) begin
+        ready_at_gate <= release_ready;
       end
       if (ins_valid && ins_ready) begin
         insertions++;
@@ -494,7 +532,158 @@ module bank_tb
       last_desc_time[word] <= now;
       model_next_seq[word] <= seq + 1'b1;
       model_sent[word]     <= offset + 24'(length);
-      ack_items.push_back('{time_due: int'(now) + ack_delay, word: word, seq: seq + 1'b1, bank: 2'(BANK)});
+      if (auto_acks) begin
+        ack_items.push_back('{time_due: int'(now) + ack_delay, word: word, seq: seq + 1'b1, bank: 2'(BANK)});
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Insertion queue and in-calendar flags
+  // ------------------------------------------------------------------------
+  // A release or a wake keeps its connection outside the calendar, the outer
+  // timer and the queue for up to four cycles, from its hand-off or read until
+  // its request enters the queue. Six are allowed before the word counts as lost.
+  localparam int QUEUE_DEPTH     = 8;
+  localparam int IN_FLIGHT_LIMIT = 6;
+
+  int   missing [WORDS];
+  logic lost    [WORDS];
+  int   queue_overruns = 0;
+  int   lost_words     = 0;
+  int   most_in_queue  = 0;
+  int   most_reserved  = 0;
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      missing[w] = 0;
+      lost[w]    = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic queued [WORDS];
+    int   requests;
+    int   in_use;
+
+    if (!rst && core_ready) begin
+      requests = int'(u_bank.ack_push) + int'(u_bank.stage2_insert);
+      in_use   = int'(u_bank.insert_count);
+      if (in_use > most_in_queue) begin
+        most_in_queue = in_use;
+      end
+      if (int'(u_bank.reserved) > most_reserved) begin
+        most_reserved = int'(u_bank.reserved);
+      end
+      assert (in_use + requests - int'(u_bank.insert_pop) <= QUEUE_DEPTH)
+        else begin
+          $error("cycle %0d: insertion request finds the queue full, %0d in use, %0d requests, pop %0d",
+                 now, in_use, requests, u_bank.insert_pop);
+          queue_overruns++;
+          errors++;
+        end
+
+      for (int w = 0; w < WORDS; w++) begin
+        queued[w] = 1'b0;
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (i < in_use) begin
+          queued[u_bank.insert_word[3'(u_bank.insert_head + 3'(i))]] = 1'b1;
+        end
+      end
+
+      for (int w = 0; w < WORDS; w++) begin
+        if (u_bank.scheduled[w] && !in_calendar[w] && !u_bank.u_outer_timer.parked[w] && !queued[w]) begin
+          missing[w] = missing[w] + 1;
+        end else begin
+          missing[w] = 0;
+        end
+        assert (missing[w] <= IN_FLIGHT_LIMIT || lost[w])
+          else begin
+            $error("cycle %0d: word %0d scheduled but in neither the calendar, the outer timer nor the queue for %0d cycles",
+                   now, w, missing[w]);
+            lost[w] = 1'b1;
+            lost_words++;
+            errors++;
+          end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Case monitors
+  // ------------------------------------------------------------------------
+  // Counters only. They read the bank's read and claim strobes to show that
+  // each case was reached while the assertions above stayed quiet.
+  int   full_case_hits   = 0;
+  int   full_case_first  = 0;
+  int   offer_wake_hits  = 0;
+  int   offer_wake_first = 0;
+  int   offer_wake_reads = 0;
+  int   ack_case_hits    = 0;
+  int   ack_case_first   = 0;
+  int   in_use_before    = 0;
+  int   in_use_last      = 0;
+  logic taken_before     = 1'b0;
+  logic taken_last       = 1'b0;
+  logic handed_last      = 1'b0;
+  logic wake_last        = 1'b0;
+  int   post_read_cycle [WORDS];
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) begin
+      post_read_cycle[w] = -10;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic taken;
+    int   in_use;
+
+    if (!rst && core_ready) begin
+      taken  = ins_valid && ins_ready;
+      in_use = int'(u_bank.reserved);
+
+      // Release C handed in a free cycle t with a wake waiting, 6 in use at t-1
+      if (release_valid && u_bank.scan_valid && !u_bank.ack_read && !u_bank.release_read
+          && in_use_last == QUEUE_DEPTH - 2 && !taken_last && !taken) begin
+        if (offer_wake_hits == 0) begin
+          offer_wake_first = int'(now);
+        end
+        offer_wake_hits++;
+        if (u_bank.wake_read) begin
+          offer_wake_reads++;
+        end
+      end
+
+      // Release C and a wake at t, release D at t+1, 6 in use at t-1
+      if (release_valid && handed_last && wake_last && in_use_before == QUEUE_DEPTH - 2
+          && !taken_before && !taken_last && !taken) begin
+        if (full_case_hits == 0) begin
+          full_case_first = int'(now) - 1;
+        end
+        full_case_hits++;
+      end
+
+      // Release C handed while an ACK of an unscheduled connection claims
+      if (release_valid && u_bank.ack_claim && in_use_last >= QUEUE_DEPTH - 2 && !taken_last && !taken) begin
+        if (ack_case_hits == 0) begin
+          ack_case_first = int'(now);
+        end
+        ack_case_hits++;
+      end
+
+      // Last post read of every word
+      if (u_bank.post_read) begin
+        post_read_cycle[u_bank.read_word] = int'(now);
+      end
+
+      in_use_before = in_use_last;
+      in_use_last   = in_use;
+      taken_before  = taken_last;
+      taken_last    = taken;
+      handed_last   = release_valid;
+      wake_last     = u_bank.wake_read;
     end
   end
 
@@ -548,7 +737,23 @@ module bank_tb
   endtask
 
   task automatic post(input int word, input int bytes);
-    post_items.push_back('{word: 8'(word), bytes: 24'(bytes)});
+    post_items.push_back('{time_due: 0, word: 8'(word), bytes: 24'(bytes)});
+  endtask
+
+  task automatic post_at(input int word, input int bytes, input int cycle);
+    post_items.push_back('{time_due: cycle, word: 8'(word), bytes: 24'(bytes)});
+  endtask
+
+  task automatic ack_at(input int word, input int seq, input int cycle);
+    ack_items.push_back('{time_due: cycle, word: 8'(word), seq: 16'(seq), bank: 2'(BANK)});
+  endtask
+
+  task automatic hand_off(input int cycle, input logic exact);
+    release_exact = exact;
+    release_at    = cycle;
+    while (int'(now) <= cycle + 1) begin
+      @(posedge clk);
+    end
   endtask
 
   task automatic report(input string phase);
@@ -726,6 +931,183 @@ module bank_tb
       // the calendar never pops it early.
       if (early_pops != early_before) begin
         $error("park: %0d early pops of woken connections", early_pops - early_before);
+        errors++;
+      end
+    end
+
+    // ACK pairs accepted one and two cycles before a release read
+    begin
+      int p;
+      int first;
+      int trial_delay;
+      int saved_delay;
+      int pair_trials;
+
+      config_gap    = {4'd4, 16'd4};
+      config_cwnd   = 11'd8;
+      early_pop_pct = 0;
+      ack_delay     = 100;
+      release_gate  = 1'b1;
+      release_at    = 32'h7fff_ffff;
+      pair_trials   = 0;
+      for (int n = 0; n < 16; n++) begin
+        post(120 + n, 1000);
+      end
+      repeat (200) @(posedge clk);
+
+      // Trials 0 to 7 put the release read at P+1 on an ACK cycle, trials 8 to
+      // 15 on a free one. ACK A is accepted at P+first and ACK B one cycle
+      // later, in the first four trials of each half.
+      for (int trial = 0; trial < 16; trial++) begin
+        p     = ((int'(now) + 40) & ~1) + ((trial < 8) ? 1 - ACK_PARITY : ACK_PARITY);
+        first = -(trial % 4);
+        ack_at(101 + trial % 3, model_acked[101 + trial % 3], p + first);
+        if (trial % 8 < 4) begin
+          ack_at(104 + trial % 3, model_acked[104 + trial % 3], p + first + 1);
+        end
+        saved_delay   = max_ack_delay;
+        max_ack_delay = 0;
+        handed_cycle  = 0;
+        accepts.delete();
+        release_exact = 1'b1;
+        release_at    = p;
+        while (int'(now) < p + 30) begin
+          @(posedge clk);
+        end
+        trial_delay = max_ack_delay;
+        $display("pair       trial %2d P %0d, read cycle P+1 %s, ACKs accepted at P%0d%s, release_ready at P %0d, handed %0d, longest ACK %0d cycles",
+                 trial, p, ((p + 1) % 2 == ACK_PARITY) ? "ACK" : "free", accepts[0] - p,
+                 accepts.size() > 1 ? $sformatf(" and P%0d", accepts[1] - p) : "", ready_at_gate,
+                 handed_cycle == p, trial_delay);
+        if (trial == 1 && accepts.size() == 2 && accepts[0] == p - 1 && accepts[1] == p) begin
+          pair_trials++;
+        end
+        if (trial_delay > ACK_BOUND) begin
+          $error("pair: ACK write %0d cycles after accept", trial_delay);
+          errors++;
+        end
+        if (saved_delay > max_ack_delay) begin
+          max_ack_delay = saved_delay;
+        end
+        repeat (200) @(posedge clk);
+      end
+      release_gate = 1'b0;
+      wait_quiet(20000, "pair");
+      check_memories("pair");
+      report("pair");
+      if (pair_trials == 0) begin
+        $error("pair: no ACK pair was accepted at P-1 and P with P+1 an ACK cycle");
+        errors++;
+      end
+    end
+
+    // a post of c reads in the cycle before the release of c is handed
+    begin
+      int word;
+      int x;
+      int p;
+      int waited;
+      int post_trials;
+
+      post_trials   = 0;
+      config_gap    = {4'd4, 16'd64};
+      config_cwnd   = 11'd4;
+      early_pop_pct = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        word         = 140 + trial;
+        auto_acks    = 1'b0;
+        release_gate = 1'b1;
+
+        // One send and its ACK load gap and window
+        post(word, 1024);
+        repeat (20) @(posedge clk);
+        hand_off(int'(now) + 2, 1'b0);
+        repeat (20) @(posedge clk);
+        ack_at(word, 1, int'(now) + 2);
+        repeat (40) @(posedge clk);
+
+        // Two segments, the second sent while the ACK of the first is in the
+        // bank, leave the connection in the calendar with no ready bytes
+        post(word, 2048);
+        repeat (100) @(posedge clk);
+        hand_off(int'(now) + 2, 1'b0);
+        x = handed_cycle + 3 + 64 + 10;
+        ack_at(word, 2, x - 2);
+        hand_off(x, 1'b0);
+        repeat (10) @(posedge clk);
+        ack_at(word, 3, int'(now) + 2);
+        repeat (90) @(posedge clk);
+        if (!in_calendar[word] || model_sent[word] != model_posted[word] || model_acked[word] != 16'd3) begin
+          $error("post: word %0d set-up failed, calendar %0d sent %0d posted %0d acked %0d",
+                 word, in_calendar[word], model_sent[word], model_posted[word], model_acked[word]);
+          errors++;
+        end
+
+        // Post handshake from P-1 down to P-12, release handed at P
+        p = int'(now) + 20;
+        post_at(word, 700, p - 1 - trial / 2);
+        p = p - (trial % 2);
+        hand_off(p, 1'b1);
+        if (handed_cycle == p && post_read_cycle[word] == p - 1) begin
+          post_trials++;
+        end
+        release_gate = 1'b0;
+        auto_acks    = 1'b1;
+        waited       = 0;
+        while (model_sent[word] != model_posted[word] && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        $display("post       trial %2d word %0d P %0d, post accepted at P%0d and read at P%0d, handed at P %0d, all bytes sent by P+%0d",
+                 trial, word, p, post_accept - p, post_read_cycle[word] - p, handed_cycle == p, waited + 2);
+        assert (model_sent[word] == model_posted[word])
+          else begin
+            $error("post: word %0d posted %0d sent %0d, handed at %0d, post read at %0d",
+                   word, model_posted[word], model_sent[word], handed_cycle, post_read_cycle[word]);
+            errors++;
+          end
+        repeat (100) @(posedge clk);
+      end
+      wait_quiet(20000, "post");
+      check_memories("post");
+      report("post");
+      $display("post       post read one cycle before the release hand-off: %0d trials", post_trials);
+      if (post_trials == 0) begin
+        $error("post: no post read fell one cycle before the release hand-off");
+        errors++;
+      end
+    end
+
+    // insertion queue close to full with releases, wakes and ACKs side by side
+    begin
+      config_cwnd      = 11'd1;
+      config_gap       = {4'd4, 16'd24};
+      ack_delay        = 20;
+      early_pop_pct    = 50;
+      pulse_insertions = 1'b1;
+      full_case_hits   = 0;
+      offer_wake_hits  = 0;
+      offer_wake_reads = 0;
+      ack_case_hits    = 0;
+      most_in_queue    = 0;
+      most_reserved    = 0;
+      for (int n = 0; n < 48; n++) begin
+        post(176 + n, 12288);
+      end
+      repeat (20000) @(posedge clk);
+      pulse_insertions = 1'b0;
+      ins_ready_pct    = 90;
+      wait_quiet(40000, "queue");
+      check_memories("queue");
+      report("queue");
+      $display("queue      release in a free cycle with a wake waiting and 6 in use: %0d times, first at %0d, wake read %0d times",
+               offer_wake_hits, offer_wake_first, offer_wake_reads);
+      $display("queue      release, wake and release with 6 in use: %0d times, first at %0d", full_case_hits, full_case_first);
+      $display("queue      release beside an ACK claim with 6 or 7 in use: %0d times, first at %0d", ack_case_hits, ack_case_first);
+      $display("queue      overruns %0d, lost words %0d, most entries queued %0d, most queued or claimed %0d",
+               queue_overruns, lost_words, most_in_queue, most_reserved);
+      if (offer_wake_hits == 0 || ack_case_hits == 0) begin
+        $error("queue: case not reached");
         errors++;
       end
     end
