@@ -103,12 +103,12 @@ The findings are listed in the following table.
      - the bench at the chosen value 2 (``+test=unspread`` drives ACK bursts to one bank), synthesis at 2 (run r02) and 4 (run r01), elaboration at 3 and 4 of the current RTL
    * - C2. Release offers reserve no insertion entry, and a wake leaves one entry for the next offer although two can be open, because offers are formed two cycles ahead. Bank 0 has 2 of its 8 entries free, and the calendar takes none of its requests from cycle t-1 to t+4 because a deferral is held. At t-1 the offer for release C (read at t+1) sees 2 free. At t, C is handed, the cycle is free, and a wake reads and claims an entry, which leaves 1. The offer for release D formed at t counts only the claims of the current cycle's reads, so it also sees 1 free. Whether C claims at its hand-off or at its read, neither check counts it. C and D then claim the last entry between them, and D's insertion request has no place. D's connection keeps ``sched`` set while it is in neither the calendar nor the outer timer, so it never sends again. An ACK of an unscheduled connection that reads at t with 1 entry free does the same to C.
      - high
-     - Open. Proposed: an offer claims its entry when it is formed and returns it when no connection is handed, so that ACKs, wakes, posts and later offers all count it. A wake then leaves one entry beyond the open offers. The plan should also state that a claim left unused at its decision is returned, as for a release that unschedules or an ACK or post that finds ``sched`` set.
-     - ``bank_tb`` phase with the calendar's insertion input held and 6 or 7 entries in use, offers, wakes and ACKs of unscheduled connections in adjacent cycles, and an assertion that no insertion request finds the queue full. ``collide`` with the lost-wakeup scoreboard.
+     - Open. Proposed: an offer claims its entry when it is formed and returns it when no connection is handed, so that ACKs, wakes, posts and later offers all count it. A wake then leaves one entry beyond the open offers. The plan should also state that a claim left unused at its decision is returned, as for a release that unschedules or an ACK or post that finds ``sched`` set. The ``queue`` phase found no over-commit in the bank as built. In 88 cycles (the first at cycle 50,821) a release was handed in a free cycle with a wake waiting, 6 entries in use and no request taken, and the wake never read in that cycle, so the sequence of the case did not arise. An ACK of an unscheduled connection claimed beside a hand-off 10 times. The queue reached 8 entries, and both assertions held.
+     - ``bank_tb`` phase ``queue``: 20,000 cycles in which the calendar takes one request and then holds 4 to 12 cycles, with releases, wakes and ACKs of unscheduled connections side by side. It asserts that no insertion request finds the queue full and that a connection with ``sched`` set is never missing from the calendar, the outer timer and the queue for more than six cycles. ``collide`` with the lost-wakeup scoreboard.
    * - C3. Section 5.1 does not say in which cycle the ACK condition on ``release_ready`` is taken. If it is taken when the offer is formed (cycle P-1), an ACK accepted in that cycle is missed. Bank 0 has ACK cycles at P+1 and P+3. ACK A is accepted at P-1, while the queue is empty and nothing is dispatched, so the offer for a read at P+1 stands. ACK B to bank 0 is accepted at P, because only A is unread at the start of P. The release handed at P reads at P+1, A reads at P+3 and B at P+5. B's state write at P+14 comes 14 cycles after its handshake, against a bound of 13.
      - low as written, because the condition taken in the cycle in which ``release_ready`` is shown keeps the bound. High if it is built at the offer's formation.
-     - Open. Proposed: state that the condition is taken in the cycle in which ``release_ready`` is shown, from the bank's ACK queue and the ACK in the ingress input register.
-     - ``unspread`` with ACK pairs to one bank accepted one and two cycles before a release offer on an ACK cycle, and the 13-cycle bound assertion.
+     - Open. Proposed: state that the condition is taken in the cycle in which ``release_ready`` is shown, from the bank's ACK queue and the ACK in the ingress input register. In the ``pair`` phase, with ACK A accepted at P-1 (cycle 33,388), ACK B at P and the read at P+1 on an ACK cycle, the bank as built held ``release_ready`` low at P, and the longest ACK took 12 cycles. No ACK of the phase took more than 13 cycles.
+     - ``bank_tb`` phase ``pair``: ACK pairs and single ACKs accepted from P-3 to P+1 around a release that may be handed only at P, with the read at P+1 on an ACK cycle and on a free one. The 13-cycle bound is asserted in the bank and checked per trial. ``unspread`` with ACK bursts to one bank.
    * - C4. Section 1.2 requires at least 1,000 releases per 1,000 cycles, which leaves no cycle without a hand-off, but the release unit chooses only among three slot words. By the ring count of section 5.1 a bank takes at most four releases back to back. The offer formed at cycle 3 for a read at 5 counts R1 in stage 2, R2 in stage 1, R3 reading and R4 shown, which makes four against three, and the next offer is for a read at 8. Slots s to s+6 hold one connection each, all of bank 0, and no ACKs arrive. Releases read at cycles 1 to 4. From cycle 4 the pop buffer holds only slots s+4 to s+6, so the block makes no release read in cycles 5 to 7. Each such run of one bank costs three releases, and the figure has no margin for any.
      - medium
      - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from.
@@ -119,5 +119,5 @@ The findings are listed in the following table.
      - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time.
    * - C6. Section 5.2 forwards a write to every later read and updates an operation's copy with writes that enter after its read, but it does not cover a write that enters in the read's own cycle. A post of connection c reads at P-1 and writes the ring word at P+1, which is the read cycle of the release of c handed at P. If neither rule covers this pair and contention is judged at the decision, the release decides at P+3 on ready bytes that leave out the post. It finds none, is not contended and clears ``sched``, while the post saw ``sched`` set at P+1. With nothing in flight the posted bytes are never sent. Release reads on ACK cycles add a second such pair, a release's ring write in the read cycle of an ACK of the same connection, which was worked and does no harm.
      - low as written, high under the literal reading
-     - Open. Proposed: state that a write entering a buffer in the cycle of a read of the same word is forwarded to that read.
-     - ``collide`` with a post read two cycles before a release read of the same connection, and the lost-wakeup scoreboard.
+     - Open. Proposed: state that a write entering a buffer in the cycle of a read of the same word is forwarded to that read. In the ``post`` phase a post of c read at P-1 in two trials (hand-offs at cycles 40,322 and 41,857, of both parities), with c in the calendar, no ready bytes and nothing in flight. In both the release of c sent the posted bytes within five cycles of its hand-off, so the bank as built forwards the write of the read's own cycle.
+     - ``bank_tb`` phase ``post``: 24 trials with the post accepted 12 to 0 cycles before the hand-off at P, and a check that all posted bytes are sent. ``collide`` with the lost-wakeup scoreboard.
