@@ -118,5 +118,41 @@ Next fixes
   enable path carries the whole fan-out.
 - The notch corner needs lower placement density or a wider channel.
 
-Not run: detailed routing, fill, GDS, views, extraction and the whole
-sign-off run on this pass.
+Partial sign-off
+----------------
+
+To see every check that does not need wires, the repaired database was
+written unchanged as the final database (``final.odb``, ``final.def`` and
+``final.v``, with no routing) and streamed to GDS, and the signoff command
+ran its logic, layout and timing groups on it from branch ``pass1``, each
+with its own output folder.
+
+.. table:: Sign-off checks on the unrouted database of run r03
+
+   ============ ========= ===========================================================
+   Check        Verdict   Detail
+   ============ ========= ===========================================================
+   placement    PASS      4 of 4
+   grid         PASS      7 of 7
+   macros       PASS      15 of 15
+   antenna      N/A       the kit has no antenna rules
+   equiv        PASS      6 of 6, final netlist against the synthesized one
+   crossings    PASS      7 of 7 once ``related_clocks`` was moved out of ``[vars]``;
+                          before that 1,717 crossings of clk and lite_clk were unlisted
+   structure    PASS      after the reserved record bits, unused AXI4-Lite bits and the
+                          fixed OKAY responses were listed; before that 4 constant
+                          outputs and 213 unread inputs failed it
+   size         FAIL      160,240 cells, buffers and ties aside, against at most 150,000
+   routing      FAIL      216,605 of 216,818 signal nets open (no routing)
+   power, ir    ERROR     extraction found no routed net
+   timing       ERROR     every check of the group, for the same reason
+   ============ ========= ===========================================================
+
+The equivalence check passes although synthesis misread the send-record
+write (fixed in the RTL from commit ``5829e03``), because both netlists carry
+the same reading. The rtl check, which compares the netlist with the RTL, was
+not run. The gate-level simulation was started and stopped to free the
+machine. DRC and LVS were not run.
+
+Not run: detailed routing, fill, hand-off views, extraction, DRC, LVS and a
+whole sign-off run on a routed database.
