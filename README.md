@@ -4,76 +4,83 @@ Grignan-PTS is the rate-paced transmit scheduler of a long-haul data transfer ca
 connections onto two 400GbE ports: ACK records update each connection's RTT and bandwidth estimate, which sets its
 pacing gap and window, and a 1,024-slot calendar releases one connection per cycle as a segment descriptor to the
 transmit framer. The block is one flat level, `grignan`, in ASAP7 at 900 MHz, with 12 SRAM macros. The design is
-not signed off. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the card-level notes are in [doc/integration.rst](doc/integration.rst).
+not signed off and not routed. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
+the project's own checks in [doc/checks.rst](doc/checks.rst).
 
-![Placed layout of run r02](runs/r02_placed.png)
+![Layout of run r03 after clock trees and repair](runs/r03_cts.png)
 
-*Run r02: placed design, 340.8 x 284.9 um with the framer's notch at the north-east corner. Banks 0 and 1 are
-along the north edge, the slot SRAMs under the notch and banks 2 and 3 in the south-east.*
+*Run r03: the design after clock trees and repair, 343.0 x 286.7 um with the framer's notch at the north-east
+corner. Banks 0 and 1 are along the north edge, the slot SRAMs under the notch and banks 2 and 3 in the south-east.
+The dense patches hold the outer-timer clock gates with their clock and hold buffers, where global routing
+overflowed.*
 
 ## Targets and results
 
 The table gives every target of the statement of work against the latest measured figure, with the run and commit
-that made it. Runs are recorded in [runs/](runs/runs.rst).
+that made it. Runs are recorded in [runs/](runs/runs.rst). Slack figures are from OpenROAD with placement
+parasitics, not from sign-off, which needs a routed database.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | placed WNS -696 ps, TNS -3,345 ns at SS, ideal clocks, worst-path repair only | r02, `84aa15c` | open |
-| `lite_clk` | 450 MHz, synchronous | placed, no violation on `lite_clk` paths | r02, `84aa15c` | open until routed |
-| Scan shift | 100 MHz | not timed | | open |
-| Corners | SS 0.63 V 100 C, hold also at FF | SS only so far | r02 | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | WNS -660 ps, TNS -4,812 ns at SS after clock trees and repair; placed WNS -787 ps, TNS -4,676 ns on the changed RTL | r03 `b704336`; r04 `5829e03` | open |
+| `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
+| Scan shift | 100 MHz | constrained in mode `shift`; not timed by sign-off without routing | | open |
+| Corners | SS 0.63 V 100 C, hold also at FF | repair at SS and FF; hold -105 ps at FF after 21,260 hold buffers | r03 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps | in the mode SDCs through `at_mean_arrival` | `constraints/` | not yet judged by sign-off |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 918 ACKs, 921 releases | bench `+test=workload`, this commit's RTL | open |
-| ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `84aa15c` | met in simulation |
-| Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `84aa15c` | met in simulation |
-| Slot search | one cycle over 1,024 bits | one cycle; 901 ps unplaced (LVT) | unit synthesis | open with timing |
-| SLVT share | at most 32% of cells | 15.3% of synthesized cells | r02 | met so far |
-| Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 54.0% of the notched core | r02 | met |
-| Layers | signals M1 to M7, M8 and M9 power | placement and grid settings | r02 | met so far |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run; vectorless virus power estimate 274 mW against the plan's 65 mW | r02 | open, at risk |
-| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 177,291 instances, 157,255 without buffers and ties | r02, `84aa15c` | open |
-| BIST and scan shift in simulation on the final netlist | pass | BIST passes on RTL; netlist runs not made | bench `+test=bist` | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 973 ACKs, 976 releases | bench `+test=workload`, `5829e03` | open |
+| ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
+| Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
+| Slot search | one cycle over 1,024 bits | one cycle; worst placed paths end there (-787 ps) | r04 | open with timing |
+| SLVT share | at most 32% of cells | 15.2% of 186,305 placed cells | `make vt-share` on r03 `place.odb` | met so far |
+| Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 54.0% of the notched core | r03, r04 | met |
+| Layers | signals M1 to M7, M8 and M9 power | routing layer settings; not routed | r03 | open until routed |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run: sign-off's power and IR need a routed database | | open, at risk |
+| Power virus above every other run | workload highest | 39.2 mW against 37.5 mW (reset_all), gate-level activity on the synthesized netlist, no wires | `make power-runs`, r03 netlist | met on the synthesized netlist |
+| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 160,240 cells without buffers and ties (sign-off size check); 181,430 instances | r03 (size), r04 | open |
+| Coverage | 90% of lines and branches | 99.90% of lines, 99.77% of branches | `signoff --only coverage`, `5829e03` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 21 of 30, 12 of 20 in a trial on an earlier RTL | trial, not in CI | open |
+| BIST and scan shift in simulation on the final netlist | pass | scan shift passes through all 16 chains of the placed netlist; BIST passes on RTL; no final netlist | `make scan-shift` on r03; bench | open |
 
 ## What is open
 
-The design is placed at full size on its designed floorplan, but it does not meet timing and is not routed. The
-open items are the following.
+The full-size design has been taken through clock trees and repair, but global routing overflowed, so nothing is
+routed, no GDS of a routed database exists and `make signoff` has not run to the end. RTL freeze is not declared.
+The open items are the following.
 
-- **Timing.** After placement with electrical and worst-path repair, 14,522 endpoints fail at the slow corner, the
-  worst by 696 ps: the calendar's insertion engines, the bank engines' SRAM address and insertion due time, the
-  estimator's first stage behind the SRAM and the time base's tick shift. These need register stages in the RTL.
-  Run r02 lists them. Timing-driven global placement did not finish in an hour at this size, so placement is not
-  timing-driven yet.
-- **Size.** The design came out at 3.5 times the planned instance count. The plan's estimate left out the outer timer
-  that parks slow connections, the write buffers and the per-operation copies of the 256-bit ring word. The function
-  was kept whole and `ESTIMATORS` was set to 2, the value nearest the target (run r01).
-- **Throughput.** The workload reaches 921 releases and 918 ACKs per 1,000 cycles. The lost cycles come from the
-  release parity: a bank reads releases only on every other cycle, so in any cycle only two of the four banks can
-  take one, and the pop buffer then often holds entries of the other two.
-- **Calendar stall under backlog.** With the base more than 958 slots behind the clock, insertions go to the horizon
-  slots and a full horizon slot defers one slot at a time, so the pop buffer can freeze for hundreds of cycles (before the scanner change of this commit, 848
-  cycles without a pop in the workload run; about 2,000 with a five-word pop buffer, which was tried and set aside).
-  Nothing is lost, but the figure suffers. A one-step search for a free slot below the horizon is the next fix.
-- **Bench.** The `stall` run fails its rate check for fast connections beside 900 parked ones (listed in
-  `signoff/pending`). Because one run fails, the coverage check cannot give its figure. Over the other 11 runs it
-  gives 99.90% of lines and 99.77% of branches, with the exclusions and their reasons in
-  `signoff/grignan.coverage.toml`.
-- **RTL as Yosys reads it.** The variable part-select that writes a send record into the ring word
-  (`grignan_bank`, `release_ring[RG_REC0 + REC_W * int'(record_slot) +: REC_W]`) is not read correctly by
-  `read_slang`. Records in slots 0 to 2 are not written and slot 3 gets a wrong value. The bank unit bench fails on
-  the Yosys-read bank, and every top-level run but `bist` fails on the Yosys-read design. A loop over the four slots
-  with constant part-selects reads correctly. Synthesis reads the RTL the same way, so the netlist is expected to
-  carry the fault, but it has not been simulated. Mutants cannot run until the RTL avoids this construct.
-- **Scan shift check.** `scripts/scan_shift.sh` shifts a random pattern through all 16 chains of the placed netlist
-  in Icarus. In a zero-delay run on r02 every chain carried the pattern, but chains 9 and 10 showed 53 and 565 stages
-  where 1,589 were stitched, because data shot through flops on separate gated clocks in the same edge. It is not a
-  valid check yet and is not in CI.
-- **Not yet built.** Clock trees, routing, GDS, the hand-off views, the IR analysis and the scan shift simulation on
-  the netlist. RTL freeze is not declared. The four-state check (`make xcheck`, Icarus on the synthesized netlist)
-  runs: no control output is unknown in the 400 cycles after reset, and the same run with the resets never asserted
-  fails as it must.
+- **Routing.** In run r03 FastRoute stopped on GRT-0229 at about (321, 117) um, and a CUGR trial on the same
+  database left 113,044 nets with overflow. The overflow sits in dense patches of outer-timer clock gates, the
+  three-buffer subtree that the tree builder gave each of the 1,024 gates, and hold buffers. The clock tree stage
+  now lets a gate with eight sinks or fewer drive them directly. The notch's inner corner is the other bottleneck.
+- **Timing.** After clock trees and repair, WNS is -660 ps at SS (r03). The register stages added since (r04) did
+  not improve the placed figure: the worst paths now end in the one-cycle slot search and begin with chains of
+  small buffers that ABC built before placement. The core reset's distribution to the clock-gate enables takes
+  1.5 ns and needs a register stage. Timing-driven global placement did not finish in an hour at this size.
+- **Hold.** Hold repair at SS and FF inserted 21,260 buffers and left -105 ps at FF. Most are between registers on
+  differently gated branches, including scan shift paths.
+- **Size.** The sign-off size check counts 160,240 cells without buffers and ties against at most 150,000. The
+  plan's estimate left out the outer timer that parks slow connections, the write buffers and the per-operation
+  copies of the 256-bit ring word. The function is kept whole and `ESTIMATORS` is 2, the value nearest the target.
+- **Throughput.** The workload reaches 973 ACKs and 976 releases per 1,000 cycles against 1,000. The review of the
+  new port schedule (design review row C4) shows that a run of same-bank connections in consecutive slots leaves
+  cycles without a release read. The `stall` run now passes (818 fast descriptors per 1,000 cycles against 811).
+- **Review of the port schedule.** Rows C2 to C6 of the design review are open in the plan text. Bank unit bench
+  phases drive the cases of C3 and C6 as written, and their assertions held on the RTL. The C2 phase reached the
+  row's set-up 88 times without its full sequence arising, and its assertions held.
+- **Mutants.** A trial on an earlier RTL caught 21 of 30 and 12 of 20 in control logic, below both bars. Mutants
+  are not in CI.
+- **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
+  so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
+  `5829e03` on. Run r03's equivalence check passed because both of its netlists carry the same reading, and the
+  check against the RTL was not run.
+- **Not yet built.** Detailed routing, a routed GDS, the hand-off views from a routed database, extraction, the
+  sign-off timing, power, IR drop, DRC and LVS, and the BIST run on the final netlist.
+
+## RTL freeze
+
+Not declared. The outline that will join the limits at freeze is derived by the floorplan script from the
+synthesized area: run r04 gave a die of 346.410 x 289.440 um with the notch from (209.574, 161.190) um.
 
 ## Tools
 
@@ -88,22 +95,29 @@ read in place. Only a `signoff run` that ends in SIGNOFF PASS signs the design o
 make ci
 ```
 
-It runs `signoff run signoff/grignan.toml --only lock,design,bench,coverage` (mutants join once every bench run passes), the unit benches and the model's
-self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan
-rules of `scripts/check_floorplan.py`, which a copy with one pin moved must fail, and the four-state reset check. CI places without timing-driven
-weighting. `build/` holds every result and is not committed.
+It runs `signoff run signoff/grignan.toml --only lock,design,bench,coverage`, the unit benches and the model's
+self-test, the flow through placement (without timing-driven weighting), `signoff run --early` on the placed
+database, the floorplan rules of `scripts/check_floorplan.py` with a copy that has one pin moved and a copy with a
+sixth of its cells removed, which must both fail, the SLVT share and the scan shift through all 16 chains of the
+placed netlist, each with a damaged copy that must fail, and the four-state reset check. `build/` holds every
+result and is not committed.
+
+`make signoff` runs outside CI. It builds every stage from synthesis to the final database, GDS and hand-off views
+(LEF, Liberty at SS, TT and FF each in a session of its own, SPEF, SDC and netlist), runs `signoff run` whole and
+once more for IR drop with one feed point a bump, and then the own checks of [doc/checks.rst](doc/checks.rst), and
+prints each step's result.
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | top-level testbench, unit benches, SRAM and clock-gate simulation models |
-| `model/` | Python reference model of the estimator and the scheduling decisions, vector generators |
+| `tb/` | top-level testbench, unit benches, SRAM, clock-gate and cell simulation models |
+| `model/` | Python reference model of the estimator and the scheduling decisions, vector generators, port schedule search |
 | `tests/cases/` | vectors that the model generated for the benches |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
-| `flow/` | ORFS synthesis settings and the project's own floorplan, grid, scan and placement stages |
-| `signoff/` | sign-off configuration, the locked limits, open items |
-| `scripts/` | floorplan rule check, bump sources, layout picture |
-| `doc/` | specification, interface, integration notes, design review |
+| `flow/` | ORFS synthesis settings and the project's own floorplan, grid, scan, placement, clock tree, repair, routing, final and view stages |
+| `signoff/` | sign-off configuration, the locked limits, bump feed points, coverage exclusions, open items |
+| `scripts/` | floorplan, SLVT, scan shift and power checks, bump sources, cell models, layout picture |
+| `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table and records |
