@@ -1021,6 +1021,25 @@ corner. A path from SRAM read data to a register has 1,111 - 33 - 218 = 860 ps.
 SLVT cells are at most 32% of all cells. LVT is the primary threshold for flops
 and clock buffers.
 
+The clock trees are built in the order of the following list.
+
+- The tree of ``clk`` and that of ``lite_clk`` are built from LVT buffers
+  (BUFx24 at the root, BUFx4 to BUFx12 below), with clusters of at most 12
+  sinks within 30 um, routed on M4 to M7 and estimated on M5.
+- A clock gate with eight sinks or fewer (each outer-timer entry) drives them
+  without a buffer of its own.
+- The 12 SRAM clock pins stay off the tree while it is built. Each then gets
+  a BUFx4 beside its pin, fed from the net ahead of the nearest register leaf
+  that drives no clock gate, so that the SRAM is clocked like an ungated
+  register.
+- Clock buffers within 20 um of the notch's inner corner are moved out of that
+  circle, where bump coverage is thinnest.
+- ``lite_clk`` is synchronous to ``clk`` and its tree is far shallower, so
+  buffers are inserted ahead of its root until its mean arrival at SS is
+  within 20 ps of that of ``clk`` (23 buffers in run r03).
+- The SDC is read again with propagated clocks, so that the port budgets count
+  from the registers' mean arrival.
+
 ------------------------------------------------------------------------------
 13 Power
 ------------------------------------------------------------------------------
