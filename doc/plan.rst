@@ -1035,8 +1035,9 @@ The clock trees are built in the order of the following list.
 - Clock buffers within 20 um of the notch's inner corner are moved out of that
   circle, where bump coverage is thinnest.
 - ``lite_clk`` is synchronous to ``clk`` and its tree is far shallower, so
-  buffers are inserted ahead of its root until its mean arrival at SS is
-  within 20 ps of that of ``clk`` (23 buffers in run r03).
+  a chain of buffers is inserted ahead of its root so that its mean arrival
+  at SS meets that of ``clk``. The chain is sized from a first measurement
+  and corrected once (23 buffers, 638.9 ps against 639.5 ps in run r03).
 - The SDC is read again with propagated clocks, so that the port budgets count
   from the registers' mean arrival.
 
