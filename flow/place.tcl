@@ -19,14 +19,6 @@ set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # ---------------------------------------------------------------------------
-# Synthesis buffers
-# ---------------------------------------------------------------------------
-# ABC builds a tree of small buffers on every large fan-out without regard
-# to placement (in run r04, 600 ps of them ahead of the slot search's
-# logic). They are removed here, and repair_design buffers the placed nets.
-remove_buffers
-
-# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 # CI places without timing-driven weighting (GPL_TIMING_DRIVEN = 0), which

@@ -54,6 +54,7 @@ Next fix
 --------
 
 Removing the synthesis buffer trees before global placement, so that
-repair_design buffers the placed nets, is the next change to judge.
+repair_design buffers the placed nets, was tried in run r05 and made the
+placed figures worse.
 
 Not run: clock trees and routing of this RTL.
