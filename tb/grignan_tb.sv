@@ -218,6 +218,11 @@ module grignan_tb;
   logic [10:0] watch_window [$];
   bit          watch_written [$];
 
+  // Wake lateness of parked connections
+  bit     park_watch = 1'b0;
+  int     park_checked = 0;
+  longint park_late_max = 0;
+
   // Lost-wakeup check
   bit  wake_check = 1'b1;
   int  wake_slack = 1200;
@@ -617,6 +622,21 @@ module grignan_tb;
       end
     end
 
+    // Wake from the outer timer, no later than the end of the epoch that holds the due time less 256
+    // cycles. The release that parked the connection used the earlier gap, the due test the later.
+    if (park_watch && has_desc[conn] && gap_cycles(last_gap[conn]) > 960) begin
+      span = cycle - last_desc_cycle[conn]
+             - (gap_cycles(gap) > gap_cycles(last_gap[conn]) ? gap_cycles(gap) : gap_cycles(last_gap[conn]));
+      park_checked++;
+      if (span > park_late_max) begin
+        park_late_max = span;
+      end
+      if (span > 320) begin
+        fail($sformatf("conn %0d seq %0d: sent %0d cycles after its due time, expected a wake within 256",
+                       conn, seq, span));
+      end
+    end
+
     // Send tick against the handshake
     tick_now = 17'(tick_at(cycle));
     lag      = tick_now - send_tick;
@@ -1005,6 +1025,7 @@ module grignan_tb;
     end else if (lite_rst_n && lite_phase == LITE_RESET) begin
       lite_phase = LITE_RUN;
     end
+
     lite_must_close = (lite_phase == LITE_RESET && lite_cycle - lite_reset_start >= 3)
                       || (core_phase == CORE_RESET && cycle - reset_start >= 8)
                       || (core_phase == CORE_SWEEP && cycle < release_cycle + 256);
@@ -1013,6 +1034,52 @@ module grignan_tb;
                      s_axil_wready, s_axil_arready));
     end
     lite_cycle <= lite_cycle + 1;
+  end
+
+  // Write and read responses
+  // The signals are sampled at the falling edge, and a handshake may be seen one sample early or
+  // late, so a response may only fall while the ready was high in either of its last two samples.
+  // A response is owed for 32 lite cycles after the master last showed a request, which covers the
+  // slave's own latency with a wide margin.
+  longint      lite_sample = 0;
+  longint      write_request_sample = -1000;
+  longint      read_request_sample = -1000;
+  bit          bvalid_last = 1'b0;
+  bit          bready_last = 1'b0;
+  bit          rvalid_last = 1'b0;
+  bit          rready_last = 1'b0;
+  logic [31:0] rdata_last;
+
+  always @(negedge lite_clk) begin
+    if (s_axil_awvalid || s_axil_wvalid) begin
+      write_request_sample = lite_sample;
+    end
+    if (s_axil_arvalid) begin
+      read_request_sample = lite_sample;
+    end
+    if (lite_rst_n && lite_phase == LITE_RUN) begin
+      if (s_axil_bvalid && lite_sample - write_request_sample > 32) begin
+        fail($sformatf("AXI4-Lite bvalid %0d lite cycles after the last write request",
+                       lite_sample - write_request_sample));
+      end
+      if (s_axil_rvalid && lite_sample - read_request_sample > 32) begin
+        fail($sformatf("AXI4-Lite rvalid %0d lite cycles after the last read request",
+                       lite_sample - read_request_sample));
+      end
+      if (bvalid_last && !s_axil_bvalid && !bready_last && !s_axil_bready) begin
+        fail("AXI4-Lite bvalid fell with bready low");
+      end
+      if (rvalid_last && !rready_last && !s_axil_rready && (!s_axil_rvalid || s_axil_rdata !== rdata_last)) begin
+        fail($sformatf("AXI4-Lite read response changed with rready low (rvalid %0d rdata %08h, was %08h)",
+                       s_axil_rvalid, s_axil_rdata, rdata_last));
+      end
+    end
+    bvalid_last = s_axil_bvalid && lite_rst_n;
+    bready_last = s_axil_bready;
+    rvalid_last = s_axil_rvalid && lite_rst_n;
+    rready_last = s_axil_rready;
+    rdata_last  = s_axil_rdata;
+    lite_sample++;
   end
 
   // ---------------------------------------------------------------------------
@@ -1084,6 +1151,75 @@ module grignan_tb;
     end
     @(posedge lite_clk);
     s_axil_rready <= 1'b0;
+  endtask
+
+  // Write with its address and data transfers apart by lead cycles (data first when negative), and
+  // bready held low for hold cycles once bvalid is seen
+  task automatic axil_write_apart(input logic [11:0] address, input logic [31:0] data, input int lead,
+                                  input int hold);
+    int waited;
+    bit address_done;
+    bit data_done;
+    waited       = 0;
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    @(posedge lite_clk);
+    s_axil_awaddr <= address;
+    s_axil_wdata  <= data;
+    s_axil_wstrb  <= 4'hF;
+    s_axil_bready <= 1'b0;
+    while (!(address_done && data_done) && waited < 4000) begin
+      s_axil_awvalid <= !address_done && waited >= (lead < 0 ? -lead : 0);
+      s_axil_wvalid  <= !data_done && waited >= (lead > 0 ? lead : 0);
+      @(posedge lite_clk);
+      address_done |= s_axil_awvalid && s_axil_awready;
+      data_done    |= s_axil_wvalid && s_axil_wready;
+      if (s_axil_bvalid && !(address_done && data_done)) begin
+        fail($sformatf("AXI4-Lite write to %03h answered before its %s transfer", address,
+                       address_done ? "data" : "address"));
+      end
+      waited++;
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    while (!s_axil_bvalid && waited < 4000) begin
+      @(posedge lite_clk);
+      waited++;
+    end
+    repeat (hold) @(posedge lite_clk);
+    s_axil_bready <= 1'b1;
+    @(posedge lite_clk);
+    s_axil_bready <= 1'b0;
+    if (waited >= 4000) begin
+      fail($sformatf("AXI4-Lite write to %03h timed out", address));
+    end
+  endtask
+
+  // Read with rready held low for hold cycles once rvalid is seen
+  task automatic axil_read_held(input logic [11:0] address, input int hold, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    @(posedge lite_clk);
+    s_axil_araddr  <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready  <= 1'b0;
+    do begin
+      @(posedge lite_clk);
+      waited++;
+    end while (!(s_axil_arvalid && s_axil_arready) && waited < 4000);
+    s_axil_arvalid <= 1'b0;
+    while (!s_axil_rvalid && waited < 4000) begin
+      @(posedge lite_clk);
+      waited++;
+    end
+    repeat (hold) @(posedge lite_clk);
+    data = s_axil_rdata;
+    s_axil_rready <= 1'b1;
+    @(posedge lite_clk);
+    s_axil_rready <= 1'b0;
+    if (waited >= 4000) begin
+      fail($sformatf("AXI4-Lite read of %03h timed out", address));
+    end
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
@@ -1620,6 +1756,53 @@ module grignan_tb;
     end
     expect_register(ADDR_TICK_SHIFT, 32'd4, "TICK_SHIFT after core reset");
     expect_register(ADDR_MSS, 32'd1024, "MSS after core reset");
+    park_all_phase();
+  endtask
+
+  // Every outer-timer entry of every bank takes a connection twice. A gain of one keeps the gap at
+  // the round trip of 1,600 cycles, beyond the horizon, so the second and third sends of each
+  // connection are parked and the sends after them come from wakes. The 1,024 connections then ask
+  // for 0.64 releases per cycle, well below the rated load, so no send waits for the calendar.
+  task automatic park_all_phase();
+    logic [31:0] parks_before;
+    logic [31:0] early_before;
+    logic [31:0] parks;
+    logic [31:0] early;
+    first_access_enable = 1'b0;
+    core_reset(4);
+    wait_core_ready();
+    first_access_enable = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd64);
+    end
+    configure(ADDR_CWND_GAIN, 32'd255);
+    axil_read(ADDR_PARK, parks_before);
+    axil_read(ADDR_EARLY_POP, early_before);
+    ack_auto      = 1'b1;
+    post_auto     = 1'b0;
+    park_watch    = 1'b1;
+    park_checked  = 0;
+    park_late_max = 0;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      set_rtt(c, 1600);
+    end
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      post(c, 4 * 1024);
+      repeat (2) @(posedge clk);
+    end
+    drain(12000);
+    park_watch = 1'b0;
+    axil_read(ADDR_PARK, parks);
+    axil_read(ADDR_EARLY_POP, early);
+    $display("park all: %0d parks, %0d early pops, %0d woken sends, at most %0d cycles after the due time",
+             parks - parks_before, early - early_before, park_checked, park_late_max);
+    if (parks - parks_before < 32'(2 * CONNECTIONS) || park_checked < 2 * CONNECTIONS) begin
+      fail($sformatf("park all: %0d parks and %0d sends after a park, expected at least %0d of each",
+                     parks - parks_before, park_checked, 2 * CONNECTIONS));
+    end
+    if (early != early_before) begin
+      fail($sformatf("park all: %0d pops before the due time with no backlog", early - early_before));
+    end
   endtask
 
   // Read presented in the first lite cycle after the reset ends
@@ -2214,18 +2397,40 @@ module grignan_tb;
   // Memory BIST through the TAP
   task automatic run_bist();
     string       fault;
-    int          fault_sram;
-    int          fault_address;
-    int          fault_bit;
-    int          fault_value;
+    string       entry;
+    int          start;
+    int          index;
+    int          address;
+    int          bit_index;
+    int          value;
+    bit          planted [12];
+    int          fault_address [12];
+    int          fault_value [12];
     logic [63:0] status;
     logic [63:0] result;
     logic [11:0] expected_fail;
     int          polls;
-    logic [31:0] value;
-    fault_sram = -1;
+    logic [31:0] value_read;
+
+    // Planted cells, one entry per SRAM
+    expected_fail = '0;
+    planted       = '{default: 1'b0};
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      void'($sscanf(fault, "%d:%d:%d:%d", fault_sram, fault_address, fault_bit, fault_value));
+      start = 0;
+      for (int i = 0; i <= fault.len(); i++) begin
+        if (i == fault.len() || fault[i] == ",") begin
+          entry = fault.substr(start, i - 1);
+          start = i + 1;
+          if ($sscanf(entry, "%d:%d:%d:%d", index, address, bit_index, value) != 4 || index < 0 || index > 11) begin
+            fail($sformatf("cannot read +sram_fault entry %s", entry));
+          end else begin
+            planted[index]       = 1'b1;
+            fault_address[index] = address;
+            fault_value[index]   = value;
+            expected_fail[index] = 1'b1;
+          end
+        end
+      end
     end
     test_mode = 1'b1;
     scan_en   = 1'b0;
@@ -2237,9 +2442,9 @@ module grignan_tb;
     load_instruction(4'h8);
     dr_scan(64'h1, 2, status);
     repeat (40) @(posedge clk);
-    axil_read(ADDR_STATUS, value);
-    if (value[1] != 1'b1) begin
-      fail($sformatf("STATUS %08h does not show BIST busy", value));
+    axil_read(ADDR_STATUS, value_read);
+    if (value_read[1] != 1'b1) begin
+      fail($sformatf("STATUS %08h does not show BIST busy", value_read));
     end
     load_instruction(4'h9);
     polls = 0;
@@ -2247,42 +2452,45 @@ module grignan_tb;
       dr_scan(64'h0, 26, status);
       polls++;
     end while (!status[0] && polls < 60);
-    expected_fail = fault_sram >= 0 ? 12'(1) << fault_sram : 12'd0;
     if (!status[0] || status[1] || status[13:2] != expected_fail || status[25:14] != '0) begin
       fail($sformatf("BIST status %07h, expected done with fail bits %03h", status[25:0], expected_fail));
     end
     $display("BIST done after %0d polls, fail bits %03h", polls, status[13:2]);
 
-    // Results of every memory, each read after its locator has had 256 steps
+    // Results of every memory at the fastest TCK. Each scan captures the result of the memory
+    // selected by the scan before it, whose locator has had 300 cycles, and selects the next.
+    jtag_half = 4;
     load_instruction(4'hA);
-    for (int s = 0; s < 12; s++) begin
-      dr_scan(64'(s), 32, result);
-      repeat (400) @(posedge clk);
-      dr_scan(64'(s), 32, result);
-      if (result[3:0] != 4'(s)) begin
+    dr_scan(64'd0, 32, result);
+    for (int s = 0; s < 13; s++) begin
+      repeat (300) @(posedge clk);
+      dr_scan(64'(s + 1), 32, result);
+      if (s == 12) begin
+        if (result[3:0] != 4'd12 || result[6:4] != 3'd7 || result[31]) begin
+          fail($sformatf("BIST result of select 12: select %0d element %0d valid %0d", result[3:0], result[6:4],
+                         result[31]));
+        end
+      end else if (result[3:0] != 4'(s)) begin
         fail($sformatf("BIST result select %0d, expected %0d", result[3:0], s));
-      end else if (s == fault_sram) begin
-        if (result[6:4] != (fault_value == 0 ? 3'd1 : 3'd0) || result[22:7] != bist_syndrome(fault_address)
-            || result[30:23] != 8'(fault_address) || !result[31]) begin
-          fail($sformatf({"BIST result of memory %0d: element %0d signature %04h position %0d valid %0d,",
-                          " expected %0d %04h %0d 1"}, s, result[6:4], result[22:7], result[30:23], result[31],
-                         fault_value == 0 ? 1 : 0, bist_syndrome(fault_address), fault_address));
+      end else if (planted[s]) begin
+        if (result[6:4] != (fault_value[s] == 0 ? 3'd1 : 3'd0) || result[22:7] != bist_syndrome(fault_address[s])
+            || result[30:23] != 8'(fault_address[s]) || !result[31]) begin
+          fail($sformatf("BIST result of memory %0d: element %0d signature %04h position %0d valid %0d, expected %0d %04h %0d 1",
+                         s, result[6:4], result[22:7], result[30:23], result[31], fault_value[s] == 0 ? 1 : 0,
+                         bist_syndrome(fault_address[s]), fault_address[s]));
         end
       end else if (result[6:4] != 3'd7 || result[31]) begin
         fail($sformatf("BIST result of clean memory %0d: element %0d valid %0d", s, result[6:4], result[31]));
       end
     end
 
-    // Selects 12 and 15, the ends of the codes that name no memory, show no failure
-    jtag_half = 4;
-    for (int s = 12; s < 16; s += 3) begin
-      dr_scan(64'(s), 32, result);
-      repeat (300) @(posedge clk);
-      dr_scan(64'(s), 32, result);
-      if (result[3:0] != 4'(s) || result[6:4] != 3'd7 || result[31]) begin
-        fail($sformatf("BIST result of select %0d: select %0d element %0d valid %0d", s, result[3:0], result[6:4],
-                       result[31]));
-      end
+    // Select 15, the last code that names no memory, shows no failure
+    dr_scan(64'd15, 32, result);
+    repeat (300) @(posedge clk);
+    dr_scan(64'd15, 32, result);
+    if (result[3:0] != 4'd15 || result[6:4] != 3'd7 || result[31]) begin
+      fail($sformatf("BIST result of select 15: select %0d element %0d valid %0d", result[3:0], result[6:4],
+                     result[31]));
     end
     jtag_half = 8;
 
@@ -2298,9 +2506,9 @@ module grignan_tb;
     if (status[1]) begin
       fail("BIST still busy after a TAP reset");
     end
-    axil_read(ADDR_STATUS, value);
-    if (value[1]) begin
-      fail($sformatf("STATUS %08h shows BIST busy after the abort", value));
+    axil_read(ADDR_STATUS, value_read);
+    if (value_read[1]) begin
+      fail($sformatf("STATUS %08h shows BIST busy after the abort", value_read));
     end
 
     // Start written during the sweep of a core reset, at the fastest TCK. The run must wait for
@@ -2393,6 +2601,17 @@ module grignan_tb;
     expect_register(ADDR_INIT_GAP, 32'hB0040, "INIT_GAP byte 3 strobe");
     axil_write(ADDR_INIT_GAP, 32'h0000_0000, 4'b0000);
     expect_register(ADDR_INIT_GAP, 32'hB0040, "INIT_GAP no strobe");
+
+    // Address and data transfers apart, responses held by the master
+    axil_write_apart(ADDR_INIT_CWND, 32'd301, 3, 4);
+    expect_register(ADDR_INIT_CWND, 32'd301, "INIT_CWND written address first");
+    axil_write_apart(ADDR_INIT_CWND, 32'd302, -5, 0);
+    expect_register(ADDR_INIT_CWND, 32'd302, "INIT_CWND written data first");
+    axil_write_apart(ADDR_INIT_CWND, 32'd303, 0, 7);
+    axil_read_held(ADDR_INIT_CWND, 6, value);
+    if (value != 32'd303) begin
+      fail($sformatf("INIT_CWND read with rready held reads %08h, expected 303", value));
+    end
 
     // Read-only and unmapped writes
     axil_write(ADDR_ID, 32'h0);

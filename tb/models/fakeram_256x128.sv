@@ -32,23 +32,25 @@ module fakeram_256x128 (
   bit              fault_value;
 
   // Fault plant
-  // +sram_fault=INDEX:ADDR:BIT:VALUE holds one cell at VALUE. The bank or
-  // calendar number of this macro is the last decimal number in its
-  // hierarchical path (a generate index or an instance-name suffix).
+  // +sram_fault=INDEX:ADDR:BIT:VALUE holds one cell at VALUE. A comma-separated
+  // list plants one cell in each SRAM that it names. The bank or calendar
+  // number of this macro is the last decimal number in its hierarchical path
+  // (a generate index or an instance-name suffix).
   initial begin : fault_plant
     string argument;
+    string entry;
     string path;
     int    fault_index;
+    int    entry_address;
+    int    entry_bit;
+    int    entry_value;
     int    number;
     int    scale;
     int    position;
+    int    start;
 
     fault_planted = 0;
     if ($value$plusargs("sram_fault=%s", argument)) begin
-      if ($sscanf(argument, "%d:%d:%d:%d", fault_index, fault_address, fault_bit, fault_value) != 4) begin
-        $fatal(1, "%m: cannot parse +sram_fault=%s", argument);
-      end
-
       path     = $sformatf("%m");
       number   = 0;
       scale    = 1;
@@ -62,10 +64,23 @@ module fakeram_256x128 (
         position--;
       end
 
-      if (fault_index == INDEX_BASE + number) begin
-        fault_planted = 1;
-        $display("%m: SRAM %0d word %0d bit %0d stuck at %0d", fault_index, fault_address, fault_bit,
-                 fault_value);
+      start = 0;
+      for (int i = 0; i <= argument.len(); i++) begin
+        if (i == argument.len() || argument[i] == ",") begin
+          entry = argument.substr(start, i - 1);
+          start = i + 1;
+          if ($sscanf(entry, "%d:%d:%d:%d", fault_index, entry_address, entry_bit, entry_value) != 4) begin
+            $fatal(1, "%m: cannot parse +sram_fault entry %s", entry);
+          end
+          if (fault_index == INDEX_BASE + number) begin
+            fault_planted = 1;
+            fault_address = entry_address;
+            fault_bit     = entry_bit;
+            fault_value   = entry_value[0];
+            $display("%m: SRAM %0d word %0d bit %0d stuck at %0d", fault_index, fault_address, fault_bit,
+                     fault_value);
+          end
+        end
       end
     end
   end
