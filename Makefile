@@ -237,7 +237,7 @@ xcheck: $(DESIGN_DIR)/synth.v
 # Continuous integration: function, placement, early sign-off, floorplan rules
 # ---------------------------------------------------------------------------
 ci:
-	signoff run signoff/grignan.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/function
+	signoff run signoff/grignan.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) unit
 	$(MAKE) place GPL_TIMING_DRIVEN=0
 	signoff run signoff/grignan.toml --early $(DESIGN_DIR)/place.odb --out $(BUILD)/signoff/early

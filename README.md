@@ -40,7 +40,7 @@ parasitics, not from sign-off, which needs a routed database.
 | Power virus above every other run | workload highest | 39.2 mW against 37.5 mW (reset_all), gate-level activity on the synthesized netlist, no wires | `make power-runs`, r03 netlist | met on the synthesized netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 160,240 cells without buffers and ties (sign-off size check); 181,430 instances | r03 (size), r04 | open |
 | Coverage | 90% of lines and branches | 99.91% of lines, 99.78% of branches | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 21 of 30 and 13 of 20 in a signoff run on `5829e03`; 26 of 30 and 16 of 20 when that run's survivors were replayed against the extended bench | signoff `--only mutants` and replay, not in CI | open until a signoff run confirms |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 caught | `signoff --only mutants`, `d02b1ff` | met |
 | BIST and scan shift in simulation on the final netlist | pass | scan shift passes through all 16 chains of the placed netlist; BIST passes on RTL; no final netlist | `make scan-shift` on r03; bench | open |
 
 ## What is open
@@ -68,11 +68,10 @@ The open items are the following.
 - **Review of the port schedule.** Rows C2 to C6 of the design review are open in the plan text. Bank unit bench
   phases drive the cases of C3 and C6 as written, and their assertions held on the RTL. The C2 phase reached the
   row's set-up 88 times without its full sequence arising, and its assertions held.
-- **Mutants.** The signoff mutants check on `5829e03` caught 21 of 30 and 13 of 20 in control logic, below both
-  bars. The bench has since gained a planted fault in every SRAM for BIST, AXI4-Lite response checks and a park of
-  all 1,024 connections, and a replay of that run's survivors on the new bench caught 26 of 30 and 16 of 20. No
-  signoff mutants run has confirmed this (one takes about 35 minutes), and mutants are not in CI. The survivors
-  left (calendar spare register, wrapped slot search, barrier bit, spare grant) need a targeted backlog test.
+- **Mutants.** The signoff mutants check catches 26 of 30 and 16 of 20 in control logic and now runs in CI. The
+  survivors (calendar spare register and spare grant, wrapped slot search, barrier bit, a reset that no port shows,
+  a long counter bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs take
+  47 s together against the 40 s that keeps gate simulation and mutants quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
   `5829e03` on. Run r03's equivalence check passed because both of its netlists carry the same reading, and the
@@ -98,7 +97,7 @@ read in place. Only a `signoff run` that ends in SIGNOFF PASS signs the design o
 make ci
 ```
 
-It runs `signoff run signoff/grignan.toml --only lock,design,bench,coverage`, the unit benches and the model's
+It runs `signoff run signoff/grignan.toml --only lock,design,bench,coverage,mutants`, the unit benches and the model's
 self-test, the flow through placement (without timing-driven weighting), `signoff run --early` on the placed
 database, the floorplan rules of `scripts/check_floorplan.py` with a copy that has one pin moved and a copy with a
 sixth of its cells removed, which must both fail, the SLVT share and the scan shift through all 16 chains of the
