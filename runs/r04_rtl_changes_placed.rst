@@ -57,4 +57,22 @@ Removing the synthesis buffer trees before global placement, so that
 repair_design buffers the placed nets, was tried in run r05 and made the
 placed figures worse.
 
-Not run: clock trees and routing of this RTL.
+Clock trees
+-----------
+
+The r04 placement was taken through the clock tree stage of commit
+``4916531``, which lets a gate with eight sinks or fewer drive them
+directly::
+
+   Clock gates driving their sinks directly: 1024
+   lite_clk delay buffers: 23, mean arrival 643.9 ps against clk 646.8 ps
+   worst slack max -847.63
+   worst slack min -153.07
+
+Hold before repair is 42 ps worse than in r03 (-111 ps), because the gated
+outer-timer flops are now clocked earlier than the ungated registers by the
+subtree that was removed. Its repair stage ran for more than an hour and had
+not ended when this record was written, so neither the repair figures nor a
+global route of this tree exist.
+
+Not run: global and detailed routing of this RTL.
