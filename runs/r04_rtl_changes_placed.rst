@@ -71,8 +71,18 @@ directly::
 
 Hold before repair is 42 ps worse than in r03 (-111 ps), because the gated
 outer-timer flops are now clocked earlier than the ungated registers by the
-subtree that was removed. Its repair stage ran for more than an hour and had
-not ended when this record was written, so neither the repair figures nor a
-global route of this tree exist.
+subtree that was removed. The repair stage ran for about 80 minutes::
+
+   [INFO RSZ-0046] Found 16647 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 21952 hold buffers.
+   Design area 49564 um^2 51% utilization.
+   worst slack max -733.74
+   worst slack min -122.04
+   tns max -6031051.00
+
+Against r03 this is 74 ps better in WNS and 17 ps worse in hold, with 692
+more hold buffers and about 4,100 fewer clock buffers. Its global route was
+started and stopped unfinished at the end of the session, so whether the
+dense patches now route is not known.
 
 Not run: global and detailed routing of this RTL.
