@@ -81,7 +81,7 @@ subtree that was removed. The repair stage ran for about 80 minutes::
    tns max -6031051.00
 
 Against r03 this is 74 ps better in WNS and 17 ps worse in hold, with 692
-more hold buffers and about 4,100 fewer clock buffers. Its global route was
+more hold buffers and without the buffer subtrees of 1,024 gates. Its global route was
 started and stopped unfinished at the end of the session, so whether the
 dense patches now route is not known.
 
