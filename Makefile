@@ -30,7 +30,9 @@ export LIB_FILES  := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/a
                      $(ADDITIONAL_LIBS)
 export TT_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))) \
                      $(ADDITIONAL_LIBS)
-export FF_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+# The kit holds two dates of the RVT simple cells at FF; the platform's flow
+# uses the older one, and so does this flow.
+export FF_LIB_FILES := $(filter-out %_250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))) \
                      $(ADDITIONAL_LIBS)
 
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)

@@ -99,6 +99,97 @@ foreach inst [$block getInsts] {
 puts "Clock gates driving their sinks directly: $flattened"
 
 # ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# Placement stitched each chain in a serpentine over its strip, so that one
+# shift hop in two or three joins flops of different leaf nets, whose
+# arrivals differ by up to 150 ps between gated and ungated branches; most
+# of the hold repair of the first trials sat on those SI pins. Each chain
+# keeps its flops, but they are regrouped by the leaf net that clocks them:
+# the groups follow one another in the order of their mean position along
+# the old chain, and keep their old order inside. Only the hops between
+# groups then cross leaf nets. Chain lengths are unchanged, and a chain
+# still does not end on a synchronizer's first stage.
+proc restitch_chain {index} {
+    global block
+    set in_net  [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set out     [$block findBTerm "scan_out\[$index\]"]
+    set end_net [$out getNet]
+    set flops {}
+    set net $in_net
+    while {$net ne $end_net} {
+        set following {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend following [$iterm getInst]
+            }
+        }
+        if {[llength $following] != 1 || [llength $flops] > 100000} {
+            error "scan chain $index: no single SI pin on net [$net getName]"
+        }
+        lappend flops [lindex $following 0]
+        set net [[[lindex $following 0] findITerm QN] getNet]
+    }
+
+    set old_crossings 0
+    set previous_leaf ""
+    foreach inst $flops {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr old_crossings
+        }
+        set previous_leaf $leaf
+    }
+
+    set groups [dict create]
+    set position 0
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+        incr position
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+        set sum 0.0
+        foreach member $members {
+            set sum [expr {$sum + [lindex $member 0]}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 1}]]
+    }
+    set ordered {}
+    foreach group [lsort -real -index 0 $keyed] {
+        lappend ordered {*}[lindex $group 1]
+    }
+    set last [lindex $ordered end]
+    if {[llength [[[$last findITerm D] getNet] getBTerms]]} {
+        set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
+    }
+
+    set crossings 0
+    set previous $in_net
+    set previous_leaf ""
+    foreach inst $ordered {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr crossings
+        }
+        set previous_leaf $leaf
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $out disconnect
+    $out connect $previous
+    return [list [llength $ordered] [dict size $groups] $old_crossings $crossings]
+}
+
+for {set index 0} {$index < 16} {incr index} {
+    lassign [restitch_chain $index] length leaves old_crossings crossings
+    puts [format "Scan chain %2d: %5d flops on %4d leaf nets, hops between leaf nets %5d before, %4d after" \
+        $index $length $leaves $old_crossings $crossings]
+}
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ---------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the

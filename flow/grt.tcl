@@ -36,7 +36,9 @@ report_tns
 # ---------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 detailed_placement -max_displacement {500 100}
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $env(DESIGN_DIR)/reports/congestion_incremental.rpt

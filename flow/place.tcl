@@ -24,10 +24,13 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # CI places without timing-driven weighting (GPL_TIMING_DRIVEN = 0), which
 # at this size takes a fraction of the time and still shows every
 # constraint, macro and supply fault.
+# Routability-driven: the r03 and r04 global routes overflowed in dense
+# patches, and the placer otherwise spreads cells by area alone. It
+# inflates cells where its congestion estimate overflows.
 if {$env(GPL_TIMING_DRIVEN)} {
-    global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+    global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 } else {
-    global_placement -density 0.60 -pad_left 1 -pad_right 1
+    global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 }
 
 # ---------------------------------------------------------------------------

@@ -21,7 +21,13 @@ estimate_parasitics -placement
 # Hold first, at both corners with 10 ps beyond the 8 ps uncertainty, then
 # the worst setup paths only; the RTL still owes most of the setup gap.
 repair_design
+# The delay cells (HBxp67, barred with every *xp* cell) give hold repair
+# two to four times a BUFx2's delay in one cell; with BUFx2 alone the r04
+# repair inserted 21,952 hold buffers, most of the dense patches. They are
+# free for the hold repair only, so that no fanout or setup repair takes one.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 15
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 repair_timing -setup -repair_tns 0 -max_passes 20
 
 detailed_placement -max_displacement {500 100}
