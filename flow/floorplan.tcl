@@ -21,9 +21,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline from the netlist's area
 # ---------------------------------------------------------------------------
 # The notched core is sized for 54% utilization of cells and macros. Its
-# height is the larger of the plan's 6:5 aspect and what the south-east
-# column needs below the notch: a bank SRAM row flush with the south edge
-# and the slot SRAM row under the notch, with a channel between them.
+# height is the larger of the plan's 6:5 aspect and what the macro rows
+# need: a bank SRAM row with a channel in the north arm above the notch
+# line, and another under the notch.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -50,7 +50,8 @@ set row_channel    5.4
 set notched_area [expr {($cell_area + $macro_area) / $utilization}]
 set full_area    [expr {$notched_area / (1.0 - $notch_x_share * $notch_y_share)}]
 set core_height  [expr {max(sqrt($full_area / $aspect),
-                            ($bank_height + $slot_height + 2 * $row_channel) / (1.0 - $notch_y_share))}]
+                            ($bank_height + 2 * $row_channel) / $notch_y_share,
+                            ($bank_height + 2 * $row_channel) / (1.0 - $notch_y_share))}]
 set core_width   [expr {$full_area / $core_height}]
 set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height  [expr {ceil($core_height / $row_height) * $row_height}]
@@ -116,19 +117,22 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # Every SRAM keeps its pins on its west edge (R0) or, mirrored, on its east
 # edge (MY). Within each pair the left SRAM is mirrored so that both pin
 # edges face the channel between them, which holds that unit's SRAM
-# registers. Banks 0 and 1 sit in the north arm against the north edge,
-# banks 2 and 3 against the south edge from the east edge inward, and the
-# slot SRAMs in two pairs right below the notch line on either side of its
-# inner corner, where the calendar search and release logic are placed.
-set pin_channel 16.2
-set pair_gap    5.4
+# registers. The north arm holds, west to east, banks 0 and 1 and the four
+# slot SRAMs stacked two high, so that it is one row of macros against the
+# north edge. Banks 2 and 3 stand against the south edge from the east edge
+# inward. Pairs abut at their pinless edges, and the width left in the arm
+# goes to the three pin channels.
+#
+# In runs r03 and r04 the slot SRAMs stood in a row under the notch line.
+# With the bank row below them they walled the region under the notch off
+# from the rest of the core but for a 31 um corridor, and every global
+# route overflowed along it and in the 16.2 um pin channels.
 
 # Index of a macro: the first number in its instance path (g_bank[2]...)
 proc macro_index {inst} {
     regexp {(\d+)} [$inst getName] -> index
     return $index
 }
-
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -149,39 +153,46 @@ proc width_of {inst} {
     return [expr {[[$inst getMaster] getWidth] / double($dbu)}]
 }
 
-puts "Macro placement"
+set state_w [width_of [dict get $macros fakeram_256x128 0]]
+set ring_w  [width_of [dict get $macros fakeram7_256x256 0]]
+set slot_w  [width_of [dict get $macros fakeram_256x64 0]]
+set arm_macros  [expr {2 * ($state_w + $ring_w) + 2 * $slot_w}]
+set pin_channel [expr {floor(($notch_x - $core_x0 - $arm_macros) / 3.0 / $site_width - 2) * $site_width}]
+if {$pin_channel < 16.2} {
+    error [format "the north arm leaves %.1f um pin channels" $pin_channel]
+}
+puts [format "Macro placement, pin channels %.3f um" $pin_channel]
 
-# North arm, west to east: bank 0 then bank 1
+# North arm, west to east: bank 0, bank 1, slot SRAMs. Each macro starts
+# on the first site at or after the edge before it.
+proc next_site {x} {
+    global core_x0 site_width
+    return [expr {$core_x0 + ceil(($x - $core_x0) / $site_width - 1e-6) * $site_width}]
+}
+set arm_y [expr {$core_y1 - $bank_height}]
 set x $core_x0
 foreach bank {0 1} {
-    set state [dict get $macros fakeram_256x128 $bank]
-    set ring  [dict get $macros fakeram7_256x256 $bank]
-    place_on_grid $state $x [expr {$core_y1 - $bank_height}] MY
-    set x [expr {$x + [width_of $state] + $pin_channel}]
-    place_on_grid $ring $x [expr {$core_y1 - $bank_height}] R0
-    set x [expr {$x + [width_of $ring] + $pair_gap}]
+    place_on_grid [dict get $macros fakeram_256x128 $bank] $x $arm_y MY
+    set x [next_site [expr {$x + $state_w + $pin_channel}]]
+    place_on_grid [dict get $macros fakeram7_256x256 $bank] $x $arm_y R0
+    set x [next_site [expr {$x + $ring_w}]]
+}
+set slot_x [list $x [next_site [expr {$x + $slot_w + $pin_channel}]]]
+foreach slot {0 1 2 3} column {0 1 0 1} row {1 1 0 0} {
+    place_on_grid [dict get $macros fakeram_256x64 $slot] [lindex $slot_x $column] \
+        [expr {$arm_y + $row * $slot_height}] [expr {$column ? "R0" : "MY"}]
+}
+if {[lindex $slot_x 1] + $slot_w > $notch_x} {
+    error "the slot SRAMs reach into the notch"
 }
 
 # South-east, east to west: bank 3 flush with the east edge, then bank 2
 set x $core_x1
 foreach bank {3 2} {
-    set state [dict get $macros fakeram_256x128 $bank]
-    set ring  [dict get $macros fakeram7_256x256 $bank]
-    set x [expr {$x - [width_of $ring]}]
-    place_on_grid $ring $x $core_y0 R0
-    set x [expr {$x - $pin_channel - [width_of $state]}]
-    place_on_grid $state $x $core_y0 MY
-    set x [expr {$x - $pair_gap}]
-}
-
-# Slot SRAMs under the notch line: 0 and 1 west of the inner corner,
-# 2 and 3 east of it
-set slot_y [expr {$notch_y - $slot_height}]
-set slot_w [width_of [dict get $macros fakeram_256x64 0]]
-set x [expr {$notch_x - 0.5 * $pair_gap - 2 * $slot_w - $pin_channel}]
-foreach slot {0 1 2 3} orient {MY R0 MY R0} {
-    place_on_grid [dict get $macros fakeram_256x64 $slot] $x $slot_y $orient
-    set x [expr {$x + $slot_w + ($orient eq "MY" ? $pin_channel : $pair_gap)}]
+    set x [expr {$x - $ring_w}]
+    place_on_grid [dict get $macros fakeram7_256x256 $bank] $x $core_y0 R0
+    set x [expr {$x - $pin_channel - $state_w}]
+    place_on_grid [dict get $macros fakeram_256x128 $bank] $x $core_y0 MY
 }
 
 foreach inst [$block getInsts] {
