@@ -279,6 +279,7 @@ module bank_tb
   logic        in_calendar    [WORDS];
   logic [23:0] calendar_due   [WORDS];
   logic [31:0] last_desc_time [WORDS];
+  int          word_descs     [WORDS];
 
   int errors         = 0;
   int descriptors    = 0;
@@ -307,6 +308,7 @@ module bank_tb
       in_calendar[w]    = 1'b0;
       calendar_due[w]   = '0;
       last_desc_time[w] = '0;
+      word_descs[w]     = 0;
       for (int r = 0; r < 4; r++) begin
         model_record[w][r] = '0;
       end
@@ -418,15 +420,19 @@ module bank_tb
   end
 
   // With the gate set, one connection is handed at release_at, or at the first
-  // offer from then on when release_exact is clear.
+  // offer from then on when release_exact is clear. An exact gate also hands
+  // one at release_also.
   logic release_gate  = 1'b0;
   logic release_exact = 1'b0;
   int   release_at    = 0;
+  int   release_also  = -1;
   int   handed_cycle  = 0;
   logic gate_open;
   logic ready_at_gate = 1'b0;
 
-  assign gate_open         = !release_gate || (release_exact ? int'(now) == release_at : int'(now) >= release_at);
+  assign gate_open         = !release_gate
+                           || (release_exact ? int'(now) == release_at || int'(now) == release_also
+                                             : int'(now) >= release_at);
   assign release_valid     = release_ready && pick_found && gate_open;
   assign release_word      = pick_word;
   assign release_pop_cycle = now;
@@ -530,6 +536,7 @@ module bank_tb
         min_gap_seen = int'(now - last_desc_time[word]);
       end
       last_desc_time[word] <= now;
+      word_descs[word]++;
       model_next_seq[word] <= seq + 1'b1;
       model_sent[word]     <= offset + 24'(length);
       if (auto_acks) begin
@@ -553,6 +560,19 @@ module bank_tb
   int   lost_words     = 0;
   int   most_in_queue  = 0;
   int   most_reserved  = 0;
+
+  function automatic logic queue_holds(input int word);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (i < int'(u_bank.insert_count) && u_bank.insert_word[3'(u_bank.insert_head + 3'(i))] == 8'(word)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic placed(input int word);
+    return in_calendar[word] || u_bank.u_outer_timer.parked[word] || queue_holds(word);
+  endfunction
 
   initial begin
     for (int w = 0; w < WORDS; w++) begin
@@ -629,10 +649,12 @@ module bank_tb
   logic handed_last      = 1'b0;
   logic wake_last        = 1'b0;
   int   post_read_cycle [WORDS];
+  int   wake_read_cycle [WORDS];
 
   initial begin
     for (int w = 0; w < WORDS; w++) begin
       post_read_cycle[w] = -10;
+      wake_read_cycle[w] = -10;
     end
   end
 
@@ -676,6 +698,9 @@ module bank_tb
       // Last post read of every word
       if (u_bank.post_read) begin
         post_read_cycle[u_bank.read_word] = int'(now);
+      end
+      if (u_bank.wake_read) begin
+        wake_read_cycle[u_bank.read_word] = int'(now);
       end
 
       in_use_before = in_use_last;
@@ -760,6 +785,72 @@ module bank_tb
     $display("%-10s cycle %0d desc %0d ins %0d rel %0d early %0d park %0d fallback %0d rec %0d skip %0d stale %0d contended %0d snoop %0d ackmax %0d readylow %0d errors %0d",
              phase, now, descriptors, insertions, releases, early_pops, parks, fallback_parks, records,
              skipped, stale_acks, contended, snoops, max_ack_delay, ready_low, errors);
+  endtask
+
+  // Posts to unscheduled words fill the insertion queue while the calendar
+  // takes nothing. Insertions stay held until the phase lets them go.
+  task automatic fill_queue(input int first, input int count, input string phase);
+    int waited;
+    @(negedge clk);
+    hold_insertions = 1'b1;
+    repeat (2) @(posedge clk);
+    for (int n = 0; n < count; n++) begin
+      post(first + n, 1024);
+    end
+    waited = 0;
+    while ((int'(u_bank.insert_count) != count || u_bank.claims != 0) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (int'(u_bank.insert_count) != count || u_bank.claims != 0) begin
+      $error("%s: queue holds %0d entries and %0d claims, %0d expected", phase, u_bank.insert_count,
+             u_bank.claims, count);
+      errors++;
+    end
+  endtask
+
+  // Each watched word must be queued, in the calendar or parked in every
+  // cycle from its decision until it is handed again, and must send again by
+  // its bound. Returns the cycle of each word's next descriptor, or -1.
+  task automatic watch_words(input int words[], input int from[], input int descs[], input int bounds[],
+                             input string phase, output int sent[]);
+    int   last;
+    logic handed[];
+    logic done;
+    sent   = new[words.size()];
+    handed = new[words.size()];
+    last   = 0;
+    foreach (words[i]) begin
+      sent[i]   = -1;
+      handed[i] = 1'b0;
+      if (bounds[i] > last) begin
+        last = bounds[i];
+      end
+    end
+    do begin
+      @(negedge clk);
+      done = 1'b1;
+      foreach (words[i]) begin
+        if (release_valid && release_word == 8'(words[i]) && int'(now) > from[i]) begin
+          handed[i] = 1'b1;
+        end
+        if (int'(now) > from[i] && !handed[i] && u_bank.scheduled[words[i]] && !placed(words[i])) begin
+          $error("%s: cycle %0d: word %0d scheduled but not queued, in the calendar or parked", phase, now,
+                 words[i]);
+          errors++;
+        end
+        if (sent[i] < 0 && word_descs[words[i]] > descs[i]) begin
+          sent[i] = int'(last_desc_time[words[i]]);
+        end
+        done &= sent[i] >= 0;
+      end
+    end while (!done && int'(now) <= last);
+    foreach (words[i]) begin
+      if (sent[i] < 0 || sent[i] > bounds[i]) begin
+        $error("%s: word %0d did not send again by cycle %0d", phase, words[i], bounds[i]);
+        errors++;
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1110,6 +1201,158 @@ module bank_tb
         $error("queue: case not reached");
         errors++;
       end
+    end
+
+    // Release C, a wake and release D with two insertion entries free
+    begin
+      int   c_word;
+      int   d_word;
+      int   w_word;
+      int   t;
+      int   waited;
+      int   taken;
+      int   reserved_before;
+      int   taken_base_at_t;
+      int   descs_before[2];
+      int   sent[];
+      int   bound;
+      int   overruns_before;
+      int   lost_before;
+      logic offer_formed;
+      logic c_handed;
+      logic d_handed;
+      logic cycle_free;
+      logic wake_waiting;
+      logic wake_at_t;
+      logic wake_room_at_t;
+      logic setup;
+      logic arose;
+
+      c_word          = 224;
+      d_word          = 225;
+      w_word          = 226;
+      overruns_before = queue_overruns;
+      lost_before     = lost_words;
+      config_gap      = {4'd4, 16'd3000};
+      config_cwnd     = 11'd8;
+      early_pop_pct   = 0;
+      ins_ready_pct   = 100;
+      ack_delay       = 20;
+      release_gate    = 1'b1;
+      release_exact   = 1'b1;
+      release_at      = 32'h7fff_ffff;
+
+      // W sends once and parks, due 3,000 cycles later
+      ack_at(w_word, model_acked[w_word], int'(now) + 2);
+      repeat (40) @(posedge clk);
+      post(w_word, 4096);
+      repeat (40) @(posedge clk);
+      hand_off(int'(now) + 2, 1'b0);
+      release_exact = 1'b1;
+      release_at    = 32'h7fff_ffff;
+      waited        = 0;
+      while (!u_bank.u_outer_timer.parked[w_word] && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // C and D wait due in the calendar, gap 64 and window 8
+      config_gap = {4'd4, 16'd64};
+      ack_at(c_word, model_acked[c_word], int'(now) + 2);
+      ack_at(d_word, model_acked[d_word], int'(now) + 4);
+      repeat (40) @(posedge clk);
+      post(c_word, 4096);
+      post(d_word, 4096);
+      repeat (40) @(posedge clk);
+
+      // Six entries queued, then the scanner holds on W. An offer is shown in
+      // every cycle, so the wake cannot read before C is handed.
+      fill_queue(227, 6, "offer");
+      waited = 0;
+      while (!(u_bank.scan_valid && u_bank.scan_word == 8'(w_word)) && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (3) @(posedge clk);
+
+      // C handed at t, D at t+1, no request taken from t-1 to t+4
+      t            = int'(now) + 4;
+      release_at   = t;
+      release_also = t + 1;
+      descs_before = '{word_descs[c_word], word_descs[d_word]};
+      taken        = 0;
+      do begin
+        @(negedge clk);
+      end while (int'(now) < t - 1);
+      for (int k = -1; k <= 4; k++) begin
+        taken += int'(ins_valid && ins_ready);
+        case (k)
+          -1: begin
+            reserved_before = int'(u_bank.reserved);
+            offer_formed    = u_bank.release_ready_next;
+          end
+          0: begin
+            c_handed        = release_valid && release_word == 8'(c_word);
+            cycle_free      = !u_bank.ack_read && !u_bank.release_read;
+            wake_waiting    = u_bank.scan_valid && u_bank.scan_word == 8'(w_word);
+            wake_at_t       = u_bank.wake_read;
+            wake_room_at_t  = u_bank.wake_room;
+            taken_base_at_t = int'(u_bank.taken_base);
+          end
+          1: begin
+            d_handed = release_valid && release_word == 8'(d_word);
+          end
+          4: begin
+            hold_insertions = 1'b0;
+          end
+          default: begin
+          end
+        endcase
+        if (k < 4) begin
+          @(negedge clk);
+        end
+      end
+      release_also = -1;
+      release_gate = 1'b0;
+
+      setup = reserved_before == QUEUE_DEPTH - 2 && offer_formed && c_handed && cycle_free && wake_waiting
+           && taken == 0;
+      arose = setup && wake_at_t && d_handed;
+      $display("offer      set-up at t-1 = %0d: %0d of %0d entries queued or claimed, offer for C formed %0d, requests taken from t-1 to t+4 %0d",
+               t - 1, reserved_before, QUEUE_DEPTH, offer_formed, taken);
+      $display("offer      t = %0d: C handed %0d in a free cycle %0d with W waiting at the scanner %0d, wake read %0d (wake_room %0d, taken_base %0d), t+1: D handed %0d",
+               t, c_handed, cycle_free, wake_waiting, wake_at_t, wake_room_at_t, taken_base_at_t, d_handed);
+      $display("offer      exact sequence of review row C2 (C, a wake and D with 2 entries free): %s",
+               arose ? $sformatf("arose at cycle %0d", t) : "did not arise");
+      if (!setup) begin
+        $error("offer: set-up of the case not reached");
+        errors++;
+      end
+
+      // The wake of cycle t counts the offer shown for C in taken_base, so it
+      // needs a third free entry, and D's offer formed at t counts C the same way.
+      if (setup && !arose) begin
+        assert (!wake_room_at_t && taken_base_at_t == QUEUE_DEPTH - 1 && d_handed)
+          else begin
+            $error("offer: sequence did not arise and the wake room mechanism was not seen");
+            errors++;
+          end
+      end
+
+      // C and D insert again at decision + 64 and send by the bound
+      bound = t + 4 + 64 + QUEUE_DEPTH + RELEASE_BOUND;
+      watch_words('{c_word, d_word}, '{t + 3, t + 4}, '{descs_before[0] + 1, descs_before[1] + 1},
+                  '{bound, bound}, "offer", sent);
+      $display("offer      W woken at %0d, C sent again at %0d and D at %0d, bound %0d; overruns %0d, lost words %0d",
+               wake_read_cycle[w_word], sent[0], sent[1], bound, queue_overruns - overruns_before, lost_words - lost_before);
+      if (wake_read_cycle[w_word] < t || wake_read_cycle[w_word] > bound) begin
+        $error("offer: W not woken between cycles %0d and %0d", t, bound);
+        errors++;
+      end
+      ins_ready_pct = 90;
+      wait_quiet(40000, "offer");
+      check_memories("offer");
+      report("offer");
     end
 
     if (max_ack_delay > ACK_BOUND || ready_low == 0) begin
