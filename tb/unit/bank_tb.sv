@@ -421,18 +421,22 @@ module bank_tb
 
   // With the gate set, one connection is handed at release_at, or at the first
   // offer from then on when release_exact is clear. An exact gate also hands
-  // one at release_also.
-  logic release_gate  = 1'b0;
-  logic release_exact = 1'b0;
-  int   release_at    = 0;
-  int   release_also  = -1;
+  // one at release_also, and one in the first cycle in which the outer timer
+  // shows word release_on_scan as due, with the next one cycle later.
+  logic release_gate    = 1'b0;
+  logic release_exact   = 1'b0;
+  int   release_at      = 0;
+  int   release_also    = -1;
+  int   release_on_scan = -1;
   int   handed_cycle  = 0;
   logic gate_open;
   logic ready_at_gate = 1'b0;
 
   assign gate_open         = !release_gate
                            || (release_exact ? int'(now) == release_at || int'(now) == release_also
-                                             : int'(now) >= release_at);
+                                             : int'(now) >= release_at)
+                           || (release_on_scan >= 0 && u_bank.scan_valid
+                               && u_bank.scan_word == 8'(release_on_scan));
   assign release_valid     = release_ready && pick_found && gate_open;
   assign release_word      = pick_word;
   assign release_pop_cycle = now;
@@ -446,6 +450,10 @@ module bank_tb
         handed_cycle = int'(now);
         if (release_gate) begin
           release_at <= 32'h7fff_ffff;
+        end
+        if (release_on_scan >= 0) begin
+          release_on_scan <= -1;
+          release_also    <= int'(now) + 1;
         end
       end
       if (release_gate && int'(now) == release_at) begin
@@ -811,17 +819,22 @@ module bank_tb
 
   // Each watched word must be queued, in the calendar or parked in every
   // cycle from its decision until it is handed again, and must send again by
-  // its bound. Returns the cycle of each word's next descriptor, or -1.
+  // its bound. A wake takes the word out of the outer timer for the three
+  // cycles up to its insertion. Returns the cycle of each word's next
+  // descriptor, or -1.
   task automatic watch_words(input int words[], input int from[], input int descs[], input int bounds[],
                              input string phase, output int sent[]);
     int   last;
+    int   waking[];
     logic handed[];
     logic done;
     sent   = new[words.size()];
+    waking = new[words.size()];
     handed = new[words.size()];
     last   = 0;
     foreach (words[i]) begin
       sent[i]   = -1;
+      waking[i] = -1;
       handed[i] = 1'b0;
       if (bounds[i] > last) begin
         last = bounds[i];
@@ -834,7 +847,11 @@ module bank_tb
         if (release_valid && release_word == 8'(words[i]) && int'(now) > from[i]) begin
           handed[i] = 1'b1;
         end
-        if (int'(now) > from[i] && !handed[i] && u_bank.scheduled[words[i]] && !placed(words[i])) begin
+        if (u_bank.wake_read && u_bank.read_word == 8'(words[i])) begin
+          waking[i] = int'(now) + 3;
+        end
+        if (int'(now) > from[i] && int'(now) > waking[i] && !handed[i] && u_bank.scheduled[words[i]]
+            && !placed(words[i])) begin
           $error("%s: cycle %0d: word %0d scheduled but not queued, in the calendar or parked", phase, now,
                  words[i]);
           errors++;
@@ -1213,6 +1230,7 @@ module bank_tb
       int   taken;
       int   reserved_before;
       int   taken_base_at_t;
+      int   taken_before_t;
       int   descs_before[2];
       int   sent[];
       int   bound;
@@ -1265,55 +1283,59 @@ module bank_tb
       post(d_word, 4096);
       repeat (40) @(posedge clk);
 
-      // Six entries queued, then the scanner holds on W. An offer is shown in
-      // every cycle, so the wake cannot read before C is handed.
+      // Six entries queued. C is handed in the first cycle t in which the
+      // scanner shows W as due and D at t+1, with no request taken from t-1
+      // to t+4.
       fill_queue(227, 6, "offer");
-      waited = 0;
-      while (!(u_bank.scan_valid && u_bank.scan_word == 8'(w_word)) && waited < 4000) begin
-        @(posedge clk);
-        waited++;
-      end
-      repeat (3) @(posedge clk);
-
-      // C handed at t, D at t+1, no request taken from t-1 to t+4
-      t            = int'(now) + 4;
-      release_at   = t;
-      release_also = t + 1;
-      descs_before = '{word_descs[c_word], word_descs[d_word]};
-      taken        = 0;
+      descs_before    = '{word_descs[c_word], word_descs[d_word]};
+      release_on_scan = w_word;
+      t               = -1;
+      taken           = 0;
+      taken_before_t  = 0;
+      reserved_before = 0;
+      offer_formed    = 1'b0;
+      c_handed        = 1'b0;
+      d_handed        = 1'b0;
+      cycle_free      = 1'b0;
+      wake_waiting    = 1'b0;
+      wake_at_t       = 1'b0;
+      wake_room_at_t  = 1'b0;
+      taken_base_at_t = 0;
+      waited          = 0;
       do begin
         @(negedge clk);
-      end while (int'(now) < t - 1);
-      for (int k = -1; k <= 4; k++) begin
-        taken += int'(ins_valid && ins_ready);
-        case (k)
-          -1: begin
-            reserved_before = int'(u_bank.reserved);
-            offer_formed    = u_bank.release_ready_next;
-          end
-          0: begin
-            c_handed        = release_valid && release_word == 8'(c_word);
-            cycle_free      = !u_bank.ack_read && !u_bank.release_read;
-            wake_waiting    = u_bank.scan_valid && u_bank.scan_word == 8'(w_word);
-            wake_at_t       = u_bank.wake_read;
-            wake_room_at_t  = u_bank.wake_room;
-            taken_base_at_t = int'(u_bank.taken_base);
-          end
-          1: begin
+        waited++;
+        if (t < 0 && release_valid) begin
+          t               = int'(now);
+          c_handed        = release_word == 8'(c_word);
+          cycle_free      = !u_bank.ack_read && !u_bank.release_read;
+          wake_waiting    = u_bank.scan_valid && u_bank.scan_word == 8'(w_word);
+          wake_at_t       = u_bank.wake_read;
+          wake_room_at_t  = u_bank.wake_room;
+          taken_base_at_t = int'(u_bank.taken_base);
+          taken           = taken_before_t + int'(ins_valid && ins_ready);
+        end else if (t < 0) begin
+          reserved_before = int'(u_bank.reserved);
+          offer_formed    = u_bank.release_ready_next;
+          taken_before_t  = int'(ins_valid && ins_ready);
+        end else begin
+          taken += int'(ins_valid && ins_ready);
+          if (int'(now) == t + 1) begin
             d_handed = release_valid && release_word == 8'(d_word);
           end
-          4: begin
-            hold_insertions = 1'b0;
-          end
-          default: begin
-          end
-        endcase
-        if (k < 4) begin
-          @(negedge clk);
         end
+      end while ((t < 0 && waited < 4000) || (t >= 0 && int'(now) < t + 4));
+
+      // Insertions resume from t+5
+      hold_insertions = 1'b0;
+      release_on_scan = -1;
+      release_also    = -1;
+      release_gate    = 1'b0;
+      if (t < 0) begin
+        $error("offer: W never shown as due by the scanner");
+        errors++;
+        t = int'(now);
       end
-      release_also = -1;
-      release_gate = 1'b0;
 
       setup = reserved_before == QUEUE_DEPTH - 2 && offer_formed && c_handed && cycle_free && wake_waiting
            && taken == 0;
@@ -1353,6 +1375,154 @@ module bank_tb
       wait_quiet(40000, "offer");
       check_memories("offer");
       report("offer");
+    end
+
+    // ACK of an unscheduled connection read beside the hand-off of release C
+    // with one entry free. Trial 0 holds insertions to t+4, trial 1 to t+12,
+    // so that the ACK decides at t+10 against a full queue.
+    for (int trial = 0; trial < 2; trial++) begin
+      int   c_word;
+      int   u_word;
+      int   t;
+      int   hold_end;
+      int   taken;
+      int   reserved_before;
+      int   taken_base_at_t;
+      int   accepted_at;
+      int   decided_at;
+      int   descs_before[2];
+      int   sent[];
+      int   bounds[2];
+      int   overruns_before;
+      int   lost_before;
+      logic offer_formed;
+      logic c_handed;
+      logic u_read;
+      logic u_scheduled;
+      logic u_claim;
+      logic offer_after;
+      logic u_push;
+      logic u_park;
+      logic setup;
+      logic arose;
+
+      c_word          = 240 + 2 * trial;
+      u_word          = 241 + 2 * trial;
+      overruns_before = queue_overruns;
+      lost_before     = lost_words;
+      config_gap      = {4'd4, 16'd64};
+      config_cwnd     = 11'd8;
+      early_pop_pct   = 0;
+      ins_ready_pct   = 100;
+      release_gate    = 1'b1;
+      release_exact   = 1'b1;
+      release_at      = 32'h7fff_ffff;
+
+      // C waits due in the calendar with gap 64 and window 8
+      ack_at(c_word, model_acked[c_word], int'(now) + 2);
+      repeat (40) @(posedge clk);
+
+      // U sends one segment with a window of one and is unscheduled
+      auto_acks = 1'b0;
+      post(u_word, 4096);
+      repeat (40) @(posedge clk);
+      hand_off(int'(now) + 2, 1'b0);
+      release_exact = 1'b1;
+      release_at    = 32'h7fff_ffff;
+      repeat (10) @(posedge clk);
+      auto_acks = 1'b1;
+      post(c_word, 4096);
+      repeat (40) @(posedge clk);
+
+      // Seven entries queued, U's ACK accepted at t-2 and read at t
+      fill_queue(244, 7, "offer_ack");
+      t        = ((int'(now) + 8) & ~1) | ACK_PARITY;
+      hold_end = (trial == 0) ? t + 4 : t + 12;
+      ack_at(u_word, 1, t - 2);
+      release_at   = t;
+      descs_before = '{word_descs[c_word], word_descs[u_word]};
+      taken        = 0;
+      accepted_at  = -1;
+      decided_at   = -1;
+      u_push       = 1'b0;
+      u_park       = 1'b0;
+      do begin
+        @(negedge clk);
+      end while (int'(now) < t - 2);
+      for (int k = -2; k <= 12; k++) begin
+        if (k >= -1 && k <= 4) begin
+          taken += int'(ins_valid && ins_ready);
+        end
+        if (s_ack_tvalid && s_ack_tready) begin
+          accepted_at = int'(now);
+        end
+        if (u_bank.decide_ack && u_bank.decide_ack_word == 8'(u_word)) begin
+          decided_at = int'(now);
+          u_push     = u_bank.ack_push;
+          u_park     = u_bank.ack_park;
+        end
+        if (k == -1) begin
+          reserved_before = int'(u_bank.reserved);
+          offer_formed    = u_bank.release_ready_next;
+        end
+        if (k == 0) begin
+          c_handed        = release_valid && release_word == 8'(c_word);
+          u_read          = u_bank.ack_read && u_bank.read_word == 8'(u_word);
+          u_scheduled     = u_bank.scheduled[u_word];
+          u_claim         = u_bank.ack_claim;
+          taken_base_at_t = int'(u_bank.taken_base);
+        end
+        if (k == 1) begin
+          offer_after = release_ready;
+        end
+        if (t + k == hold_end) begin
+          hold_insertions = 1'b0;
+        end
+        if (k < 12) begin
+          @(negedge clk);
+        end
+      end
+      release_gate = 1'b0;
+
+      setup = reserved_before == QUEUE_DEPTH - 1 && offer_formed && c_handed && u_read && !u_scheduled
+           && taken == 0;
+      arose = setup && u_claim;
+      $display("offer_ack  trial %0d set-up at t-1 = %0d: %0d of %0d entries queued or claimed, offer for C formed %0d, requests taken from t-1 to t+4 %0d, insertions held to t+%0d",
+               trial, t - 1, reserved_before, QUEUE_DEPTH, offer_formed, taken, hold_end - t);
+      $display("offer_ack  trial %0d t = %0d: C handed %0d, ACK of unscheduled word %0d accepted at t%0d and read %0d, claim %0d (taken_base %0d), offer at t+1 %0d, ACK decided at t+%0d push %0d park %0d",
+               trial, t, c_handed, u_word, accepted_at - t, u_read, u_claim, taken_base_at_t, offer_after,
+               decided_at - t, u_push, u_park);
+      $display("offer_ack  trial %0d exact sequence of review row C2 (ACK claim beside C with 1 entry free): %s",
+               trial, arose ? $sformatf("arose at cycle %0d", t) : "did not arise");
+      if (!setup) begin
+        $error("offer_ack: set-up of the case not reached in trial %0d", trial);
+        errors++;
+      end
+
+      // The ACK claim of cycle t counts the offer shown for C in taken_base,
+      // so with one entry free the ACK goes unclaimed. It inserts at its
+      // decision if the queue has room by then and parks otherwise.
+      if (setup && !arose) begin
+        assert (taken_base_at_t == QUEUE_DEPTH && !offer_after && (trial == 0 ? u_push : u_park))
+          else begin
+            $error("offer_ack: sequence did not arise and the claim mechanism was not seen in trial %0d", trial);
+            errors++;
+          end
+      end
+
+      // C inserts at t+3 + 64. U inserts at its decision, or parks for the
+      // current epoch and is woken within one scanner pass of 256 cycles.
+      bounds = '{t + 3 + 64 + (hold_end - t - 4) + QUEUE_DEPTH + RELEASE_BOUND,
+                 t + 10 + (trial == 0 ? 0 : 256) + 2 * QUEUE_DEPTH + RELEASE_BOUND};
+      watch_words('{c_word, u_word}, '{t + 3, t + 10}, '{descs_before[0] + 1, descs_before[1]},
+                  '{bounds[0], bounds[1]}, "offer_ack", sent);
+      $display("offer_ack  trial %0d C sent again at %0d (bound %0d), U sent at %0d (bound %0d); overruns %0d, lost words %0d",
+               trial, sent[0], bounds[0], sent[1], bounds[1], queue_overruns - overruns_before,
+               lost_words - lost_before);
+      ins_ready_pct = 90;
+      wait_quiet(40000, "offer_ack");
+      check_memories("offer_ack");
+      report("offer_ack");
     end
 
     if (max_ack_delay > ACK_BOUND || ready_low == 0) begin
