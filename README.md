@@ -66,8 +66,9 @@ The open items are the following.
   new port schedule (design review row C4) shows that a run of same-bank connections in consecutive slots leaves
   cycles without a release read. The `stall` run now passes (818 fast descriptors per 1,000 cycles against 811).
 - **Review of the port schedule.** Rows C2 to C6 of the design review are open in the plan text. Bank unit bench
-  phases drive the cases of C3 and C6 as written, and their assertions held on the RTL. The C2 phase reached the
-  row's set-up 88 times without its full sequence arising, and its assertions held.
+  phases drive the cases of C3 and C6 as written, and their assertions held on the RTL. Directed phases build both
+  sequences of C2 at the bank's ports. Neither arises in the RTL, because the bank counts the release offer shown in
+  each cycle as a taken insertion entry, and a copy of the bank without that count loses a connection in both.
 - **Mutants.** The signoff mutants check catches 26 of 30 and 16 of 20 in control logic and now runs in CI. The
   survivors (calendar spare register and spare grant, wrapped slot search, barrier bit, a reset that no port shows,
   a long counter bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs take
