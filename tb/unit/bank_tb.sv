@@ -428,9 +428,9 @@ module bank_tb
   int   release_at      = 0;
   int   release_also    = -1;
   int   release_on_scan = -1;
-  int   handed_cycle  = 0;
+  int   handed_cycle    = 0;
   logic gate_open;
-  logic ready_at_gate = 1'b0;
+  logic ready_at_gate   = 1'b0;
 
   assign gate_open         = !release_gate
                            || (release_exact ? int'(now) == release_at || int'(now) == release_also
@@ -819,8 +819,8 @@ module bank_tb
 
   // Each watched word must be queued, in the calendar or parked in every
   // cycle from its decision until it is handed again, and must send again by
-  // its bound. A wake takes the word out of the outer timer for the three
-  // cycles up to its insertion. Returns the cycle of each word's next
+  // its bound. A wake takes the word out of the outer timer for up to three
+  // cycles before its insertion. Returns the cycle of each word's next
   // descriptor, or -1.
   task automatic watch_words(input int words[], input int from[], input int descs[], input int bounds[],
                              input string phase, output int sent[]);
@@ -1361,7 +1361,10 @@ module bank_tb
           end
       end
 
-      // C and D insert again at decision + 64 and send by the bound
+      // C and D insert again at decision + 64. The queue drains one entry a
+      // cycle from t+5, so both are in the calendar before they are due, an
+      // offer comes within QUEUE_DEPTH cycles and the descriptor within the
+      // release bound.
       bound = t + 4 + 64 + QUEUE_DEPTH + RELEASE_BOUND;
       watch_words('{c_word, d_word}, '{t + 3, t + 4}, '{descs_before[0] + 1, descs_before[1] + 1},
                   '{bound, bound}, "offer", sent);
@@ -1379,7 +1382,7 @@ module bank_tb
 
     // ACK of an unscheduled connection read beside the hand-off of release C
     // with one entry free. Trial 0 holds insertions to t+4, trial 1 to t+12,
-    // so that the ACK decides at t+10 against a full queue.
+    // so that the ACK decides against a full queue (at t+10 for latency 8).
     for (int trial = 0; trial < 2; trial++) begin
       int   c_word;
       int   u_word;
@@ -1513,8 +1516,8 @@ module bank_tb
       // C inserts at t+3 + 64. U inserts at its decision, or parks for the
       // current epoch and is woken within one scanner pass of 256 cycles.
       bounds = '{t + 3 + 64 + (hold_end - t - 4) + QUEUE_DEPTH + RELEASE_BOUND,
-                 t + 10 + (trial == 0 ? 0 : 256) + 2 * QUEUE_DEPTH + RELEASE_BOUND};
-      watch_words('{c_word, u_word}, '{t + 3, t + 10}, '{descs_before[0] + 1, descs_before[1]},
+                 t + LAT + 2 + (trial == 0 ? 0 : 256) + 2 * QUEUE_DEPTH + RELEASE_BOUND};
+      watch_words('{c_word, u_word}, '{t + 3, t + LAT + 2}, '{descs_before[0] + 1, descs_before[1]},
                   '{bounds[0], bounds[1]}, "offer_ack", sent);
       $display("offer_ack  trial %0d C sent again at %0d (bound %0d), U sent at %0d (bound %0d); overruns %0d, lost words %0d",
                trial, sent[0], bounds[0], sent[1], bounds[1], queue_overruns - overruns_before,
