@@ -927,6 +927,23 @@ synthesis came out far above the cell estimate (section 6.1), so the first
 outline and the region, bump and power figures that rest on it in this section
 and in section 13 are taken again from the synthesized area.
 
+The outline of the frozen RTL is given in the following table. It comes from
+the synthesized area of run r04 (23,572 um2 of cells and 19,599 um2 of
+macros) at 54.0% utilization of the notched core, and it is held as a limit
+from RTL freeze on.
+
+=========================  ===========================
+Item                       Value
+=========================  ===========================
+Die                        346.410 x 289.440 um
+Die area                   100,265 um2
+Notch, die coordinates     from (209.574, 161.190) um
+Notched outline area       82,716 um2
+Core                       (2.160, 2.160) to (344.250, 287.280) um
+Notched core area          79,988 um2
+Starting utilization       54.0%
+=========================  ===========================
+
 The die is the bounding rectangle. The notch is kept free by removing its rows,
 a hard placement blockage and routing blockages on M1 to M9.
 
@@ -943,12 +960,13 @@ following table.
 ==================  ===========================================================
 Region              Contents
 ==================  ===========================================================
-north arm           banks 0 and 1 (state and ring SRAM pairs) against the north
-                    edge, estimators 0 and 1 below them
+north arm           banks 0 and 1 (state and ring SRAM pairs) and the slot SRAMs
+                    against the north edge, estimators 0 and 1 below them
 south-east          banks 2 and 3 against the south edge under the notch,
                     estimators 2 and 3 to their west and north
-notch inner corner  calendar search, crossbar, release unit and descriptor merge,
-                    with one pair of slot SRAMs on each side of the corner
+notch inner corner  calendar search, crossbar, release unit and descriptor merge;
+                    the four slot SRAMs stand north of it at the east end of the
+                    north arm
 west edge           ACK ingress
 south-west          request ingress, AXI4-Lite slave, registers, TAP and BIST
                     controller
@@ -958,15 +976,28 @@ south-west          request ingress, AXI4-Lite slave, registers, TAP and BIST
 ===========
 
 Macros are placed in R0 or MY, so that their pins stay on a vertical edge. The
-pins of a bank's state and ring SRAMs face each other across a channel of about
-10 um that holds the bank engine's SRAM registers. Every macro has a 2 um halo.
+pins of a bank's state and ring SRAMs face each other across a pin channel that
+holds the bank engine's SRAM registers, and the two columns of slot SRAMs face
+each other in the same way. Pairs abut at their pinless edges. Every macro has
+a 2 um halo for the taps.
 
-A bank pair is 16.72 + 10 + 33.25 = 60.0 um wide and 84 um tall. The north arm
-is 162 um wide and 101.25 um tall. It holds two bank pairs and a stacked pair of
-slot SRAMs (16.72 um wide, 84 um tall) with their halos in about 145 um. Under
-the notch the two bank pairs need about 128 um with halos against 108 um of
-width. They reach about 20 um west of the corner. Above them 36 um remain
-for estimators 2 and 3.
+The north arm of the full-size outline is 205.25 um wide and 128.25 um tall
+(run r04 outline). It holds, west to east, bank 0, bank 1 and the four slot
+SRAMs stacked two high, all against the north edge. The eight macros take
+2 x (16.72 + 33.25) + 2 x 16.72 = 133.38 um, and the 71.87 um left, less one
+site of rounding at each abutment, is shared by the three pin channels, which
+are 23.814 um wide. Under the notch, banks 2 and 3 stand against the south
+edge from the east edge inward with the same channels, and the 73 um above
+them stay free for logic.
+
+A fakeram7_256x256 has 525 pins and a fakeram_256x128 about 400, all on one
+edge, so about 920 signals leave a bank's pin channel. In runs r03 and r04 the
+slot SRAMs stood in a row under the notch line and the pin channels were
+16.2 um wide. The region under the notch then reached the rest of the core
+only through a 31 um corridor between the two macro rows, and global routing
+overflowed along that corridor and in the pin channels (run r06 record). The
+arrangement above frees the region under the notch and widens the channels.
+The outline is unchanged by it.
 
 11.4 Pins
 =========
