@@ -16,10 +16,12 @@ was changed to offer release reads on either parity, the insertion queue grew
 to eight entries and parked connections are now woken by their bank. Their
 severity is high when data is lost or corrupted, a bound is broken or a queue
 deadlocks, medium when a rate or goal is missed, and low when the text is
-unclear or incomplete. A fix marked open is not yet in the plan, and the other
-fixes are in the document Grignan-PTS specification. Bench runs are named by
-their ``+test`` argument, and unit testbenches by their name under ``tb/unit``.
-The findings are listed in the following table.
+unclear or incomplete. A fix marked open is not yet in the plan or has no bench
+case yet, and the other fixes are in the document Grignan-PTS specification. A
+row marked closed has its rule in the plan as the bank is built, and a named
+bench phase drives its case. Bench runs are named by their ``+test`` argument,
+and unit testbenches by their name under ``tb/unit``. The findings are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +109,11 @@ The findings are listed in the following table.
      - ``bank_tb`` phases ``offer`` and ``offer_ack``, which build both sequences at the bank's ports, print whether each arose and assert the room check that prevents it. C, D and the ACK's connection must stay queued, in the calendar or parked from their decisions on and must send again within a bound derived from the gap, the queue depth and the release bound. ``bank_tb`` phase ``queue``: 20,000 cycles in which the calendar takes one request and then holds 4 to 12 cycles, with releases, wakes and ACKs of unscheduled connections side by side. It asserts that no insertion request finds the queue full and that a connection with ``sched`` set is never missing from the calendar, the outer timer and the queue for more than six cycles. ``collide`` with the lost-wakeup scoreboard.
    * - C3. Section 5.1 does not say in which cycle the ACK condition on ``release_ready`` is taken. If it is taken when the offer is formed (cycle P-1), an ACK accepted in that cycle is missed. Bank 0 has ACK cycles at P+1 and P+3. ACK A is accepted at P-1, while the queue is empty and nothing is dispatched, so the offer for a read at P+1 stands. ACK B to bank 0 is accepted at P, because only A is unread at the start of P. The release handed at P reads at P+1, A reads at P+3 and B at P+5. B's state write at P+14 comes 14 cycles after its handshake, against a bound of 13.
      - low as written, because the condition taken in the cycle in which ``release_ready`` is shown keeps the bound. High if it is built at the offer's formation.
-     - Open. Proposed: state that the condition is taken in the cycle in which ``release_ready`` is shown, from the bank's ACK queue and the ACK in the ingress input register. In the ``pair`` phase, with ACK A accepted at P-1 (cycle 33,388), ACK B at P and the read at P+1 on an ACK cycle, the bank as built held ``release_ready`` low at P, and the longest ACK took 12 cycles. No ACK of the phase took more than 13 cycles.
+     - Closed. Section 5.1 now states that for a read on an ACK cycle ``release_ready`` is shown only when the bank's ACK queue is empty and the ACK ingress input register holds no ACK for the bank, both taken in the cycle in which ``release_ready`` is shown and not when the offer is formed. It also states that an ACK accepted in that cycle reads three cycles after its accept. This is the bank as built, which gates the registered offer with the ACK parity or with an empty queue and no ACK dispatched in the current cycle. A is then in the input register at P, and the offer is withdrawn. In the ``pair`` phase, with ACK A accepted at P-1 (cycle 33,388), ACK B at P and the read at P+1 on an ACK cycle, the bank as built held ``release_ready`` low at P, and the longest ACK took 12 cycles. No ACK of the phase took more than 13 cycles.
      - ``bank_tb`` phase ``pair``: ACK pairs and single ACKs accepted from P-3 to P+1 around a release that may be handed only at P, with the read at P+1 on an ACK cycle and on a free one. The 13-cycle bound is asserted in the bank and checked per trial. ``unspread`` with ACK bursts to one bank.
    * - C4. Section 1.2 requires at least 1,000 releases per 1,000 cycles, which leaves no cycle without a hand-off, but the release unit chooses only among three slot words. By the ring count of section 5.1 a bank takes at most four releases back to back. The offer formed at cycle 3 for a read at 5 counts R1 in stage 2, R2 in stage 1, R3 reading and R4 shown, which makes four against three, and the next offer is for a read at 8. Slots s to s+6 hold one connection each, all of bank 0, and no ACKs arrive. Releases read at cycles 1 to 4. From cycle 4 the pop buffer holds only slots s+4 to s+6, so the block makes no release read in cycles 5 to 7. Each such run of one bank costs three releases, and the figure has no margin for any.
      - medium
-     - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from.
+     - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from. The workload of run r04 gave 976 releases and 973 ACKs per 1,000 cycles against 1,000. Section 1.2 now states that the rules do not yet assure the release figure, and section 5.1 gives the limit of four release reads back to back that causes the missed cycles.
      - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank.
    * - C5. Interface section 7.10 states that a parked connection is woken within the epoch that holds its due time less 256 cycles. A bank wakes at most one connection per free cycle, and only in cycles that its releases leave. Bank 0 connections have different gaps, so 256 of them can share a due time D, with D - 256 at the start of an epoch. ACKs to bank 0 arrive one every two cycles and take every ACK cycle, so wakes run at most one every two cycles from D - 256, and about 128 are done at D. From D the woken connections are popped, and their releases take the free cycles ahead of the remaining wakes. The other wakes cannot all fit before the epoch ends at D + 256, so some connections are woken in the next epoch and inserted at ``now``.
      - low

@@ -69,9 +69,15 @@ test access port            IEEE 1149.1 controller with the BIST data registers
 
 Two 400GbE ports at 128-byte segments need 781 million descriptors per second.
 One release per cycle at 900 MHz gives 900 million, which leaves 15% margin. With
-connections spread over the banks the block sustains one ACK and one release per
-cycle. The workload run prints ``FIGURE ack_per_kcycle N`` and
+connections spread over the banks the block must sustain one ACK and one release
+per cycle. The workload run prints ``FIGURE ack_per_kcycle N`` and
 ``FIGURE release_per_kcycle N``, and both must be at least 1,000.
+
+The rules of this specification do not yet assure the release figure. The
+release unit chooses only among the connections of three slot words (section
+7.2), and a bank takes at most four release reads back to back (section 5.1).
+Consecutive slots that hold connections of one bank therefore leave cycles
+without a release read, and no rule bounds such runs.
 
 ------------------------------------------------------------------------------
 2 Clocks, resets and modes
@@ -347,9 +353,19 @@ queue must also have room for the release, counting the claims of the current
 cycle's reads.
 
 When the offered read falls on an ACK cycle, ``release_ready`` is shown only if
-the bank's ACK queue is empty and no ACK is being dispatched to it. The ACK read
-therefore never has to wait for a release. A release thus takes an ACK cycle
-that would have stayed idle, and each bank can take a release in most cycles.
+the bank's ACK queue is empty and the ACK ingress input register holds no ACK
+for the bank. This condition is taken in the cycle in which ``release_ready`` is
+shown, not in the cycle in which the offer is formed, so that an ACK accepted
+while the offer is formed is already seen in the input register. An ACK accepted
+in the cycle in which ``release_ready`` is shown reaches the queue two cycles
+later and reads at the next ACK cycle, three cycles after its accept. The ACK
+read therefore never has to wait for a release, and a release takes only an ACK
+cycle that would have stayed idle.
+
+The ring count limits one bank to four release reads back to back, after which
+it takes no release read for at least three cycles while the ring buffer
+drains. A run of connections of one bank in consecutive slots therefore leaves
+cycles in which no release is read (section 1.2).
 
 A wake checks the same buffer room in its own read cycle. An exhaustive search
 of this schedule (``model/port_schedule.py``) covers every pattern of ACK
@@ -780,11 +796,11 @@ its early pop inserts it again.
 
 In every cycle the release unit takes the oldest connection in the pop buffer
 whose bank shows ``release_ready`` and hands it to that bank in the same cycle.
-Release reads therefore never wait. A bank shows ``release_ready`` in most
-cycles (section 5.1), so the pop buffer seldom holds only connections of banks
-that cannot read. The unit pops only while the descriptor queue holds at most
-one descriptor. Up to five more can then still come from the banks, and the
-queue holds six behind its output register.
+Release reads therefore never wait. When every connection in the pop buffer
+belongs to a bank that does not show ``release_ready``, no connection is handed
+in that cycle (section 1.2). The unit pops only while the descriptor queue holds
+at most one descriptor. Up to five more can then still come from the banks, and
+the queue holds six behind its output register.
 
 The bank engines produce descriptors at a fixed offset from the pop, and at most
 one descriptor arrives per cycle. The merge places it in the output register,
