@@ -105,7 +105,7 @@ the following table.
      - the bench at the chosen value 2 (``+test=unspread`` drives ACK bursts to one bank), synthesis at 2 (run r02) and 4 (run r01), elaboration at 3 and 4 of the current RTL
    * - C2. Release offers reserve no insertion entry, and a wake leaves one entry for the next offer although two can be open, because offers are formed two cycles ahead. Bank 0 has 2 of its 8 entries free, and the calendar takes none of its requests from cycle t-1 to t+4 because a deferral is held. At t-1 the offer for release C (read at t+1) sees 2 free. At t, C is handed, the cycle is free, and a wake reads and claims an entry, which leaves 1. The offer for release D formed at t counts only the claims of the current cycle's reads, so it also sees 1 free. Whether C claims at its hand-off or at its read, neither check counts it. C and D then claim the last entry between them, and D's insertion request has no place. D's connection keeps ``sched`` set while it is in neither the calendar nor the outer timer, so it never sends again. An ACK of an unscheduled connection that reads at t with 1 entry free does the same to C.
      - high
-     - Open in the plan. Proposed: an offer claims its entry when it is formed and returns it when no connection is handed, so that ACKs, wakes, posts and later offers all count it. A wake then leaves one entry beyond the open offers. The plan should also state that a claim left unused at its decision is returned, as for a release that unschedules or an ACK or post that finds ``sched`` set. The bank as built already counts the offer shown in the current cycle (``release_ready``) in ``taken_base``, which the wake, post and ACK claim checks and the next offer all use, so neither sequence can arise in the RTL. In the ``offer`` phase C was handed at cycle 72,909, a free cycle and the first in which the scanner showed W as due, with 6 entries in use, no request taken from t-1 to t+4 and D handed at t+1. The wake did not read in that cycle (``taken_base`` 7, ``wake_room`` low). W was woken at t+13, and C and D sent again at t+71 and t+72. In the ``offer_ack`` phase the ACK of an unscheduled connection read beside C at cycles 73,498 and 74,086 with 7 entries in use, found ``taken_base`` at 8 and made no claim. It inserted at its decision at t+10 when the calendar took requests again from t+5, and it parked when the calendar held until t+12. Both connections sent again. A copy of the bank with ``release_ready`` left out of ``taken_base`` was run on the same bench. There the sequence arose at cycle 72,937, D's request found the queue full at t+4 and overwrote the oldest entry, and that connection (word 227) never sent again. In the ACK case the copy lost a connection only when the calendar held until t+12, because the ACK inserts seven cycles after C. The ``queue`` phase had earlier reached the set-up 88 times without the sequence arising.
+     - Closed, with the weakness below left in the design. Section 5.7 now gives the rule of the bank as built. Every claim check counts as taken the entries held, the claims, a release offer shown as ``release_ready`` in the current cycle and an ACK that decides without a claim (``taken_base``). A release is counted from the cycle in which its offer is shown and claims at its hand-off. A wake needs taken + 1 below 8 (``taken_base + 1 < INSERT_ROOM`` in ``wake_room``), an ACK claims only with taken below 8 (``ack_claim``), and the offer formed in a cycle counts the wake, post or ACK read of that cycle. Every claim, used or not, returns at its decision. The wake at t and the offer for D both count C's offer, so neither sequence can be read into the plan. The proposed claim at the offer's formation was not taken, because the count from the cycle in which the offer is shown, with the reads of the forming cycle counted by the offer, closes both sequences. Section 5.7 also states the weakness that remains. The queue has no overflow guard, and a push into a full queue would overwrite its oldest entry, which only the bank's assertion that entries held and claims never exceed 8 catches in simulation. In the ``offer`` phase C was handed at cycle 72,909, a free cycle and the first in which the scanner showed W as due, with 6 entries in use, no request taken from t-1 to t+4 and D handed at t+1. The wake did not read in that cycle (``taken_base`` 7, ``wake_room`` low). W was woken at t+13, and C and D sent again at t+71 and t+72. In the ``offer_ack`` phase the ACK of an unscheduled connection read beside C at cycles 73,498 and 74,086 with 7 entries in use, found ``taken_base`` at 8 and made no claim. It inserted at its decision at t+10 when the calendar took requests again from t+5, and it parked when the calendar held until t+12. Both connections sent again. A copy of the bank with ``release_ready`` left out of ``taken_base`` was run on the same bench. There the sequence arose at cycle 72,937, D's request found the queue full at t+4 and overwrote the oldest entry, and that connection (word 227) never sent again. In the ACK case the copy lost a connection only when the calendar held until t+12, because the ACK inserts seven cycles after C. The ``queue`` phase had earlier reached the set-up 88 times without the sequence arising.
      - ``bank_tb`` phases ``offer`` and ``offer_ack``, which build both sequences at the bank's ports, print whether each arose and assert the room check that prevents it. C, D and the ACK's connection must stay queued, in the calendar or parked from their decisions on and must send again within a bound derived from the gap, the queue depth and the release bound. ``bank_tb`` phase ``queue``: 20,000 cycles in which the calendar takes one request and then holds 4 to 12 cycles, with releases, wakes and ACKs of unscheduled connections side by side. It asserts that no insertion request finds the queue full and that a connection with ``sched`` set is never missing from the calendar, the outer timer and the queue for more than six cycles. ``collide`` with the lost-wakeup scoreboard.
    * - C3. Section 5.1 does not say in which cycle the ACK condition on ``release_ready`` is taken. If it is taken when the offer is formed (cycle P-1), an ACK accepted in that cycle is missed. Bank 0 has ACK cycles at P+1 and P+3. ACK A is accepted at P-1, while the queue is empty and nothing is dispatched, so the offer for a read at P+1 stands. ACK B to bank 0 is accepted at P, because only A is unread at the start of P. The release handed at P reads at P+1, A reads at P+3 and B at P+5. B's state write at P+14 comes 14 cycles after its handshake, against a bound of 13.
      - low as written, because the condition taken in the cycle in which ``release_ready`` is shown keeps the bound. High if it is built at the offer's formation.

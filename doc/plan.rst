@@ -349,8 +349,8 @@ that of the release shown in the current cycle must come to at most three. The
 state writes held, the ACK write of the current cycle and the ACK writes due in
 the next three cycles must fit in the two entries of the state buffer. The ACK
 writes to come are known because the estimator latency is fixed. The insertion
-queue must also have room for the release, counting the claims of the current
-cycle's reads.
+queue must also have room for the release by the count of section 5.7, which
+includes the wake, post or ACK read of the current cycle.
 
 When the offered read falls on an ACK cycle, ``release_ready`` is shown only if
 the bank's ACK queue is empty and the ACK ingress input register holds no ACK
@@ -483,11 +483,47 @@ left unscheduled with no ACK to come.
 ==========================================
 
 A bank sends insertion requests ``{connection, due[23:0]}`` to the calendar
-through an 8-entry queue. Every release and post claims a queue entry when it
-starts, so its insertion always fits. An ACK claims one at its read only when
-its connection is unscheduled and an entry is free, because its read cannot
-wait. An ACK that must schedule and finds the queue full parks the connection
-at the current epoch instead, so the ACK bound always holds.
+through an 8-entry queue. Every operation that may insert claims an entry ahead
+of its decision and returns the claim at its decision, in the same cycle as its
+insertion when it inserts. A claim left unused, as by a release that
+unschedules or an ACK or post that finds ``sched`` set, is returned in the same
+way. An ACK read cannot wait, so an ACK claims only when its connection is
+unscheduled at its read and an entry is free.
+
+Every check counts the entries taken in the current cycle. These are the entries
+held, the claims outstanding, one for a release offer shown as
+``release_ready`` in the cycle, and one for an ACK that decides in the cycle
+without a claim. An offer is counted from the cycle in which it is shown,
+whether or not a connection is handed, and the hand-off turns it into a claim
+from the next cycle. The claims are made as given in the following table, with
+P the hand-off cycle of a release and R the read cycle of the others.
+
+===========  ==========  ===========================================  ===========
+Operation    Counted     Condition                                    Returned
+===========  ==========  ===========================================  ===========
+release      from P      offer formed at P-1: entries taken, plus     P+3
+                         the wake, post or ACK read of P-1, fewer
+                         than 8
+wake         from R      entries taken plus one, fewer than 8         R+2
+post         from R      entries taken fewer than 8, both write       R+2
+                         buffers empty
+ACK          from R      connection unscheduled at R, entries taken   R+10
+                         fewer than 8
+===========  ==========  ===========================================  ===========
+
+The offer formed at P-1 counts an ACK read of that cycle as a claim even when
+the ACK makes none. A wake leaves one entry free, so that an offer formed in its
+read cycle can still be made. An ACK without a claim that must schedule at its
+decision inserts when the entries held, the claims and a shown offer come to
+fewer than 8. Otherwise it parks the connection at the current epoch, so the
+ACK bound always holds.
+
+With these checks the entries held and the claims together never exceed 8, and
+the bank asserts this in every cycle. The queue has no overflow guard of its
+own. A push into a full queue would overwrite its oldest entry, and that
+connection would keep ``sched`` set while in neither the calendar nor the outer
+timer, so it would never send again. Only the assertion detects this, and only
+in simulation.
 
 Parking is decided at the head of the queue by ``due - now[23:0]``, taken as a
 signed 24-bit value. Under a backlog the calendar base lags the clock, and a
@@ -503,8 +539,7 @@ A scanner visits one entry per cycle, so a pass takes 256 cycles and an epoch of
 come or passed. Because the epoch is taken 256 cycles before the due time, the
 release comes early rather than late. The scanner holds on the entry until the
 bank reads the connection in a free cycle. This read is a wake, and the entry is
-cleared in its read cycle. A wake claims an insertion entry at its read and
-leaves one entry free for the next release offer.
+cleared in its read cycle.
 
 A wake runs the due test of section 5.5 on the words it read, with no pop, no
 descriptor and no write. An early connection is inserted at ``due``, and a due
