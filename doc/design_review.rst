@@ -117,8 +117,8 @@ the following table.
      - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank.
    * - C5. Interface section 7.10 states that a parked connection is woken within the epoch that holds its due time less 256 cycles. A bank wakes at most one connection per free cycle, and only in cycles that its releases leave. Bank 0 connections have different gaps, so 256 of them can share a due time D, with D - 256 at the start of an epoch. ACKs to bank 0 arrive one every two cycles and take every ACK cycle, so wakes run at most one every two cycles from D - 256, and about 128 are done at D. From D the woken connections are popped, and their releases take the free cycles ahead of the remaining wakes. The other wakes cannot all fit before the epoch ends at D + 256, so some connections are woken in the next epoch and inserted at ``now``.
      - low
-     - Open. Proposed: give the epoch as the earliest wake and state that a wake can come later under load, in which case the descriptor also leaves later but never before the due time.
-     - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time.
+     - Open, because no bench drives the case yet. Proposed: give the epoch as the earliest wake and state that a wake can come later under load, in which case the descriptor also leaves later but never before the due time. Section 5.7 of the plan and interface section 7.10 now state this as the bank is built. An entry is due for 16 epochs from the start of its epoch, and the scanner holds on a due entry until the bank wakes it in a free cycle with buffer and queue room. A wake is never before the start of its epoch, which is 256 to 767 cycles before the due time, and has no fixed bound on the late side. A bank that reads an ACK in every ACK cycle leaves no free cycle with state buffer room, so its wakes stop for as long as that lasts. Section 5.7 also states that an entry which the held scanner reaches 16 epochs or more after the start of its epoch is taken as not due and waits until its epoch comes round again, 32 epochs after the first. Both weaknesses remain in the design.
+     - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time. This case is not yet written. No phase of the ``pacing`` run parks many connections of one bank to one due time under an ACK stream.
    * - C6. Section 5.2 forwards a write to every later read and updates an operation's copy with writes that enter after its read, but it does not cover a write that enters in the read's own cycle. A post of connection c reads at P-1 and writes the ring word at P+1, which is the read cycle of the release of c handed at P. If neither rule covers this pair and contention is judged at the decision, the release decides at P+3 on ready bytes that leave out the post. It finds none, is not contended and clears ``sched``, while the post saw ``sched`` set at P+1. With nothing in flight the posted bytes are never sent. Release reads on ACK cycles add a second such pair, a release's ring write in the read cycle of an ACK of the same connection, which was worked and does no harm.
      - low as written, high under the literal reading
      - Open. Proposed: state that a write entering a buffer in the cycle of a read of the same word is forwarded to that read. In the ``post`` phase a post of c read at P-1 in two trials (hand-offs at cycles 40,322 and 41,857, of both parities), with c in the calendar, no ready bytes and nothing in flight. In both the release of c sent the posted bytes within five cycles of its hand-off, so the bank as built forwards the write of the read's own cycle.

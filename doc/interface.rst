@@ -426,15 +426,21 @@ an order that is free.
 ========================
 
 A connection due more than 960 cycles after the current time is parked in the
-outer timer and counted in ``PARK_COUNT``. It is woken within the 512-cycle
-epoch that holds its due time less 256 cycles, or 15 epochs (7,680 cycles)
-ahead when it is due later than that. A woken connection is inserted into the
-calendar at its due time, or parked again and counted again when that is still
-more than 960 cycles ahead. An ACK that must schedule its connection while the
-bank's insertion queue is full also parks it, for the current epoch. A pop
-before its due time sends nothing, is counted in ``EARLY_POP_COUNT``, and
-inserts the connection again at its due time. No descriptor leaves before the
-due time.
+outer timer and counted in ``PARK_COUNT``. It is woken no earlier than the start
+of the 512-cycle epoch that holds its due time less 256 cycles, or of the epoch
+15 epochs (7,680 cycles) ahead when it is due later than that. A connection
+woken before its due time is inserted into the calendar at its due time, or
+parked again and counted again when that is still more than 960 cycles ahead.
+An ACK that must
+schedule its connection while the bank's insertion queue is full also parks it,
+for the current epoch. A pop before its due time sends nothing, is counted in
+``EARLY_POP_COUNT``, and inserts the connection again at its due time. No
+descriptor leaves before the due time.
+
+A wake has no fixed latest time. Under ACK and release load on the bank, wakes
+wait for free cycles, and many connections of one bank parked to one due time
+can be woken past their due time and in a later epoch. A connection woken after
+its due time is inserted at the current time, and its descriptor leaves late.
 
 7.11 Two AXI4-Lite accesses to one register
 ===========================================

@@ -534,20 +534,39 @@ Its outer timer entry gets ``parked = 1`` and the 5-bit epoch
 ``now[13:9] + 15``.
 
 A scanner visits one entry per cycle, so a pass takes 256 cycles and an epoch of
-512 cycles holds two passes. A parked entry is released when
-``(epoch - now[13:9]) mod 32`` is 0 or at least 16, that is, when its epoch has
-come or passed. Because the epoch is taken 256 cycles before the due time, the
-release comes early rather than late. The scanner holds on the entry until the
-bank reads the connection in a free cycle. This read is a wake, and the entry is
-cleared in its read cycle.
+512 cycles holds two passes. A parked entry is due when
+``(now[13:9] - epoch) mod 32`` is below 16, that is, for 16 epochs (8,192
+cycles) from the start of its epoch. The test is made as the scanner steps onto
+the entry. The scanner holds on a due entry until the bank reads the connection,
+so due entries are woken one at a time in scan order. This read is a wake. It
+takes a free cycle with no park in it, the buffer room of section 5.1 and the
+insertion room given above, and the entry is cleared in its read cycle.
+
+A wake is never earlier than the start of its epoch. For a park that was not
+capped, the epoch is taken 256 cycles before the due time, so its start lies 256
+to 767 cycles before the due time. The woken connection is then within the
+horizon and is inserted at its due time. When no other due entry holds the
+scanner and free cycles are available, the wake comes within the first pass of
+the epoch and therefore before the due time.
+
+The delay of a wake has no fixed bound. ACK reads and release reads come first,
+and a bank that reads an ACK in every ACK cycle must drain an ACK state write in
+every other cycle, so it leaves no cycle with state buffer room for a wake. When
+many connections of one bank are parked to one due time under ACK load, their
+wakes can take longer than the epoch, and some come in a later epoch. A
+connection woken after its due time is inserted at ``now[23:0]``, so its descriptor leaves late
+but never before the due time. An entry that the scanner, held at earlier due
+entries, reaches 16 epochs or more after the start of its epoch is taken as not
+yet due. It is then woken only when its epoch comes round again, 32 epochs
+(16,384 cycles) after the first.
 
 A wake runs the due test of section 5.5 on the words it read, with no pop, no
 descriptor and no write. An early connection is inserted at ``due``, and a due
 one at ``now[23:0]``. A wake never clears ``sched``. A connection whose park was
 capped is therefore parked again at its exact epoch when it is still far. The
-calendar pops a woken connection at its due time, unless a lagging base lowers
-its slot to the horizon (section 7.4). Each outer timer entry sits behind its
-own clock gate.
+calendar pops a connection woken before its due time at that due time, unless a
+lagging base lowers its slot to the horizon (section 7.4). Each outer timer
+entry sits behind its own clock gate.
 
 ------------------------------------------------------------------------------
 6 Estimator
