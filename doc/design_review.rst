@@ -121,5 +121,5 @@ the following table.
      - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time. This case is not yet written. No phase of the ``pacing`` run parks many connections of one bank to one due time under an ACK stream.
    * - C6. Section 5.2 forwards a write to every later read and updates an operation's copy with writes that enter after its read, but it does not cover a write that enters in the read's own cycle. A post of connection c reads at P-1 and writes the ring word at P+1, which is the read cycle of the release of c handed at P. If neither rule covers this pair and contention is judged at the decision, the release decides at P+3 on ready bytes that leave out the post. It finds none, is not contended and clears ``sched``, while the post saw ``sched`` set at P+1. With nothing in flight the posted bytes are never sent. Release reads on ACK cycles add a second such pair, a release's ring write in the read cycle of an ACK of the same connection, which was worked and does no harm.
      - low as written, high under the literal reading
-     - Open. Proposed: state that a write entering a buffer in the cycle of a read of the same word is forwarded to that read. In the ``post`` phase a post of c read at P-1 in two trials (hand-offs at cycles 40,322 and 41,857, of both parities), with c in the calendar, no ready bytes and nothing in flight. In both the release of c sent the posted bytes within five cycles of its hand-off, so the bank as built forwards the write of the read's own cycle.
+     - Closed. Section 5.2 now states that a read in cycle R takes the newest buffer entry for its word, a write that enters in R itself included, and that a ring write entering in R+1 is merged into the copy of a release or post. Section 5.6 states that a write entering in the read cycle is not contention, and interface section 7.3 that a post whose ring write lands in the release's read cycle is part of the ready bytes it sends. This is the bank as built, whose write buffer matches a push of the read cycle in its lookup. The post's write at P+1 is therefore read by the release, which decides at P+3 with the posted bytes. In the ``post`` phase a post of c read at P-1 in two trials (hand-offs at cycles 40,322 and 41,857, of both parities), with c in the calendar, no ready bytes and nothing in flight. In both the release of c sent the posted bytes within five cycles of its hand-off, so the bank as built forwards the write of the read's own cycle.
      - ``bank_tb`` phase ``post``: 24 trials with the post accepted 12 to 0 cycles before the hand-off at P, and a check that all posted bytes are sent. ``collide`` with the lost-wakeup scoreboard.

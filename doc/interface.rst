@@ -372,10 +372,12 @@ connection in the calendar does not insert it again.
 7.3 Post with release on one connection
 =======================================
 
-The release sends from the ready bytes it read. A post that lands after that
-read is never lost. Its bytes are added to the newest ``bytes_posted``, and the
-release, finding itself contended, reinserts the connection rather than
-unscheduling it. The posted bytes go out at a later release.
+The release sends from the ready bytes it read. A post whose ring write lands
+in the cycle of the release's read is part of those ready bytes. A post that
+lands after that read is never lost. Its bytes are added to the newest
+``bytes_posted``, and the release, finding itself contended, reinserts the
+connection rather than unscheduling it. The posted bytes go out at a later
+release.
 
 7.4 Post with ACK on one connection
 ===================================

@@ -391,18 +391,21 @@ and releases run at line rate, and they take whatever is left at lower load.
 =====================================
 
 Every write goes into a write buffer per SRAM, of three entries for the ring
-SRAM and two for the state SRAM. The newest entry
-for a word is forwarded to every later read of that word. A buffer drains its
-oldest entry in any cycle in which its SRAM is not read. The rules of section
-5.1 keep both buffers from overflowing, and the bank asserts that no write is
-ever dropped.
+SRAM and two for the state SRAM. A read in cycle R takes the newest entry for
+its word, and a write that enters the buffer in R itself counts as an entry, so
+the read sees it. A buffer drains its oldest entry in any cycle in which its
+SRAM is not read. The rules of section 5.1 keep both buffers from overflowing,
+and the bank asserts that no write is ever dropped.
 
 Every field has one owning operation type, as given in the word tables of
 section 4. A write takes the fields that it does not own from the newest value
-of the word. An operation keeps its copy of the word from its read, and every
-write to the same word that enters a write buffer after that read updates the
-fields of the copy that the operation does not own. Therefore no operation undoes
-another.
+of the word. An operation keeps its copy of the word that it writes from its
+read in cycle R. A ring write to the same word that enters in R+1 is merged into
+the copy of a release or a post, whose own write follows at R+2. Only releases
+and posts write the ring word, at their decisions and one per cycle, so no other
+ring write can come between. The state word of an ACK takes the other state writes of its
+connection from the buffer up to its read and from the forwarding of the
+estimator (section 6.3) after it. Therefore no operation undoes another.
 
 5.3 ACK
 =======
@@ -462,8 +465,9 @@ sets and clears it, and at most one insertion of a connection is outstanding.
 
 An operation is contended when another operation on the same connection is in
 flight in the bank (queued, reading, in the estimator or waiting to write), or
-when a write to the same word has entered a write buffer since its read. The
-flag follows these rules.
+when a write to one of its words enters a write buffer after its read cycle. A
+write that enters in the read cycle is seen by the read (section 5.2) and is not
+contention. The flag follows these rules.
 
 * An ACK or a post, at its decision, sets ``sched`` and inserts the connection
   when ``sched`` is clear and the connection is eligible or the operation is
