@@ -403,9 +403,9 @@ of the word. An operation keeps its copy of the word that it writes from its
 read in cycle R. A ring write to the same word that enters in R+1 is merged into
 the copy of a release or a post, whose own write follows at R+2. Only releases
 and posts write the ring word, at their decisions and one per cycle, so no other
-ring write can come between. The state word of an ACK takes the other state writes of its
-connection from the buffer up to its read and from the forwarding of the
-estimator (section 6.3) after it. Therefore no operation undoes another.
+ring write can come between. The state word of an ACK takes the other state
+writes of its connection from the buffer up to its read and from the forwarding
+of the estimator (section 6.3) after it. Therefore no operation undoes another.
 
 5.3 ACK
 =======
@@ -550,19 +550,19 @@ A wake is never earlier than the start of its epoch. For a park that was not
 capped, the epoch is taken 256 cycles before the due time, so its start lies 256
 to 767 cycles before the due time. The woken connection is then within the
 horizon and is inserted at its due time. When no other due entry holds the
-scanner and free cycles are available, the wake comes within the first pass of
-the epoch and therefore before the due time.
+scanner and free cycles are available, the wake comes within 256 cycles of the
+start of the epoch and therefore before the due time.
 
 The delay of a wake has no fixed bound. ACK reads and release reads come first,
 and a bank that reads an ACK in every ACK cycle must drain an ACK state write in
 every other cycle, so it leaves no cycle with state buffer room for a wake. When
 many connections of one bank are parked to one due time under ACK load, their
 wakes can take longer than the epoch, and some come in a later epoch. A
-connection woken after its due time is inserted at ``now[23:0]``, so its descriptor leaves late
-but never before the due time. An entry that the scanner, held at earlier due
-entries, reaches 16 epochs or more after the start of its epoch is taken as not
-yet due. It is then woken only when its epoch comes round again, 32 epochs
-(16,384 cycles) after the first.
+connection woken after its due time is inserted at ``now[23:0]``, so its
+descriptor leaves late but never before the due time. An entry that the scanner,
+held at earlier due entries, reaches 16 epochs or more after the start of its
+epoch is taken as not yet due. It is then woken only when its epoch comes round
+again, 32 epochs (16,384 cycles) after the first.
 
 A wake runs the due test of section 5.5 on the words it read, with no pop, no
 descriptor and no write. An early connection is inserted at ``due``, and a due
