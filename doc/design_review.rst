@@ -114,7 +114,7 @@ the following table.
    * - C4. Section 1.2 requires at least 1,000 releases per 1,000 cycles, which leaves no cycle without a hand-off, but the release unit chooses only among three slot words. By the ring count of section 5.1 a bank takes at most four releases back to back. The offer formed at cycle 3 for a read at 5 counts R1 in stage 2, R2 in stage 1, R3 reading and R4 shown, which makes four against three, and the next offer is for a read at 8. Slots s to s+6 hold one connection each, all of bank 0, and no ACKs arrive. Releases read at cycles 1 to 4. From cycle 4 the pop buffer holds only slots s+4 to s+6, so the block makes no release read in cycles 5 to 7. Each such run of one bank costs three releases, and the figure has no margin for any.
      - medium
      - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from. The workload of run r04 gave 976 releases and 973 ACKs per 1,000 cycles against 1,000. Section 1.2 now states that the rules do not yet assure the release figure, and section 5.1 gives the limit of four release reads back to back that causes the missed cycles.
-     - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank.
+     - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank. The directed case is not yet written.
    * - C5. Interface section 7.10 states that a parked connection is woken within the epoch that holds its due time less 256 cycles. A bank wakes at most one connection per free cycle, and only in cycles that its releases leave. Bank 0 connections have different gaps, so 256 of them can share a due time D, with D - 256 at the start of an epoch. ACKs to bank 0 arrive one every two cycles and take every ACK cycle, so wakes run at most one every two cycles from D - 256, and about 128 are done at D. From D the woken connections are popped, and their releases take the free cycles ahead of the remaining wakes. The other wakes cannot all fit before the epoch ends at D + 256, so some connections are woken in the next epoch and inserted at ``now``.
      - low
      - Open, because no bench drives the case yet. Proposed: give the epoch as the earliest wake and state that a wake can come later under load, in which case the descriptor also leaves later but never before the due time. Section 5.7 of the plan and interface section 7.10 now state this as the bank is built. An entry is due for 16 epochs from the start of its epoch, and the scanner holds on a due entry until the bank wakes it in a free cycle with buffer and queue room. A wake is never before the start of its epoch, which is 256 to 767 cycles before the due time, and has no fixed bound on the late side. A bank that reads an ACK in every ACK cycle leaves no free cycle with state buffer room, so its wakes stop for as long as that lasts. Section 5.7 also states that an entry which the held scanner reaches 16 epochs or more after the start of its epoch is taken as not due and waits until its epoch comes round again, 32 epochs after the first. Both weaknesses remain in the design.
