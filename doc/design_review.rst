@@ -16,10 +16,12 @@ was changed to offer release reads on either parity, the insertion queue grew
 to eight entries and parked connections are now woken by their bank. Their
 severity is high when data is lost or corrupted, a bound is broken or a queue
 deadlocks, medium when a rate or goal is missed, and low when the text is
-unclear or incomplete. A fix marked open is not yet in the plan, and the other
-fixes are in the document Grignan-PTS specification. Bench runs are named by
-their ``+test`` argument, and unit testbenches by their name under ``tb/unit``.
-The findings are listed in the following table.
+unclear or incomplete. A fix marked open is not yet in the plan or has no bench
+case yet, and the other fixes are in the document Grignan-PTS specification. A
+row marked closed has its rule in the plan as the bank is built, and a named
+bench phase drives its case. Bench runs are named by their ``+test`` argument,
+and unit testbenches by their name under ``tb/unit``. The findings are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +105,21 @@ The findings are listed in the following table.
      - the bench at the chosen value 2 (``+test=unspread`` drives ACK bursts to one bank), synthesis at 2 (run r02) and 4 (run r01), elaboration at 3 and 4 of the current RTL
    * - C2. Release offers reserve no insertion entry, and a wake leaves one entry for the next offer although two can be open, because offers are formed two cycles ahead. Bank 0 has 2 of its 8 entries free, and the calendar takes none of its requests from cycle t-1 to t+4 because a deferral is held. At t-1 the offer for release C (read at t+1) sees 2 free. At t, C is handed, the cycle is free, and a wake reads and claims an entry, which leaves 1. The offer for release D formed at t counts only the claims of the current cycle's reads, so it also sees 1 free. Whether C claims at its hand-off or at its read, neither check counts it. C and D then claim the last entry between them, and D's insertion request has no place. D's connection keeps ``sched`` set while it is in neither the calendar nor the outer timer, so it never sends again. An ACK of an unscheduled connection that reads at t with 1 entry free does the same to C.
      - high
-     - Open in the plan. Proposed: an offer claims its entry when it is formed and returns it when no connection is handed, so that ACKs, wakes, posts and later offers all count it. A wake then leaves one entry beyond the open offers. The plan should also state that a claim left unused at its decision is returned, as for a release that unschedules or an ACK or post that finds ``sched`` set. The bank as built already counts the offer shown in the current cycle (``release_ready``) in ``taken_base``, which the wake, post and ACK claim checks and the next offer all use, so neither sequence can arise in the RTL. In the ``offer`` phase C was handed at cycle 72,909, a free cycle and the first in which the scanner showed W as due, with 6 entries in use, no request taken from t-1 to t+4 and D handed at t+1. The wake did not read in that cycle (``taken_base`` 7, ``wake_room`` low). W was woken at t+13, and C and D sent again at t+71 and t+72. In the ``offer_ack`` phase the ACK of an unscheduled connection read beside C at cycles 73,498 and 74,086 with 7 entries in use, found ``taken_base`` at 8 and made no claim. It inserted at its decision at t+10 when the calendar took requests again from t+5, and it parked when the calendar held until t+12. Both connections sent again. A copy of the bank with ``release_ready`` left out of ``taken_base`` was run on the same bench. There the sequence arose at cycle 72,937, D's request found the queue full at t+4 and overwrote the oldest entry, and that connection (word 227) never sent again. In the ACK case the copy lost a connection only when the calendar held until t+12, because the ACK inserts seven cycles after C. The ``queue`` phase had earlier reached the set-up 88 times without the sequence arising.
+     - Closed, with the weakness below left in the design. Section 5.7 now gives the rule of the bank as built. Every claim check counts as taken the entries held, the claims, a release offer shown as ``release_ready`` in the current cycle and an ACK that decides without a claim (``taken_base``). A release is counted from the cycle in which its offer is shown and claims at its hand-off. A wake needs taken + 1 below 8 (``taken_base + 1 < INSERT_ROOM`` in ``wake_room``), an ACK claims only with taken below 8 (``ack_claim``), and the offer formed in a cycle counts the wake, post or ACK read of that cycle. Every claim, used or not, returns at its decision. The wake at t and the offer for D both count C's offer, so neither sequence can be read into the plan. The proposed claim at the offer's formation was not taken, because the count from the cycle in which the offer is shown, with the reads of the forming cycle counted by the offer, closes both sequences. Section 5.7 also states the weakness that remains. The queue has no overflow guard, and a push into a full queue would overwrite its oldest entry, which only the bank's assertion that entries held and claims never exceed 8 catches in simulation. In the ``offer`` phase C was handed at cycle 72,909, a free cycle and the first in which the scanner showed W as due, with 6 entries in use, no request taken from t-1 to t+4 and D handed at t+1. The wake did not read in that cycle (``taken_base`` 7, ``wake_room`` low). W was woken at t+13, and C and D sent again at t+71 and t+72. In the ``offer_ack`` phase the ACK of an unscheduled connection read beside C at cycles 73,498 and 74,086 with 7 entries in use, found ``taken_base`` at 8 and made no claim. It inserted at its decision at t+10 when the calendar took requests again from t+5, and it parked when the calendar held until t+12. Both connections sent again. A copy of the bank with ``release_ready`` left out of ``taken_base`` was run on the same bench. There the sequence arose at cycle 72,937, D's request found the queue full at t+4 and overwrote the oldest entry, and that connection (word 227) never sent again. In the ACK case the copy lost a connection only when the calendar held until t+12, because the ACK inserts seven cycles after C. The ``queue`` phase had earlier reached the set-up 88 times without the sequence arising.
      - ``bank_tb`` phases ``offer`` and ``offer_ack``, which build both sequences at the bank's ports, print whether each arose and assert the room check that prevents it. C, D and the ACK's connection must stay queued, in the calendar or parked from their decisions on and must send again within a bound derived from the gap, the queue depth and the release bound. ``bank_tb`` phase ``queue``: 20,000 cycles in which the calendar takes one request and then holds 4 to 12 cycles, with releases, wakes and ACKs of unscheduled connections side by side. It asserts that no insertion request finds the queue full and that a connection with ``sched`` set is never missing from the calendar, the outer timer and the queue for more than six cycles. ``collide`` with the lost-wakeup scoreboard.
    * - C3. Section 5.1 does not say in which cycle the ACK condition on ``release_ready`` is taken. If it is taken when the offer is formed (cycle P-1), an ACK accepted in that cycle is missed. Bank 0 has ACK cycles at P+1 and P+3. ACK A is accepted at P-1, while the queue is empty and nothing is dispatched, so the offer for a read at P+1 stands. ACK B to bank 0 is accepted at P, because only A is unread at the start of P. The release handed at P reads at P+1, A reads at P+3 and B at P+5. B's state write at P+14 comes 14 cycles after its handshake, against a bound of 13.
      - low as written, because the condition taken in the cycle in which ``release_ready`` is shown keeps the bound. High if it is built at the offer's formation.
-     - Open. Proposed: state that the condition is taken in the cycle in which ``release_ready`` is shown, from the bank's ACK queue and the ACK in the ingress input register. In the ``pair`` phase, with ACK A accepted at P-1 (cycle 33,388), ACK B at P and the read at P+1 on an ACK cycle, the bank as built held ``release_ready`` low at P, and the longest ACK took 12 cycles. No ACK of the phase took more than 13 cycles.
+     - Closed. Section 5.1 now states that for a read on an ACK cycle ``release_ready`` is shown only when the bank's ACK queue is empty and the ACK ingress input register holds no ACK for the bank, both taken in the cycle in which ``release_ready`` is shown and not when the offer is formed. It also states that an ACK accepted in that cycle reads three cycles after its accept. This is the bank as built, which gates the registered offer with the ACK parity or with an empty queue and no ACK dispatched in the current cycle. A is then in the input register at P, and the offer is withdrawn. In the ``pair`` phase, with ACK A accepted at P-1 (cycle 33,388), ACK B at P and the read at P+1 on an ACK cycle, the bank as built held ``release_ready`` low at P, and the longest ACK took 12 cycles. No ACK of the phase took more than 13 cycles.
      - ``bank_tb`` phase ``pair``: ACK pairs and single ACKs accepted from P-3 to P+1 around a release that may be handed only at P, with the read at P+1 on an ACK cycle and on a free one. The 13-cycle bound is asserted in the bank and checked per trial. ``unspread`` with ACK bursts to one bank.
    * - C4. Section 1.2 requires at least 1,000 releases per 1,000 cycles, which leaves no cycle without a hand-off, but the release unit chooses only among three slot words. By the ring count of section 5.1 a bank takes at most four releases back to back. The offer formed at cycle 3 for a read at 5 counts R1 in stage 2, R2 in stage 1, R3 reading and R4 shown, which makes four against three, and the next offer is for a read at 8. Slots s to s+6 hold one connection each, all of bank 0, and no ACKs arrive. Releases read at cycles 1 to 4. From cycle 4 the pop buffer holds only slots s+4 to s+6, so the block makes no release read in cycles 5 to 7. Each such run of one bank costs three releases, and the figure has no margin for any.
      - medium
-     - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from.
-     - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank.
+     - Open. No rule of the plan bounds runs of one bank among the connections that the release unit can choose from. The workload of run r04 gave 976 releases and 973 ACKs per 1,000 cycles against 1,000. Section 1.2 now states that the rules do not yet assure the release figure, and section 5.1 gives the limit of four release reads back to back that causes the missed cycles.
+     - ``workload`` (``FIGURE release_per_kcycle``), and a directed case in ``unspread`` with seven consecutive single-connection slots of one bank. The directed case is not yet written.
    * - C5. Interface section 7.10 states that a parked connection is woken within the epoch that holds its due time less 256 cycles. A bank wakes at most one connection per free cycle, and only in cycles that its releases leave. Bank 0 connections have different gaps, so 256 of them can share a due time D, with D - 256 at the start of an epoch. ACKs to bank 0 arrive one every two cycles and take every ACK cycle, so wakes run at most one every two cycles from D - 256, and about 128 are done at D. From D the woken connections are popped, and their releases take the free cycles ahead of the remaining wakes. The other wakes cannot all fit before the epoch ends at D + 256, so some connections are woken in the next epoch and inserted at ``now``.
      - low
-     - Open. Proposed: give the epoch as the earliest wake and state that a wake can come later under load, in which case the descriptor also leaves later but never before the due time.
-     - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time.
+     - Open, because no bench drives the case yet. Proposed: give the epoch as the earliest wake and state that a wake can come later under load, in which case the descriptor also leaves later but never before the due time. Section 5.7 of the plan and interface section 7.10 now state this as the bank is built. An entry is due for 16 epochs from the start of its epoch, and the scanner holds on a due entry until the bank wakes it in a free cycle with buffer and queue room. A wake is never before the start of its epoch, which is 256 to 767 cycles before the due time, and has no fixed bound on the late side. A bank that reads an ACK in every ACK cycle leaves no free cycle with state buffer room, so its wakes stop for as long as that lasts. Section 5.7 also states that an entry which the held scanner reaches 16 epochs or more after the start of its epoch is taken as not due and waits until its epoch comes round again, 32 epochs after the first. Both weaknesses remain in the design.
+     - ``pacing`` with many connections of one bank parked to one due time under an ACK stream to that bank, checking that no descriptor leaves before its due time. This case is not yet written. No phase of the ``pacing`` run parks many connections of one bank to one due time under an ACK stream.
    * - C6. Section 5.2 forwards a write to every later read and updates an operation's copy with writes that enter after its read, but it does not cover a write that enters in the read's own cycle. A post of connection c reads at P-1 and writes the ring word at P+1, which is the read cycle of the release of c handed at P. If neither rule covers this pair and contention is judged at the decision, the release decides at P+3 on ready bytes that leave out the post. It finds none, is not contended and clears ``sched``, while the post saw ``sched`` set at P+1. With nothing in flight the posted bytes are never sent. Release reads on ACK cycles add a second such pair, a release's ring write in the read cycle of an ACK of the same connection, which was worked and does no harm.
      - low as written, high under the literal reading
-     - Open. Proposed: state that a write entering a buffer in the cycle of a read of the same word is forwarded to that read. In the ``post`` phase a post of c read at P-1 in two trials (hand-offs at cycles 40,322 and 41,857, of both parities), with c in the calendar, no ready bytes and nothing in flight. In both the release of c sent the posted bytes within five cycles of its hand-off, so the bank as built forwards the write of the read's own cycle.
+     - Closed. Section 5.2 now states that a read in cycle R takes the newest buffer entry for its word, a write that enters in R itself included, and that a ring write entering in R+1 is merged into the copy of a release or post. Section 5.6 states that a write entering in the read cycle is not contention, and interface section 7.3 that a post whose ring write lands in the release's read cycle is part of the ready bytes it sends. This is the bank as built, whose write buffer matches a push of the read cycle in its lookup. The post's write at P+1 is therefore read by the release, which decides at P+3 with the posted bytes. In the ``post`` phase a post of c read at P-1 in two trials (hand-offs at cycles 40,322 and 41,857, of both parities), with c in the calendar, no ready bytes and nothing in flight. In both the release of c sent the posted bytes within five cycles of its hand-off, so the bank as built forwards the write of the read's own cycle.
      - ``bank_tb`` phase ``post``: 24 trials with the post accepted 12 to 0 cycles before the hand-off at P, and a check that all posted bytes are sent. ``collide`` with the lost-wakeup scoreboard.

@@ -69,9 +69,15 @@ test access port            IEEE 1149.1 controller with the BIST data registers
 
 Two 400GbE ports at 128-byte segments need 781 million descriptors per second.
 One release per cycle at 900 MHz gives 900 million, which leaves 15% margin. With
-connections spread over the banks the block sustains one ACK and one release per
-cycle. The workload run prints ``FIGURE ack_per_kcycle N`` and
+connections spread over the banks the block must sustain one ACK and one release
+per cycle. The workload run prints ``FIGURE ack_per_kcycle N`` and
 ``FIGURE release_per_kcycle N``, and both must be at least 1,000.
+
+The rules of this specification do not yet assure the release figure. The
+release unit chooses only among the connections of three slot words (section
+7.2), and a bank takes at most four release reads back to back (section 5.1).
+Consecutive slots that hold connections of one bank therefore leave cycles
+without a release read, and no rule bounds such runs.
 
 ------------------------------------------------------------------------------
 2 Clocks, resets and modes
@@ -343,13 +349,23 @@ that of the release shown in the current cycle must come to at most three. The
 state writes held, the ACK write of the current cycle and the ACK writes due in
 the next three cycles must fit in the two entries of the state buffer. The ACK
 writes to come are known because the estimator latency is fixed. The insertion
-queue must also have room for the release, counting the claims of the current
-cycle's reads.
+queue must also have room for the release by the count of section 5.7, which
+includes the wake, post or ACK read of the current cycle.
 
 When the offered read falls on an ACK cycle, ``release_ready`` is shown only if
-the bank's ACK queue is empty and no ACK is being dispatched to it. The ACK read
-therefore never has to wait for a release. A release thus takes an ACK cycle
-that would have stayed idle, and each bank can take a release in most cycles.
+the bank's ACK queue is empty and the ACK ingress input register holds no ACK
+for the bank. This condition is taken in the cycle in which ``release_ready`` is
+shown, not in the cycle in which the offer is formed, so that an ACK accepted
+while the offer is formed is already seen in the input register. An ACK accepted
+in the cycle in which ``release_ready`` is shown reaches the queue two cycles
+later and reads at the next ACK cycle, three cycles after its accept. The ACK
+read therefore never has to wait for a release, and a release takes only an ACK
+cycle that would have stayed idle.
+
+The ring count limits one bank to four release reads back to back, after which
+it takes no release read for at least three cycles while the ring buffer
+drains. A run of connections of one bank in consecutive slots therefore leaves
+cycles in which no release is read (section 1.2).
 
 A wake checks the same buffer room in its own read cycle. An exhaustive search
 of this schedule (``model/port_schedule.py``) covers every pattern of ACK
@@ -375,18 +391,21 @@ and releases run at line rate, and they take whatever is left at lower load.
 =====================================
 
 Every write goes into a write buffer per SRAM, of three entries for the ring
-SRAM and two for the state SRAM. The newest entry
-for a word is forwarded to every later read of that word. A buffer drains its
-oldest entry in any cycle in which its SRAM is not read. The rules of section
-5.1 keep both buffers from overflowing, and the bank asserts that no write is
-ever dropped.
+SRAM and two for the state SRAM. A read in cycle R takes the newest entry for
+its word, and a write that enters the buffer in R itself counts as an entry, so
+the read sees it. A buffer drains its oldest entry in any cycle in which its
+SRAM is not read. The rules of section 5.1 keep both buffers from overflowing,
+and the bank asserts that no write is ever dropped.
 
 Every field has one owning operation type, as given in the word tables of
 section 4. A write takes the fields that it does not own from the newest value
-of the word. An operation keeps its copy of the word from its read, and every
-write to the same word that enters a write buffer after that read updates the
-fields of the copy that the operation does not own. Therefore no operation undoes
-another.
+of the word. An operation keeps its copy of the word that it writes from its
+read in cycle R. A ring write to the same word that enters in R+1 is merged into
+the copy of a release or a post, whose own write follows at R+2. Only releases
+and posts write the ring word, at their decisions and one per cycle, so no other
+ring write can come between. The state word of an ACK takes the other state
+writes of its connection from the buffer up to its read and from the forwarding
+of the estimator (section 6.3) after it. Therefore no operation undoes another.
 
 5.3 ACK
 =======
@@ -446,8 +465,9 @@ sets and clears it, and at most one insertion of a connection is outstanding.
 
 An operation is contended when another operation on the same connection is in
 flight in the bank (queued, reading, in the estimator or waiting to write), or
-when a write to the same word has entered a write buffer since its read. The
-flag follows these rules.
+when a write to one of its words enters a write buffer after its read cycle. A
+write that enters in the read cycle is seen by the read (section 5.2) and is not
+contention. The flag follows these rules.
 
 * An ACK or a post, at its decision, sets ``sched`` and inserts the connection
   when ``sched`` is clear and the connection is eligible or the operation is
@@ -467,11 +487,47 @@ left unscheduled with no ACK to come.
 ==========================================
 
 A bank sends insertion requests ``{connection, due[23:0]}`` to the calendar
-through an 8-entry queue. Every release and post claims a queue entry when it
-starts, so its insertion always fits. An ACK claims one at its read only when
-its connection is unscheduled and an entry is free, because its read cannot
-wait. An ACK that must schedule and finds the queue full parks the connection
-at the current epoch instead, so the ACK bound always holds.
+through an 8-entry queue. Every operation that may insert claims an entry ahead
+of its decision and returns the claim at its decision, in the same cycle as its
+insertion when it inserts. A claim left unused, as by a release that
+unschedules or an ACK or post that finds ``sched`` set, is returned in the same
+way. An ACK read cannot wait, so an ACK claims only when its connection is
+unscheduled at its read and an entry is free.
+
+Every check counts the entries taken in the current cycle. These are the entries
+held, the claims outstanding, one for a release offer shown as
+``release_ready`` in the cycle, and one for an ACK that decides in the cycle
+without a claim. An offer is counted from the cycle in which it is shown,
+whether or not a connection is handed, and the hand-off turns it into a claim
+from the next cycle. The claims are made as given in the following table, with
+P the hand-off cycle of a release and R the read cycle of the others.
+
+===========  ==========  ===========================================  ===========
+Operation    Counted     Condition                                    Returned
+===========  ==========  ===========================================  ===========
+release      from P      offer formed at P-1: entries taken, plus     P+3
+                         the wake, post or ACK read of P-1, fewer
+                         than 8
+wake         from R      entries taken plus one, fewer than 8         R+2
+post         from R      entries taken fewer than 8, both write       R+2
+                         buffers empty
+ACK          from R      connection unscheduled at R, entries taken   R+10
+                         fewer than 8
+===========  ==========  ===========================================  ===========
+
+The offer formed at P-1 counts an ACK read of that cycle as a claim even when
+the ACK makes none. A wake leaves one entry free, so that an offer formed in its
+read cycle can still be made. An ACK without a claim that must schedule at its
+decision inserts when the entries held, the claims and a shown offer come to
+fewer than 8. Otherwise it parks the connection at the current epoch, so the
+ACK bound always holds.
+
+With these checks the entries held and the claims together never exceed 8, and
+the bank asserts this in every cycle. The queue has no overflow guard of its
+own. A push into a full queue would overwrite its oldest entry, and that
+connection would keep ``sched`` set while in neither the calendar nor the outer
+timer, so it would never send again. Only the assertion detects this, and only
+in simulation.
 
 Parking is decided at the head of the queue by ``due - now[23:0]``, taken as a
 signed 24-bit value. Under a backlog the calendar base lags the clock, and a
@@ -482,21 +538,39 @@ Its outer timer entry gets ``parked = 1`` and the 5-bit epoch
 ``now[13:9] + 15``.
 
 A scanner visits one entry per cycle, so a pass takes 256 cycles and an epoch of
-512 cycles holds two passes. A parked entry is released when
-``(epoch - now[13:9]) mod 32`` is 0 or at least 16, that is, when its epoch has
-come or passed. Because the epoch is taken 256 cycles before the due time, the
-release comes early rather than late. The scanner holds on the entry until the
-bank reads the connection in a free cycle. This read is a wake, and the entry is
-cleared in its read cycle. A wake claims an insertion entry at its read and
-leaves one entry free for the next release offer.
+512 cycles holds two passes. A parked entry is due when
+``(now[13:9] - epoch) mod 32`` is below 16, that is, for 16 epochs (8,192
+cycles) from the start of its epoch. The test is made as the scanner steps onto
+the entry. The scanner holds on a due entry until the bank reads the connection,
+so due entries are woken one at a time in scan order. This read is a wake. It
+takes a free cycle with no park in it, the buffer room of section 5.1 and the
+insertion room given above, and the entry is cleared in its read cycle.
+
+A wake is never earlier than the start of its epoch. For a park that was not
+capped, the epoch is taken 256 cycles before the due time, so its start lies 256
+to 767 cycles before the due time. The woken connection is then within the
+horizon and is inserted at its due time. When no other due entry holds the
+scanner and free cycles are available, the wake comes within 256 cycles of the
+start of the epoch and therefore before the due time.
+
+The delay of a wake has no fixed bound. ACK reads and release reads come first,
+and a bank that reads an ACK in every ACK cycle must drain an ACK state write in
+every other cycle, so it leaves no cycle with state buffer room for a wake. When
+many connections of one bank are parked to one due time under ACK load, their
+wakes can take longer than the epoch, and some come in a later epoch. A
+connection woken after its due time is inserted at ``now[23:0]``, so its
+descriptor leaves late but never before the due time. An entry that the scanner,
+held at earlier due entries, reaches 16 epochs or more after the start of its
+epoch is taken as not yet due. It is then woken only when its epoch comes round
+again, 32 epochs (16,384 cycles) after the first.
 
 A wake runs the due test of section 5.5 on the words it read, with no pop, no
 descriptor and no write. An early connection is inserted at ``due``, and a due
 one at ``now[23:0]``. A wake never clears ``sched``. A connection whose park was
 capped is therefore parked again at its exact epoch when it is still far. The
-calendar pops a woken connection at its due time, unless a lagging base lowers
-its slot to the horizon (section 7.4). Each outer timer entry sits behind its
-own clock gate.
+calendar pops a connection woken before its due time at that due time, unless a
+lagging base lowers its slot to the horizon (section 7.4). Each outer timer
+entry sits behind its own clock gate.
 
 ------------------------------------------------------------------------------
 6 Estimator
@@ -780,11 +854,11 @@ its early pop inserts it again.
 
 In every cycle the release unit takes the oldest connection in the pop buffer
 whose bank shows ``release_ready`` and hands it to that bank in the same cycle.
-Release reads therefore never wait. A bank shows ``release_ready`` in most
-cycles (section 5.1), so the pop buffer seldom holds only connections of banks
-that cannot read. The unit pops only while the descriptor queue holds at most
-one descriptor. Up to five more can then still come from the banks, and the
-queue holds six behind its output register.
+Release reads therefore never wait. When every connection in the pop buffer
+belongs to a bank that does not show ``release_ready``, no connection is handed
+in that cycle (section 1.2). The unit pops only while the descriptor queue holds
+at most one descriptor. Up to five more can then still come from the banks, and
+the queue holds six behind its output register.
 
 The bank engines produce descriptors at a fixed offset from the pop, and at most
 one descriptor arrives per cycle. The merge places it in the output register,
