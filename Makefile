@@ -199,7 +199,7 @@ VERILATE  := verilator --binary --timing -j $(NUM_CORES) --assert --timescale 1n
 # A unit bench passes on its PASS line with no FAIL or error anywhere in its log
 define unit_run
 	$(1) > $(2) 2>&1 || true
-	@tail -1 $(2)
+	@grep -E '$(3)|FAIL|%Error|[1-9][0-9]* failed' $(2) | head -5
 	@grep -Eq '$(3)' $(2) && ! grep -Eq 'FAIL|%Error|[1-9][0-9]* failed' $(2)
 endef
 
