@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# grt.tcl  Global routing, repair on routed estimates, fill
+# grt.tcl  Global routing and fill
 # ---------------------------------------------------------------------------
 read_db $env(DESIGN_DIR)/repair.odb
 source flow/read_corners.tcl
@@ -13,35 +13,30 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # ---------------------------------------------------------------------------
 # Layers
 # ---------------------------------------------------------------------------
-# Signals on M2 to M7 (M1 holds only cell pins), clocks on M4 to M7.
+# Signals on M2 to M7 (M1 holds only cell pins), clocks on M4 to M7. Guides
+# of the r04 and r07 trials loaded the horizontal M4 past its tracks over
+# the centre of the core while M5 and M7 stayed below half, so the upper
+# layers keep nearly all their tracks. M2 gives a third to pin access and
+# its rails.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5-M7 0.05
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-# Overflow does not stop the stage: it is reported and judged before the
-# detailed route starts.
+# CUGR finishes in minutes where FastRoute ran for hours on this design
+# without converging. Overflow does not stop the stage: it is reported and
+# judged before the detailed route starts.
 file mkdir $env(DESIGN_DIR)/reports
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $env(DESIGN_DIR)/reports/congestion.rpt
+global_route -use_cugr -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# ---------------------------------------------------------------------------
-# Repair on routed estimates
-# ---------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
-set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
-detailed_placement -max_displacement {500 100}
-global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $env(DESIGN_DIR)/reports/congestion_incremental.rpt
 
 # ---------------------------------------------------------------------------
 # Fill
