@@ -1535,6 +1535,48 @@ module grignan_tb;
     end
   endtask
 
+  // Core reset with no access held through the sweep
+  task automatic quiet_core_reset();
+    first_access_enable = 1'b0;
+    core_reset(4);
+    wait_core_ready();
+    first_access_enable = 1'b1;
+  endtask
+
+  // Clock value of the release decision that sent the latest descriptor, for a one-cycle tick
+  function automatic longint send_now(int conn);
+    longint seen;
+    seen = last_desc_cycle[conn] - anchor;
+    return seen - longint'(17'(17'(seen) - last_tick[conn]));
+  endfunction
+
+  // Due time that an ACK of the next segment, accepted at a given cycle under one gain for every
+  // phase, would give a connection with one segment in flight
+  function automatic longint planned_due(int conn, longint at_cycle, int gain, output int phase);
+    config_t      trial;
+    logic [127:0] state;
+    bit           stale;
+    trial = cfg;
+    for (int i = 0; i < 4; i++) begin
+      trial.gain_inv[i] = 8'(gain);
+    end
+    state = estimate(ack_last(conn).state, ring_of(conn), state_ack_seq(ack_last(conn).state) + 16'd1,
+                     tick_at(at_cycle), trial, stale);
+    phase = int'(state[127:126]);
+    return send_now(conn) + gap_cycles(state_gap(state));
+  endfunction
+
+  // ACK placed so that its handshake falls exactly at the given cycle
+  task automatic ack_at_cycle(input int conn, input logic [15:0] ack, input longint at_cycle);
+    do begin
+      @(negedge clk);
+    end while (cycle < at_cycle - 1);
+    if (cycle != at_cycle - 1) begin
+      fail($sformatf("conn %0d: ACK planned for cycle %0d but presented after cycle %0d", conn, at_cycle, cycle));
+    end
+    ack_manual.push_back({reserved_bits(), ack, 10'(conn)});
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -2075,6 +2117,144 @@ module grignan_tb;
     check_counters(1'b1);
   endtask
 
+  // Seven connections of bank 0 due in consecutive slots, one connection each, with no ACKs while
+  // they are released. The calendar takes the slot from the due time, which the bench sets through
+  // the gap. Each connection sends one segment, and the ACK of that segment is timed, with a gain
+  // of its own, so that the new gap puts the next send in the planned slot.
+  task automatic same_bank_slots_phase();
+    localparam int RUN = 7;
+    int     conns [RUN];
+    longint due [RUN];
+    longint seen [$];
+    longint target;
+    longint wanted;
+    longint lead;
+    longint found_cycle;
+    int     found_gain;
+    int     found_phase;
+    int     estimate_gain;
+    int     phase;
+    int     waited;
+    int     sent;
+    int     run;
+    int     longest;
+    int     shortest_pause;
+    longint span;
+    longint descs_before;
+    string  pattern;
+
+    quiet_core_reset();
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    ack_auto = 1'b0;
+
+    // First segment of each
+    for (int k = 0; k < RUN; k++) begin
+      conns[k] = 4 * k;
+      post(conns[k], 2048);
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      sent = 0;
+      for (int k = 0; k < RUN; k++) begin
+        sent += int'(next_seq[conns[k]] == 1);
+      end
+    end while (sent < RUN && waited < 1000);
+    if (sent < RUN) begin
+      fail($sformatf("same bank: %0d of %0d first segments sent", sent, RUN));
+    end
+
+    // Round trips of 200 cycles and more keep the gain needed below 4
+    repeat (200) @(posedge clk);
+
+    // Timed ACKs, one slot each
+    target = cycle - anchor + 940;
+    for (int k = 0; k < RUN; k++) begin
+      found_cycle = -1;
+      for (longint at_cycle = cycle + 80; at_cycle < cycle + 400 && found_cycle < 0; at_cycle++) begin
+        lead = target + k - (at_cycle - anchor);
+        if (lead < 48 || lead > 900) begin
+          continue;
+        end
+        wanted        = target + k - send_now(conns[k]);
+        estimate_gain = int'((128 * wanted) / (planned_due(conns[k], at_cycle, 128, phase) - send_now(conns[k])));
+        for (int gain = estimate_gain - 3; gain <= estimate_gain + 3 && found_cycle < 0; gain++) begin
+          if (gain >= 16 && gain <= 255 && planned_due(conns[k], at_cycle, gain, phase) == target + k) begin
+            found_cycle = at_cycle;
+            found_gain  = gain;
+            found_phase = phase;
+          end
+        end
+      end
+      if (found_cycle < 0) begin
+        fail($sformatf("same bank: no ACK time and gain put conn %0d into slot %0d", conns[k], target + k));
+        continue;
+      end
+      configure(ADDR_GAIN_INV0 + 12'(4 * found_phase), 32'(found_gain));
+      ack_at_cycle(conns[k], 16'd1, found_cycle);
+
+      // The gain is sampled in estimator stage 5
+      repeat (24) @(posedge clk);
+      due[k] = send_now(conns[k]) + gap_cycles(state_gap(ack_last(conns[k]).state));
+      if (ack_last(conns[k]).h != found_cycle || due[k] != target + k) begin
+        fail($sformatf("same bank: conn %0d ACK at cycle %0d due %0d, planned cycle %0d due %0d", conns[k],
+                       ack_last(conns[k]).h, due[k], found_cycle, target + k));
+      end
+    end
+
+    // Release of the seven slots
+    descs_before = desc_accepted;
+    while (cycle - anchor < target + RUN + 48) begin
+      @(posedge clk);
+    end
+    for (int k = 0; k < RUN; k++) begin
+      if (next_seq[conns[k]] != 2) begin
+        fail($sformatf("same bank: conn %0d not sent from slot %0d", conns[k], target + k));
+      end else begin
+        seen.push_back(last_desc_cycle[conns[k]]);
+      end
+    end
+    if (desc_accepted - descs_before != RUN) begin
+      fail($sformatf("same bank: %0d descriptors in the stretch, expected %0d", desc_accepted - descs_before, RUN));
+    end
+
+    // Every release here sends, and with m_desc_tready high each descriptor leaves a fixed number of
+    // cycles after its read, so the handshake cycles have the spacing of the release reads.
+    seen.sort();
+    pattern        = "";
+    run            = 0;
+    longest        = 0;
+    shortest_pause = 1000;
+    for (int i = 0; i < seen.size(); i++) begin
+      if (i > 0 && seen[i] != seen[i - 1] + 1) begin
+        if (run == 4 && seen[i] - seen[i - 1] - 1 < shortest_pause) begin
+          shortest_pause = int'(seen[i] - seen[i - 1] - 1);
+        end
+        if (run == 4 && seen[i] - seen[i - 1] - 1 < 3) begin
+          fail($sformatf("same bank: release read %0d cycles after a run of four", seen[i] - seen[i - 1]));
+        end
+        for (longint c = seen[i - 1] + 1; c < seen[i]; c++) begin
+          pattern = {pattern, "0"};
+        end
+        run = 0;
+      end
+      pattern = {pattern, "1"};
+      run++;
+      longest = run > longest ? run : longest;
+    end
+    span = seen.size() > 0 ? seen[seen.size() - 1] - seen[0] + 1 : 0;
+    $display("same bank: slots %0d to %0d hold one connection of bank 0 each, release reads %s",
+             target, target + RUN - 1, pattern);
+    $display("same bank: %0d release reads in %0d cycles (%0d per 1000 cycles), longest run %0d, pause after four %0d",
+             seen.size(), span, span > 0 ? 1000 * seen.size() / span : 0, longest,
+             shortest_pause == 1000 ? -1 : shortest_pause);
+    if (longest > 4) begin
+      fail($sformatf("same bank: %0d release reads back to back, at most 4 expected", longest));
+    end
+    check_counters(1'b1);
+  endtask
+
   // ACKs all to one bank
   task automatic run_unspread();
     initial_reset(16, 8, 16);
@@ -2098,6 +2278,7 @@ module grignan_tb;
     drain(20000);
     check_counters(1'b1);
     busy_bank_phase();
+    same_bank_slots_phase();
   endtask
 
   // Descriptor port held for more than a calendar turn
