@@ -3071,6 +3071,196 @@ module grignan_tb;
     stop_sources();
   endtask
 
+  // Half the connections of bank 0 are parked by their ACKs to one due time D, with D - 256 at the
+  // start of an epoch. The gap follows the round trip in steps of about 1/256, so the ACK times give
+  // the due times only to within a few cycles of D. Stale ACKs to bank 0 then take every ACK cycle
+  // from before the epoch starts until 128 cycles after D. No connection may be sent before its due
+  // time, and every one must be sent within the 16 epochs in which its entry is due.
+  task automatic parked_same_due_phase();
+    localparam int PARKED      = 128;
+    localparam int STREAM_BASE = 992;
+    longint      due [PARKED];
+    longint      planned [PARKED];
+    longint      plan_order [$];
+    bit          taken [longint];
+    longint      start;
+    longint      latest_first;
+    longint      target;
+    longint      nominal;
+    longint      candidate;
+    longint      stream_end;
+    longint      epoch_end;
+    longint      limit;
+    longint      best_due;
+    longint      best_distance;
+    longint      lateness;
+    longint      latest;
+    longint      last_sent;
+    longint      acks_before;
+    longint      stream_acks;
+    longint      due_low;
+    longint      due_high;
+    int          phase;
+    int          conn;
+    int          waited;
+    int          sent;
+    int          during_stream;
+    int          next_epoch;
+    int          early;
+    logic [31:0] parks_before;
+    logic [31:0] early_before;
+    logic [31:0] parks;
+    logic [31:0] early_pops;
+
+    quiet_core_reset();
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd128);
+    end
+    axil_read(ADDR_PARK, parks_before);
+    axil_read(ADDR_EARLY_POP, early_before);
+    ack_auto = 1'b0;
+
+    // First segments eight cycles apart, so that the ACKs can be three or more apart
+    for (int i = 0; i < PARKED; i++) begin
+      post(4 * i, 2048);
+      repeat (8) @(posedge clk);
+    end
+    waited = 0;
+    do begin
+      repeat (8) @(posedge clk);
+      waited += 8;
+      sent = 0;
+      for (int i = 0; i < PARKED; i++) begin
+        sent += int'(next_seq[4 * i] == 1);
+      end
+    end while (sent < PARKED && waited < 2000);
+    if (sent < PARKED) begin
+      fail($sformatf("same due: %0d of %0d first segments sent", sent, PARKED));
+    end
+
+    // A gain of 2 gives a gap of about twice the round trip, so an ACK halfway to D finds its due
+    // time one round trip ahead. At least 1,000 cycles of that parks the connection.
+    latest_first = 0;
+    for (int i = 0; i < PARKED; i++) begin
+      latest_first = send_now(4 * i) > latest_first ? send_now(4 * i) : latest_first;
+    end
+    target = ((latest_first + 2100 - 256 + 511) / 512) * 512 + 256;
+    for (int i = 0; i < PARKED; i++) begin
+      conn          = 4 * i;
+      nominal       = anchor + send_now(conn) + (target - send_now(conn)) / 2;
+      planned[i]    = -1;
+      best_due      = -1;
+      best_distance = 0;
+      for (longint offset = -64; offset <= 64; offset++) begin
+        candidate = nominal + offset;
+        if (candidate < cycle + 16 || taken.exists(candidate - 2) || taken.exists(candidate - 1)
+            || taken.exists(candidate) || taken.exists(candidate + 1) || taken.exists(candidate + 2)) begin
+          continue;
+        end
+        due[i] = planned_due(conn, candidate, 128, phase);
+        if (due[i] < target || due[i] - (candidate - anchor) < 1000) begin
+          continue;
+        end
+        if (best_due < 0 || due[i] < best_due || (due[i] == best_due && (offset < 0 ? -offset : offset) < best_distance)) begin
+          best_due      = due[i];
+          best_distance = offset < 0 ? -offset : offset;
+          planned[i]    = candidate;
+        end
+      end
+      if (planned[i] < 0) begin
+        fail($sformatf("same due: no ACK time parks conn %0d near %0d", conn, target));
+      end else begin
+        taken[planned[i]] = 1'b1;
+        plan_order.push_back(planned[i] * PARKED + i);
+      end
+    end
+
+    // Parking ACKs in time order
+    plan_order.sort();
+    foreach (plan_order[j]) begin
+      ack_at_cycle(4 * int'(plan_order[j] % PARKED), 16'd1, plan_order[j] / PARKED);
+    end
+    repeat (32) @(posedge clk);
+    due_low  = -1;
+    due_high = -1;
+    for (int i = 0; i < PARKED; i++) begin
+      conn   = 4 * i;
+      due[i] = send_now(conn) + gap_cycles(state_gap(ack_last(conn).state));
+      if (planned[i] >= 0 && ack_last(conn).h != planned[i]) begin
+        fail($sformatf("same due: conn %0d ACK at cycle %0d, planned %0d", conn, ack_last(conn).h, planned[i]));
+      end
+      if ((due[i] - 256) / 512 != (target - 256) / 512) begin
+        fail($sformatf("same due: conn %0d due at %0d, outside the epoch of %0d", conn, due[i], target));
+      end
+      due_low  = (due_low < 0 || due[i] < due_low) ? due[i] : due_low;
+      due_high = due[i] > due_high ? due[i] : due_high;
+    end
+    axil_read(ADDR_PARK, parks);
+    $display("same due: %0d connections of bank 0 parked %0d times, due from %0d to %0d, epoch from %0d",
+             PARKED, parks - parks_before, due_low, due_high, target - 256);
+    if (parks - parks_before != 32'(PARKED)) begin
+      fail($sformatf("same due: %0d parks, expected %0d", parks - parks_before, PARKED));
+    end
+
+    // Stale ACKs to idle connections of bank 0, one every two cycles
+    while (cycle - anchor < target - 256 - 64) begin
+      @(negedge clk);
+    end
+    stream_end   = target + 128;
+    acks_before  = ack_accepted;
+    stream_acks  = 0;
+    while (cycle - anchor < stream_end) begin
+      ack_manual.push_back({reserved_bits(), 16'd0, 10'(STREAM_BASE + 4 * (stream_acks % 8))});
+      stream_acks++;
+      repeat (2) @(negedge clk);
+    end
+    $display("same due: %0d stale ACKs to bank 0 accepted from now %0d to %0d, %0d still waiting",
+             ack_accepted - acks_before, target - 320, stream_end, ack_manual.size());
+    if (ack_accepted - acks_before < stream_acks - 1) begin
+      fail($sformatf("same due: %0d of %0d stream ACKs accepted", ack_accepted - acks_before, stream_acks));
+    end
+
+    // Sends, within the 16 epochs from the start of the epoch
+    limit = target - 256 + 16 * 512;
+    do begin
+      repeat (16) @(posedge clk);
+      sent = 0;
+      for (int i = 0; i < PARKED; i++) begin
+        sent += int'(next_seq[4 * i] == 2);
+      end
+    end while (sent < PARKED && cycle - anchor < limit);
+
+    epoch_end     = target + 256;
+    during_stream = 0;
+    next_epoch    = 0;
+    early         = 0;
+    latest        = 0;
+    last_sent     = 0;
+    for (int i = 0; i < PARKED; i++) begin
+      conn = 4 * i;
+      if (next_seq[conn] != 2) begin
+        fail($sformatf("same due: conn %0d due at %0d not sent by %0d", conn, due[i], limit));
+        continue;
+      end
+      lateness      = send_now(conn) - due[i];
+      last_sent     = send_now(conn) > last_sent ? send_now(conn) : last_sent;
+      latest        = lateness > latest ? lateness : latest;
+      early        += int'(lateness < 0);
+      during_stream += int'(send_now(conn) < stream_end);
+      next_epoch    += int'(send_now(conn) >= epoch_end);
+    end
+    axil_read(ADDR_EARLY_POP, early_pops);
+    $display("same due: %0d sent during the stream, %0d from its end to the end of the epoch at %0d, %0d after, last at %0d",
+             during_stream, PARKED - during_stream - next_epoch, epoch_end, next_epoch, last_sent);
+    $display("same due: %0d early, latest send %0d cycles after its due time, %0d early pops", early, latest,
+             early_pops - early_before);
+    if (early > 0) begin
+      fail($sformatf("same due: %0d connections sent before their due time", early));
+    end
+    check_counters(1'b1);
+  endtask
+
   task automatic run_pacing();
     check_estimator_vectors();
     initial_reset(16, 8, 16);
@@ -3096,6 +3286,7 @@ module grignan_tb;
     core_reset(4);
     wait_core_ready();
     reciprocal_sweep_phase();
+    parked_same_due_phase();
   endtask
 
   // ---------------------------------------------------------------------------
