@@ -65,11 +65,12 @@ The open items are the following.
 - **Throughput.** The workload reaches 973 ACKs and 976 releases per 1,000 cycles against 1,000. The review of the
   new port schedule (design review row C4) shows that a run of same-bank connections in consecutive slots leaves
   cycles without a release read. The `stall` run now passes (818 fast descriptors per 1,000 cycles against 811).
-- **Review of the port schedule.** Rows C2, C3 and C6 of the design review are closed. The plan now states the
-  bank's rules for them, and a bank unit bench phase drives each case. Row C4 stays open with the throughput figure
-  above. Row C5 stays open because no bench yet parks many connections of one bank to one due time under ACK load.
-  Two weaknesses remain in the design: a wake has no fixed latest time, and a full insertion queue is guarded only by
-  an assertion.
+- **Review of the port schedule.** Rows C2, C3, C5 and C6 of the design review are closed. The plan now states the
+  bank's rules for them, and a bench phase drives each case. Row C4 stays open with the throughput figure above. Its
+  directed case in `unspread` sees four release reads back to back and then three cycles without one. In the C5 case
+  of `pacing`, 128 connections of bank 0 parked within 11 cycles of one due time under an ACK stream were sent up to
+  523 cycles late and never early. Two weaknesses remain in the design: a wake has no fixed latest time, and a full
+  insertion queue is guarded only by an assertion.
 - **Mutants.** The signoff mutants check catches 26 of 30 and 16 of 20 in control logic and now runs in CI. The
   survivors (calendar spare register and spare grant, wrapped slot search, barrier bit, a reset that no port shows,
   a long counter bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs take
