@@ -41,9 +41,16 @@ report_tns
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
-# Decaps first in the list, so gaps take them where they fit.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps first in the list, so gaps take them where they fit. Each gap is
+# filled in the threshold flavour of its neighbours, so every flavour's
+# fillers are listed.
+set fillers {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach flavour {R L SL} {
+        lappend fillers ${size}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
