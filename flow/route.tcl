@@ -2,6 +2,7 @@
 # route.tcl  Detailed routing
 # ---------------------------------------------------------------------------
 read_db $env(DESIGN_DIR)/grt.odb
+source flow/read_libraries.tcl
 source $env(PLATFORM_DIR)/setRC.tcl
 
 file mkdir $env(DESIGN_DIR)/reports
