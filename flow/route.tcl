@@ -8,9 +8,8 @@ source $env(PLATFORM_DIR)/setRC.tcl
 file mkdir $env(DESIGN_DIR)/reports
 # The router's passes are capped at 20, so that a congested run still
 # writes its database with the violations that remain for the record.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 20 \
     -output_drc $env(DESIGN_DIR)/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
