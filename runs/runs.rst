@@ -9,10 +9,12 @@ Each run of the flow that decided something is listed below, newest last,
 with a record of its own. WNS and TNS are setup figures on ``clk`` at the
 slow corner in mode ``func``; hold is the worst hold slack at the fast
 corner (r03 onwards; r02, r04 and r05 give it at the slow corner before the clock
-tree). Instances and cell area are from the floorplan stage, except for r03,
-whose figures are from its repair stage. The r03 overflow is that of a CUGR
-trial, since FastRoute stopped. A dash marks a figure that the run did not
-reach.
+tree). Slack and hold are those after the repair stage for the runs that
+reached it. Instances and cell area are from the floorplan stage for r01,
+r02, r04 and r05, and from the repair stage for r03, r06 and r07, counting
+macros and taps but not fill. Overflow is CUGR's total wire overflow (for
+r03 a trial, since FastRoute stopped). A dash marks a figure that the run
+did not reach.
 
 .. table:: Runs of the grignan flow
 
@@ -28,6 +30,10 @@ reach.
    r04   5829e03        placement     -787       -4,676    -6.4     --       --        181,430   23,572
    r05   5829e03        placement     -1,115     -9,948    -4.7     --       --        181,430   23,572
          flow 00c81a8
+   r06   5829e03        global route  -762       -6,032    -7.3     62,051   --        210,636   29,161
+         flow ce2df1b
+   r07   5829e03        global route  -588       -3,167    -10.6    31,851   --        206,771   28,876
+         flow 5891dbd
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -38,3 +44,5 @@ Records
 - r03_first_full_pass.rst
 - r04_rtl_changes_placed.rst
 - r05_synthesis_buffers_removed.rst
+- r06_hold_and_congestion.rst
+- r07_slot_srams_in_the_north_arm.rst
