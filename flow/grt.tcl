@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# grt.tcl  Global routing and fill
+# grt.tcl  Global routing
 # ---------------------------------------------------------------------------
 read_db $env(DESIGN_DIR)/repair.odb
 source flow/read_corners.tcl
@@ -37,22 +37,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-# Decaps first in the list, so gaps take them where they fit. Each gap is
-# filled in the threshold flavour of its neighbours, so every flavour's
-# fillers are listed.
-set fillers {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    foreach flavour {R L SL} {
-        lappend fillers ${size}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 estimate_parasitics -global_routing
 report_design_area

@@ -6,11 +6,13 @@ source flow/read_libraries.tcl
 source $env(PLATFORM_DIR)/setRC.tcl
 
 file mkdir $env(DESIGN_DIR)/reports
-# The router's passes are capped at 20, so that a congested run still
-# writes its database with the violations that remain for the record.
+# One pass only while global routing still overflows: the first pass of
+# the r07 route read its guides for 40 minutes at 42 GB, and a capped run
+# must write its database, with the violations that remain, inside a
+# working day. Raise the cap once the global route is clean.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -droute_end_iter 20 \
+    -droute_end_iter 1 \
     -output_drc $env(DESIGN_DIR)/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1

@@ -23,25 +23,25 @@ parasitics, not from sign-off, which needs a routed database.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | WNS -660 ps, TNS -4,812 ns at SS after clock trees and repair; placed WNS -787 ps, TNS -4,676 ns on the changed RTL | r03 `b704336`; r04 `5829e03` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | WNS -588 ps, TNS -3,167 ns at SS after clock trees and repair; -908 ps at global-route parasitics | r07 `5829e03`, flow `5891dbd` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
 | Scan shift | 100 MHz | constrained in mode `shift`; not timed by sign-off without routing | | open |
-| Corners | SS 0.63 V 100 C, hold also at FF | repair at SS and FF; hold -105 ps at FF after 21,260 hold buffers | r03 | open |
+| Corners | SS 0.63 V 100 C, hold also at FF | repair at SS and FF; hold -10.6 ps at FF after 7,263 hold cells, -44 ps at global-route parasitics | r07 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps | in the mode SDCs through `at_mean_arrival` | `constraints/` | not yet judged by sign-off |
 | Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 973 ACKs, 976 releases | bench `+test=workload`, `5829e03` | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
-| Slot search | one cycle over 1,024 bits | one cycle; worst placed paths end there (-787 ps) | r04 | open with timing |
+| Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-588 ps after repair) | r07 | open with timing |
 | SLVT share | at most 32% of cells | 15.2% of 186,305 placed cells | `make vt-share` on r03 `place.odb` | met so far |
-| Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 54.0% of the notched core | r03, r04 | met |
+| Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
 | Layers | signals M1 to M7, M8 and M9 power | routing layer settings; not routed | r03 | open until routed |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run: sign-off's power and IR need a routed database | | open, at risk |
 | Power virus above every other run | workload highest | 39.2 mW against 37.5 mW (reset_all), gate-level activity on the synthesized netlist, no wires | `make power-runs`, r03 netlist | met on the synthesized netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 160,240 cells without buffers and ties (sign-off size check); 181,430 instances | r03 (size), r04 | open |
 | Coverage | 90% of lines and branches | 99.91% of lines, 99.78% of branches | `signoff --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 caught | `signoff --only mutants`, `d02b1ff` | met |
-| BIST and scan shift in simulation on the final netlist | pass | scan shift passes through all 16 chains of the placed netlist; BIST passes on RTL; no final netlist | `make scan-shift` on r03; bench | open |
+| BIST and scan shift in simulation on the final netlist | pass | every bench run, BIST with a planted fault in each SRAM among them, passes on the synthesized netlist from three random starts and from all ones; scan shift passes through all 16 chains of the placed netlist; no final netlist | signoff `gatesim` on the r04 netlist (12 of 13 items, the final netlist's item errors); `make scan-shift` on r03 | open |
 
 ## What is open
 
