@@ -45,47 +45,59 @@ parasitics, not from sign-off, which needs a routed database.
 
 ## What is open
 
-The full-size design has been taken through clock trees and repair, but global routing overflowed, so nothing is
-routed, no GDS of a routed database exists and `make signoff` has not run to the end. RTL freeze is not declared.
-The open items are the following.
+The full-size design has been taken through clock trees, repair and global routing on the rearranged floorplan of
+run r07, and a detailed route was started on it with global routing still overflowing. RTL freeze is declared
+below. The open items are the following.
 
-- **Routing.** In run r03 FastRoute stopped on GRT-0229 at about (321, 117) um, and a CUGR trial on the same
-  database left 113,044 nets with overflow. The overflow sits in dense patches of outer-timer clock gates, the
-  three-buffer subtree that the tree builder gave each of the 1,024 gates, and hold buffers. The clock tree stage
-  now lets a gate with eight sinks or fewer drive them directly. The notch's inner corner is the other bottleneck.
-- **Timing.** After clock trees and repair, WNS is -660 ps at SS (r03). The register stages added since (r04) did
-  not improve the placed figure: the worst paths now end in the one-cycle slot search and begin with chains of
-  small buffers that ABC built before placement. The core reset's distribution to the clock-gate enables takes
-  1.5 ns and needs a register stage. Timing-driven global placement did not finish in an hour at this size.
-- **Hold.** Hold repair at SS and FF inserted 21,260 buffers and left -105 ps at FF. Most are between registers on
-  differently gated branches, including scan shift paths.
+- **Routing.** CUGR leaves 31,851 units of wire overflow in run r07, half of run r06's on the earlier floorplan.
+  The overflow is in the horizontal layers over the hub west of the notch's inner corner, where the calendar,
+  crossbar and release unit meet: M4 carries 1.27 times its tracks in the 99th-percentile 5 um bin, while M7
+  carries 0.06 of its tracks at the median. Three attempts have not removed it: hold cells cut from 21,952 to
+  7,263 (r06, r07), routability-driven placement (r06), and the slot SRAMs moved out from under the notch with
+  wider pin channels (r07). A fourth, a placement density limit of 45% over the hub, stopped in its placement
+  stage on DPL-0033 (560 instances failed the check that they stand in rows); its cause was not found, and it was
+  not run again. The detailed route is
+  capped at one pass while the global route overflows.
+- **Timing.** After clock trees and repair, WNS is -588 ps and TNS -3,167 ns at SS (r07), and -908 ps at
+  global-route parasitics. The worst paths end in the one-cycle slot search. The clock tree has 331 ps of setup
+  skew: the builder puts the 1,211 clock-gate pins on a tree of their own, apart from the registers, and gated
+  branches arrive up to 150 ps after ungated ones. The core reset's distribution to the clock-gate enables takes
+  1.5 ns and needs a register stage.
+- **Hold.** Regrouping each scan chain by clock leaf after the tree cut the shift hops between leaf nets from
+  about 23,000 to 3,900, and the delay cells now allowed in hold repair take about three BUFx2 each. Run r07
+  inserted 7,263 hold cells and left -10.6 ps at FF, and -44 ps at global-route parasitics. The SRAMs of bank 0
+  are clocked from a register leaf up to 115 um away, which leaves them clocked late.
 - **Size.** The sign-off size check counts 160,240 cells without buffers and ties against at most 150,000. The
   plan's estimate left out the outer timer that parks slow connections, the write buffers and the per-operation
   copies of the 256-bit ring word. The function is kept whole and `ESTIMATORS` is 2, the value nearest the target.
 - **Throughput.** The workload reaches 973 ACKs and 976 releases per 1,000 cycles against 1,000. The review of the
   new port schedule (design review row C4) shows that a run of same-bank connections in consecutive slots leaves
-  cycles without a release read. The `stall` run now passes (818 fast descriptors per 1,000 cycles against 811).
+  cycles without a release read. The `stall` run passes (818 fast descriptors per 1,000 cycles against 811).
 - **Review of the port schedule.** Rows C2, C3, C5 and C6 of the design review are closed. The plan now states the
   bank's rules for them, and a bench phase drives each case. Row C4 stays open with the throughput figure above. Its
   directed case in `unspread` sees four release reads back to back and then three cycles without one. In the C5 case
   of `pacing`, 128 connections of bank 0 parked within 11 cycles of one due time under an ACK stream were sent up to
   523 cycles late and never early. Two weaknesses remain in the design: a wake has no fixed latest time, and a full
   insertion queue is guarded only by an assertion.
-- **Mutants.** The signoff mutants check catches 26 of 30 and 16 of 20 in control logic and now runs in CI. The
+- **Mutants.** The signoff mutants check catches 26 of 30 and 16 of 20 in control logic and runs in CI. The
   survivors (calendar spare register and spare grant, wrapped slot search, barrier bit, a reset that no port shows,
-  a long counter bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs take
-  47 s together against the 40 s that keeps gate simulation and mutants quick.
+  a long counter bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
+  68 s together in the last sign-off bench run, on a loaded machine, against the 40 s that keeps gate simulation
+  and mutants quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
-  `5829e03` on. Run r03's equivalence check passed because both of its netlists carry the same reading, and the
-  check against the RTL was not run.
-- **Not yet built.** Detailed routing, a routed GDS, the hand-off views from a routed database, extraction, the
-  sign-off timing, power, IR drop, DRC and LVS, and the BIST run on the final netlist.
+  `5829e03` on, and every run from r04 on is built from it.
+- **Own checks on the final netlist.** `make signoff` has not run to the end. The power comparison of every bench
+  run (about 1.5 hours) was last run on the r03 synthesized netlist.
 
 ## RTL freeze
 
-Not declared. The outline that will join the limits at freeze is derived by the floorplan script from the
-synthesized area: run r04 gave a die of 346.410 x 289.440 um with the notch from (209.574, 161.190) um.
+RTL freeze is declared on the RTL of commit `5829e03`, which every run from r04 on has built; the files under
+`rtl/` have not changed since. Its outline is given in section 11.1 of the specification (die 346.410 x 289.440 um,
+notch from (209.574, 161.190) um, 54.0% of the notched core). From here on an RTL change is made as an ECO on the
+frozen database, with its patch in `eco/` and a sign-off configuration of its own. The freeze is declared with
+the design short of its timing, throughput and size targets listed above; closing them now needs ECOs or a
+decision to reopen the RTL.
 
 ## Tools
 
