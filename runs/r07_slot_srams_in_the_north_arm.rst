@@ -66,3 +66,41 @@ starting only with no overflow. Its first two tries stopped at once on
 script errors (ORD-0013, layer resistances read before any library, and
 DRT-0509, the deprecated layer options of detailed_route), fixed in commits
 ``4ada274`` and ``f09c43d``.
+
+A third try, with the fill moved after the route and one pass (commit
+``99fcbb7``), read the 2,962,096 guides and then ran at 800% CPU for about
+80 minutes without writing a line past the guide queries. Its memory rose
+from 30 GB to 49 GB, and the kernel ended it::
+
+   Out of memory: Killed process 31380 (openroad.bin) total-vm:49592216kB, anon-rss:48986052kB
+
+The machine has 48 GiB. The second try, with 340,000 fill cells in the
+database, had held 42 GB at the same point. No detailed route of r07 exists,
+so there is no final database, GDS, extraction or whole sign-off run.
+
+A fourth attempt at the congestion was started beside the route: the r07
+floorplan with placement held to 45% over the hub (x 110 to 207 um, y 125 to
+200 um). Its placement stage stopped on::
+
+   [WARNING DPL-0004] Placed in rows check failed (560).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Its floorplan had the same rows and taps as r07's, and the cause was not
+found. It was not run again, because the route needed the machine's memory.
+
+Not run
+-------
+
+Detailed route to the end, final database, GDS, hand-off views from a routed
+database, sign-off timing, power, IR drop, DRC and LVS, gate simulation of
+the final netlist, and the own checks on it.
+
+Next
+----
+
+- The router needs fewer guides or more memory: a clean global route, which
+  cuts its rip-up work, and a machine with more than 48 GiB for a flat route
+  of 207,000 instances.
+- The hub's horizontal demand: a density limit over the hub that the
+  placement check accepts, and clock gates balanced with the registers in one
+  tree.

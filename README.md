@@ -46,8 +46,8 @@ parasitics, not from sign-off, which needs a routed database.
 ## What is open
 
 The full-size design has been taken through clock trees, repair and global routing on the rearranged floorplan of
-run r07, and a detailed route was started on it with global routing still overflowing. RTL freeze is declared
-below. The open items are the following.
+run r07, and a detailed route was started on it with global routing still overflowing; it ran out of memory. RTL freeze
+is declared below. The open items are the following.
 
 - **Routing.** CUGR leaves 31,851 units of wire overflow in run r07, half of run r06's on the earlier floorplan.
   The overflow is in the horizontal layers over the hub west of the notch's inner corner, where the calendar,
@@ -56,8 +56,9 @@ below. The open items are the following.
   7,263 (r06, r07), routability-driven placement (r06), and the slot SRAMs moved out from under the notch with
   wider pin channels (r07). A fourth, a placement density limit of 45% over the hub, stopped in its placement
   stage on DPL-0033 (560 instances failed the check that they stand in rows); its cause was not found, and it was
-  not run again. The detailed route is
-  capped at one pass while the global route overflows.
+  not run again. The detailed route,
+  capped at one pass, was ended by the kernel when it passed 49 GB on this 48 GiB machine, 80 minutes into its
+  first pass, so no routed database, GDS, extraction or whole sign-off run exists (run r07 record).
 - **Timing.** After clock trees and repair, WNS is -588 ps and TNS -3,167 ns at SS (r07), and -908 ps at
   global-route parasitics. The worst paths end in the one-cycle slot search. The clock tree has 331 ps of setup
   skew: the builder puts the 1,211 clock-gate pins on a tree of their own, apart from the registers, and gated
