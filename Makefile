@@ -8,6 +8,9 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= python3
 NUM_CORES    ?= 4
+# The detailed route holds its memory per batch of workers, not per thread,
+# so it runs on more threads than the other stages, pinned for repeatability
+ROUTE_CORES  ?= 8
 GPL_TIMING_DRIVEN ?= 1
 BUILD        ?= build
 
@@ -35,7 +38,7 @@ export TT_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)
 export FF_LIB_FILES := $(filter-out %_250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))) \
                      $(ADDITIONAL_LIBS)
 
-OPENROAD     := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+OPENROAD     := stdbuf -oL openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
                 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
@@ -88,11 +91,11 @@ $(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb $(DESIGN_DIR)/place.settings fl
 	$(content_hash)
 
 $(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/floorplan.hash
-	$(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
+	$(OPENROAD) flow/floorplan.tcl > $(LOG_DIR)/floorplan.log 2>&1
 $(DESIGN_DIR)/pdn.odb: $(DESIGN_DIR)/pdn.hash
-	$(OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl > /dev/null
+	$(OPENROAD) flow/pdn.tcl > $(LOG_DIR)/pdn.log 2>&1
 $(DESIGN_DIR)/scan.odb: $(DESIGN_DIR)/scan.hash
-	$(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan_swap.tcl > /dev/null
+	$(OPENROAD) flow/scan_swap.tcl > $(LOG_DIR)/scan.log 2>&1
 # The placement setting joins the stage's inputs, so changing it redoes the stage
 $(DESIGN_DIR)/place.settings: FORCE
 	@mkdir -p $(dir $@)
@@ -100,7 +103,7 @@ $(DESIGN_DIR)/place.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(DESIGN_DIR)/place.odb: $(DESIGN_DIR)/place.hash
-	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null
+	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/place.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Clock trees, routing and the final database (OpenROAD)
@@ -124,15 +127,15 @@ $(DESIGN_DIR)/final.hash: $(DESIGN_DIR)/route.odb flow/final.tcl FORCE
 	$(content_hash)
 
 $(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/cts.hash
-	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl > /dev/null
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1
 $(DESIGN_DIR)/repair.odb: $(DESIGN_DIR)/repair.hash
-	$(OPENROAD) -log $(LOG_DIR)/repair.log flow/repair.tcl > /dev/null
+	$(OPENROAD) flow/repair.tcl > $(LOG_DIR)/repair.log 2>&1
 $(DESIGN_DIR)/grt.odb: $(DESIGN_DIR)/grt.hash
-	$(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl > /dev/null
+	$(OPENROAD) flow/grt.tcl > $(LOG_DIR)/grt.log 2>&1
 $(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/route.hash
-	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > /dev/null
+	$(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) flow/route.tcl > $(LOG_DIR)/route.log 2>&1
 $(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.hash
-	$(OPENROAD) -log $(LOG_DIR)/final.log flow/final.tcl > /dev/null
+	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/final.log 2>&1
 
 # GDS streamed by KLayout from the final DEF, with the kit's cell layouts.
 # The SRAMs have no layout in the kit and stay as empty cells.
@@ -155,15 +158,15 @@ views: $(VIEW_DIR)/grignan_ss.lib $(VIEW_DIR)/grignan_tt.lib $(VIEW_DIR)/grignan
 
 # Each corner in a session of its own; the slow one also writes LEF, SPEF, SDC and netlist
 $(VIEW_DIR)/grignan_ss.lib: $(DESIGN_DIR)/final.odb flow/views.tcl $(SDC_FILES)
-	VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" $(OPENROAD) -log $(LOG_DIR)/views_ss.log flow/views.tcl > /dev/null
+	VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_ss.log 2>&1
 $(VIEW_DIR)/grignan_tt.lib: $(VIEW_DIR)/grignan_ss.lib
-	VIEW_CORNER=TT VIEW_LIB_FILES="$(TT_LIB_FILES)" $(OPENROAD) -log $(LOG_DIR)/views_tt.log flow/views.tcl > /dev/null
+	VIEW_CORNER=TT VIEW_LIB_FILES="$(TT_LIB_FILES)" $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_tt.log 2>&1
 $(VIEW_DIR)/grignan_ff.lib: $(VIEW_DIR)/grignan_ss.lib
-	VIEW_CORNER=FF VIEW_LIB_FILES="$(FF_LIB_FILES)" $(OPENROAD) -log $(LOG_DIR)/views_ff.log flow/views.tcl > /dev/null
+	VIEW_CORNER=FF VIEW_LIB_FILES="$(FF_LIB_FILES)" $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_ff.log 2>&1
 
 # Vectorless estimate of the virus power on the placed design
 power-estimate: $(DESIGN_DIR)/place.odb
-	$(OPENROAD) -log $(LOG_DIR)/power_estimate.log flow/power_estimate.tcl > /dev/null
+	$(OPENROAD) flow/power_estimate.tcl > $(LOG_DIR)/power_estimate.log 2>&1
 	grep -E '^Total|SRAM model' $(LOG_DIR)/power_estimate.log
 
 # Bump feed points for sign-off, committed; rerun when the outline changes
@@ -181,7 +184,7 @@ check-floorplan: $(DESIGN_DIR)/place.odb
 # south edge must fail the check.
 check-floorplan-bad: $(DESIGN_DIR)/place.odb
 	MOVE_FROM=$(DESIGN_DIR)/place.odb MOVE_TO=$(DESIGN_DIR)/moved_pin.odb MOVE_PIN=m_desc_tvalid \
-	    $(OPENROAD) -log $(LOG_DIR)/moved_pin.log scripts/move_pin.tcl > /dev/null
+	    $(OPENROAD) scripts/move_pin.tcl > $(LOG_DIR)/moved_pin.log 2>&1
 	if $(OPENROAD) -python scripts/check_floorplan.py $(DESIGN_DIR)/floorplan.odb $(DESIGN_DIR)/moved_pin.odb \
 	    > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a moved pin"; exit 1; fi
@@ -253,25 +256,42 @@ ci:
 # Sign-off: the whole build, the signoff command and the own checks
 # ---------------------------------------------------------------------------
 # Every step runs even when one before it fails; the summary gives each
-# step's result and the target fails if any step did.
-SIGNOFF_DIR := $(BUILD)/signoff
-OWN_CHECKS  := check-floorplan check-floorplan-bad check-floorplan-utilization-bad xcheck \
-               vt-share vt-share-bad scan-shift scan-shift-bad power-runs power-runs-bad
+# step's result and the target fails if any step did, or if a step left no
+# result. Three lanes run side by side once the views are built: the whole
+# signoff run, its IR drop run with one feed point a bump, and the own checks
+# one after another (they share intermediate files).
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_CORES ?= 8
+OWN_CHECKS    := check-floorplan check-floorplan-bad check-floorplan-utilization-bad xcheck \
+                 vt-share vt-share-bad scan-shift scan-shift-bad power-runs power-runs-bad
 
+.PHONY: signoff-full signoff-ir-single signoff-own
 signoff: views
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_DIR)/summary.txt
-	-signoff run signoff/grignan.toml --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
-	    echo "signoff run: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/full.log)" >> $(SIGNOFF_DIR)/summary.txt
-	-signoff run signoff/grignan.toml --only ir -D bump_feed=.single --out $(SIGNOFF_DIR)/ir_single \
-	    > $(SIGNOFF_DIR)/ir_single.log 2>&1; \
-	    echo "signoff ir, one feed point a bump: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/ir_single.log)" >> $(SIGNOFF_DIR)/summary.txt
-	@for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    echo "$$check: $$result" >> $(SIGNOFF_DIR)/summary.txt; \
-	done
+	@rm -f $(SIGNOFF_DIR)/summary*.txt
+	-$(MAKE) --no-print-directory -j3 signoff-full signoff-ir-single signoff-own
+	@cat $(SIGNOFF_DIR)/summary_full.txt $(SIGNOFF_DIR)/summary_ir.txt $(SIGNOFF_DIR)/summary_own.txt \
+	    > $(SIGNOFF_DIR)/summary.txt
 	@cat $(SIGNOFF_DIR)/summary.txt
 	@! grep -Eq 'exit [1-9]|FAIL' $(SIGNOFF_DIR)/summary.txt
+
+signoff-full:
+	-signoff run signoff/grignan.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
+	    echo "signoff run: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/full.log)" > $(SIGNOFF_DIR)/summary_full.txt
+
+signoff-ir-single:
+	-signoff run signoff/grignan.toml --only ir -D bump_feed=.single --out $(SIGNOFF_DIR)/ir_single \
+	    > $(SIGNOFF_DIR)/ir_single.log 2>&1; \
+	    echo "signoff ir, one feed point a bump: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/ir_single.log)" \
+	    > $(SIGNOFF_DIR)/summary_ir.txt
+
+signoff-own:
+	@rm -f $(SIGNOFF_DIR)/summary_own.txt.new
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$check: $$result" >> $(SIGNOFF_DIR)/summary_own.txt.new; \
+	done
+	@mv $(SIGNOFF_DIR)/summary_own.txt.new $(SIGNOFF_DIR)/summary_own.txt
 
 clean:
 	rm -rf $(DESIGN_DIR)
