@@ -11,8 +11,11 @@ slow corner in mode ``func``; hold is the worst hold slack at the fast
 corner (r03 onwards; r02, r04 and r05 give it at the slow corner before the clock
 tree). Slack and hold are those after the repair stage for the runs that
 reached it. Instances and cell area are from the floorplan stage for r01,
-r02, r04 and r05, and from the repair stage for r03, r06 and r07, counting
-macros and taps but not fill. Overflow is CUGR's total wire overflow (for
+r02, r04 and r05, and from the repair stage for r03, r06, r07 and r08, counting
+macros and taps but not fill. For r08, which took r07's global route through
+one detailed-route pass, WNS and hold are at SS and FF with parasitics
+extracted from the routed layout (OpenROAD, views stage), and the DRC count
+is the router's own. Overflow is CUGR's total wire overflow (for
 r03 a trial, since FastRoute stopped). A dash marks a figure that the run
 did not reach.
 
@@ -34,6 +37,9 @@ did not reach.
          flow ce2df1b
    r07   5829e03        global route  -588       -3,167    -10.6    31,851   --        206,771   28,876
          flow 5891dbd
+   r08   5829e03        detailed      -1,263     --        -69.5    31,851   123,545   206,771   28,876
+         flow d8e1285   route, one
+                        pass; GDS
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -46,3 +52,4 @@ Records
 - r05_synthesis_buffers_removed.rst
 - r06_hold_and_congestion.rst
 - r07_slot_srams_in_the_north_arm.rst
+- r08_first_detailed_route.rst

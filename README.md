@@ -4,16 +4,17 @@ Grignan-PTS is the rate-paced transmit scheduler of a long-haul data transfer ca
 connections onto two 400GbE ports: ACK records update each connection's RTT and bandwidth estimate, which sets its
 pacing gap and window, and a 1,024-slot calendar releases one connection per cycle as a segment descriptor to the
 transmit framer. The block is one flat level, `grignan`, in ASAP7 at 900 MHz, with 12 SRAM macros. The design is
-not signed off and not routed. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+not signed off. Its first detailed route, one pass of the router over a global route that still overflows,
+leaves 123,545 routing violations (run r08). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
-![Layout of run r03 after clock trees and repair](runs/r03_cts.png)
+![Routed layout of run r08, layers M4 to M7](runs/r08_route.png)
 
-*Run r03: the design after clock trees and repair, 343.0 x 286.7 um with the framer's notch at the north-east
-corner. Banks 0 and 1 are along the north edge, the slot SRAMs under the notch and banks 2 and 3 in the south-east.
-The dense patches hold the outer-timer clock gates with their clock and hold buffers, where global routing
-overflowed.*
+*Run r08: the routed design, 346.4 x 289.4 um with the framer's notch at the north-east corner, layers M4 to M7
+only. Banks 0 and 1 and, at the arm's east end, the four slot SRAMs stand along the north edge; banks 2 and 3 stand
+along the south edge in the east. The one routing pass left its violations densest in the band just under the
+north row of SRAMs and under the notch.*
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ parasitics, not from sign-off, which needs a routed database.
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-588 ps after repair) | r07 | open with timing |
 | SLVT share | at most 32% of cells | 15.2% of 186,305 placed cells | `make vt-share` on r03 `place.odb` | met so far |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
-| Layers | signals M1 to M7, M8 and M9 power | routing layer settings; not routed | r03 | open until routed |
+| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass, 123,545 violations | r08, flow `d8e1285` | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run: sign-off's power and IR need a routed database | | open, at risk |
 | Power virus above every other run | workload highest | 39.2 mW against 37.5 mW (reset_all), gate-level activity on the synthesized netlist, no wires | `make power-runs`, r03 netlist | met on the synthesized netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 160,240 cells without buffers and ties (sign-off size check); 181,430 instances | r03 (size), r04 | open |
@@ -45,20 +46,25 @@ parasitics, not from sign-off, which needs a routed database.
 
 ## What is open
 
-The full-size design has been taken through clock trees, repair and global routing on the rearranged floorplan of
-run r07, and a detailed route was started on it with global routing still overflowing; it ran out of memory. RTL freeze
-is declared below. The open items are the following.
+The full-size design has been taken through clock trees, repair, global routing and one detailed-route pass on
+the rearranged floorplan of run r07, to a final database, GDS and hand-off views (run r08). RTL freeze is declared
+below. The open items are the following.
 
 - **Routing.** CUGR leaves 31,851 units of wire overflow in run r07, half of run r06's on the earlier floorplan.
   The overflow is in the horizontal layers over the hub west of the notch's inner corner, where the calendar,
   crossbar and release unit meet: M4 carries 1.27 times its tracks in the 99th-percentile 5 um bin, while M7
   carries 0.06 of its tracks at the median. Three attempts have not removed it: hold cells cut from 21,952 to
   7,263 (r06, r07), routability-driven placement (r06), and the slot SRAMs moved out from under the notch with
-  wider pin channels (r07). A fourth, a placement density limit of 45% over the hub, stopped in its placement
-  stage on DPL-0033 (560 instances failed the check that they stand in rows); its cause was not found, and it was
-  not run again. The detailed route,
-  capped at one pass, was ended by the kernel when it passed 49 GB on this 48 GiB machine, 80 minutes into its
-  first pass, so no routed database, GDS, extraction or whole sign-off run exists (run r07 record).
+  wider pin channels (r07). A fourth, a placement density limit of 45% over the hub, first stopped in placement on
+  DPL-0033 because the blockage, made in the floorplan ahead of the taps, had cut the rows for tapcell (the 560
+  instances off their rows were taps). Made in the placement stage instead and removed before legalization, it
+  was started again beside the r08 route and stopped during timing repair, when the route needed the machine's
+  memory; it has no result yet. Run r08 routed r07's global route in one pass of the detailed router: 123,545
+  violations remain, densest just under the north row of SRAMs and under the notch, and no further pass was run.
+  The router keeps each batch of up to 1,024 workers in memory; with its standard workers the r07 route ran out of
+  the machine's 48 GiB, and with workers of 5 x 5 global cells the r08 pass still peaked at 48.8 GB and finished
+  only because a 16 GB swap file was added to the machine during the run (removed after it). The route stage as
+  committed is therefore not repeatable on this machine until the global route is clean (run r08 record).
 - **Timing.** After clock trees and repair, WNS is -588 ps and TNS -3,167 ns at SS (r07), and -908 ps at
   global-route parasitics. The worst paths end in the one-cycle slot search. The clock tree has 331 ps of setup
   skew: the builder puts the 1,211 clock-gate pins on a tree of their own, apart from the registers, and gated
@@ -121,9 +127,10 @@ placed netlist, each with a damaged copy that must fail, and the four-state rese
 result and is not committed.
 
 `make signoff` runs outside CI. It builds every stage from synthesis to the final database, GDS and hand-off views
-(LEF, Liberty at SS, TT and FF each in a session of its own, SPEF, SDC and netlist), runs `signoff run` whole and
-once more for IR drop with one feed point a bump, and then the own checks of [doc/checks.rst](doc/checks.rst), and
-prints each step's result.
+(LEF, Liberty at SS, TT and FF each in a session of its own, SPEF, SDC and netlist), then runs three lanes side by
+side: `signoff run` whole, `signoff run` once more for IR drop with one feed point a bump, and the own checks of
+[doc/checks.rst](doc/checks.rst) one after another. It prints each step's result and fails if any step failed or
+left no result.
 
 ## Layout
 
