@@ -137,3 +137,43 @@ global route:
 The routed layout carries the detours and shorts of a route with 123,545
 violations, so these figures say how far the design is from closure, not
 what a clean route would give. No timing repair was run after the route.
+
+Sign-off on the routed layout
+-----------------------------
+
+``make signoff`` was not run: the route took until 18:51, and a whole run
+with the own checks (the power comparison of every bench run alone takes
+about 1.5 hours) would not have ended inside the session. Instead three
+groups of the sign-off command ran side by side on the r08 database and
+GDS, each with its own output folder, while CI ran on a clean clone:
+``signoff run signoff/grignan.toml --only layout``, ``--only timing`` and
+``--only decks``, 4 cores each. Their lines were:
+
+::
+
+   layout:  PASS  placement    4 of 4 items passed
+            PASS  macros       15 of 15 items passed
+            PASS  grid         7 of 7 items passed
+            N/A   antenna      the kit has no antenna rules
+            FAIL  power        4 of 5 items passed
+                  fail pending/*: nothing fails under the pending row grignan:power: remove the row
+            OPEN  ir           0 of 2 items passed
+                  fail drop/VDD: 3.7541 % (at most 2.4), 26.3 mV at u_calendar.g_sram[3].u_slot_sram.u_macro (198.71, 224.208)
+                  fail drop/VSS: 4.6199 % (at most 2.4), 32.3 mV at u_calendar.g_sram[1].u_slot_sram.u_macro (198.71, 265.968)
+   decks:   OPEN  lvs          6 of 7 items passed
+                  fail shorts: 2543 shorts: VDD to VSS to _000076_ to _000080_, jtag_tdi to s_axil_wdata[7], ...
+
+The power check passed its items on the workload; its only failure was the
+pending row written for it before a routed database existed, which is now
+removed. The static drop is over its limit on both rails, worst at the two
+slot SRAMs of the stacked pair at the north arm's east end, next to the
+notch; the power of the SRAMs is only what their Liberty states. LVS traced
+2,543 shorts through the GDS, the supplies among them, which follow the
+route's violations.
+
+The three runs were ended at 20:09, before their last checks finished, to
+land inside the session: the routing check of the layout group, the DRC of
+the decks group (191 of its windows done) and the timing group, which had
+timed all three modes at their corners but not yet written its verdict. No
+verdict, figure or report of those checks is used here, and the whole
+``signoff run`` and ``make signoff`` remain to be run.

@@ -24,10 +24,10 @@ parasitics, not from sign-off, which needs a routed database.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | WNS -588 ps, TNS -3,167 ns at SS after clock trees and repair; -908 ps at global-route parasitics | r07 `5829e03`, flow `5891dbd` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | WNS -1,263 ps at SS with parasitics extracted from the one-pass route (OpenROAD, views stage); -588 ps, TNS -3,167 ns after clock trees and repair at placement parasitics (r07) | r08 `5829e03`, flow `d8e1285` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
 | Scan shift | 100 MHz | constrained in mode `shift`; not timed by sign-off without routing | | open |
-| Corners | SS 0.63 V 100 C, hold also at FF | repair at SS and FF; hold -10.6 ps at FF after 7,263 hold cells, -44 ps at global-route parasitics | r07 | open |
+| Corners | SS 0.63 V 100 C, hold also at FF | repair at SS and FF; hold -10.6 ps at FF after 7,263 hold cells (r07), -69.5 ps at FF with parasitics extracted from the one-pass route | r08 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps | in the mode SDCs through `at_mean_arrival` | `constraints/` | not yet judged by sign-off |
 | Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 973 ACKs, 976 releases | bench `+test=workload`, `5829e03` | open |
@@ -37,7 +37,7 @@ parasitics, not from sign-off, which needs a routed database.
 | SLVT share | at most 32% of cells | 15.2% of 186,305 placed cells | `make vt-share` on r03 `place.odb` | met so far |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass, 123,545 violations | r08, flow `d8e1285` | open |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | not run: sign-off's power and IR need a routed database | | open, at risk |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | 3.75% on VDD and 4.62% on VSS at virus power, worst at the slot SRAMs at the north arm's east end; sign-off's power check passed on the routed layout | `signoff run --only layout` on r08 | open |
 | Power virus above every other run | workload highest | 39.2 mW against 37.5 mW (reset_all), gate-level activity on the synthesized netlist, no wires | `make power-runs`, r03 netlist | met on the synthesized netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 160,240 cells without buffers and ties (sign-off size check); 181,430 instances | r03 (size), r04 | open |
 | Coverage | 90% of lines and branches | 99.91% of lines, 99.78% of branches | `signoff --only coverage` | met |
@@ -94,8 +94,11 @@ below. The open items are the following.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
   `5829e03` on, and every run from r04 on is built from it.
-- **Own checks on the final netlist.** `make signoff` has not run to the end. The power comparison of every bench
-  run (about 1.5 hours) was last run on the r03 synthesized netlist.
+- **Own checks on the final netlist.** `make signoff` has not been run: the r08 route ended 1.5 hours before the
+  session's end. Three groups of the sign-off command ran on the r08 layout instead: placement, macros, grid and
+  power passed; IR drop (3.75% VDD, 4.62% VSS) and LVS (2,543 shorts) failed; the routing, DRC and timing checks
+  were stopped before their verdicts (run r08 record). The power comparison of every bench run (about 1.5 hours)
+  was last run on the r03 synthesized netlist.
 
 ## RTL freeze
 
