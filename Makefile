@@ -142,7 +142,9 @@ $(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.hash
 KLAYOUT_LYT := $(DESIGN_DIR)/klayout.lyt
 CELL_GDS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(DESIGN_DIR)/final.gds: $(DESIGN_DIR)/final.odb
+$(DESIGN_DIR)/gds.hash: $(DESIGN_DIR)/final.odb FORCE
+	$(content_hash)
+$(DESIGN_DIR)/final.gds: $(DESIGN_DIR)/gds.hash
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(KLAYOUT_LYT) --lef-files $(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS) --reference-dir $(DESIGN_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=grignan -rd in_def=$(DESIGN_DIR)/final.def \
@@ -157,7 +159,9 @@ VIEW_DIR := $(DESIGN_DIR)/views
 views: $(VIEW_DIR)/grignan_ss.lib $(VIEW_DIR)/grignan_tt.lib $(VIEW_DIR)/grignan_ff.lib $(DESIGN_DIR)/final.gds
 
 # Each corner in a session of its own; the slow one also writes LEF, SPEF, SDC and netlist
-$(VIEW_DIR)/grignan_ss.lib: $(DESIGN_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+$(VIEW_DIR)/views.hash: $(DESIGN_DIR)/final.odb flow/views.tcl $(SDC_FILES) FORCE
+	$(content_hash)
+$(VIEW_DIR)/grignan_ss.lib: $(VIEW_DIR)/views.hash
 	VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_ss.log 2>&1
 $(VIEW_DIR)/grignan_tt.lib: $(VIEW_DIR)/grignan_ss.lib
 	VIEW_CORNER=TT VIEW_LIB_FILES="$(TT_LIB_FILES)" $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_tt.log 2>&1
