@@ -52,7 +52,9 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-SDC_FILES    := $(wildcard constraints/*.sdc)
+# The flow's stages read the func mode's constraints only; the other modes'
+# files are judged by sign-off and would otherwise redo every stage.
+FLOW_SDC     := constraints/grignan_func.sdc constraints/grignan_common.sdc
 RTL_FILES    := $(wildcard rtl/*.sv)
 
 .PHONY: all synth floorplan pdn scan place cts repair grt route final gds views bumps check-floorplan check-floorplan-bad unit ci power-estimate xcheck signoff clean FORCE
@@ -63,7 +65,7 @@ all: place
 # ---------------------------------------------------------------------------
 synth: $(DESIGN_DIR)/synth.v
 
-$(DESIGN_DIR)/synth.hash: $(RTL_FILES) flow/config.mk $(SDC_FILES) FORCE
+$(DESIGN_DIR)/synth.hash: $(RTL_FILES) flow/config.mk $(FLOW_SDC) FORCE
 	$(content_hash)
 
 $(DESIGN_DIR)/synth.v: $(DESIGN_DIR)/synth.hash
@@ -81,13 +83,13 @@ pdn:       $(DESIGN_DIR)/pdn.odb
 scan:      $(DESIGN_DIR)/scan.odb
 place:     $(DESIGN_DIR)/place.odb
 
-$(DESIGN_DIR)/floorplan.hash: $(DESIGN_DIR)/synth.v flow/floorplan.tcl flow/read_libraries.tcl $(SDC_FILES) FORCE
+$(DESIGN_DIR)/floorplan.hash: $(DESIGN_DIR)/synth.v flow/floorplan.tcl flow/read_libraries.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 $(DESIGN_DIR)/pdn.hash: $(DESIGN_DIR)/floorplan.odb flow/pdn.tcl FORCE
 	$(content_hash)
 $(DESIGN_DIR)/scan.hash: $(DESIGN_DIR)/pdn.odb flow/scan_swap.tcl FORCE
 	$(content_hash)
-$(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb $(DESIGN_DIR)/place.settings flow/place.tcl flow/scan_stitch.tcl flow/read_libraries.tcl $(SDC_FILES) FORCE
+$(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb $(DESIGN_DIR)/place.settings flow/place.tcl flow/scan_stitch.tcl flow/read_libraries.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 
 $(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/floorplan.hash
@@ -115,11 +117,11 @@ route: $(DESIGN_DIR)/route.odb
 final: $(DESIGN_DIR)/final.odb
 gds:   $(DESIGN_DIR)/final.gds
 
-$(DESIGN_DIR)/cts.hash: $(DESIGN_DIR)/place.odb flow/cts.tcl flow/read_corners.tcl $(SDC_FILES) FORCE
+$(DESIGN_DIR)/cts.hash: $(DESIGN_DIR)/place.odb flow/cts.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
-$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/read_corners.tcl $(SDC_FILES) FORCE
+$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
-$(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/read_corners.tcl $(SDC_FILES) FORCE
+$(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 $(DESIGN_DIR)/route.hash: $(DESIGN_DIR)/grt.odb flow/route.tcl FORCE
 	$(content_hash)
@@ -159,7 +161,7 @@ VIEW_DIR := $(DESIGN_DIR)/views
 views: $(VIEW_DIR)/grignan_ss.lib $(VIEW_DIR)/grignan_tt.lib $(VIEW_DIR)/grignan_ff.lib $(DESIGN_DIR)/final.gds
 
 # Each corner in a session of its own; the slow one also writes LEF, SPEF, SDC and netlist
-$(VIEW_DIR)/views.hash: $(DESIGN_DIR)/final.odb flow/views.tcl $(SDC_FILES) FORCE
+$(VIEW_DIR)/views.hash: $(DESIGN_DIR)/final.odb flow/views.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 $(VIEW_DIR)/grignan_ss.lib: $(VIEW_DIR)/views.hash
 	VIEW_CORNER=SS VIEW_LIB_FILES="$(LIB_FILES)" $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_ss.log 2>&1
