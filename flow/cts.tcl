@@ -98,6 +98,30 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates driving their sinks directly: $flattened"
 
+# A clock gate that drives its registers directly is the last stage of the
+# tree. The RTL instantiates the smallest gate, ICGx1, which gave 4,559 of
+# the 4,675 register clock pins over sign-off's 60 ps clock slew at TT in a
+# trial on the r10 global route (six registers a gate); ICGx2 in LVT left
+# none of them over. Every gate with no tree buffer below it is resized so.
+set strong_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        $inst swapMaster $strong_gate
+        incr resized
+    }
+}
+puts "Clock gates driving registers resized to ICGx2: $resized"
+
 # ---------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ---------------------------------------------------------------------------
@@ -269,6 +293,59 @@ foreach entry $sram_pins {
 # The crossbar and the descriptor port already crowd the notch's inner
 # corner, where bump coverage is thinnest. Clock buffers within 20 um of it
 # are moved out along the line from the corner, before legalization.
+# ---------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ---------------------------------------------------------------------------
+# The builder legalizes a leaf buffer that falls on a macro to the macro's
+# edge: in the r10 trial the leaves of bank 3's state-buffer entries stood at
+# x = 234 um while their 9 to 16 registers lay at x = 291 to 301 um, and
+# their clock pins read up to 250 ps of slew at TT. A leaf buffer (one that
+# drives no other tree buffer or gate) more than 10 um from the centre of
+# its loads' pins is moved to that centre; the legalizer below places it.
+set recentred 0
+set recentred_um 0.0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    set leaf 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[string match clkbuf* [$load getName]] || [string match ICG* [[$load getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$load getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    if {!$leaf || !$loads} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$distance > 10.0 * $dbu} {
+        set half_w [expr {[[$inst getMaster] getWidth] / 2}]
+        set half_h [expr {[[$inst getMaster] getHeight] / 2}]
+        $inst setLocation [expr {int($centre_x) - $half_w}] [expr {int($centre_y) - $half_h}]
+        incr recentred
+        set recentred_um [expr {$recentred_um + $distance / double($dbu)}]
+    }
+}
+puts [format "Leaf buffers moved to the centre of their loads: %d, %.0f um in all" $recentred $recentred_um]
+
 set die [$block getDieArea]
 set corner_x 0
 set corner_y 0
