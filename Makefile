@@ -121,7 +121,7 @@ $(DESIGN_DIR)/cts.hash: $(DESIGN_DIR)/place.odb flow/cts.tcl flow/read_corners.t
 	$(content_hash)
 $(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
-$(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
+$(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/grt_final.tcl flow/grt_setup.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 $(DESIGN_DIR)/route.hash: $(DESIGN_DIR)/grt.odb flow/route.tcl FORCE
 	$(content_hash)
@@ -132,8 +132,10 @@ $(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1
 $(DESIGN_DIR)/repair.odb: $(DESIGN_DIR)/repair.hash
 	$(OPENROAD) flow/repair.tcl > $(LOG_DIR)/repair.log 2>&1
+# Global route and repair, then the final global route in a session of its own
 $(DESIGN_DIR)/grt.odb: $(DESIGN_DIR)/grt.hash
 	$(OPENROAD) flow/grt.tcl > $(LOG_DIR)/grt.log 2>&1
+	$(OPENROAD) flow/grt_final.tcl > $(LOG_DIR)/grt_final.log 2>&1
 $(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/route.hash
 	$(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) flow/route.tcl > $(LOG_DIR)/route.log 2>&1
 $(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.hash

@@ -1,28 +1,8 @@
 # ---------------------------------------------------------------------------
-# grt.tcl  Global routing
+# grt.tcl  Global routing and repair at its parasitics
 # ---------------------------------------------------------------------------
 read_db $env(DESIGN_DIR)/repair.odb
-source flow/read_corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/grignan_func.sdc
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-source $env(PLATFORM_DIR)/setRC.tcl
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-
-# ---------------------------------------------------------------------------
-# Layers
-# ---------------------------------------------------------------------------
-# Signals on M2 to M7 (M1 holds only cell pins), clocks on M4 to M7. Guides
-# of the r04 and r07 trials loaded the horizontal M4 past its tracks over
-# the centre of the core while M5 and M7 stayed below half, so the upper
-# layers keep nearly all their tracks. M2 gives a third to pin access and
-# its rails.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5-M7 0.05
+source flow/grt_setup.tcl
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -37,14 +17,30 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-estimate_parasitics -global_routing
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -format end -scenes slow
-report_checks -path_delay min -group_path_count 10 -format end -scenes fast
 
-write_db $env(DESIGN_DIR)/grt.odb
+# ---------------------------------------------------------------------------
+# Repair at global-route parasitics
+# ---------------------------------------------------------------------------
+# Placement parasitics miss the routed layers and detours. On the r10 route
+# 3,635 pins broke the slew or capacitance limit at SS, worst a two-pin net
+# of about 160 um from an OA22x2 with 1,897 ps, and no later stage repaired
+# them (sign-off counted 6,724 slew misses on r08). In a trial on r10's
+# database this repair left 15 of the 3,635 and took setup from -908 to
+# -821 ps; hold repair at the same parasitics then took hold from -44 to
+# +10 ps with 574 cells. Setup repair is left out here: in that trial it
+# had not finished its first pass after 50 minutes, since every move breaks
+# a global route that CUGR cannot mend incrementally. The repaired design
+# is legalized here and routed again by grt_final.tcl in a session of its
+# own: a second CUGR route in this session started from the first route's
+# usage (138,822 nets in overflow in its first stage against 59,800).
+repair_design
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+detailed_placement -max_displacement {500 100}
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+write_db $env(DESIGN_DIR)/grt_repaired.odb
