@@ -34,11 +34,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # is legalized here and routed again by grt_final.tcl in a session of its
 # own: a second CUGR route in this session started from the first route's
 # usage (138,822 nets in overflow in its first stage against 59,800).
-# Routed again, nets change their detours: in r11 the repair left 15 pins
-# over the limits, and the second route 838, none of which had been over
-# in the first (median 365 ps). The repair therefore keeps 30% of the slew
-# limit and 20% of the capacitance limit in hand.
-repair_design -slew_margin 30 -cap_margin 20
+repair_design
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
