@@ -270,6 +270,9 @@ ci:
 # one after another (they share intermediate files).
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_CORES ?= 8
+# SIGNOFF_RECORD=1 writes the whole run's figures to runs/signoff.csv, which
+# sign-off's record check holds later runs to; commit the file after it.
+SIGNOFF_RECORD ?= 0
 OWN_CHECKS    := check-floorplan check-floorplan-bad check-floorplan-utilization-bad xcheck \
                  vt-share vt-share-bad scan-shift scan-shift-bad power-runs power-runs-bad
 
@@ -284,7 +287,8 @@ signoff: views
 	@! grep -Eq 'exit [1-9]|FAIL' $(SIGNOFF_DIR)/summary.txt
 
 signoff-full:
-	-signoff run signoff/grignan.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
+	-signoff run signoff/grignan.toml -j $(SIGNOFF_CORES) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) \
+	    --out $(SIGNOFF_DIR)/full > $(SIGNOFF_DIR)/full.log 2>&1; \
 	    echo "signoff run: exit $$?, $$(tail -1 $(SIGNOFF_DIR)/full.log)" > $(SIGNOFF_DIR)/summary_full.txt
 
 signoff-ir-single:

@@ -933,7 +933,10 @@ database script, because ``scan_replace`` does not work on ASAP7.
 
 Register groups that load on an enable are clocked through
 ``grignan_clock_gate``, which holds an ``ICGx1_ASAP7_75t_R`` cell with its test
-enable on ``scan_en``. Every gated flop is therefore clocked in shift.
+enable on ``scan_en``. Every gated flop is therefore clocked in shift. A gate
+that drives its registers directly, with no clock-tree buffer below it, is
+resized to ``ICGx2_ASAP7_75t_L`` in the clock-tree stage, so that its
+registers' clock pins meet the 60 ps clock slew at TT.
 
 10.3 Memory BIST
 ================

@@ -242,3 +242,64 @@ on ``lite_clk`` in chain 15), and failed on the copy with a bypassed flop.
 The power comparison passed, with the workload at 53.47 mW against
 50.18 mW for ``reset_all``, the highest of the other runs, and failed on
 the copy whose workload window holds an idle tile.
+
+Second whole run
+----------------
+
+``make signoff`` ran again on this layout from 04:34 the next day, from
+branch ``r08-signoff`` (commit ``0859136``: the open items and records of
+``dd43d03`` with the power grid and feed points that r08 was built with, so
+that no stage was redone), with the whole ``signoff run`` on 11 threads. The
+views were written again, since their rule then went by file dates; the
+flow now hashes their inputs' content (``40a5239``). The worktree stood
+outside the project's parent folder, so the lock check found nothing to
+compare (N/A); ``signoff lock`` from the project's checkout passed. By
+09:25 the whole run had printed::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   OPEN  size         1 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     12 of 12 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   OPEN  drc          3 of 23 items passed
+   OPEN  lvs          6 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   OPEN  ir           0 of 2 items passed
+   OPEN  electrical   0 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        30 of 54 items passed
+   PASS  corners      14 of 14 items passed
+
+Its timing checks were still working through their audits one mode and
+corner at a time, and its routing check through the subdivided dense
+tile 17 (18,739 markers in a subtile of the first run), one subtile about
+every 50 minutes while the audits ran. The run therefore has no verdict at
+landing either. Every group that it printed has the items and figures of
+the first run. Electrical is now OPEN under the row written for it after the
+first run, and parasitics passes, its row removed.
+
+Three groups that follow routing were run on their own (``--only
+bench,goals,levels,faults,record``, same branch): levels and faults have
+nothing to judge, goals reads 973 and 976 against 1,000, and record stops
+with an error, since ``runs/signoff.csv`` has no row for ``grignan``. The
+whole run would therefore end in SIGNOFF FAIL until a run is recorded
+(``make signoff SIGNOFF_RECORD=1``). The single-point IR run and the own
+checks gave the figures of the first run: 4.05% on VDD and 20.4% on VSS,
+and all ten own checks passed (scan shift through 16 chains; workload
+53.47 mW).
+
+The single-point VSS solution carries 14 mA along about 13 um of the M9
+strap at x = 123 um, from the feed point at (123, 275) um towards the die's
+top edge, while every VDD feed point spreads its current within a micron.
+Why the VSS points join the grid so is still not known.

@@ -17,7 +17,9 @@ one detailed-route pass, WNS and hold are at SS and FF with parasitics
 extracted from the routed layout (OpenROAD, views stage), and the DRC count
 is the router's own. Overflow is CUGR's total wire overflow (for
 r03 a trial, since FastRoute stopped; for r09 a trial on the placed
-database). Runs r09 and r10 were placed without timing-driven weighting.
+database). Runs r09, r10 and r11 were placed without timing-driven weighting. For
+r11 the overflow is that of the second global route, after the repair
+between the two.
 A dash marks a figure that the run did not reach.
 
 .. table:: Runs of the grignan flow
@@ -45,6 +47,8 @@ A dash marks a figure that the run did not reach.
          flow a31aa37   (CUGR trial)
    r10   5829e03        global route  -588       -3,167    -10.6    31,851   --        206,771   28,876
          flow cab63f4
+   r11   5829e03        global route  -588       -3,254    -20.2    31,151   --        206,765   28,890
+         flow a1db285   (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -59,3 +63,4 @@ Records
 - r07_slot_srams_in_the_north_arm.rst
 - r08_first_detailed_route.rst
 - r09_mesh_and_hub_density.rst
+- r11_clock_slew_and_route_repair.rst

@@ -6,7 +6,9 @@ pacing gap and window, and a 1,024-slot calendar releases one connection per cyc
 transmit framer. The block is one flat level, `grignan`, in ASAP7 at 900 MHz, with 12 SRAM macros. The design is
 not signed off. Its first detailed route, one pass of the router over a global route that still overflows,
 leaves 123,545 routing violations (run r08), and the whole sign-off run on that layout (`make signoff`) lists
-what fails: timing, slew, IR drop, DRC and LVS among them. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+what fails: timing, slew, IR drop, DRC and LVS among them, though it has not yet reached its verdict within a
+session. Run r11 brings clock slew, signal slew and the scan-shift constraints closer to sign-off through the global
+route. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -26,9 +28,9 @@ one-pass route with its violations.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | sign-off: WNS -1,263 ps at SS, 20,655 of 55,122 endpoints missing, on the one-pass route; -588 ps, TNS -3,167 ns after clock trees and repair at placement parasitics (r07) | r08 `5829e03`, flow `d8e1285` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | sign-off: WNS -1,263 ps at SS, 20,655 of 55,122 endpoints missing, on the one-pass route; -588 ps, TNS -3,167 ns after clock trees and repair at placement parasitics (r07, r11); -921 ps at r11's second global route | r08 `5829e03`, flow `d8e1285`; r11 flow `a1db285` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
-| Scan shift | 100 MHz | constrained in mode `shift`; not timed by sign-off without routing | | open |
+| Scan shift | 100 MHz | sign-off on r08: the reset ports missed by up to 2,140 ps under the 1,111 ps bound, and one scan hop missed hold by 56.6 ps; with the shift budget for the reset ports (constraints `02e1a22`), OpenSTA on the r08 route reads setup +601 ps and hold +27.6 ps at SS | whole sign-off run on r08; r11 | open |
 | Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes; hold -10.6 ps at FF after 7,263 hold cells (r07), sign-off hold -69.5 ps at FF (147 endpoints) on the one-pass route | r08 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps | in the mode SDCs through `at_mean_arrival` | `constraints/` | not yet judged by sign-off |
@@ -65,15 +67,30 @@ below. The open items are the following.
   The router keeps each batch of up to 1,024 workers in memory; with its standard workers the r07 route ran out of
   the machine's 48 GiB, and with workers of 5 x 5 global cells the r08 pass still peaked at 48.8 GB and finished
   only because a 16 GB swap file was added to the machine during the run (removed after it). The route stage as
-  committed is therefore not repeatable on this machine until the global route is clean (run r08 record).
-- **Timing.** After clock trees and repair, WNS is -588 ps and TNS -3,167 ns at SS (r07), and -908 ps at
-  global-route parasitics. The whole sign-off run on the one-pass route of r08 reads -1,263 ps at SS in mode
-  `func`, with 20,655 of 55,122 endpoints missing, and in mode `shift` the reset inputs miss by up to 2,140 ps
-  (`lite_rst_n` to `s_axil_rvalid`). Slew is over its 320 ps limit on 6,724 pins at SS, worst 2,235 ps on a pin
-  that already read 1,897 ps at global route, since no slew repair runs after the global route. The worst paths end in the one-cycle slot search. The clock tree has 331 ps of setup
-  skew: the builder puts the 1,211 clock-gate pins on a tree of their own, apart from the registers, and gated
-  branches arrive up to 150 ps after ungated ones. The core reset's distribution to the clock-gate enables takes
-  1.5 ns and needs a register stage.
+  committed is therefore not repeatable on this machine until the global route is clean (run r08 record). Run r11,
+  with the repair at global route, still overflows by 31,151; its global route is the start of the next detailed
+  route (`make GPL_TIMING_DRIVEN=0 route` in its build folder).
+- **Timing.** After clock trees and repair, WNS is -588 ps and TNS -3,167 ns at SS (r07, and -588 ps again in
+  r11). At global-route parasitics r11 reads -921 ps. The whole sign-off run on the one-pass route of r08 reads
+  -1,263 ps at SS in mode `func`, with 20,655 of 55,122 endpoints missing. The worst paths end in the one-cycle slot
+  search. The clock tree has 331 ps of setup skew: the builder puts the 1,211 clock-gate pins on a tree of their
+  own, apart from the registers, and gated branches arrive up to 150 ps after ungated ones. The core reset reaches
+  its 55,000 registers through synthesis's own chain of small buffers: in mode `bist`, where the reset port drives
+  it through the bypass, it misses the 1,111 ps bound by 843 ps (r08), and the same tree carries the synchronized
+  reset in mode `func`. It needs a register stage or a built tree.
+- **Slew.** Sign-off counted 6,724 pins over the 320 ps slew limit at SS on r08, worst 2,235 ps, since nothing was
+  repaired after the global route. The global-route stage now repairs slew, capacitance and hold at global-route
+  parasitics and routes again in a session of its own (run r11): 3,687 misses after the first route, 838 after the
+  second, worst 1,143 ps, none of which had been over after the first route.
+- **Clock slew.** Sign-off's bar is 60 ps at the registers' clock pins at TT; r08 had 2,069 pins over, worst
+  295 ps. The outer timer's 1,024 clock gates drove six registers each as ICGx1, and some leaf buffers stood up to
+  57 um from their registers. With the gates resized to ICGx2 and far leaves moved to their loads (run r11), 9 of
+  27,233 clock pins are over 60 ps at global-route parasitics (4,675 on r10), worst 185 ps.
+- **Shift mode.** The reset ports reach every register through the bypass in mode `shift`, and sign-off on r08
+  had them miss the 1,111 ps bound of the asynchronous inputs by up to 2,140 ps. In mode `shift` they now have the
+  port budget that the interface gives every port there; OpenSTA on the r08 route with its SPEF reads setup
+  +601 ps and hold +27.6 ps in that mode at SS. Sign-off's own extraction also read a shift hop that misses hold
+  by 56.6 ps (bank 3's state buffer), which that OpenSTA session did not show.
 - **Hold.** Regrouping each scan chain by clock leaf after the tree cut the shift hops between leaf nets from
   about 23,000 to 3,900, and the delay cells now allowed in hold repair take about three BUFx2 each. Run r07
   inserted 7,263 hold cells and left -10.6 ps at FF, and -44 ps at global-route parasitics. The SRAMs of bank 0
@@ -104,13 +121,16 @@ below. The open items are the following.
   and a pair halfway between (run r09). It leaves placement, repair and global routing unchanged (run r10 repeats
   r07's figures), but it has no detailed route yet, so its drop is not measured. The single-point run of r08 read 20.4% on VSS against 4.05% on VDD,
   with at least 85 mV everywhere on VSS; the cause of that offset was not found.
-- **Whole sign-off run.** `make signoff` was started on the r08 layout at 21:41 (see the r08 record for its
-  verdict lines). By 02:40 the command had passed lock, design, structure, equivalence, bench, coverage, gate
-  simulation, mutants, RTL, crossings, grid, power, placement, macros, corners, exceptions, constraints and SDC, and
-  listed size, slack, electrical, clocks, IR drop, DRC and LVS as misses. Its routing check was still running then,
-  so the whole run has no final verdict yet. Its first try of the own scan shift and power comparison read the final database's netlist, whose taps,
-  fill and decap cells have no model, and failed to elaborate; they now read the hand-off netlist and pass on r08
-  (scan shift through all 16 chains; workload 53.47 mW against 50.18 mW for `reset_all`).
+- **Whole sign-off run.** `make signoff` has run twice on the r08 layout and reached no verdict either time within
+  a session (r08 record). The second run, from 04:34 on branch `r08-signoff` (commit `0859136`, this project's open
+  items with the grid that r08 was built with), had by 09:25 passed design, structure, placement, bench,
+  equivalence, coverage, gate simulation (24 of 24), mutants, RTL, power, grid, crossings, parasitics and corners,
+  and listed size, DRC, LVS, IR drop, electrical and slack as open. Its timing audits then went one mode and corner
+  at a time, and its routing check works through the dense tiles of the one-pass route, one subtile in about 50
+  minutes while the audits run. A run of the bench, goals, levels, faults and record checks alone found that the
+  record check stops with an error, since `runs/signoff.csv` has no row yet (`make signoff SIGNOFF_RECORD=1` writes
+  it). All ten own checks passed in that `make signoff`: scan shift through all 16 chains of the hand-off netlist,
+  and the workload at 53.47 mW against 50.18 mW for `reset_all`.
 
 ## RTL freeze
 
@@ -145,7 +165,8 @@ result and is not committed.
 (LEF, Liberty at SS, TT and FF each in a session of its own, SPEF, SDC and netlist), then runs three lanes side by
 side: `signoff run` whole, `signoff run` once more for IR drop with one feed point a bump, and the own checks of
 [doc/checks.rst](doc/checks.rst) one after another. It prints each step's result and fails if any step failed or
-left no result.
+left no result. Sign-off's record check holds a whole run's main figures to `runs/signoff.csv`, which no run has
+written yet: `make signoff SIGNOFF_RECORD=1` writes it, to be committed after a run that moves the figures.
 
 ## Layout
 
