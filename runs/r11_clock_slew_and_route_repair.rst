@@ -42,8 +42,8 @@ gate with no tree buffer below it: 1,024 gates in r11.
 Most of the remaining pins hang on a few leaf buffers that stand far from
 their registers. The leaves of bank 3's state-buffer entries stood at x =
 234.0 um while their 9 to 16 registers lay within 20 um of each other at
-x = 291 to 301 um, and read up to 250 ps. The builder had legalized them to
-a macro's edge. A leaf buffer (one that drives no other tree buffer or gate)
+x = 291 to 301 um, and read up to 250 ps. Why the builder left them there
+was not traced. A leaf buffer (one that drives no other tree buffer or gate)
 more than 10 um from the centre of its loads' pins is now moved to that
 centre before the stage's legalization: 176 leaves, 4,282 um in all, on
 r10's tree, and 173 leaves, 4,211 um, in r11. A second kind is not treated:
@@ -55,9 +55,9 @@ Signal slew and repair at global route
 
 On r10's global route, 3,635 pins broke the slew or capacitance limit at
 SS. The worst were two-pin nets of about 160 um, from an OA22x2 at about
-(236, 187) um to a NAND2x1 at (118, 140) um, with 1,897 ps. Placement
-parasitics had passed them, and no stage after the global route repaired
-anything. A trial on r10's database repaired at global-route parasitics:
+(236, 187) um to a NAND2x1 at (118, 140) um, with 1,897 ps. At placement
+parasitics the repair stage had left 39 pins over, worst 348 ps, and none
+of these among them; no stage after the global route repaired anything. A trial on r10's database repaired at global-route parasitics:
 
 .. table:: Repair at global-route parasitics, trial on r10's database
 
@@ -96,12 +96,16 @@ OpenSTA on the r08 route with its SPEF at SS, mode ``shift``:
    ====================================== ========== ===========
    Constraints                            Setup (ps) Hold (ps)
    ====================================== ========== ===========
-   1,111 ps bound (as signed off on r08)  -2,139.9   +27.6
+   1,111 ps bound (r08 sign-off run)      -2,139.9   +27.6
    shift budget, every endpoint checked   +601.3     -71.0
    shift budget, synchronizer D exempt    +601.3     +27.6
    ====================================== ========== ===========
 
-The -71.0 ps was ``lite_rst_n`` to ``u_lite_reset.stage1``. Mode ``bist``
+The -71.0 ps was ``lite_rst_n`` to ``u_lite_reset.stage1``. Sign-off's own
+extraction of r08 read a scan hop in bank 3's state buffer at -56.6 ps of
+hold at SS in modes ``func`` and ``shift``; this session, with the SPEF of
+the views stage, read no hold miss at all, and the difference was not
+traced. Mode ``bist``
 keeps the 1,111 ps bound, and on the r08 route it misses by 843 ps
 (``rst_n`` to ``u_desc_merge.desc_space``): the reset reaches its 55,000
 registers through synthesis's own chain of BUFx2 and BUFx3 cells with
