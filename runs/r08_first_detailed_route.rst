@@ -254,7 +254,7 @@ views were written again, since their rule then went by file dates; the
 flow now hashes their inputs' content (``40a5239``). The worktree stood
 outside the project's parent folder, so the lock check found nothing to
 compare (N/A); ``signoff lock`` from the project's checkout passed. By
-09:25 the whole run had printed::
+09:40 the whole run had printed::
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -280,14 +280,19 @@ compare (N/A); ``signoff lock`` from the project's checkout passed. By
    PASS  parasitics   3 of 3 items passed
    OPEN  slack        30 of 54 items passed
    PASS  corners      14 of 14 items passed
+   PASS  exceptions   3 of 3 items passed
+   OPEN  clocks       21 of 24 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          30 of 30 items passed
+   PASS  macros       15 of 15 items passed
 
-Its timing checks were still working through their audits one mode and
-corner at a time, and its routing check through the subdivided dense
-tile 17 (18,739 markers in a subtile of the first run), one subtile about
-every 50 minutes while the audits ran. The run therefore has no verdict at
-landing either. Every group that it printed has the items and figures of
-the first run. Electrical is now OPEN under the row written for it after the
-first run, and parasitics passes, its row removed.
+Its timing checks ended at 09:23, having worked through their audits one
+mode and corner at a time, and its routing check was then still working
+through the subdivided dense tile 17 (18,739 markers in a subtile of the
+first run), one subtile about every 50 minutes while the audits ran. The run
+therefore has no verdict at landing either. Every group that it printed has the items and figures of
+the first run. Electrical and clocks are now OPEN under the rows written for
+them after the first run, and parasitics passes, its row removed.
 
 Three groups that follow routing were run on their own (``--only
 bench,goals,levels,faults,record``, same branch): levels and faults have

@@ -123,11 +123,11 @@ below. The open items are the following.
   with at least 85 mV everywhere on VSS; the cause of that offset was not found.
 - **Whole sign-off run.** `make signoff` has run twice on the r08 layout and reached no verdict either time within
   a session (r08 record). The second run, from 04:34 on branch `r08-signoff` (commit `0859136`, this project's open
-  items with the grid that r08 was built with), had by 09:25 passed design, structure, placement, bench,
-  equivalence, coverage, gate simulation (24 of 24), mutants, RTL, power, grid, crossings, parasitics and corners,
-  and listed size, DRC, LVS, IR drop, electrical and slack as open. Its timing audits then went one mode and corner
-  at a time, and its routing check works through the dense tiles of the one-pass route, one subtile in about 50
-  minutes while the audits run. A run of the bench, goals, levels, faults and record checks alone found that the
+  items with the grid that r08 was built with), had by 09:40 passed design, structure, placement, bench,
+  equivalence, coverage, gate simulation (24 of 24), mutants, RTL, power, grid, crossings, parasitics, corners,
+  exceptions, constraints, SDC and macros, and listed size, DRC, LVS, IR drop, electrical, slack and clocks as open.
+  Its routing check was then still working through the dense tiles of the one-pass route, which it splits into
+  subtiles; while the timing audits ran, one subtile took about 50 minutes. A run of the bench, goals, levels, faults and record checks alone found that the
   record check stops with an error, since `runs/signoff.csv` has no row yet (`make signoff SIGNOFF_RECORD=1` writes
   it). All ten own checks passed in that `make signoff`: scan shift through all 16 chains of the hand-off netlist,
   and the workload at 53.47 mW against 50.18 mW for `reset_all`.
