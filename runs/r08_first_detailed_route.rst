@@ -287,10 +287,12 @@ compare (N/A); ``signoff lock`` from the project's checkout passed. By
    PASS  macros       15 of 15 items passed
 
 Its timing checks ended at 09:23, having worked through their audits one
-mode and corner at a time, and its routing check was then still working
-through the subdivided dense tile 17 (18,739 markers in a subtile of the
-first run), one subtile about every 50 minutes while the audits ran. The run
-therefore has no verdict at landing either. Every group that it printed has the items and figures of
+mode and corner at a time. Its routing check had split the dense tiles of
+the one-pass route into subtiles (18,739 markers in one of the first run's):
+while the audits ran one subtile took about 50 minutes, afterwards 2 to 3
+minutes. By 10:08 it had finished tiles 17 and 21 and started tile 13, the
+third of the first run's, and how many dense tiles follow is not known. The
+run therefore has no verdict at landing either. Every group that it printed has the items and figures of
 the first run. Electrical and clocks are now OPEN under the rows written for
 them after the first run, and parasitics passes, its row removed.
 

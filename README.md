@@ -126,8 +126,9 @@ below. The open items are the following.
   items with the grid that r08 was built with), had by 09:40 passed design, structure, placement, bench,
   equivalence, coverage, gate simulation (24 of 24), mutants, RTL, power, grid, crossings, parasitics, corners,
   exceptions, constraints, SDC and macros, and listed size, DRC, LVS, IR drop, electrical, slack and clocks as open.
-  Its routing check was then still working through the dense tiles of the one-pass route, which it splits into
-  subtiles; while the timing audits ran, one subtile took about 50 minutes. A run of the bench, goals, levels, faults and record checks alone found that the
+  Its routing check splits the dense tiles of the one-pass route into subtiles, about 50 minutes each while the
+  timing audits ran and 2 to 3 minutes after them; at landing (10:08) it had finished two dense tiles and was in a
+  third, with the number still to come unknown. A run of the bench, goals, levels, faults and record checks alone found that the
   record check stops with an error, since `runs/signoff.csv` has no row yet (`make signoff SIGNOFF_RECORD=1` writes
   it). All ten own checks passed in that `make signoff`: scan shift through all 16 chains of the hand-off netlist,
   and the workload at 53.47 mW against 50.18 mW for `reset_all`.
