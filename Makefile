@@ -119,7 +119,7 @@ gds:   $(DESIGN_DIR)/final.gds
 
 $(DESIGN_DIR)/cts.hash: $(DESIGN_DIR)/place.odb flow/cts.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
-$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
+$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/reset_tree.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 $(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/grt_final.tcl flow/grt_setup.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)

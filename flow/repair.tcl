@@ -16,6 +16,14 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Reset distribution
+# ---------------------------------------------------------------------------
+# The reset ports' buffer chains are replaced by trees before any repair
+# (reset_tree.tcl gives the reason and the figures of its trial).
+source flow/reset_tree.tcl
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # Hold first, at both corners with 10 ps beyond the 8 ps uncertainty, then
