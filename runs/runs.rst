@@ -49,6 +49,8 @@ A dash marks a figure that the run did not reach.
          flow cab63f4
    r11   5829e03        global route  -588       -3,254    -20.2    31,151   --        206,765   28,890
          flow a1db285   (two routes)
+   r12   5829e03        global route  -588       -2,486    -20.1    28,710   --        206,538   28,841
+         flow af54e10   (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -64,3 +66,4 @@ Records
 - r08_first_detailed_route.rst
 - r09_mesh_and_hub_density.rst
 - r11_clock_slew_and_route_repair.rst
+- r12_reset_trees.rst
