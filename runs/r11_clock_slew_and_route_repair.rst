@@ -173,14 +173,15 @@ database is the start of the next detailed route (``make
 GPL_TIMING_DRIVEN=0 route`` in its build folder). Repairing the 838 remaining pins needs another
 means: a margin on only the long nets, or a second repair and route.
 
-Not run
--------
+Not run in this record
+----------------------
 
 Detailed routing, and with it sign-off's clock slew, slew, timing, IR drop
 on the new grid, DRC and LVS. The detailed route of r08 needed a 16 GB swap
 file beside the machine's 48 GiB, and r11's global route overflows as much
-as r07's did (31,151 against 31,851), so the route stage is still expected
-to need it.
+as r07's did (31,151 against 31,851), so the route stage was expected to
+need it. The detailed route of r11 and the sign-off checks run on it are in
+the record r11_detailed_route.rst.
 
 .. figure:: r11_placed.png
 
