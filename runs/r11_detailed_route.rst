@@ -68,3 +68,68 @@ where the global route overflowed.
 .. figure:: r11_route.png
 
    Run r11 after the detailed route, layers M4 to M7.
+
+Sign-off checks on the routed layout
+------------------------------------
+
+Two runs of ``signoff run signoff/grignan.toml --only ...`` read the final
+database, GDS and netlist of r11 (each with its own ``--out``, from 14:47):
+``ir`` (2 cores, 55 minutes) and ``slack,clocks,electrical`` (4 cores). A
+third, ``ir`` with ``-D bump_feed=.single``, gives the drop with one feed
+point a bump. Nothing else of sign-off was run on r11: no DRC, LVS or
+routing check, whose results the router's 124,282 violations decide, and no
+whole run.
+
+IR drop, on the grid of r09 (three 1.8 um straps a net under every bump
+line on M8 and M9 and a pair halfway between), at the workload's power::
+
+   PASS  drop/VDD  1.4954 % (at most 2.4), 10.5 mV at u_calendar.g_sram[3].u_slot_sram.u_macro (198.71, 224.208)
+   PASS  drop/VSS  1.9109 % (at most 2.4), 13.4 mV at u_calendar.g_sram[1].u_slot_sram.u_macro (198.71, 265.968)
+   note: static, with ideal supplies: VDD at the 255 points of power.sources; VSS at the 240 points of power.sources
+   Total power      : 1.01e-01 W     (the analysis's own figure, 0.7 V)
+
+On the r08 grid the same check read 3.75% and 4.62%. The worst points are
+still the slot SRAMs at the notch's inner vertical edge. The static IR
+target (3% at 1.25 times the workload's power, 2.4% at it) is met on this
+layout, so the pending row for IR drop is removed. With one feed point a
+bump (``-D bump_feed=.single``: 17 points on VDD, 16 on VSS, each on the
+own-net strap nearest the bump's centre)::
+
+   PASS  drop/VDD  1.9309 % (at most 2.4), 13.5 mV at u_calendar.g_sram[3].u_slot_sram.u_macro (198.71, 224.208)
+   FAIL  drop/VSS  2.4829 % (at most 2.4), 17.4 mV at u_calendar.g_sram[1].u_slot_sram.u_macro (198.71, 265.968)
+
+r08's single-point run read 4.05% on VDD and 20.4% on VSS; that offset on
+VSS does not appear on this grid and its single-point file.
+
+Slack, against the whole run on r08 (mode ``func`` unless named):
+
+.. table:: Sign-off slack on the r11 route against r08's
+
+   ================================== ======================= =======================
+   Item                               r08 (one-pass route)    r11 (one-pass route)
+   ================================== ======================= =======================
+   setup SS                           -1,263 ps, 20,655 ends  -1,104 ps, 20,494 ends
+   setup TT                           -781 ps                 -631 ps
+   setup FF                           -542 ps                 -372 ps
+   hold SS                            -56.6 ps, 1 end         met
+   hold FF                            -69.5 ps, 147 ends      -13.8 ps, 11 ends
+   setup, mode shift, SS              -843 ps (reset ports)   met
+   output setup, mode bist, SS        not in the lines read   -146 ps, 5 ends
+   ================================== ======================= =======================
+
+The worst setup path at SS runs from bank 3's stage-1 operation register to
+estimator 1's carry register; at TT and FF it is the slot search
+(``end_bit_upto`` to ``after_limit``). The hold misses are one scan hop in
+bank 3's ring buffer (``data_q[226]`` to ``data_q[40]``, SI). The scan-hop
+hold miss of r08 in bank 3's state buffer (-56.6 ps), whose capture clock
+pin had 295 ps of slew there, is gone with the clock-slew fixes. In mode
+``shift`` the reset ports now meet their budget. The output miss in mode
+``bist`` is ``lite_rst_n`` to ``s_axil_rvalid`` through the reset bypass,
+against the 1,111 ps bound.
+
+Electrical, at SS (r08's figures in brackets): 3,329 pins over the 320 ps
+slew limit (6,724), worst 1,419 ps at ``_196498_/A`` (2,235 ps), and 9 over
+the capacitance limit (29), worst 102.2 fF against 92.16 fF. At TT 795
+pins are over, at FF 583. The repair between the two global routes of r11
+left 838 pins over after the second, at global-route parasitics; how the
+detailed route came to add the others was not traced.

@@ -15,11 +15,12 @@ r02, r04 and r05, and from the repair stage for r03, r06, r07 and r08, counting
 macros and taps but not fill. For r08, which took r07's global route through
 one detailed-route pass, WNS and hold are at SS and FF with parasitics
 extracted from the routed layout (OpenROAD, views stage), and the DRC count
-is the router's own. Overflow is CUGR's total wire overflow (for
+is the router's own; for r11's detailed route, WNS, TNS and hold are sign-off's (``signoff run --only
+slack``), and the DRC count is again the router's. Overflow is CUGR's total wire overflow (for
 r03 a trial, since FastRoute stopped; for r09 a trial on the placed
 database). Runs r09, r10 and r11 were placed without timing-driven weighting. For
-r11 the overflow is that of the second global route, after the repair
-between the two.
+r11 and r12 the overflow is that of the second global route, after the
+repair between the two.
 A dash marks a figure that the run did not reach.
 
 .. table:: Runs of the grignan flow
@@ -49,6 +50,9 @@ A dash marks a figure that the run did not reach.
          flow cab63f4
    r11   5829e03        global route  -588       -3,254    -20.2    31,151   --        206,765   28,890
          flow a1db285   (two routes)
+   r11   5829e03        detailed      -1,104     -6,690    -13.8    31,151   124,282   206,765   28,890
+         flow a1db285   route, one
+                        pass; GDS
    r12   5829e03        global route  -588       -2,486    -20.1    28,710   --        206,538   28,841
          flow af54e10   (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
@@ -66,4 +70,5 @@ Records
 - r08_first_detailed_route.rst
 - r09_mesh_and_hub_density.rst
 - r11_clock_slew_and_route_repair.rst
+- r11_detailed_route.rst
 - r12_reset_trees.rst

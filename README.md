@@ -4,20 +4,22 @@ Grignan-PTS is the rate-paced transmit scheduler of a long-haul data transfer ca
 connections onto two 400GbE ports: ACK records update each connection's RTT and bandwidth estimate, which sets its
 pacing gap and window, and a 1,024-slot calendar releases one connection per cycle as a segment descriptor to the
 transmit framer. The block is one flat level, `grignan`, in ASAP7 at 900 MHz, with 12 SRAM macros. The design is
-not signed off. Its first detailed route, one pass of the router over a global route that still overflows,
-leaves 123,545 routing violations (run r08), and the whole sign-off run on that layout (`make signoff`) lists
-what fails: timing, slew, IR drop, DRC and LVS among them, though it has not yet reached its verdict within a
-session. Run r11 brings clock slew, signal slew and the scan-shift constraints closer to sign-off through the global
+not signed off. Its detailed routes, each one pass of the router over a global route that still overflows, leave
+about 124,000 routing violations (runs r08 and r11), and the whole sign-off run on the r08 layout (`make signoff`)
+lists what fails: timing, slew, DRC and LVS among them, though it has not yet reached its verdict within a
+session. On the routed layout of r11, with the wider M8 and M9 mesh of r09, sign-off's static IR drop passes
+(1.50% on VDD and 1.91% on VSS against 2.4%). Run r12 adds buffer trees for the reset nets, through the global
 route. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
-![Routed layout of run r08, layers M4 to M7](runs/r08_route.png)
+![Routed layout of run r11, layers M4 to M7](runs/r11_route.png)
 
-*Run r08: the routed design, 346.4 x 289.4 um with the framer's notch at the north-east corner, layers M4 to M7
+*Run r11: the routed design, 346.4 x 289.4 um with the framer's notch at the north-east corner, layers M4 to M7
 only. Banks 0 and 1 and, at the arm's east end, the four slot SRAMs stand along the north edge; banks 2 and 3 stand
-along the south edge in the east. The one routing pass left its violations densest in the band just under the
-north row of SRAMs and under the notch.*
+along the south edge in the east. The one routing pass left its violations densest at the south mouth of the
+channel between the first two north SRAMs, below the notch's inner corner and at the east edge under the notch
+([map](runs/r11_drc_map.png)).*
 
 ## Targets and results
 
@@ -28,10 +30,10 @@ one-pass route with its violations.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | sign-off: WNS -1,263 ps at SS, 20,655 of 55,122 endpoints missing, on the one-pass route; -588 ps, TNS -3,167 ns after clock trees and repair at placement parasitics (r07, r11); -921 ps at r11's second global route | r08 `5829e03`, flow `d8e1285`; r11 flow `a1db285` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); -588 ps after clock trees and repair at placement parasitics (r07 to r12); -824 ps at r12's second global route | r11 `5829e03`, flow `a1db285`; r12 flow `af54e10` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
-| Scan shift | 100 MHz | sign-off on r08: the reset ports missed by up to 2,140 ps under the 1,111 ps bound, and one scan hop missed hold by 56.6 ps; with the shift budget for the reset ports (constraints `02e1a22`), OpenSTA on the r08 route reads setup +601 ps and hold +27.6 ps at SS | whole sign-off run on r08; r11 | open |
-| Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes; hold -10.6 ps at FF after 7,263 hold cells (r07), sign-off hold -69.5 ps at FF (147 endpoints) on the one-pass route | r08 | open |
+| Scan shift | 100 MHz | sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r11, constraints `02e1a22` | open |
+| Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes (r08); hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r08, r11 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps | in the mode SDCs through `at_mean_arrival` | `constraints/` | not yet judged by sign-off |
 | Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 973 ACKs, 976 releases | bench `+test=workload`, `5829e03` | open |
@@ -40,8 +42,8 @@ one-pass route with its violations.
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-588 ps after repair) | r07 | open with timing |
 | SLVT share | at most 32% of cells | 16.6% of 198,631 cells of the final netlist | `make vt-share` on r08 `final.v` | met |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass, 123,545 violations | r08, flow `d8e1285` | open |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | 3.75% on VDD and 4.62% on VSS at virus power on the r08 grid, worst at the slot SRAMs by the notch (4.05% and 20.4% with one feed point a bump); the wider M8 and M9 mesh of r09 is not yet routed or measured | whole sign-off run on r08; r09 `a31aa37` | open |
+| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11) | r08, r11, flow `a1db285` | open |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the r11 route with the r09 grid: 1.50% on VDD and 1.91% on VSS at the workload's power (101 mW by the analysis), worst at the slot SRAMs by the notch; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r11, flow `a1db285` | met on r11 |
 | Power virus above every other run | workload highest | 53.47 mW against 50.18 mW (reset_all), gate-level activity on the hand-off netlist, no wires; sign-off's power check passes on the workload | `make power-runs` on the r08 final netlist | met on the final netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 159,760 cells without buffers and ties (sign-off size check); 206,771 instances after repair | r08 (size), r07 | open |
 | Coverage | 90% of lines and branches | 99.91% of lines, 99.78% of branches | `signoff --only coverage` | met |
@@ -51,8 +53,9 @@ one-pass route with its violations.
 ## What is open
 
 The full-size design has been taken through clock trees, repair, global routing and one detailed-route pass on
-the rearranged floorplan of run r07, to a final database, GDS and hand-off views (run r08). RTL freeze is declared
-below. The open items are the following.
+the rearranged floorplan of run r07, to a final database, GDS and hand-off views, twice: run r08, and run r11 with
+the wider power mesh and the clock-slew and slew repairs. RTL freeze is declared below. The open items are the
+following.
 
 - **Routing.** CUGR leaves 31,851 units of wire overflow in run r07, half of run r06's on the earlier floorplan.
   The overflow is in the horizontal layers over the hub west of the notch's inner corner, where the calendar,
@@ -62,35 +65,43 @@ below. The open items are the following.
   wider pin channels (r07). A fourth, a placement density limit of 45% over the hub, made in the placement stage and
   removed before legalization, placed cleanly but raised CUGR's overflow at placement from 32,712 to 57,102 and the
   wire length by 9%, since the cells pushed out of the hub lengthened the wires across it (run r09); it is not taken
-  into the flow. Routing congestion therefore stays pending with the r07 figure. Run r08 routed r07's global route in one pass of the detailed router: 123,545
-  violations remain, densest just under the north row of SRAMs and under the notch, and no further pass was run.
-  The router keeps each batch of up to 1,024 workers in memory; with its standard workers the r07 route ran out of
-  the machine's 48 GiB, and with workers of 5 x 5 global cells the r08 pass still peaked at 48.8 GB and finished
-  only because a 16 GB swap file was added to the machine during the run (removed after it). The route stage as
-  committed is therefore not repeatable on this machine until the global route is clean (run r08 record). Run r11,
-  with the repair at global route, still overflows by 31,151; its global route is the start of the next detailed
-  route (`make GPL_TIMING_DRIVEN=0 route` in its build folder).
-- **Timing.** After clock trees and repair, WNS is -588 ps and TNS -3,167 ns at SS (r07, and -588 ps again in
-  r11). At global-route parasitics r11 reads -921 ps. The whole sign-off run on the one-pass route of r08 reads
-  -1,263 ps at SS in mode `func`, with 20,655 of 55,122 endpoints missing. The worst paths end in the one-cycle slot
-  search. The clock tree has 331 ps of setup skew: the builder puts the 1,211 clock-gate pins on a tree of their
-  own, apart from the registers, and gated branches arrive up to 150 ps after ungated ones. The core reset reaches
-  its 55,000 registers through synthesis's own chain of small buffers: in mode `bist`, where the reset port drives
-  it through the bypass, it misses the 1,111 ps bound by 843 ps (r08), and the same tree carries the synchronized
-  reset in mode `func`. It needs a register stage or a built tree.
+  into the flow. Routing congestion therefore stays pending. Two detailed routes have been run, each one pass of
+  the router over a global route that still overflows: r08 over r07's (31,851) left 123,545 violations, and r11
+  over its own (31,151) left 124,282, 21,954 of them shorts, densest at the south mouth of the channel between the
+  first two north SRAMs, in a column below the notch's inner corner and at the east edge under the notch (run
+  r11 record, detailed route). Run r12's global route, with the reset trees, overflows by 28,710. The router keeps
+  each batch of up to 1,024 workers in memory: with workers of 5 x 5 global cells the r08 pass peaked at 47.7 GB
+  and the r11 pass at 46.9 GB by the router's own count (3 h 05 min on 8 threads), so both ran with a swap file added to the machine's
+  48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The route
+  stage as committed is therefore not repeatable on this machine without swap until the global route is clean.
+- **Timing.** After clock trees and repair, WNS is -588 ps at SS in every run since r07; TNS was -3,254 ns in
+  r11 and is -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
+  global route r12 reads -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). The worst paths end in the one-cycle
+  slot search. The 331 ps of setup skew that the repair stage reports is a gating check, from a register at
+  669 ps to a clock gate's clock pin at 357 ps, where the gate stands upstream of its registers by construction;
+  between registers the clock arrives from 536 to 686 ps (r11, SS, placement parasitics), and the gated registers
+  now arrive earlier than the free ones, not later as on the r06 tree. The core reset reached its 55,000 registers
+  through synthesis's own chain of small buffers, 24 levels deep: in mode `bist`, where the reset port drives it
+  through the bypass, it missed the 1,111 ps bound by 843 ps on r08. The repair stage now builds placed buffer
+  trees for the reset nets (`flow/reset_tree.tcl`, run r12). They halve the reset paths over the bound, but the
+  worst stays, at -528 ps at placement parasitics: it leaves the tree at 575 ps and runs through about 1,000 ps of
+  the calendar's logic, where the reset is a term of a deep cone, so it needs the reset registered in front of
+  that cone, an RTL change.
 - **Slew.** Sign-off counted 6,724 pins over the 320 ps slew limit at SS on r08, worst 2,235 ps, since nothing was
   repaired after the global route. The global-route stage now repairs slew, capacitance and hold at global-route
   parasitics and routes again in a session of its own (run r11): 3,687 misses after the first route, 838 after the
-  second, worst 1,143 ps, none of which had been over after the first route.
+  second, worst 1,143 ps, none of which had been over after the first route. Sign-off on the detailed route of r11
+  counts 3,329 pins over at SS, worst 1,419 ps, and 9 over the capacitance limit (r08: 29).
 - **Clock slew.** Sign-off's bar is 60 ps at the registers' clock pins at TT; r08 had 2,069 pins over, worst
   295 ps. The outer timer's 1,024 clock gates drove six registers each as ICGx1, and some leaf buffers stood up to
   57 um from their registers. With the gates resized to ICGx2 and far leaves moved to their loads (run r11), 9 of
   27,233 clock pins are over 60 ps at global-route parasitics (4,675 on r10), worst 185 ps.
 - **Shift mode.** The reset ports reach every register through the bypass in mode `shift`, and sign-off on r08
   had them miss the 1,111 ps bound of the asynchronous inputs by up to 2,140 ps. In mode `shift` they now have the
-  port budget that the interface gives every port there; OpenSTA on the r08 route with its SPEF reads setup
-  +601 ps and hold +27.6 ps in that mode at SS. Sign-off's own extraction also read a shift hop that misses hold
-  by 56.6 ps (bank 3's state buffer), which that OpenSTA session did not show.
+  port budget that the interface gives every port there, and sign-off on the r11 route reads no setup miss in
+  mode `shift`. Its one hold miss there is the scan hop of bank 3's ring buffer that also misses in mode `func`
+  (-13.8 ps at FF). The scan hop of r08 that missed hold by 56.6 ps, in bank 3's state buffer, is gone: its
+  capture clock pin had 295 ps of slew on r08.
 - **Hold.** Regrouping each scan chain by clock leaf after the tree cut the shift hops between leaf nets from
   about 23,000 to 3,900, and the delay cells now allowed in hold repair take about three BUFx2 each. Run r07
   inserted 7,263 hold cells and left -10.6 ps at FF, and -44 ps at global-route parasitics. The SRAMs of bank 0
@@ -115,12 +126,14 @@ below. The open items are the following.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
   `5829e03` on, and every run from r04 on is built from it.
-- **IR drop.** On the r08 grid the static drop is 3.75% on VDD and 4.62% on VSS against 2.4%, worst at the slot
-  SRAMs by the notch, with 10 mV on average. By a hand estimate most of it was in the M8 and M9 mesh, one 1.6 um
-  strap a net and bump line at 0.4 ohm a square. The grid now has three 1.8 um straps a net under every bump line
-  and a pair halfway between (run r09). It leaves placement, repair and global routing unchanged (run r10 repeats
-  r07's figures), but it has no detailed route yet, so its drop is not measured. The single-point run of r08 read 20.4% on VSS against 4.05% on VDD,
-  with at least 85 mV everywhere on VSS; the cause of that offset was not found.
+- **IR drop.** On the r08 grid the static drop was 3.75% on VDD and 4.62% on VSS against 2.4%, worst at the slot
+  SRAMs by the notch; by a hand estimate most of it was in the M8 and M9 mesh, one 1.6 um strap a net and bump
+  line at 0.4 ohm a square. The grid now has three 1.8 um straps a net under every bump line and a pair halfway
+  between (run r09), and sign-off on the routed layout of r11 reads 1.50% on VDD and 1.91% on VSS, still worst at
+  the slot SRAMs by the notch: the target is met there. With one feed point a bump (17 on VDD, 16 on VSS) the
+  same layout reads 1.93% on VDD and 2.48% on VSS. The 20.4% that r08's single-point run read on VSS is gone; since r09
+  the single-point file takes the own-net strap nearest each bump's centre, and the cause on r08 was not traced
+  further.
 - **Whole sign-off run.** `make signoff` has run twice on the r08 layout and reached no verdict either time within
   a session (r08 record). The second run, from 04:34 on branch `r08-signoff` (commit `0859136`, this project's open
   items with the grid that r08 was built with), had by 09:40 passed design, structure, placement, bench,
@@ -131,7 +144,9 @@ below. The open items are the following.
   third, with the number still to come unknown. A run of the bench, goals, levels, faults and record checks alone found that the
   record check stops with an error, since `runs/signoff.csv` has no row yet (`make signoff SIGNOFF_RECORD=1` writes
   it). All ten own checks passed in that `make signoff`: scan shift through all 16 chains of the hand-off netlist,
-  and the workload at 53.47 mW against 50.18 mW for `reset_all`.
+  and the workload at 53.47 mW against 50.18 mW for `reset_all`. On r11's layout only IR drop, slack, clocks and
+  electrical were run (`signoff run --only`, r11 detailed-route record); no whole run, DRC, LVS or routing check,
+  and none of the own checks.
 
 ## RTL freeze
 
