@@ -133,3 +133,27 @@ the capacitance limit (29), worst 102.2 fF against 92.16 fF. At TT 795
 pins are over, at FF 583. The repair between the two global routes of r11
 left 838 pins over after the second, at global-route parasitics; how the
 detailed route came to add the others was not traced.
+
+Clock slew. Sign-off's ``clocks`` check had not reported when this record
+was written: after the last timing session (mode ``func`` at SS) it ran an
+audit of that mode, still running at landing, and in the whole run on r08
+the clocks check came only after the audits (r08 record). In its place, an
+OpenSTA session with the TT Liberty, the final database and sign-off's own
+TT SPEF of it (``runs/r11_clock_slew_routed.tcl``) read the slew at every
+register clock pin:
+
+.. table:: Clock-pin slew at TT (ps), 27,233 clock pins
+
+   ============================== ======= ======= ======= ======== =========
+   Layout                         Median  90%     99%     Worst    Over 60
+   ============================== ======= ======= ======= ======== =========
+   r08 route (sign-off's check)   --      --      --      295.2    2,069
+   r11 global route (OpenSTA)     17.3    --      38.3    185.4    9
+   r11 route (OpenSTA, SPEF)      16.8    26.6    33.1    206.3    14
+   ============================== ======= ======= ======= ======== =========
+
+The worst pins hang on three BUFx12 of the second level below bank 3's
+stage-2 clock gate and bank 2's post-queue gates, which drive 6 to 10
+registers directly, and on one leaf of bank 2's stage-2 clock with 12
+registers. This is not sign-off's figure; the pending row for clocks keeps
+r08's until a sign-off run reports on this layout.

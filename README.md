@@ -95,7 +95,10 @@ following.
 - **Clock slew.** Sign-off's bar is 60 ps at the registers' clock pins at TT; r08 had 2,069 pins over, worst
   295 ps. The outer timer's 1,024 clock gates drove six registers each as ICGx1, and some leaf buffers stood up to
   57 um from their registers. With the gates resized to ICGx2 and far leaves moved to their loads (run r11), 9 of
-  27,233 clock pins are over 60 ps at global-route parasitics (4,675 on r10), worst 185 ps.
+  27,233 clock pins are over 60 ps at global-route parasitics (4,675 on r10), worst 185 ps. On the detailed route of
+  r11, an OpenSTA session with sign-off's TT SPEF reads 14 pins over, worst 206 ps, on second-level buffers below
+  bank 2's and bank 3's clock gates that drive registers directly; sign-off's own clocks check on r11 had not
+  reported at landing.
 - **Shift mode.** The reset ports reach every register through the bypass in mode `shift`, and sign-off on r08
   had them miss the 1,111 ps bound of the asynchronous inputs by up to 2,140 ps. In mode `shift` they now have the
   port budget that the interface gives every port there, and sign-off on the r11 route reads no setup miss in
