@@ -25,8 +25,8 @@ channel between the first two north SRAMs, below the notch's inner corner and at
 
 The table gives every target of the statement of work against the latest measured figure, with the run and commit
 that made it. Runs are recorded in [runs/](runs/runs.rst). Slack figures are from OpenROAD with placement
-parasitics unless the row names the whole sign-off run of r08 (`make signoff`, flow `d8e1285`), which timed the
-one-pass route with its violations.
+parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, flow `d8e1285`) or `signoff run
+--only` on r11 (flow `a1db285`), each of which timed a one-pass route with its violations.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
