@@ -112,6 +112,13 @@ release. Every register resets synchronously, because ASAP7 has no scan flop wit
 an asynchronous reset. In test mode the synchronized resets are replaced by the
 reset ports, so that scan capture controls them directly.
 
+Below the gates that make that choice, each reset net is distributed by a
+placed buffer tree that the repair stage builds (at most ten loads a buffer),
+not by the buffers that synthesis strings along it. In the calendar the reset
+is also a term of a deep combinational cone (slot SRAM address, held slot), so
+the test-mode path from ``rst_n`` through it is longer than one core period
+whatever the tree.
+
 The minimum lengths in the following table cover the two synchronizer stages and
 give every register of the domain a reset edge. SRAM contents are cleared by the
 sweep that follows a core reset, not by the reset itself.
