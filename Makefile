@@ -89,7 +89,7 @@ $(DESIGN_DIR)/pdn.hash: $(DESIGN_DIR)/floorplan.odb flow/pdn.tcl FORCE
 	$(content_hash)
 $(DESIGN_DIR)/scan.hash: $(DESIGN_DIR)/pdn.odb flow/scan_swap.tcl FORCE
 	$(content_hash)
-$(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb $(DESIGN_DIR)/place.settings flow/place.tcl flow/scan_stitch.tcl flow/read_libraries.tcl $(FLOW_SDC) FORCE
+$(DESIGN_DIR)/place.hash: $(DESIGN_DIR)/scan.odb $(DESIGN_DIR)/place.settings flow/place.tcl flow/fanout_tree.tcl flow/buffer_tree.tcl flow/scan_stitch.tcl flow/read_libraries.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 
 $(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/floorplan.hash
@@ -119,7 +119,7 @@ gds:   $(DESIGN_DIR)/final.gds
 
 $(DESIGN_DIR)/cts.hash: $(DESIGN_DIR)/place.odb flow/cts.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
-$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/reset_tree.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
+$(DESIGN_DIR)/repair.hash: $(DESIGN_DIR)/cts.odb flow/repair.tcl flow/reset_tree.tcl flow/buffer_tree.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)
 $(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/grt_final.tcl flow/grt_setup.tcl flow/read_corners.tcl $(FLOW_SDC) FORCE
 	$(content_hash)

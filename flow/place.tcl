@@ -34,10 +34,14 @@ if {$env(GPL_TIMING_DRIVEN)} {
 }
 
 # ---------------------------------------------------------------------------
+# Buffer trees
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/fanout_tree.tcl
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
-# The synchronized core reset and the configuration registers fan out to
-# thousands of flops; repair_design builds their buffer trees.
 estimate_parasitics -placement
 repair_design
 
