@@ -1136,6 +1136,13 @@ corner. A path from SRAM read data to a register has 1,111 - 33 - 218 = 860 ps.
 SLVT cells are at most 32% of all cells. LVT is the primary threshold for flops
 and clock buffers.
 
+Synthesis buffers every net of more than ten loads as a chain, ten loads a
+buffer. Right after global placement each chain deeper than a tree of ten would
+need plus one level is replaced by a placed tree of at most ten loads a buffer,
+built by position. The loads that were most critical on the chain (up to four,
+with negative slack and a required time within 80 ps of the earliest) stay on
+the driver.
+
 The clock trees are built in the order of the following list.
 
 - The tree of ``clk`` and that of ``lite_clk`` are built from LVT buffers
