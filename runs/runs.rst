@@ -66,6 +66,8 @@ it, and sign-off's record check holds later whole runs to it.
    r13   5829e03        global route  -467       -2,420    -22.0    28,884   --        --        --
          flow f868103   (first route,
          (branch)       stopped)
+   r14   5829e03        global route  -510       -1,772    -19.0    15,466   --        206,616   29,093
+         flow c30505b   (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -85,3 +87,4 @@ Records
 - r12_reset_trees.rst
 - r11_whole_signoff.rst
 - r13_setup_repair.rst
+- r14_fanout_trees.rst

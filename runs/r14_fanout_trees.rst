@@ -1,0 +1,151 @@
+.. ---------------------------------------------------------------------------
+.. r14_fanout_trees.rst  Placed trees in place of synthesis buffer chains
+.. ---------------------------------------------------------------------------
+
+r14: placed trees in place of synthesis buffer chains
+=====================================================
+
+The 11,048 endpoints that r12 left over the setup bound after repair lie in
+every unit, not only in the slot search. Sorted by unit, on r12's repaired
+database at SS with placement parasitics:
+
+.. table:: Setup misses on clk after r12's repair stage, by unit
+
+   ====================== ========== =========== ==========
+   Unit                   Endpoints  Worst (ps)  Total (ns)
+   ====================== ========== =========== ==========
+   slot search            300        -587.7      -116.7
+   estimator 0            433        -530.4      -77.8
+   bank 3                 2,062      -499.6      -399.6
+   bank 1                 1,964      -493.6      -356.0
+   bank 0                 1,493      -493.5      -263.3
+   calendar occupancy     1,024      -412.2      -368.2
+   ====================== ========== =========== ==========
+
+Cause
+-----
+
+The worst path of each unit starts with a chain of buffers. The bank's
+ring-buffer write data takes the time base's ``now[8]`` through 15 BUFx3 in
+a row, each driving nine loads and the next buffer, 1,100 ps before the
+first logic gate::
+
+   u_time_base.now[8]$_SDFF_PP0_/QN (SDFHx1)      5  11.9  153.0  127.2   785.0
+   _182313_/Y (BUFx3)                            10  30.5  118.4   57.6   843.8
+   ...                                          (13 more, fanout 10 each)
+   _182326_/Y (BUFx3)                             4  17.4   72.6   51.9  1858.4
+   ...data_q[50]$_DFF_P_/D                                                2103.5  slack -499.6
+
+ABC builds these chains when it buffers a net of more than ten loads. A walk
+through the buffers below every driver of r12's clock-tree database found
+2,272 nets whose buffers are more levels deep than a tree of ten would need
+plus one, with 12,693 buffers in all, up to 19 levels for 257 loads (the
+ring buffers' ``match`` registers). Removing the buffers and leaving the nets
+to ``repair_design`` strings them in a chain again (run r05, and the reset
+net in the r12 record).
+
+Fix
+---
+
+``flow/fanout_tree.tcl`` runs in the placement stage right after global
+placement (commit ``c30505b``). It removes each such chain and gives the net
+a tree built by position with at most ten loads a buffer (``BUFx4f`` leaves,
+``BUFx12f`` above), with the builder that the reset trees now share
+(``flow/buffer_tree.tcl``). The loads that were most critical on the chain,
+up to four with negative slack and a required time within 80 ps of the
+earliest, stay on the driver. Clock nets and trees that reach a port are
+left alone.
+
+Trials on r12's clock-tree database
+-----------------------------------
+
+The trials took r12's ``cts.odb``, built the reset trees as the repair stage
+does, then the fanout trees, then ran ``repair_design`` and reported at
+placement parasitics. No setup or hold repair was run, so the figures are
+before repair.
+
+.. table:: Trials on r12's clock-tree database (SS, before setup repair)
+
+   ============================================ ========= ========= =========
+   Trial                                         WNS (ps)  TNS (ns)  Endpoints
+                                                                     over
+   ============================================ ========= ========= =========
+   chains as built                               -688.7    -2,878    17,429
+   trees by position only                        -719.5    -2,719    10,559
+   trees, critical loads kept on the driver      -658.6    -2,352    10,424
+   same with BUFx4 and BUFx8 (smaller inputs)    -653.0    -2,426    --
+   ============================================ ========= ========= =========
+
+Trees by position alone halved the banks' misses but moved some calendar
+paths by up to 246 ps the wrong way: the chain had put the critical loads at
+its head. Keeping those loads on the driver recovered most of that, though
+the calendar's worst paths and the slot SRAM inputs stayed 70 to 160 ps
+behind the chains in this before-repair comparison. The smaller buffer
+cells gave no clear gain and were not taken.
+
+Run r14
+-------
+
+Run r14 copied r12's databases through the scan stage (their content hashes
+matched) and ran the flow of ``c30505b`` from the placement stage to the
+second global route (``make BUILD=build14 NUM_CORES=4 GPL_TIMING_DRIVEN=0
+grt``, 2 h 11 min). In the placement stage the pass found fewer chains than
+on the clock-tree database, since part of those came from the placement
+stage's own ``repair_design``::
+
+   fanout_tree: 709 nets, removed 6045 buffers (6045 found), 1112 critical loads kept on their drivers
+   fanout_tree: 6210 buffers built
+
+.. table:: Run r14 against r12 (SS setup on clk, FF hold)
+
+   ======================================= ============ ============
+   Figure                                  r12          r14
+   ======================================= ============ ============
+   Placement, before setup repair: WNS     -831.0       -837.4
+   Placement, before setup repair: TNS     -4,248       -2,317
+   Placement, endpoints over               16,705       8,225
+   Placement stage, WNS (ps)               -648.7       -636.8
+   Placement stage, TNS (ns)               -2,532       -1,662
+   Repair stage, WNS (ps)                  -587.7       -510.4
+   Repair stage, TNS (ns)                  -2,486       -1,772
+   Repair stage, hold (ps)                 -20.1        -19.0
+   Repair stage, instances                 206,538      206,616
+   Repair stage, cell area (um2)           28,841       29,093
+   First global route, WNS (ps)            -920.1       -779.4
+   First global route, TNS (ns)            -3,838       -2,222
+   First global route, CUGR overflow       28,662       16,774
+   Second global route, WNS (ps)           -823.6       -576.5
+   Second global route, TNS (ns)           -3,274       -2,015
+   Second global route, hold (ps)          -43.2        -20.7
+   Second global route, CUGR overflow      28,710       15,466
+   Wire length (um)                        2,909,184    2,619,179
+   ======================================= ============ ============
+
+The chains were long as well as slow: each buffer stood near its nine loads,
+so a chain wandered across the die. With trees the wire length fell by 10%
+and CUGR's overflow by 46%, nearly as much as the floorplan of r07 cut
+r06's (49%). Setup after the second global route gained
+247 ps. The worst path after repair is still the slot search's
+``wrapped_end[29]``, now from ``end_group_equal[27]``, a register that the
+placer put 75 um from its eight loads, whose output rises in 651 ps.
+
+After its second route the global-route stage still lists 505 pins over the
+slew limit (r12: 820), worst 1,207 ps.
+
+Not run or not taken
+--------------------
+
+- A second pass of the same script in the repair stage, after the clock
+  tree, on r14's database: it would rebuild 1,730 nets (7,503 buffers),
+  most of them repair_design's repeaters on nets of ten loads or fewer,
+  which the script's depth rule also counts. Its result is not part of this
+  record, and the pass is not in the flow.
+- The detailed route of r14 was started after the global route; it is
+  recorded separately if it completes.
+- No sign-off check was run on r14.
+
+.. figure:: r14_grt.png
+
+   Run r14 after the global-route stage (commit ``c30505b``): all layers of
+   the placed cells and macros, the notch at the north-east corner, drawn
+   from ``grt.odb``.

@@ -10,7 +10,9 @@ signoff` on the r11 layout, ends in SIGNOFF FAIL: its one failed check is the re
 itself made stale by writing `runs/signoff.csv` (the row is now removed), and size, routing, DRC, LVS, slack,
 clocks, electrical and the throughput goals are open ([record](runs/r11_whole_signoff.rst)). On the routed layout of r11, with the wider M8 and M9 mesh of r09, sign-off's static IR drop passes
 (1.50% on VDD and 1.91% on VSS against 2.4%). Run r12 adds buffer trees for the reset nets, through the global
-route. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+route. Run r14 replaces the buffer chains that synthesis builds on nets of more than ten loads by placed trees,
+which cuts the global route's overflow by 46% and its wire length by 10%, and gains 247 ps of setup at the second
+global route ([record](runs/r14_fanout_trees.rst)). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -31,7 +33,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); -588 ps after clock trees and repair at placement parasitics (r07 to r12), -467 ps with a 300-pass setup repair that is not yet in the flow (r13, first global route -1,030 ps against r12's -920 ps); -824 ps at r12's second global route | r11 `5829e03`, flow `a1db285`; r12 flow `af54e10`; r13 branch `flow-h` `f868103` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r13 branch `flow-h` `f868103` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
 | Scan shift | 100 MHz | sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r11, constraints `02e1a22` | open |
 | Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes (r08); hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r08, r11 | open |
@@ -40,7 +42,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 973 ACKs, 976 releases | bench `+test=workload`, `5829e03` | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
-| Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-588 ps after repair; -467 ps with r13's longer repair) | r07, r13 | open with timing |
+| Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12) | r14 | open with timing |
 | SLVT share | at most 32% of cells | 16.6% of 198,631 cells of the final netlist | `make vt-share` on r08 `final.v` | met |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts | r08, r11, flow `a1db285`; whole sign-off run on r11 | open |
@@ -71,14 +73,20 @@ following.
   the router over a global route that still overflows: r08 over r07's (31,851) left 123,545 violations, and r11
   over its own (31,151) left 124,282, 21,954 of them shorts, densest at the south mouth of the channel between the
   first two north SRAMs, in a column below the notch's inner corner and at the east edge under the notch (run
-  r11 record, detailed route). Run r12's global route, with the reset trees, overflows by 28,710. The router keeps
+  r11 record, detailed route). Run r12's global route, with the reset trees, overflows by 28,710. Run r14, whose
+  placement stage replaces synthesis's buffer chains by placed trees, overflows by 15,466 over 2,619,179 um of wire
+  (r12: 28,710 over 2,909,184 um), since a chain's buffers each stood by their nine loads and so wandered across the
+  die (run r14 record). It is the first change that cuts the overflow without moving cells out of the hub. The router keeps
   each batch of up to 1,024 workers in memory: with workers of 5 x 5 global cells the r08 pass peaked at 47.7 GB
   and the r11 pass at 46.9 GB by the router's own count (3 h 05 min on 8 threads), so both ran with a swap file added to the machine's
   48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The route
   stage as committed is therefore not repeatable on this machine without swap until the global route is clean.
-- **Timing.** After clock trees and repair, WNS is -588 ps at SS in every run since r07; TNS was -3,254 ns in
-  r11 and is -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
-  global route r12 reads -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). The worst paths end in the one-cycle
+- **Timing.** After clock trees and repair, WNS was -588 ps at SS in every run from r07 to r12; TNS was -3,254 ns
+  in r11 and -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
+  global route r12 read -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). Synthesis buffered every net of more than
+  ten loads as a chain, up to 19 buffers deep, which put up to 1,100 ps of buffers in front of the first logic
+  gate of the worst bank paths. With placed trees in their place (run r14) the repair stage leaves -510 ps and
+  -1,772 ns, and the second global route reads -577 ps and -2,015 ns. The worst paths still end in the one-cycle
   slot search. The 331 ps of setup skew that the repair stage reports is a gating check, from a register at
   669 ps to a clock gate's clock pin at 357 ps, where the gate stands upstream of its registers by construction;
   between registers the clock arrives from 536 to 686 ps (r11, SS, placement parasitics), and the gated registers
@@ -93,7 +101,8 @@ following.
   repaired after the global route. The global-route stage now repairs slew, capacitance and hold at global-route
   parasitics and routes again in a session of its own (run r11): 3,687 misses after the first route, 838 after the
   second, worst 1,143 ps, none of which had been over after the first route. Sign-off on the detailed route of r11
-  counts 3,329 pins over at SS, worst 1,419 ps, and 9 over the capacitance limit (r08: 29).
+  counts 3,329 pins over at SS, worst 1,419 ps, and 9 over the capacitance limit (r08: 29). After r14's second
+  global route 505 pins are over (r12: 820), worst 1,207 ps.
 - **Clock slew.** Sign-off's bar is 60 ps at the registers' clock pins at TT; r08 had 2,069 pins over, worst
   295 ps. The outer timer's 1,024 clock gates drove six registers each as ICGx1, and some leaf buffers stood up to
   57 um from their registers. With the gates resized to ICGx2 and far leaves moved to their loads (run r11), 9 of
