@@ -136,10 +136,19 @@ Not run or not taken
 --------------------
 
 - A second pass of the same script in the repair stage, after the clock
-  tree, on r14's database: it would rebuild 1,730 nets (7,503 buffers),
-  most of them repair_design's repeaters on nets of ten loads or fewer,
-  which the script's depth rule also counts. Its result is not part of this
-  record, and the pass is not in the flow.
+  tree, was tried on r14's clock-tree database. It found 1,730 nets (7,503
+  buffers), most of them repair_design's repeaters on nets of ten loads or
+  fewer, which the script's depth rule also counts, and then stopped with
+  ``invalid command name "NULL"``: the names that it gives new buffers
+  (``fanout_tree_INDEX_lLEVEL_GROUP``) repeat those of the placement
+  stage's pass, so ``dbInst_create`` returned no instance. The script can
+  therefore run only once on a database, as it does in the flow. The pass is
+  not in the flow and gave no figure.
+- On the placed database of r14, 291 nets of more than ten loads still have
+  more buffer levels than a tree needs plus one. They are the trees that the
+  pass built with the repeaters that ``repair_design`` added along their
+  branches, such as the inverted core reset (10,512 loads, 17 levels), and
+  the time base's ``tick_now`` bits (18 loads each, 9 levels).
 - The detailed route of r14 was started after the global route; it is
   recorded separately if it completes.
 - No sign-off check was run on r14.
