@@ -5,22 +5,29 @@
 r14: placed trees in place of synthesis buffer chains
 =====================================================
 
-The 11,048 endpoints that r12 left over the setup bound after repair lie in
-every unit, not only in the slot search. Sorted by unit, on r12's repaired
-database at SS with placement parasitics:
+The endpoints that r12 left over the setup bound after repair lie in
+every unit, not only in the slot search. The following table sorts them by
+unit, on the repaired databases of r12 and r14 at SS with placement
+parasitics (paths to registers and SRAM pins on ``clk``).
 
-.. table:: Setup misses on clk after r12's repair stage, by unit
+.. table:: Setup misses on clk after the repair stage, by unit
 
-   ====================== ========== =========== ==========
-   Unit                   Endpoints  Worst (ps)  Total (ns)
-   ====================== ========== =========== ==========
-   slot search            300        -587.7      -116.7
-   estimator 0            433        -530.4      -77.8
-   bank 3                 2,062      -499.6      -399.6
-   bank 1                 1,964      -493.6      -356.0
-   bank 0                 1,493      -493.5      -263.3
-   calendar occupancy     1,024      -412.2      -368.2
-   ====================== ========== =========== ==========
+   ==================== ========= ========= ========= ========= ========= =========
+   Unit                 r12       r12       r12       r14       r14       r14
+                        endpoints worst     total     endpoints worst     total
+                                  (ps)      (ns)                (ps)      (ns)
+   ==================== ========= ========= ========= ========= ========= =========
+   slot search          300       -587.7    -116.7    282       -510.4    -80.0
+   estimator 0          433       -530.4    -77.8     220       -504.6    -49.8
+   estimator 1          355       -442.1    -80.3     283       -389.1    -34.4
+   bank 0               1,493     -493.5    -263.3    1,239     -407.2    -173.8
+   bank 1               1,964     -493.6    -356.0    1,375     -391.2    -212.5
+   bank 2               1,836     -470.9    -384.7    1,453     -409.1    -245.8
+   bank 3               2,062     -499.6    -399.6    1,303     -431.4    -225.5
+   calendar occupancy   1,024     -412.2    -368.2    1,024     -407.1    -363.3
+   slot SRAM pins       296       -487.5    -121.3    293       -438.3    -117.9
+   all units            10,982    --        -2,483    8,643     --        -1,771
+   ==================== ========= ========= ========= ========= ========= =========
 
 Cause
 -----
