@@ -139,6 +139,73 @@ placer put 75 um from its eight loads, whose output rises in 651 ps.
 After its second route the global-route stage still lists 505 pins over the
 slew limit (r12: 820), worst 1,207 ps.
 
+Detailed route
+--------------
+
+r14's global route was taken through the route stage of the same flow, one
+pass of the detailed router with workers of 5 x 5 global cells as in r08 and
+r11 (``make BUILD=build14 NUM_CORES=8 GPL_TIMING_DRIVEN=0 route``). It took
+2 h 33 min in the router on 8 threads and peaked at 47.1 GB by the router's own count, with a
+20 GB swap file added to the machine for the run::
+
+   [INFO DRT-0199]   Number of violations = 101555.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   3243      0   1575      0    780      0    239      0
+   EOL                  0   1011      0    997      0   1379      0    306      0    176      0     39
+   Metal Spacing      627   1402      0   9717      0   5083      0   1094      0   1476      0     89
+   Recheck             19   7374      0  10063      0   6154      0   1704      0    460      0     71
+   Short                0   1255    105   4721    150   5477    185    731     59   2535     10     98
+   eolKeepOut           0  17337      0   3686      0   7558      0   1545      0    899      0    123
+   [INFO DRT-0267] cpu time = 19:18:53, elapsed time = 02:32:34, memory = 44182.43 (MB), peak = 47055.69 (MB)
+   Total wire length = 2279543 um.
+
+(Two rows with three violations in all are left out.)
+
+.. table:: One detailed-route pass, r11 against r14 (router's own count)
+
+   ============================== ============ ============
+   Figure                         r11          r14
+   ============================== ============ ============
+   CUGR overflow before the pass  31,151       15,466
+   Violations                     124,282      101,555
+   Shorts                         21,954       15,326
+   Wire length (um)               2,609,036    2,279,543
+   Elapsed time, 8 threads        3 h 05 min   2 h 33 min
+   Peak memory (GB)               46.9         47.1
+   ============================== ============ ============
+
+One pass over half the overflow leaves 18% fewer violations and 30% fewer
+shorts than r11's, so the route is still far from clean: it needs the
+router's repair iterations, which the route stage does not run, and less
+overflow. The memory peak did not fall with the overflow.
+
+The router's report lists at most 10,000 violations of each type, 50,257 in
+all. ``scripts/drc_map.py`` counts them in 5 um bins (figure below)::
+
+   violations: 50257, densest 5 um bin: 438
+     bin x    40.0 y   160.0 um: 438
+     bin x    35.0 y   160.0 um: 406
+     bin x    35.0 y   180.0 um: 391
+     bin x   335.0 y   135.0 um: 208
+
+The densest bins are where they were on r11: the south mouth of the channel
+between the first two SRAMs of the north row, and the east edge under the
+notch.
+
+.. figure:: r14_drc_map.png
+
+   Router violations of r14's detailed route in 5 um bins, white for none
+   and dark red for the densest bin (``scripts/drc_map.py``).
+
+.. figure:: r14_route.png
+
+   Run r14 after one detailed-route pass, layers M4 to M7 only, the notch at
+   the north-east corner.
+
+The final stage, the GDS and sign-off's routing, DRC and LVS checks were
+started on the result after this record was written; their figures are not
+part of it.
+
 Not run or not taken
 --------------------
 
@@ -156,9 +223,7 @@ Not run or not taken
   pass built with the repeaters that ``repair_design`` added along their
   branches, such as the inverted core reset (10,512 loads, 17 levels), and
   the time base's ``tick_now`` bits (18 loads each, 9 levels).
-- The detailed route of r14 was started after the global route; it is
-  recorded separately if it completes.
-- No sign-off check was run on r14.
+- No sign-off check had finished on r14 when this record was written.
 
 .. figure:: r14_grt.png
 

@@ -68,6 +68,9 @@ it, and sign-off's record check holds later whole runs to it.
          (branch)       stopped)
    r14   5829e03        global route  -510       -1,772    -19.0    15,466   --        206,616   29,093
          flow c30505b   (two routes)
+   r14   5829e03        detailed      --         --        --       15,466   101,555   206,616   29,093
+         flow c30505b   route, one
+                        pass
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
