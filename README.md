@@ -5,7 +5,7 @@ connections onto two 400GbE ports: ACK records update each connection's RTT and 
 pacing gap and window, and a 1,024-slot calendar releases one connection per cycle as a segment descriptor to the
 transmit framer. The block is one flat level, `grignan`, in ASAP7 at 900 MHz, with 12 SRAM macros. The design is
 not signed off. Its detailed routes, each one pass of the router over a global route that still overflows, leave
-about 124,000 routing violations (runs r08 and r11). The first whole sign-off run to reach its verdict, `make
+about 124,000 routing violations (runs r08 and r11), and 101,555 on run r14's placed fanout trees. The first whole sign-off run to reach its verdict, `make
 signoff` on the r11 layout, ends in SIGNOFF FAIL: its one failed check is the record, whose pending row the run
 itself made stale by writing `runs/signoff.csv` (the row is now removed), and size, routing, DRC, LVS, slack,
 clocks, electrical and the throughput goals are open ([record](runs/r11_whole_signoff.rst)). On the routed layout of r11, with the wider M8 and M9 mesh of r09, sign-off's static IR drop passes
@@ -69,7 +69,7 @@ following.
   wider pin channels (r07). A fourth, a placement density limit of 45% over the hub, made in the placement stage and
   removed before legalization, placed cleanly but raised CUGR's overflow at placement from 32,712 to 57,102 and the
   wire length by 9%, since the cells pushed out of the hub lengthened the wires across it (run r09); it is not taken
-  into the flow. Routing congestion therefore stays pending. Two detailed routes have been run, each one pass of
+  into the flow. Routing congestion therefore stays pending. Three detailed routes have been run, each one pass of
   the router over a global route that still overflows: r08 over r07's (31,851) left 123,545 violations, and r11
   over its own (31,151) left 124,282, 21,954 of them shorts, densest at the south mouth of the channel between the
   first two north SRAMs, in a column below the notch's inner corner and at the east edge under the notch (run
@@ -80,7 +80,8 @@ following.
   detailed-route pass over it leaves 101,555 violations, 15,326 of them shorts (r11: 124,282 and 21,954). The router keeps
   each batch of up to 1,024 workers in memory: with workers of 5 x 5 global cells the r08 pass peaked at 47.7 GB
   and the r11 pass at 46.9 GB by the router's own count (3 h 05 min on 8 threads), so both ran with a swap file added to the machine's
-  48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The route
+  48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The r14
+  pass took 2 h 33 min and peaked at 47.1 GB with the same 20 GB swap file, of which 0.8 GB was used. The route
   stage as committed is therefore not repeatable on this machine without swap until the global route is clean.
 - **Timing.** After clock trees and repair, WNS was -588 ps at SS in every run from r07 to r12; TNS was -3,254 ns
   in r11 and -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
