@@ -202,9 +202,17 @@ notch.
    Run r14 after one detailed-route pass, layers M4 to M7 only, the notch at
    the north-east corner.
 
-The final stage, the GDS and sign-off's routing, DRC and LVS checks were
-started on the result after this record was written; their figures are not
-part of it.
+The final stage and the GDS were then built (``make BUILD=build14 gds``),
+and sign-off's routing, DRC and LVS checks were started on them, each with
+``signoff run --only`` and its own ``--out``. The LVS check finished before
+this record was written, with 6 of 7 items passing and 2,471 shorts
+(r11: 2,603), VDD to VSS among them, and 0 of 202,690 nets open::
+
+   OPEN  lvs          6 of 7 items passed, 488 s
+           fail shorts: 2471 shorts: VDD to VSS to _000005_ to _000180_, ...
+
+The routing and DRC checks had not finished; their figures are not part of
+this record.
 
 Not run or not taken
 --------------------

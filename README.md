@@ -77,7 +77,8 @@ following.
   placement stage replaces synthesis's buffer chains by placed trees, overflows by 15,466 over 2,619,179 um of wire
   (r12: 28,710 over 2,909,184 um), since a chain's buffers each stood by their nine loads and so wandered across the
   die (run r14 record). It is the first change that cuts the overflow without moving cells out of the hub. One
-  detailed-route pass over it leaves 101,555 violations, 15,326 of them shorts (r11: 124,282 and 21,954). The router keeps
+  detailed-route pass over it leaves 101,555 violations, 15,326 of them shorts (r11: 124,282 and 21,954), and
+  sign-off's LVS check finds 2,471 shorts in its GDS (r11: 2,603) and no open net. The router keeps
   each batch of up to 1,024 workers in memory: with workers of 5 x 5 global cells the r08 pass peaked at 47.7 GB
   and the r11 pass at 46.9 GB by the router's own count (3 h 05 min on 8 threads), so both ran with a swap file added to the machine's
   48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The r14
