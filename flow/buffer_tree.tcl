@@ -57,6 +57,19 @@ proc bt_split {points n} {
                    [bt_split [lrange $sorted $half end] $n]]
 }
 
+# A name for a new buffer and its output net (NAME_n) that the block does not
+# hold yet: a second pass over a database (a repair round) finds the names of
+# the first pass taken, and dbInst_create then returns NULL.
+proc bt_free_name {block base} {
+    set name   $base
+    set suffix 0
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_n] ne "NULL"} {
+        incr suffix
+        set name "${base}_r${suffix}"
+    }
+    return $name
+}
+
 # Tree from net to the given load terminals, built bottom up: the loads are
 # split by position into groups of at most n, one buffer per group goes to
 # the group's centre, and the new buffers' inputs are grouped the same way,
@@ -82,9 +95,12 @@ proc bt_build {net loads n room leaf_cell branch_cell prefix} {
                 set sx [expr {$sx + [lindex $p 0]}]
                 set sy [expr {$sy + [lindex $p 1]}]
             }
-            set base   "${prefix}_l${level}_${group_index}"
+            set base [bt_free_name $block "${prefix}_l${level}_${group_index}"]
             set buffer [odb::dbInst_create $block $master $base]
             set out    [odb::dbNet_create $block ${base}_n]
+            if {$buffer eq "NULL" || $out eq "NULL"} {
+                error "buffer_tree: could not create $base or its net ${base}_n"
+            }
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $out
             foreach p $group {
