@@ -57,7 +57,7 @@ endef
 FLOW_SDC     := constraints/grignan_func.sdc constraints/grignan_common.sdc
 RTL_FILES    := $(wildcard rtl/*.sv)
 
-.PHONY: all synth floorplan pdn scan place cts repair grt route route-repair final gds views bumps check-floorplan check-floorplan-bad unit ci power-estimate xcheck signoff clean FORCE
+.PHONY: all synth floorplan pdn scan place cts repair grt route final gds views bumps check-floorplan check-floorplan-bad unit ci power-estimate xcheck signoff clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -114,7 +114,6 @@ cts:   $(DESIGN_DIR)/cts.odb
 repair: $(DESIGN_DIR)/repair.odb
 grt:   $(DESIGN_DIR)/grt.odb
 route: $(DESIGN_DIR)/route.odb
-route-repair: $(DESIGN_DIR)/route_repaired.odb
 final: $(DESIGN_DIR)/final.odb
 gds:   $(DESIGN_DIR)/final.gds
 
@@ -126,9 +125,7 @@ $(DESIGN_DIR)/grt.hash: $(DESIGN_DIR)/repair.odb flow/grt.tcl flow/grt_final.tcl
 	$(content_hash)
 $(DESIGN_DIR)/route.hash: $(DESIGN_DIR)/grt.odb flow/route.tcl FORCE
 	$(content_hash)
-$(DESIGN_DIR)/route_repair.hash: $(DESIGN_DIR)/route.odb flow/route_repair.tcl FORCE
-	$(content_hash)
-$(DESIGN_DIR)/final.hash: $(DESIGN_DIR)/route_repaired.odb flow/final.tcl FORCE
+$(DESIGN_DIR)/final.hash: $(DESIGN_DIR)/route.odb flow/final.tcl FORCE
 	$(content_hash)
 
 $(DESIGN_DIR)/cts.odb: $(DESIGN_DIR)/cts.hash
@@ -141,8 +138,6 @@ $(DESIGN_DIR)/grt.odb: $(DESIGN_DIR)/grt.hash
 	$(OPENROAD) flow/grt_final.tcl > $(LOG_DIR)/grt_final.log 2>&1
 $(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/route.hash
 	$(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) flow/route.tcl > $(LOG_DIR)/route.log 2>&1
-$(DESIGN_DIR)/route_repaired.odb: $(DESIGN_DIR)/route_repair.hash
-	$(subst -threads $(NUM_CORES),-threads $(ROUTE_CORES),$(OPENROAD)) flow/route_repair.tcl > $(LOG_DIR)/route_repair.log 2>&1
 $(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.hash
 	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/final.log 2>&1
 
