@@ -24,6 +24,8 @@ repair between the two.
 For r13, a trial branch, the figures are those after the repair stage, and
 the overflow is that of the first global route, since the stage was stopped
 before its second.
+Run r15 is a trial on r14's routed database; the overflow, instances and
+area are r14's, since it was stopped before a figure of its own.
 A dash marks a figure that the run did not reach.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -71,6 +73,10 @@ it, and sign-off's record check holds later whole runs to it.
    r14   5829e03        detailed      --         --        --       15,466   101,555   206,616   29,093
          flow c30505b   route, one
                         pass
+   r15   5829e03        route repair  --         --        --       15,466   --        206,616   29,093
+         flow 03a6963   on r14's
+                        route
+                        (stopped)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -91,3 +97,4 @@ Records
 - r11_whole_signoff.rst
 - r13_setup_repair.rst
 - r14_fanout_trees.rst
+- r15_route_repair_trial.rst

@@ -84,6 +84,11 @@ following.
   48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The r14
   pass took 2 h 33 min and peaked at 47.1 GB with the same 20 GB swap file, of which 0.8 GB was used. The route
   stage as committed is therefore not repeatable on this machine without swap until the global route is clean.
+  Router repair passes run as an ECO on r14's routed database do not help (run r15, [record](runs/r15_route_repair_trial.rst)).
+  The router keeps the database's wires but none of its violation markers. The pass that must come first and
+  re-route every worker had reached 10% of its workers after 38 minutes with 25,746 violations, against 6 minutes
+  and 7,895 for the route stage's pass, so it was stopped. The repair iterations belong in the route stage's own
+  session, once the global route is clean.
 - **Timing.** After clock trees and repair, WNS was -588 ps at SS in every run from r07 to r12; TNS was -3,254 ns
   in r11 and -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
   global route r12 read -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). Synthesis buffered every net of more than
