@@ -77,6 +77,9 @@ it, and sign-off's record check holds later whole runs to it.
          flow 03a6963   on r14's
                         route
                         (stopped)
+   r16   5829e03        global route  -505       -1,782    +4.2     16,198   --        --        --
+         flow 66ce510   (two routes)
+         (branch)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -98,3 +101,4 @@ Records
 - r13_setup_repair.rst
 - r14_fanout_trees.rst
 - r15_route_repair_trial.rst
+- r16_second_fanout_pass.rst

@@ -94,7 +94,9 @@ following.
   global route r12 read -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). Synthesis buffered every net of more than
   ten loads as a chain, up to 19 buffers deep, which put up to 1,100 ps of buffers in front of the first logic
   gate of the worst bank paths. With placed trees in their place (run r14) the repair stage leaves -510 ps and
-  -1,772 ns, and the second global route reads -577 ps and -2,015 ns. The worst paths still end in the one-cycle
+  -1,772 ns, and the second global route reads -577 ps and -2,015 ns. A second fanout-tree pass in the repair
+  stage, for the chains that the placement stage's repair leaves, made the second global route worse (-720 ps,
+  -2,491 ns, overflow 16,198; run r16, [record](runs/r16_second_fanout_pass.rst)) and is not in the flow. The worst paths still end in the one-cycle
   slot search. The 331 ps of setup skew that the repair stage reports is a gating check, from a register at
   669 ps to a clock gate's clock pin at 357 ps, where the gate stands upstream of its registers by construction;
   between registers the clock arrives from 536 to 686 ps (r11, SS, placement parasitics), and the gated registers
