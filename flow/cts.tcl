@@ -403,6 +403,82 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Register tree latency
+# ---------------------------------------------------------------------------
+# The builder delays the ungated register tree until it meets the latest
+# gated branch, but the gated branches lose their buffers and get stronger
+# gates above, so that tree ends up the latest part of clk: on r14 its
+# registers arrived 34 ps after the mean of all registers at SS, and with
+# them nearly every port register, three of which fell more than 5% of the
+# period after the mean. Delay buffers ahead of its root are bypassed while
+# its registers' mean stays more than half a buffer after the mean of all.
+proc register_tree_mean {root} {
+    set sum 0.0
+    set count 0
+    set frontier [list [[$root findITerm Y] getNet]]
+    while {[llength $frontier]} {
+        set net      [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend frontier [[$inst findITerm Y] getNet]
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![sta::is_clock $pin]} {
+                continue
+            }
+            set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "register tree below [$root getName] reaches no register"
+    }
+    return [expr {$sum / $count}]
+}
+
+set register_root [$block findInst clkbuf_regs_0_clk]
+if {$register_root eq "NULL"} {
+    error "register tree root clkbuf_regs_0_clk not found"
+}
+set root_pin [$register_root findITerm A]
+set bypassed 0
+while 1 {
+    set feed   [$root_pin getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [llength [$feed getITerms]] != 2} {
+        break
+    }
+    set delay_buffer [$driver getInst]
+    if {![string match delaybuf_* [$delay_buffer getName]]} {
+        break
+    }
+    set stage [expr {[get_property [sta::find_pin "[$delay_buffer getName]/Y"] arrival_max_rise] \
+        - [get_property [sta::find_pin "[$delay_buffer getName]/A"] arrival_max_rise]}]
+    set excess [expr {[register_tree_mean $register_root] - [mean_clock_arrival clk slow]}]
+    if {$excess < $stage / 2} {
+        break
+    }
+    set upstream [[$delay_buffer findITerm A] getNet]
+    $root_pin disconnect
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $feed
+    $root_pin connect $upstream
+    estimate_parasitics -placement
+    incr bypassed
+}
+puts [format "Delay buffers bypassed ahead of the register tree: %d, its mean %.1f ps against %.1f ps" \
+    $bypassed [register_tree_mean $register_root] [mean_clock_arrival clk slow]]
+
+# ---------------------------------------------------------------------------
 # lite_clk against clk
 # ---------------------------------------------------------------------------
 # lite_clk is synchronous to clk and its tree is far shallower, so a chain
