@@ -406,15 +406,23 @@ estimate_parasitics -placement
 # Register tree latency
 # ---------------------------------------------------------------------------
 # The builder delays the ungated register tree until it meets the latest
-# gated branch, but the gated branches lose their buffers and get stronger
-# gates above, so that tree ends up the latest part of clk: on r14 its
-# registers arrived 34 ps after the mean of all registers at SS, and with
-# them nearly every port register, three of which fell more than 5% of the
-# period after the mean. Delay buffers ahead of its root are bypassed while
-# its registers' mean stays more than half a buffer after the mean of all.
-proc register_tree_mean {root} {
+# gated branch, but the gated branches then lose their buffers and get
+# stronger gates above, so that tree ends up the latest part of clk: on r14
+# its registers arrived 34 ps after the mean of all registers at SS, and
+# with them nearly every port register. Delay buffers ahead of its root are
+# bypassed while its registers' mean stays more than half a buffer after the
+# mean of all. Both means are of the late arrival, which with both corners
+# loaded is that of the slow corner.
+proc late_clock_mean {pins} {
     set sum 0.0
-    set count 0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc register_tree_pins {root} {
+    set pins {}
     set frontier [list [[$root findITerm Y] getNet]]
     while {[llength $frontier]} {
         set net      [lindex $frontier 0]
@@ -432,17 +440,15 @@ proc register_tree_mean {root} {
                 continue
             }
             set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {![sta::is_clock $pin]} {
-                continue
+            if {[sta::is_clock $pin]} {
+                lappend pins $pin
             }
-            set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-            incr count
         }
     }
-    if {!$count} {
+    if {![llength $pins]} {
         error "register tree below [$root getName] reaches no register"
     }
-    return [expr {$sum / $count}]
+    return $pins
 }
 
 set register_root [$block findInst clkbuf_regs_0_clk]
@@ -450,8 +456,11 @@ if {$register_root eq "NULL"} {
     error "register tree root clkbuf_regs_0_clk not found"
 }
 set root_pin [$register_root findITerm A]
+set all_clock_pins [all_registers -clock clk -clock_pins]
 set bypassed 0
 while 1 {
+    set tree_mean [late_clock_mean [register_tree_pins $register_root]]
+    set all_mean  [late_clock_mean $all_clock_pins]
     set feed   [$root_pin getNet]
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || [llength [$feed getITerms]] != 2} {
@@ -463,8 +472,7 @@ while 1 {
     }
     set stage [expr {[get_property [sta::find_pin "[$delay_buffer getName]/Y"] arrival_max_rise] \
         - [get_property [sta::find_pin "[$delay_buffer getName]/A"] arrival_max_rise]}]
-    set excess [expr {[register_tree_mean $register_root] - [mean_clock_arrival clk slow]}]
-    if {$excess < $stage / 2} {
+    if {$tree_mean - $all_mean < $stage / 2} {
         break
     }
     set upstream [[$delay_buffer findITerm A] getNet]
@@ -475,8 +483,8 @@ while 1 {
     estimate_parasitics -placement
     incr bypassed
 }
-puts [format "Delay buffers bypassed ahead of the register tree: %d, its mean %.1f ps against %.1f ps" \
-    $bypassed [register_tree_mean $register_root] [mean_clock_arrival clk slow]]
+puts [format "Delay buffers bypassed ahead of the register tree: %d, its late mean %.1f ps against %.1f ps for all %d registers" \
+    $bypassed $tree_mean $all_mean [llength $all_clock_pins]]
 
 # ---------------------------------------------------------------------------
 # lite_clk against clk
