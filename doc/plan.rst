@@ -1156,6 +1156,12 @@ The clock trees are built in the order of the following list.
   register.
 - Clock buffers within 20 um of the notch's inner corner are moved out of that
   circle, where bump coverage is thinnest.
+- The builder delays the ungated register tree of ``clk`` to the latest gated
+  branch, which then loses its buffers. The delay buffers ahead of the register
+  tree's root are removed while its registers' mean late arrival at SS stays
+  more than half a buffer after that of all registers, since nearly every
+  port register is on that tree and must arrive within 5% of the period of
+  the mean (one buffer removed in run r17, 633.3 ps against 620.4 ps).
 - ``lite_clk`` is synchronous to ``clk`` and its tree is far shallower, so
   a chain of buffers is inserted ahead of its root so that its mean arrival
   at SS meets that of ``clk``. The chain is sized from a first measurement
