@@ -211,8 +211,31 @@ this record was written, with 6 of 7 items passing and 2,471 shorts
    OPEN  lvs          6 of 7 items passed, 488 s
            fail shorts: 2471 shorts: VDD to VSS to _000005_ to _000180_, ...
 
-The routing and DRC checks had not finished; their figures are not part of
-this record.
+The routing and DRC checks were ended with that session. The routing check
+was run again alone later (``signoff run --only routing,antenna``, 2 threads,
+1 h 43 min). It counts 63,426 violations (r11: 83,236), 13,306 of them
+shorts (r11: 16,193), and 0 of 202,688 signal nets open; 4 of its 44 items
+pass::
+
+   OPEN  routing      4 of 44 items passed, 6176 s
+
+.. table:: Sign-off's routing check on r14 by rule
+
+   ========================== ==========
+   Rule                       Violations
+   ========================== ==========
+   Lef58EolKeepOut            30,772
+   Short                      13,306
+   Metal Spacing              9,390
+   Lef58CutSpacingTable       5,738
+   Lef58SpacingEndOfLine      3,842
+   Cut Short                  284
+   Corner Spacing             92
+   Min Area                   2
+   ========================== ==========
+
+The DRC check was started again on 3 threads and stopped before its end,
+to leave the machine to runs r16 and r17, so it gives no figure for r14.
 
 Not run or not taken
 --------------------
@@ -225,13 +248,13 @@ Not run or not taken
   (``fanout_tree_INDEX_lLEVEL_GROUP``) repeat those of the placement
   stage's pass, so ``dbInst_create`` returned no instance. The script can
   therefore run only once on a database, as it does in the flow. The pass is
-  not in the flow and gave no figure.
+  not in the flow and gave no figure. (The builder's names were made unique
+  later, and run r16 took the second pass through the global route.)
 - On the placed database of r14, 291 nets of more than ten loads still have
   more buffer levels than a tree needs plus one. They are the trees that the
   pass built with the repeaters that ``repair_design`` added along their
   branches, such as the inverted core reset (10,512 loads, 17 levels), and
   the time base's ``tick_now`` bits (18 loads each, 9 levels).
-- No sign-off check had finished on r14 when this record was written.
 
 .. figure:: r14_grt.png
 

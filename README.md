@@ -45,7 +45,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12) | r14 | open with timing |
 | SLVT share | at most 32% of cells | 16.6% of 198,631 cells of the final netlist | `make vt-share` on r08 `final.v` | met |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts | r08, r11, flow `a1db285`; r14, flow `c30505b`; whole sign-off run on r11 | open |
+| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts | r08, r11, flow `a1db285`; r14, flow `c30505b`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the r11 route with the r09 grid: 1.50% on VDD and 1.91% on VSS at the workload's power (101 mW by the analysis), worst at the slot SRAMs by the notch; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r11, flow `a1db285` | met on r11 |
 | Power virus above every other run | workload highest | 54.03 mW against 50.73 mW (reset_all), gate-level activity on the hand-off netlist, no wires (r08: 53.47 and 50.18 mW); sign-off's power check passes on the workload | `make power-runs` on the r11 hand-off netlist | met on the final netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 159,760 cells without buffers and ties (sign-off size check, r08 and r11); 206,771 instances after repair | r08 and r11 (size), r07 | open |
@@ -78,7 +78,8 @@ following.
   (r12: 28,710 over 2,909,184 um), since a chain's buffers each stood by their nine loads and so wandered across the
   die (run r14 record). It is the first change that cuts the overflow without moving cells out of the hub. One
   detailed-route pass over it leaves 101,555 violations, 15,326 of them shorts (r11: 124,282 and 21,954), and
-  sign-off's LVS check finds 2,471 shorts in its GDS (r11: 2,603) and no open net. The router keeps
+  sign-off's LVS check finds 2,471 shorts in its GDS (r11: 2,603) and no open net. Sign-off's routing check counts
+  63,426 violations on it, 13,306 of them shorts (r11: 83,236 and 16,193), and no open net. The router keeps
   each batch of up to 1,024 workers in memory: with workers of 5 x 5 global cells the r08 pass peaked at 47.7 GB
   and the r11 pass at 46.9 GB by the router's own count (3 h 05 min on 8 threads), so both ran with a swap file added to the machine's
   48 GiB for the run and removed after it (16 GB for r08, 20 GB for r11, of which about 1 GB was used). The r14
