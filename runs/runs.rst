@@ -77,9 +77,11 @@ it, and sign-off's record check holds later whole runs to it.
          flow 03a6963   on r14's
                         route
                         (stopped)
-   r16   5829e03        global route  -505       -1,782    +4.2     16,198   --        --        --
+   r16   5829e03        global route  -505       -1,782    +4.2     16,198   --        206,331   29,069
          flow 66ce510   (two routes)
          (branch)
+   r17   5829e03        global route  -510       -1,695    -4.2     15,413   --        205,547   28,983
+         flow 22f1923   (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -102,3 +104,4 @@ Records
 - r14_fanout_trees.rst
 - r15_route_repair_trial.rst
 - r16_second_fanout_pass.rst
+- r17_register_tree_delay.rst

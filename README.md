@@ -121,7 +121,15 @@ following.
   r11, sign-off's clocks check counts 13 pins over, worst 206.3 ps, on second-level buffers below bank 2's and
   bank 3's clock gates that drive registers directly (by an OpenSTA reading of the same layout). It also finds the
   port registers of `clk` spread by 62.6 ps at SS against 55.6 ps in modes `func` and `bist` (39 of 272 over),
-  which r08 met: the clock-tree changes of r11 broke it, and it was not traced further (whole sign-off run on r11).
+  which r08 met (whole sign-off run on r11). The cause is the register tree's delay: the builder delays the
+  ungated register tree to the latest gated branch, whose buffers the clock-tree stage then removes, so the
+  register tree, with nearly every port register on it, arrives about 30 ps after the mean. The stage now removes
+  delay buffers ahead of that tree's root while it is more than half a buffer late (run r17,
+  [record](runs/r17_register_tree_delay.rst)). At SS the port registers then lie within 38.7 ps of the mean after
+  repair (r14: 3 over, up to 56.5 ps), and with global-route parasitics none is late (r14: 15) and two scan-chain
+  ends of bank 3 read early, on a branch whose estimate is in doubt. The repair stage needed 1,065 fewer hold cells
+  and its TNS fell from -1,772 to -1,695 ns, but the second global route reads -609 ps and -2,135 ns against
+  r14's -577 ps and -2,015 ns. No sign-off run has been made on r17.
 - **Shift mode.** The reset ports reach every register through the bypass in mode `shift`, and sign-off on r08
   had them miss the 1,111 ps bound of the asynchronous inputs by up to 2,140 ps. In mode `shift` they now have the
   port budget that the interface gives every port there, and sign-off on the r11 route reads no setup miss in
