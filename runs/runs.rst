@@ -26,6 +26,10 @@ the overflow is that of the first global route, since the stage was stopped
 before its second.
 Run r15 is a trial on r14's routed database; the overflow, instances and
 area are r14's, since it was stopped before a figure of its own.
+Run r18 took r17's repaired database through a second global route with
+half of M2 withheld and one detailed-route pass; its WNS, TNS and hold are
+those of that second global route at SS and FF, its instances and area
+r17's, and its DRC count the router's own.
 A dash marks a figure that the run did not reach.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -82,6 +86,9 @@ it, and sign-off's record check holds later whole runs to it.
          (branch)
    r17   5829e03        global route  -510       -1,695    -4.2     15,413   --        205,547   28,983
          flow 22f1923   (two routes)
+   r18   5829e03        detailed      -774       -2,729    -71.7    7,512    99,926    205,547   28,983
+         flow 9b2ab6a   route, one
+         (branch)       pass
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -105,3 +112,4 @@ Records
 - r15_route_repair_trial.rst
 - r16_second_fanout_pass.rst
 - r17_register_tree_delay.rst
+- r18_m2_pin_access_share.rst

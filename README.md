@@ -45,7 +45,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12) | r14 | open with timing |
 | SLVT share | at most 32% of cells | 16.6% of 198,631 cells of the final netlist | `make vt-share` on r08 `final.v` | met |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 346.410 x 289.440 um die, 54.0% of the notched core, in section 11.1 of the specification | r04, r07 | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts | r08, r11, flow `a1db285`; r14, flow `c30505b`; whole sign-off run on r11 | open |
+| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the r11 route with the r09 grid: 1.50% on VDD and 1.91% on VSS at the workload's power (101 mW by the analysis), worst at the slot SRAMs by the notch; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r11, flow `a1db285` | met on r11 |
 | Power virus above every other run | workload highest | 54.03 mW against 50.73 mW (reset_all), gate-level activity on the hand-off netlist, no wires (r08: 53.47 and 50.18 mW); sign-off's power check passes on the workload | `make power-runs` on the r11 hand-off netlist | met on the final netlist |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 159,760 cells without buffers and ties (sign-off size check, r08 and r11); 206,771 instances after repair | r08 and r11 (size), r07 | open |
@@ -89,7 +89,13 @@ following.
   The router keeps the database's wires but none of its violation markers. The pass that must come first and
   re-route every worker had reached 10% of its workers after 38 minutes with 25,746 violations, against 6 minutes
   and 7,895 for the route stage's pass, so it was stopped. The repair iterations belong in the route stage's own
-  session, once the global route is clean.
+  session, once the global route is clean. Withholding half of M2 from CUGR, in place of a third, halves its
+  overflow on r17's repaired database (7,512 against 15,413) and moves load from M4 and M6 to M5 and M7, but one
+  detailed-route pass over that route still leaves 99,926 violations (r14: 101,555), 14,336 of them shorts, and
+  the second route's WNS falls from -609 to -774 ps, so the change is not in the flow (run r18,
+  [record](runs/r18_m2_pin_access_share.rst)). On both routes the router's violations are densest at the south
+  mouth of the channel between the first two north SRAMs, and the most frequent kind is M2's end-of-line
+  keep-out at the cells' pins: pin access and the single pass, not the global route's overflow, set the count.
 - **Timing.** After clock trees and repair, WNS was -588 ps at SS in every run from r07 to r12; TNS was -3,254 ns
   in r11 and -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
   global route r12 read -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). Synthesis buffered every net of more than
