@@ -143,6 +143,45 @@ kind, M2's end-of-line keep-out at the cells' pins, hardly moved. Pin access
 at the cells and at the SRAM edges, and a single pass of the router, bound
 the result.
 
+Sign-off's timing checks
+------------------------
+
+Sign-off's slack, electrical and clocks checks were run on r18's final
+database (``signoff run --only clocks,slack,electrical``), the first routed
+layout with r14's placed fanout trees and r17's clock-tree step. The r11
+figures are from the whole sign-off run on r11's route.
+
+.. table:: Sign-off's timing figures, r11 against r18
+
+   ===================================== ================ ================
+   Figure                                r11              r18
+   ===================================== ================ ================
+   Setup WNS, func, SS (ps)              -1,104           -850.7
+   Endpoints missing setup, func, SS     20,494           10,566
+   Setup TNS, func, SS (ns)              -6,690           -3,064
+   Setup WNS, func, TT / FF (ps)         --               -405.2 / -201.3
+   Hold, func, FF (ps)                   -13.8 (11)       -73.9 (517)
+   Hold, func, SS (ps)                   --               -39.5 (46)
+   Output paths, bist, SS (ps)           -146             -171.6 (5)
+   Pins over the slew limit, SS          3,329            3,361
+   Worst slew, SS (ps)                   1,419            1,200
+   Pins over the capacitance limit, SS   9                10
+   ===================================== ================ ================
+
+The worst setup path at SS runs from ``u_calendar.occupancy[130]`` into
+the slot search's ``after_limit[4]``; at TT and FF it runs from bank 3's
+``ackq_count[1]`` into ``u_calendar.held_slot[23]``. The worst hold paths
+are scan hops: ``u_calendar.held_word[97]`` to ``pop_conn[62]`` at SS, and
+bank 3's ring-buffer entries into ``stage2_ring`` at TT and FF. Hold is
+worse than on r11 because r18's hold repair was made at the parasitics of
+the 30% route (its second global route already read -71.7 ps). The output
+miss in mode ``bist`` is the reset bypass of the AXI4-Lite responses, now
+on ``s_axil_bvalid``, as on r11.
+
+The clocks check ran in the same call, after the other two. It had given
+no verdict about 20 minutes after them, when this record was written, so r17's
+clock-tree step is still not judged by sign-off.
+
 Decision
 --------
 
@@ -174,4 +213,8 @@ Not checked
   known; the 70% trial was stopped after its first route.
 - Thread counts differ: r17's stages ran on 6 threads, the CUGR trials and
   r18's second global route on 4, both detailed routes on 8.
-- The sign-off routing, DRC and LVS checks were not run on r18.
+- The sign-off routing, DRC and LVS checks were not run on r18, and its
+  clocks check had no verdict when this record was written.
+- The sign-off timing figures of r18 and r11 come from different netlists
+  after repair and from different routes; they are not a measure of the M2
+  share alone.
