@@ -228,6 +228,7 @@ unit:
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb,$(UNIT_DIR)/calendar.log,^PASS)
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=taken_slot,$(UNIT_DIR)/calendar_taken_slot.log,^PASS)
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=deferral_loop,$(UNIT_DIR)/calendar_deferral_loop.log,^PASS)
+	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=base_turn,$(UNIT_DIR)/calendar_base_turn.log,^PASS)
 	$(VERILATE) --top-module bank_tb -Mdir $(UNIT_DIR)/bank rtl/grignan_pkg.sv tb/unit/stub/grignan_sram_state.sv \
 	    tb/unit/stub/grignan_sram_ring.sv rtl/grignan_write_buffer.sv rtl/grignan_outer_timer.sv rtl/grignan_bank.sv \
 	    rtl/grignan_ack_ingress.sv rtl/grignan_req_ingress.sv rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \

@@ -566,6 +566,141 @@ module calendar_tb;
     deferral_loop_trial(2, 360, 200, 20, 1024, 3000, 50);
   endtask
 
+  // Five slots 32 apart fill the pop buffer and the read-ahead queue while
+  // no bank takes a release, so the base stands still at the fifth. With the
+  // lag past twice the horizon, the exposed requests of banks 3 to 1 take one
+  // entry each of slots base + 957 to base + 959, and bank 0 fills the horizon
+  // slot base + 960. A seventh connection of bank 0 defers backward from it.
+  // Three pops from the cycle of that deferral let the base run to base + 959
+  // and stop there while the deferral waits, so its due time is the new base
+  // and it is placed at the slot after the base, which is full.
+  int unsigned turn_conn;
+  int unsigned turn_base;
+  bit          turn_watch;
+  bit          turn_reached;
+  int unsigned turn_cycle;
+  int unsigned turn_defers;
+  int unsigned turn_placed;
+  int unsigned turn_slot;
+  int unsigned turn_placed_cycle;
+
+  always @(negedge clk) begin
+    if (!rst && turn_watch) begin
+      for (int e = 0; e < 4; e++) begin
+        if (u_calendar.write_valid[e] && int'(u_calendar.write_conn[e]) == turn_conn) begin
+          if (u_calendar.write_enable[e]) begin
+            turn_placed++;
+            turn_slot         = u_calendar.write_target[e][9:0];
+            turn_placed_cycle = now;
+          end else if (base_time == 24'(turn_base)) begin
+            turn_defers++;
+            if (u_calendar.write_target[e] == 24'(turn_base + 1) && u_calendar.write_backward[e]
+                && !turn_reached) begin
+              turn_reached = 1'b1;
+              turn_cycle   = now;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  task automatic run_base_turn();
+    int unsigned first_slot;
+    int unsigned frozen_base;
+    int unsigned pops_before;
+    int unsigned wait_cycles;
+    bit          base_moved;
+
+    restart();
+    every_cycle_ready = 1'b1;
+    banks_held        = 1'b1;
+    turn_conn         = 224;
+    turn_watch        = 1'b0;
+    turn_reached      = 1'b0;
+    turn_defers       = 0;
+    turn_placed       = 0;
+
+    // Backlog that stops the base
+    first_slot = now + 64;
+    for (int s = 0; s < 5; s++) begin
+      insert(100 + s, first_slot + 32 * s, 1'b1, 1'b0);
+    end
+    wait (now == first_slot + 4 * 32 + 8);
+    @(negedge clk);
+    frozen_base = base_time;
+    turn_base   = frozen_base + HORIZON - 1;
+    if (frozen_base != first_slot + 4 * 32) begin
+      $display("ERROR tb: base turn: base %0d, expected %0d", frozen_base, first_slot + 4 * 32);
+      errors++;
+    end
+    wait (now == frozen_base + 2 * HORIZON + 100);
+    @(negedge clk);
+
+    // Horizon slots of the four lanes
+    turn_watch = 1'b1;
+    for (int b = 3; b >= 1; b--) begin
+      insert(200 + b, now, 1'b0, 1'b0);
+    end
+    for (int i = 0; i < 6; i++) begin
+      insert(200 + 4 * i, now, 1'b0, 1'b0);
+    end
+    insert(turn_conn, now, 1'b0, 1'b0);
+
+    wait_cycles = 0;
+    while (defer_event == '0 && wait_cycles < 200) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (defer_event == '0) begin
+      $display("ERROR tb: base turn: no deferral from the horizon slot");
+      errors++;
+    end
+
+    // Three pops, then no release again
+    pops_before = pops;
+    banks_held  = 1'b0;
+    wait_cycles = 0;
+    while (pops < pops_before + 3 && wait_cycles < 20) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    banks_held = 1'b1;
+    repeat (4) @(negedge clk);
+    if (base_time != 24'(turn_base)) begin
+      $display("ERROR tb: base turn: base %0d after three pops, expected %0d", base_time, turn_base);
+      errors++;
+    end
+
+    // The base stands still while the deferral turns
+    base_moved = 1'b0;
+    repeat (60) begin
+      @(negedge clk);
+      base_moved = base_moved | (base_time != 24'(turn_base));
+    end
+    $display("tb: base turn: base %0d, connection %0d met full slot %0d at %0d, %0d deferrals there, placed %0d times, in slot %0d at %0d",
+             turn_base, turn_conn, (turn_base + 1) % SLOTS, turn_cycle, turn_defers, turn_placed,
+             turn_slot, turn_placed_cycle);
+    if (base_moved) begin
+      $display("ERROR tb: base turn: the base moved while the banks took no release");
+      errors++;
+    end
+    if (!turn_reached) begin
+      $display("ERROR tb: base turn: connection %0d never deferred backward onto the slot after the base",
+               turn_conn);
+      errors++;
+    end else if (turn_placed != 1 || turn_slot != (turn_base + 2) % SLOTS || turn_placed_cycle > turn_cycle + 16) begin
+      $display("ERROR tb: base turn: connection %0d placed %0d times in 60 cycles after meeting the full slot %0d, %0d deferrals",
+               turn_conn, turn_placed, (turn_base + 1) % SLOTS, turn_defers);
+      errors++;
+    end
+    turn_watch = 1'b0;
+
+    banks_held = 1'b0;
+    wait_drained("base turn", 3000);
+    lap_tail();
+  endtask
+
   // ========================================================================
   // Test sequence
   // ========================================================================
@@ -610,6 +745,7 @@ module calendar_tb;
       case (test_name)
         "taken_slot":    run_taken_slot();
         "deferral_loop": run_deferral_loop();
+        "base_turn":     run_base_turn();
         default: begin
           $display("ERROR tb: unknown test %s", test_name);
           errors++;
