@@ -215,6 +215,10 @@ define unit_run
 	@grep -Eq '$(3)' $(2) && ! grep -Eq 'FAIL|%Error|[1-9][0-9]* failed' $(2)
 endef
 
+CALENDAR_BENCH := rtl/grignan_pkg.sv rtl/grignan_slot_search.sv rtl/grignan_calendar.sv rtl/grignan_release.sv \
+                  rtl/grignan_desc_merge.sv tb/unit/stub/grignan_sram_slot.sv rtl/grignan_clock_gate.sv \
+                  tb/models/ICGx1_ASAP7_75t_R.sv tb/unit/calendar_tb.sv
+
 unit:
 	@mkdir -p $(UNIT_DIR)
 	$(PYTHON_EXE) model/test_model.py > $(UNIT_DIR)/model.log
@@ -222,9 +226,7 @@ unit:
 	    rtl/grignan_estimator.sv rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/unit/estimator_tb.sv \
 	    > $(UNIT_DIR)/estimator.build.log
 	$(call unit_run,$(UNIT_DIR)/estimator/Vestimator_tb,$(UNIT_DIR)/estimator.log,PASS)
-	$(VERILATE) --top-module calendar_tb -Mdir $(UNIT_DIR)/calendar rtl/grignan_pkg.sv rtl/grignan_slot_search.sv \
-	    rtl/grignan_calendar.sv rtl/grignan_release.sv rtl/grignan_desc_merge.sv tb/unit/stub/grignan_sram_slot.sv \
-	    rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/unit/calendar_tb.sv > $(UNIT_DIR)/calendar.build.log
+	$(VERILATE) --top-module calendar_tb -Mdir $(UNIT_DIR)/calendar $(CALENDAR_BENCH) > $(UNIT_DIR)/calendar.build.log
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb,$(UNIT_DIR)/calendar.log,^PASS)
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=taken_slot,$(UNIT_DIR)/calendar_taken_slot.log,^PASS)
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=deferral_loop,$(UNIT_DIR)/calendar_deferral_loop.log,^PASS)
@@ -240,6 +242,14 @@ unit:
 	    rtl/grignan_sram_ring.sv rtl/grignan_sram_slot.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
 	    tb/models/fakeram_256x64.sv tb/unit/infra_tb.sv > $(UNIT_DIR)/infra.build.log
 	$(call unit_run,$(UNIT_DIR)/infra/Vinfra_tb +sram_fault=5:58:17:0,$(UNIT_DIR)/infra.log,passed. 0 failed)
+
+# A held insertion write whose slot the search has taken, behind a pop buffer
+# that does not drain. It hangs the calendar, so it runs outside unit and CI.
+.PHONY: unit-held-write
+unit-held-write:
+	@mkdir -p $(UNIT_DIR)
+	$(VERILATE) --top-module calendar_tb -Mdir $(UNIT_DIR)/calendar $(CALENDAR_BENCH) > $(UNIT_DIR)/calendar.build.log
+	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=held_write,$(UNIT_DIR)/calendar_held_write.log,^PASS)
 
 # ---------------------------------------------------------------------------
 # Four-state reset check of the synthesized netlist (Icarus)

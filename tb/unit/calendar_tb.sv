@@ -701,6 +701,169 @@ module calendar_tb;
     lap_tail();
   endtask
 
+  // Held write kept by a pop buffer that does not drain
+  // ------------------------------------------------------------------------
+  // Five slots four apart on one SRAM fill the pop buffer and the read-ahead
+  // queue while no bank takes a release. A connection due now is written to
+  // the next slot of that SRAM in the cycle in which a pop lets the first
+  // queued read-ahead issue, so the write is held. A second pop lets the
+  // second read-ahead use the port in the next cycle, and the search takes
+  // the held slot in that cycle. The pop buffer is full again and no bank
+  // takes a release, so the held slot's read-ahead waits and its engine
+  // stays busy. One more connection stops the base, and once the lag has
+  // passed the horizon every bank's insertion queue is kept full. The exposed
+  // requests then target the horizon slots, and the lane on the held engine,
+  // or a deferral onto it, waits for that engine. The banks then resume,
+  // offering a release only with room in their insertion queues.
+  int unsigned hold_engine;
+  int unsigned hold_run[4];
+  int unsigned longest_hold;
+
+  always @(negedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      hold_run[e] = !rst && u_calendar.held_valid[e] ? hold_run[e] + 1 : 0;
+      longest_hold = hold_run[e] > longest_hold ? hold_run[e] : longest_hold;
+    end
+  end
+
+  task automatic held_write_state(input string phase);
+    string words;
+
+    words = "";
+    for (int i = 0; i < POP_ENTRIES; i++) begin
+      if (pop_valid[i]) begin
+        words = {words, $sformatf(" %0d:%0d", i / SLOT_ENTRIES, pop_conn[i*CONN_W +: CONN_W])};
+      end
+    end
+    $display("tb: held write: %s at %0d: base %0d, %0d queued slots [%0d %0d], held %b on slot %0d for %0d cycles",
+             phase, now, base_time, u_calendar.pending_count, u_calendar.pending_slot[0], u_calendar.pending_slot[1],
+             u_calendar.held_valid, u_calendar.held_slot[hold_engine], hold_run[hold_engine]);
+    $display("tb: held write: pop buffer word:connection%s", words);
+    for (int p = 0; p < 4; p++) begin
+      if (u_calendar.spare_valid[p]) begin
+        $display("tb: held write: spare %0d holds connection %0d for slot %0d", p, u_calendar.spare_conn[p],
+                 u_calendar.spare_target[p][9:0]);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      $display("tb: held write: bank %0d: request register %0b (connection %0d, slot %0d), %0d queued, release_ready %0b",
+               b, u_calendar.stage_valid[b], u_calendar.stage_conn[b], u_calendar.stage_target[b][9:0],
+               bank_queue[b].size(), release_ready[b]);
+    end
+  endtask
+
+  task automatic run_held_write();
+    int unsigned first_slot;
+    int unsigned late_conn;
+    int unsigned late_slot;
+    int unsigned pops_before;
+    int unsigned wait_cycles;
+    int unsigned hold_start;
+    int unsigned next_conn[4];
+    int unsigned idle;
+    int unsigned longest_idle;
+    int unsigned last_pops;
+    bit          written;
+
+    restart();
+    every_cycle_ready = 1'b1;
+    longest_hold      = 0;
+
+    // Pop buffer and read-ahead queue on one SRAM
+    first_slot = (now + 40) & ~32'd3;
+    for (int i = 0; i < 5; i++) begin
+      insert(640 + i, first_slot + 4 * i, 1'b1, 1'b0);
+    end
+    wait (now == first_slot - 2);
+    @(negedge clk);
+    banks_held = 1'b1;
+    wait (now == first_slot + 24);
+    @(negedge clk);
+    if (base_time != 24'(first_slot + 16)) begin
+      $display("ERROR tb: held write: base %0d, expected %0d", base_time, first_slot + 16);
+      errors++;
+    end
+
+    // A connection due now, written to the same SRAM
+    while ((now + 3) % 4 != first_slot % 4) begin
+      @(negedge clk);
+    end
+    late_conn = 700;
+    late_slot = (now + 3) % SLOTS;
+    insert(late_conn, now, 1'b1, 1'b0);
+    written     = 1'b0;
+    wait_cycles = 0;
+    while (!written && wait_cycles < 20) begin
+      @(negedge clk);
+      wait_cycles++;
+      for (int e = 0; e < 4; e++) begin
+        written = written | (u_calendar.write_valid[e] && int'(u_calendar.write_conn[e]) == late_conn);
+      end
+    end
+
+    // Two pops from its write cycle
+    pops_before = pops;
+    banks_held  = 1'b0;
+    wait_cycles = 0;
+    while (pops < pops_before + 2 && wait_cycles < 20) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    banks_held  = 1'b1;
+    hold_engine = late_slot % 4;
+    @(negedge clk);
+    if (!(u_calendar.held_valid[hold_engine] && u_calendar.held_taken[hold_engine]
+          && u_calendar.held_slot[hold_engine] == 10'(late_slot))) begin
+      $display("ERROR tb: held write: slot %0d is not held and taken by the search", late_slot);
+      errors++;
+    end
+    hold_start = now;
+    held_write_state("hold formed");
+
+    // One more connection stops the base, and the lag passes the horizon
+    insert(701, now + 20, 1'b1, 1'b0);
+    repeat (HORIZON + 100) @(negedge clk);
+    held_write_state("lag past the horizon");
+
+    // Insertion queues kept full
+    queue_limit = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      next_conn[b] = b;
+    end
+    repeat (400) begin
+      for (int b = 0; b < 4; b++) begin
+        if (bank_queue[b].size() < INSERT_QUEUE && next_conn[b] < 640) begin
+          insert(next_conn[b], now, 1'b0, 1'b0);
+          next_conn[b] += 4;
+        end
+      end
+      @(negedge clk);
+    end
+    held_write_state("queues full");
+
+    // The banks resume
+    banks_held   = 1'b0;
+    idle         = 0;
+    longest_idle = 0;
+    last_pops    = pops;
+    while (expected_due.size() != 0 && idle < 4000) begin
+      @(negedge clk);
+      idle         = pops == last_pops ? idle + 1 : 0;
+      last_pops    = pops;
+      longest_idle = idle > longest_idle ? idle : longest_idle;
+    end
+    if (idle >= 4000) begin
+      held_write_state("no pop in 4,000 cycles");
+      $display("ERROR tb: held write: no pop in 4,000 cycles after the banks resumed, %0d connections waiting",
+               expected_due.size());
+      errors++;
+    end
+    wait_drained("held write", 4000);
+    lap_tail();
+    $display("tb: held write: hold formed at %0d, longest hold %0d cycles, longest wait for a pop %0d cycles",
+             hold_start, longest_hold, longest_idle);
+  endtask
+
   // ========================================================================
   // Test sequence
   // ========================================================================
@@ -746,6 +909,7 @@ module calendar_tb;
         "taken_slot":    run_taken_slot();
         "deferral_loop": run_deferral_loop();
         "base_turn":     run_base_turn();
+        "held_write":    run_held_write();
         default: begin
           $display("ERROR tb: unknown test %s", test_name);
           errors++;
