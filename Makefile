@@ -231,6 +231,7 @@ unit:
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=taken_slot,$(UNIT_DIR)/calendar_taken_slot.log,^PASS)
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=deferral_loop,$(UNIT_DIR)/calendar_deferral_loop.log,^PASS)
 	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=base_turn,$(UNIT_DIR)/calendar_base_turn.log,^PASS)
+	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=held_write,$(UNIT_DIR)/calendar_held_write.log,^PASS)
 	$(VERILATE) --top-module bank_tb -Mdir $(UNIT_DIR)/bank rtl/grignan_pkg.sv tb/unit/stub/grignan_sram_state.sv \
 	    tb/unit/stub/grignan_sram_ring.sv rtl/grignan_write_buffer.sv rtl/grignan_outer_timer.sv rtl/grignan_bank.sv \
 	    rtl/grignan_ack_ingress.sv rtl/grignan_req_ingress.sv rtl/grignan_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv \
@@ -242,14 +243,6 @@ unit:
 	    rtl/grignan_sram_ring.sv rtl/grignan_sram_slot.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
 	    tb/models/fakeram_256x64.sv tb/unit/infra_tb.sv > $(UNIT_DIR)/infra.build.log
 	$(call unit_run,$(UNIT_DIR)/infra/Vinfra_tb +sram_fault=5:58:17:0,$(UNIT_DIR)/infra.log,passed. 0 failed)
-
-# A held insertion write whose slot the search has taken, behind a pop buffer
-# that does not drain. It hangs the calendar, so it runs outside unit and CI.
-.PHONY: unit-held-write
-unit-held-write:
-	@mkdir -p $(UNIT_DIR)
-	$(VERILATE) --top-module calendar_tb -Mdir $(UNIT_DIR)/calendar $(CALENDAR_BENCH) > $(UNIT_DIR)/calendar.build.log
-	$(call unit_run,$(UNIT_DIR)/calendar/Vcalendar_tb +test=held_write,$(UNIT_DIR)/calendar_held_write.log,^PASS)
 
 # ---------------------------------------------------------------------------
 # Four-state reset check of the synthesized netlist (Icarus)

@@ -77,8 +77,8 @@ the following table.
      - signoff ``ir`` at the virus workload, first placed power estimate
    * - S1. An insertion read a slot word, the search then took the slot for read-ahead, and the insertion's write-back was never popped, so the connection was lost.
      - serious
-     - A slot is closed to insertions once the search takes it. Insertion targets are no earlier than two cycles ahead, a slot being written counts as occupied for the search, and a write held back by a read-ahead of its slot goes to that read-ahead, so nothing is retried. An insertion that starts on a slot whose word is queued for read-ahead or returning writes nothing and defers as from a full slot.
-     - ``calendar_tb`` with its ``taken_slot`` test, ``collide`` with the lost-wakeup scoreboard, the ``backlog`` phase of ``stall``
+     - A slot is closed to insertions once the search takes it. Insertion targets are no earlier than two cycles ahead, a slot being written counts as occupied for the search, and a write held back by a read-ahead of its slot goes to that read-ahead, so nothing is retried. A held write whose slot the search takes waits in the slot's read-ahead queue entry, not in its engine. An insertion that starts on a slot whose word is queued for read-ahead or returning writes nothing and defers as from a full slot.
+     - ``calendar_tb`` with its ``taken_slot`` and ``held_write`` tests, ``collide`` with the lost-wakeup scoreboard, the ``backlog`` phase of ``stall``
    * - S2. No due time was stored, so a parked connection popped early was sent before its gap had passed.
      - serious
      - A release-owned last send time in the ring header is used by every due test. A release with no free record slot sends without writing a record.

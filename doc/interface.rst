@@ -426,8 +426,9 @@ insertion's write cycle, and its slot counts as occupied from that cycle. A slot
 taken by the search stays closed to insertions until its word has returned from
 the read-ahead. An insertion whose slot number is that of such a slot defers as
 from a full slot (section 7.9). No insertion therefore writes a slot that the
-calendar search has taken. An insertion write held back by a read-ahead of the
-same slot reaches that read-ahead directly. No connection is lost or popped
+calendar search has taken. An insertion write held back by a read-ahead, whose
+slot the search then takes, reaches that slot's read-ahead directly, and its
+engine goes on with other insertions meanwhile. No connection is lost or popped
 twice.
 
 7.9 Full slot

@@ -862,7 +862,10 @@ Each slot SRAM port serves, in order of priority, the read-ahead, the write of
 an insertion, a held write and the read of an insertion. An insertion write that
 meets a read-ahead on its port is held in a register and written in the next
 free cycle of the port. If the search takes that slot first, the held word is
-never written, and the slot's read-ahead takes the word from the register.
+never written. It moves to the slot's entry in the read-ahead queue, which frees
+the engine, and the slot's read-ahead returns that word in place of the SRAM's.
+The engine does not wait for the read-ahead, because the read-ahead can depend on
+a release, and the banks offer releases only while insertions go in.
 
 A full slot (count 6) defers the insertion to the next slot through one of four
 spare registers. At 960 slots from ``base_slot``, the last slot of the horizon,

@@ -231,9 +231,15 @@ module grignan_calendar
   logic [ENGINES-1:0][9:0]        held_slot;
   logic [ENGINES-1:0][SLOT_W-1:0] held_word;
   logic [ENGINES-1:0]             held_taken;
+  logic [ENGINES-1:0]             held_newer;
   logic [ENGINES-1:0]             held_write;
   logic [ENGINES-1:0]             held_forward;
+  logic [ENGINES-1:0]             held_move;
   logic [ENGINES-1:0][9:0]        held_distance;
+
+  // Held words of queued slots, one for each read-ahead queue entry
+  logic [1:0]                     queued_word_valid;
+  logic [1:0][SLOT_W-2:0]         queued_word;
 
   // Pop buffer, oldest word first
   logic [POP_WORDS-1:0][SLOT_ENTRIES-1:0]             word_valid;
@@ -741,17 +747,57 @@ module grignan_calendar
   // ========================================================================
   // The read-ahead owns its SRAM port outright. An insertion write that meets
   // it is held here and written in the next cycle the port is free. A held
-  // word whose slot the search has taken is never written. The read-ahead of
-  // that slot takes the word from this register instead, so no slot is
-  // written after the cycle of its take.
+  // word whose slot the search has taken is never written. It moves to that
+  // slot's read-ahead queue entry, which frees the engine, and the read-ahead
+  // returns it in place of the SRAM word, so no slot is written after the
+  // cycle of its take. The engine may not wait for the read-ahead instead,
+  // because that read can depend on a release that only a free engine lets
+  // the banks offer.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       ahead_port[e]    = ahead_issue & (ahead_slot[1:0] == 2'(e));
-      held_taken[e]    = ((pending_count != 2'd0) & (pending_slot[0] == held_slot[e]))
-                       | ((pending_count == 2'd2) & (pending_slot[1] == held_slot[e]));
+      held_newer[e]    = (pending_count == 2'd2) & (pending_slot[1] == held_slot[e])
+                       & (pending_slot[0] != held_slot[e]);
+      held_taken[e]    = ((pending_count != 2'd0) & (pending_slot[0] == held_slot[e])) | held_newer[e];
       held_write[e]    = held_valid[e] & ~ahead_port[e] & ~held_taken[e];
       held_forward[e]  = held_valid[e] & ahead_port[e] & (ahead_slot == held_slot[e]);
+      held_move[e]     = held_valid[e] & held_taken[e] & ~held_forward[e];
       held_distance[e] = held_slot[e] - base_slot;
+    end
+  end
+
+  // Queue entries shift with each issue, as the slot numbers do
+  always_ff @(posedge clk) begin
+    logic [1:0]             valid_next;
+    logic [1:0][SLOT_W-2:0] word_next;
+    int unsigned            entry;
+
+    if (rst) begin
+      queued_word_valid <= '0;
+      queued_word       <= '0;
+    end else begin
+      valid_next = queued_word_valid;
+      word_next  = queued_word;
+      if (ahead_issue) begin
+        valid_next = {1'b0, valid_next[1]};
+        word_next[0] = word_next[1];
+      end
+
+      for (int e = 0; e < ENGINES; e++) begin
+        if (held_move[e]) begin
+          entry = (held_newer[e] && !ahead_issue) ? 1 : 0;
+          assert (!valid_next[entry])
+            else $error("calendar: two held words for one queued slot");
+          valid_next[entry] = 1'b1;
+          word_next[entry]  = held_word[e][SLOT_W-2:0];
+        end
+      end
+
+      queued_word_valid <= valid_next;
+      queued_word       <= word_next;
+
+      assert (!(ahead_issue && queued_word_valid[0] && |held_forward))
+        else $error("calendar: a queued word and a held write for one read-ahead");
     end
   end
 
@@ -763,14 +809,17 @@ module grignan_calendar
       return_forward      <= 1'b0;
       return_forward_word <= '0;
     end else begin
-      return_forward <= |held_forward;
+      return_forward <= |held_forward | (ahead_issue & queued_word_valid[0]);
+      if (ahead_issue && queued_word_valid[0]) begin
+        return_forward_word <= queued_word[0];
+      end
 
       for (int e = 0; e < ENGINES; e++) begin
         if (write_enable[e] && ahead_port[e]) begin
           held_valid[e] <= 1'b1;
           held_slot[e]  <= write_target[e][9:0];
           held_word[e]  <= write_word[e];
-        end else if (held_write[e] || held_forward[e]) begin
+        end else if (held_write[e] || held_forward[e] || held_move[e]) begin
           held_valid[e] <= 1'b0;
         end
 

@@ -812,8 +812,13 @@ module calendar_tb;
     banks_held  = 1'b1;
     hold_engine = late_slot % 4;
     @(negedge clk);
-    if (!(u_calendar.held_valid[hold_engine] && u_calendar.held_taken[hold_engine]
-          && u_calendar.held_slot[hold_engine] == 10'(late_slot))) begin
+    // The held word waits either in its engine or in the slot's queue entry
+    if (!((u_calendar.held_valid[hold_engine] && u_calendar.held_taken[hold_engine]
+           && u_calendar.held_slot[hold_engine] == 10'(late_slot))
+          || (u_calendar.queued_word_valid[0] && u_calendar.pending_count != 2'd0
+              && u_calendar.pending_slot[0] == 10'(late_slot))
+          || (u_calendar.queued_word_valid[1] && u_calendar.pending_count == 2'd2
+              && u_calendar.pending_slot[1] == 10'(late_slot)))) begin
       $display("ERROR tb: held write: slot %0d is not held and taken by the search", late_slot);
       errors++;
     end

@@ -194,11 +194,14 @@ following.
 - **Calendar under a backlog.** An insertion whose target is a slot queued for read-ahead or returning now defers
   as from a full slot, and a backward deferral that meets a full slot after the base turns forward, so the
   `taken_slot` and `deferral_loop` tests of `calendar_tb` and the backlog phase of `stall` pass (each failed on the
-  r19 RTL). Three weaknesses are known. A held insertion write whose slot the search has taken keeps its engine
-  until that slot's read-ahead issues, which waits for the pop buffer to drain, so by reasoning a hang of the kind
-  mended could still form there; no run has held it for more than 2 cycles. The turn at the slot after the base was
-  reached once, in a random run, and has no directed case. The backlog phase catches the old fault only with its
-  chosen seed (6 of seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for it.
+  r19 RTL). The `base_turn` test drives a backward deferral onto the full slot after a standing base, and it fails
+  on the r19 RTL. A held insertion write whose slot the search has taken moves to that slot's read-ahead queue
+  entry and frees its engine. Before that change the engine waited for the read-ahead, and the `held_write` test,
+  with the lag past the horizon and every bank's insertion queue full, saw no pop for 4,000 cycles after the banks
+  resumed (RTL of `47f57c8`); it now sees every connection popped once. The backlog phase catches the old fault
+  only with its chosen seed (6 of seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for
+  it. The `held_write` and `base_turn` tests watch internal calendar signals to confirm that the state was reached,
+  and `held_write` holds the release side through the unit bench's bank model rather than through `m_desc_tready`.
 - **Bench drive timing.** Verilator can take an input that a bench task drives at a clock edge at that same edge.
   The read-data phase of `reset_core` therefore drives its inputs half a period ahead; `core_reset()` and the other
   drives at an exact edge keep the race.
