@@ -76,7 +76,42 @@ module grignan_tb;
   logic         s_axil_rvalid;
   logic         s_axil_rready = 1'b0;
 
-  grignan dut (.*);
+  // AXI4-Lite inputs reach the design 0.1 ns after the edge that drove them.
+  // The bench tasks drive them from initial blocks, where Verilator makes every
+  // assignment blocking, so without the delay a flop may sample either the old
+  // or the new value at that edge, and the gate netlist and the RTL differ.
+  logic [11:0] axil_awaddr;
+  logic        axil_awvalid;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_wvalid;
+  logic        axil_bready;
+  logic [11:0] axil_araddr;
+  logic        axil_arvalid;
+  logic        axil_rready;
+
+  assign #0.1 axil_awaddr  = s_axil_awaddr;
+  assign #0.1 axil_awvalid = s_axil_awvalid;
+  assign #0.1 axil_wdata   = s_axil_wdata;
+  assign #0.1 axil_wstrb   = s_axil_wstrb;
+  assign #0.1 axil_wvalid  = s_axil_wvalid;
+  assign #0.1 axil_bready  = s_axil_bready;
+  assign #0.1 axil_araddr  = s_axil_araddr;
+  assign #0.1 axil_arvalid = s_axil_arvalid;
+  assign #0.1 axil_rready  = s_axil_rready;
+
+  grignan dut (
+    .*,
+    .s_axil_awaddr  (axil_awaddr),
+    .s_axil_awvalid (axil_awvalid),
+    .s_axil_wdata   (axil_wdata),
+    .s_axil_wstrb   (axil_wstrb),
+    .s_axil_wvalid  (axil_wvalid),
+    .s_axil_bready  (axil_bready),
+    .s_axil_araddr  (axil_araddr),
+    .s_axil_arvalid (axil_arvalid),
+    .s_axil_rready  (axil_rready)
+  );
 
   // ---------------------------------------------------------------------------
   // Clocks
