@@ -1043,20 +1043,20 @@ outline and the region, bump and power figures that rest on it in this section
 and in section 13 are taken again from the synthesized area.
 
 The outline of the present RTL is given in the following table. It comes
-from the synthesized area of run r20 (24,080 um2 of cells and 19,599 um2 of
+from the synthesized area of run r22 (24,209 um2 of cells and 19,599 um2 of
 macros) at 54.3% utilization of the notched core. The notch is 40% of the
 die's width and 45% of its height, rounded outward to the site and row grid.
 
 =========================  ===========================
 Item                       Value
 =========================  ===========================
-Die                        348.408 x 291.060 um
-Die area                   101,408 um2
-Notch, die coordinates     from (209.034, 159.840) um
-Notch                      139.374 x 131.220 um (40.00% x 45.08%)
-Notched outline area       83,119 um2
-Core                       (2.160, 2.160) to (346.248, 288.900) um
-Notched core area          80,375 um2
+Die                        348.894 x 291.600 um
+Die area                   101,737 um2
+Notch, die coordinates     from (209.304, 160.380) um
+Notch                      139.590 x 131.220 um (40.01% x 45.00%)
+Notched outline area       83,421 um2
+Core                       (2.160, 2.160) to (346.734, 289.440) um
+Notched core area          80,672 um2
 Starting utilization       54.3%
 =========================  ===========================
 

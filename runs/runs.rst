@@ -43,6 +43,11 @@ and hold are read in mode ``func`` alone after the repair stage. Run r20
 was stopped after its first global route, and the overflow is that route's.
 Run r20b took r20's clock-tree database through the repair and global-route
 stages with setup repaired in func alone.
+Run r21 built ``47f57c8`` from an empty build folder and was stopped in its
+repair stage when a further calendar mend came in. Run r22 built that mend,
+``e3f424a``, from an empty build folder through detailed route; its WNS, TNS
+and hold are read in mode ``func`` at the second global route, made again in
+a session of its own, and its DRC count is the router's after its one pass.
 A dash marks a figure that the run did not reach.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -114,6 +119,12 @@ it, and sign-off's record check holds later whole runs to it.
                         stopped)
    r20b  1afe90e        global route  -460       -1,792    +3.8     11,134   --        209,687   29,775
          flow 3f6034c   (two routes)
+   r21   47f57c8        clock trees   --         --        --       --       --        --        --
+                        (stopped in
+                        repair)
+   r22   e3f424a        detailed      -596       -2,224    -44.2    17,140   107,028   210,922   29,876
+                        route, one
+                        pass
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -140,3 +151,4 @@ Records
 - r18_m2_pin_access_share.rst
 - r19_sizing_and_synthesis_script.rst
 - r20_calendar_wake_and_reset_mends.rst
+- r22_held_write_mend_routed.rst

@@ -13,8 +13,10 @@ clocks, electrical and the throughput goals are open ([record](runs/r11_whole_si
 route. Run r14 replaces the buffer chains that synthesis builds on nets of more than ten loads by placed trees,
 which cuts the global route's overflow by 46% and its wire length by 10%, and gains 247 ps of setup at the second
 global route ([record](runs/r14_fanout_trees.rst)). The RTL was reopened for a change set that mends the
-calendar under a backlog, the wake rate at line rate and two reset paths; run r20b lays it out through the global
-route, where setup reads -613 ps ([record](runs/r20_calendar_wake_and_reset_mends.rst)). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+calendar under a backlog, the wake rate at line rate and two reset paths ([record](runs/r20_calendar_wake_and_reset_mends.rst)).
+Run r22 lays it out with one more calendar mend, from synthesis through one detailed-route pass, fill, GDS and
+views, and leaves 107,028 routing violations by the router's count; sign-off's checks were run on it in part
+([record](runs/r22_held_write_mend_routed.rst)). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -35,34 +37,34 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
-| Scan shift | 100 MHz | sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r11, constraints `02e1a22` | open |
-| Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes (r08); hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r08, r11 | open |
+| Scan shift | 100 MHz | sign-off on r22's route: hold -49.3 ps at FF in mode `shift` (62 endpoints, scan hops from bank 2's ring buffer), no setup miss in mode `shift` among the 12 misses that the lane printed (3 more were lost with its report when the disk filled); sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r22 at `cc0d1a1`; r11, constraints `02e1a22` | open |
+| Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes on r22 (14 of 14) and r08; hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r22, r08, r11 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
-| I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps; resets and JTAG inputs 556 ps on `clk`, `lite_rst_n` 1,111 ps on `lite_clk` | in the mode SDCs through `at_mean_arrival`, the reset and JTAG ports setup and hold in every mode (constraints `2d5ef9e`); sign-off's early run on r20's placement passes the constrained, SDC and exceptions checks; in mode `bist` `rst_n` misses by up to 1,071 ps through the bypass into the calendar's reset cone and the core reset reaches `s_axil_rdata` 133 ps late (r20b after repair, placement parasitics); no path leads from a reset port to an output in mode `bist` (r20b); the whole sign-off run on r11 found `lite_rst_n` to `s_axil_rvalid` 146 ps short there, before the registered mask | early sign-off on r20, `2d5ef9e`; OpenSTA on r20b | open |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 975 ACKs, 972 releases (r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 852 releases against 858 offered, sends 15 cycles after their due times on average (the parked-load phase of `pacing`; 761 releases and 155 cycles on the r19 RTL) | sign-off bench, `1afe90e` | open |
+| I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps; resets and JTAG inputs 556 ps on `clk`, `lite_rst_n` 1,111 ps on `lite_clk` | in the mode SDCs through `at_mean_arrival`, the reset and JTAG ports setup and hold in every mode (constraints `2d5ef9e`); sign-off's early run on r20's placement passes the constrained, SDC and exceptions checks; in mode `bist` `rst_n` misses by up to 1,060 ps through the bypass into the calendar's reset cone and the core reset reaches `s_axil_rdata` 110 ps late (r22 after repair, placement parasitics; r20b: 1,071 and 133 ps); no path leads from a reset port to an output in mode `bist` (r20b); the whole sign-off run on r11 found `lite_rst_n` to `s_axil_rvalid` 146 ps short there, before the registered mask | early sign-off on r20, `2d5ef9e`, and in CI on r22's placement, `cc0d1a1`; OpenSTA on r20b and r22 | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 975 ACKs, 972 releases (r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 851.3 releases against 857.9 offered, sends 16.3 cycles after their due times on average (the parked-load phase of `pacing`; 761 releases and 155 cycles on the r19 RTL) | sign-off bench, `cc0d1a1` | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12); after r19b's sizing the worst placed path ends at a calendar clock gate's enable (-402 ps) | r14, r19b | open with timing |
-| SLVT share | at most 32% of cells | 16.6% of 198,631 cells of the final netlist | `make vt-share` on r08 `final.v` | met |
-| Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.408 x 291.060 um die, notch 139.374 x 131.220 um (40.00% x 45.08% of the die, checked by `make check-floorplan`), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r20, flow `910a317` | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the r11 route with the r09 grid: 1.50% on VDD and 1.91% on VSS at the workload's power (101 mW by the analysis), worst at the slot SRAMs by the notch; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r11, flow `a1db285` | met on r11 |
-| Power virus above every other run | workload highest | 54.03 mW against 50.73 mW (reset_all), gate-level activity on the hand-off netlist, no wires (r08: 53.47 and 50.18 mW); sign-off's power check passes on the workload | `make power-runs` on the r11 hand-off netlist | met on the final netlist |
-| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 162,950 cells without buffers and ties (sign-off size check on r20's synthesis; r08 and r11: 159,760) | r20, `1afe90e` | open |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
-| Coverage | 90% of lines and branches | 99.91% of lines, 99.78% of branches | `signoff --only coverage`, `1afe90e` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 caught | `signoff --only mutants`, `1afe90e` | met |
-| BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on the synthesized and the final netlist (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of the final netlist | whole sign-off run and `make scan-shift` on r08 | met |
+| SLVT share | at most 32% of cells | 13.1% of 204,993 cells of the final netlist (r08: 16.6% of 198,631) | `make vt-share` on r22 `final.v` (r08 `final.v`) | met |
+| Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.894 x 291.600 um die, notch 139.590 x 131.220 um (40.01% x 45.00% of the die, checked by `make check-floorplan`; r20: 348.408 x 291.060 um, 40.00% x 45.08%), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r22 `e3f424a` (`make check-floorplan` in CI at `cc0d1a1` on the same placement); r20, flow `910a317` | met |
+| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
+| Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
+| Power virus above every other run | workload highest | on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 0.6% |
+| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,910 cells without buffers and ties (sign-off size check on r22's synthesis; r20: 162,950; r08 and r11: 159,760) | r22, `e3f424a` | open |
+| Whole sign-off | SIGNOFF PASS | no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
+| Coverage | 90% of lines and branches | 99.91% of lines, 99.67% of branches | `signoff --only coverage`, `cc0d1a1` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 caught; two survivors are equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `cc0d1a1` | met |
+| BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on r22's synthesized and final netlists from three random starts and from all ones (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of r22's hand-off netlist (2,078 shift cycles) | `signoff run --only gatesim` and `make scan-shift` on r22, `cc0d1a1` | met |
 
 ## What is open
 
 The full-size design has been taken through clock trees, repair, global routing and one detailed-route pass on
 the rearranged floorplan of run r07, to a final database, GDS and hand-off views, twice: run r08, and run r11 with
 the wider power mesh and the clock-slew and slew repairs. The RTL reopened for one change set (below) has been
-taken through clock trees, repair and global routing as runs r20 and r20b, with no detailed route yet. The open items are the
-following.
+laid out as run r22 from synthesis through one detailed-route pass to a final database, GDS and views. The open
+items are the following.
 
 - **Routing.** CUGR leaves 31,851 units of wire overflow in run r07, half of run r06's on the earlier floorplan.
   The overflow is in the horizontal layers over the hub west of the notch's inner corner, where the calendar,
@@ -202,12 +204,23 @@ following.
   only with its chosen seed (6 of seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for
   it. The `held_write` and `base_turn` tests watch internal calendar signals to confirm that the state was reached,
   and `held_write` holds the release side through the unit bench's bank model rather than through `m_desc_tready`.
-- **Bench drive timing.** Verilator can take an input that a bench task drives at a clock edge at that same edge.
-  The read-data phase of `reset_core` therefore drives its inputs half a period ahead; `core_reset()` and the other
-  drives at an exact edge keep the race.
-- **Mutants.** The signoff mutants check catches 26 of 30 and 16 of 20 in control logic and runs in CI. The
-  survivors (calendar spare register and spare grant, wrapped slot search, barrier bit, a reset that no port shows,
-  a long counter bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
+- **Bench drive timing.** Verilator runs every assignment of an initial block as blocking, so a flop can take an
+  input that a bench task drives at a clock edge at that same edge, and which flops do depends on how Verilator
+  orders the model. On the synthesized netlist of r21 every AXI4-Lite read returned the previous read's word in
+  the zero-delay gate simulation of `make power-runs`, while the RTL passed. The bench's AXI4-Lite drives now
+  reach the design 0.1 ns after their edge, and the same netlist then gives the RTL's register reads. The
+  read-data phase of `reset_core` drives its inputs half a period ahead. The reset, JTAG and test-mode drives at
+  an exact edge keep the race, and the RTL and the netlist resolve them alike only by Verilator's ordering.
+- **Mutants.** The signoff mutants check catches 26 of 30 and 15 of 20 in control logic at `cc0d1a1` and runs in
+  CI. Two survivors lie in the move of a held word to the newer read-ahead queue entry (the entry's index bound and
+  the compare that selects it), and that move cannot happen: a held word outlasts a cycle only while a read-ahead
+  issues on its port, and the search takes no slot while two are queued, so a held word always meets at most one
+  queued slot. A k-induction proof on a copy of the calendar (assertions removed, clock gate as a wire, search,
+  SRAM data and pop takes free) and a directed unit test that tries 16 timings and never reaches the state (branch
+  `held-newer`, outside the unit target) agree, so both are equivalent mutants, and the
+  newer entry's word and flag (64 flops) are dead logic. Coverage finds that branch of the entry index never taken.
+  The other survivors (wrapped slot search, barrier bit, spare grant, a reset that no port shows, a long counter
+  bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
   68 s together in the last sign-off bench run, on a loaded machine, against the 40 s that keeps gate simulation
   and mutants quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
@@ -262,10 +275,13 @@ insertions are kept off slots whose word the calendar search holds, every deferr
 base stands still, parked connections are woken in 256-cycle epochs 704 to 959 cycles ahead of their due time and
 far releases park from their decision, the read data is cleared by the core reset in the cycle it takes hold, and
 the AXI4-Lite outputs are masked by the registered lite reset in every mode. The same change set times the reset
-and JTAG ports at their budgets in every mode and widens the notch to 40% x 45% of the die. No ECO script or
+and JTAG ports at their budgets in every mode and widens the notch to 40% x 45% of the die. Commit `e3f424a` adds
+one more calendar mend to it, so that a held insertion write whose slot the search takes no longer keeps its
+engine, and run r22 lays out that RTL from synthesis through detailed route
+([record](runs/r22_held_write_mend_routed.rst)). No ECO script or
 patch was made on the frozen database, so none is kept. The trial scripts kept in `runs/` (r11, r12 and r13) read
-the databases of the flow commits that their records name. The outline of r20 is given in section 11.1 of the
-specification (die 348.408 x 291.060 um, notch from (209.034, 159.840) um, 54.3% of the notched core).
+the databases of the flow commits that their records name. The outline of r22 is given in section 11.1 of the
+specification (die 348.894 x 291.600 um, notch from (209.304, 160.380) um, 54.3% of the notched core).
 
 ## Tools
 
