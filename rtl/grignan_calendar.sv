@@ -54,16 +54,16 @@ module grignan_calendar
   // Target slot time for a request, as {exposed, far, time}. The earliest
   // slot is two past the current one, so the searches of this cycle and the
   // next cannot pass it. When the horizon leaves no such slot the request is
-  // exposed. A bank request then takes the horizon slot less its lane, so
-  // that the four lanes meet four different engines. A deferred insertion
-  // keeps its own slot, raised to base + 1 when it is not after the base, so
-  // that each deferral moves it on. It is far when that slot lies
-  // FAR_DISTANCE or more after the base.
+  // exposed. A bank request then takes its lane's backlog slot, given as a
+  // distance from the base, and the four lanes meet four different engines.
+  // A deferred insertion keeps its own slot, raised to base + 1 when it is not
+  // after the base, so that each deferral moves it on. It is far when that
+  // slot lies FAR_DISTANCE or more after the base.
   function automatic logic [TIME_W+1:0] place(input logic [TIME_W-1:0] due,
                                               input logic [TIME_W-1:0] now_time,
                                               input logic [TIME_W-1:0] base,
                                               input logic              deferred,
-                                              input logic [1:0]        lane);
+                                              input logic [9:0]        backlog_distance);
     logic [TIME_W-1:0] earliest;
     logic [TIME_W-1:0] latest;
     logic [TIME_W-1:0] window;
@@ -80,10 +80,10 @@ module grignan_calendar
     late_margin  = latest - due;
     base_margin  = due - base - TIME_W'(1);
     far_margin   = due - base - TIME_W'(FAR_DISTANCE);
-    backlog_slot = base + TIME_W'(HORIZON) - TIME_W'(lane);
+    backlog_slot = base + TIME_W'(backlog_distance);
 
     if (window[TIME_W-1] && !deferred) begin
-      return {2'b11, backlog_slot};
+      return {1'b1, backlog_distance >= 10'(FAR_DISTANCE), backlog_slot};
     end else if (late_margin[TIME_W-1]) begin
       return {window[TIME_W-1], 1'b1, latest};
     end else if (window[TIME_W-1]) begin
@@ -148,6 +148,7 @@ module grignan_calendar
   logic [ENGINES-1:0][CONN_W-1:0] write_conn;
   logic [ENGINES-1:0][TIME_W-1:0] write_target;
   logic [ENGINES-1:0]             write_backward;
+  logic [ENGINES-1:0]             write_wrapped;
   logic [ENGINES-1:0]             write_occupied;
 
   logic [ENGINES-1:0]             engine_start;
@@ -155,6 +156,8 @@ module grignan_calendar
   logic [ENGINES-1:0][CONN_W-1:0] start_conn;
   logic [ENGINES-1:0][TIME_W-1:0] start_target;
   logic [ENGINES-1:0]             start_backward;
+  logic [ENGINES-1:0]             start_wrapped;
+  logic [ENGINES-1:0]             start_exposed;
   logic [ENGINES-1:0]             start_occupied;
 
   logic       next_whole_ring;
@@ -405,12 +408,18 @@ module grignan_calendar
   logic [SPARES-1:0][CONN_W-1:0]      spare_conn;
   logic [SPARES-1:0][TIME_W-1:0]      spare_due;
   logic [SPARES-1:0]                  spare_backward;
+  logic [SPARES-1:0]                  spare_wrapped;
   logic [SPARES-1:0][TIME_W-1:0]      spare_target;
   logic [SPARES-1:0]                  spare_exposed;
   logic [SPARES-1:0]                  spare_far;
   logic [SPARES-1:0]                  spare_taken;
 
   logic open_exposed;
+
+  // Backlog frontiers, one for each engine's slots
+  logic [ENGINES-1:0]             frontier_valid;
+  logic [ENGINES-1:0][TIME_W-1:0] frontier;
+  logic [BANKS-1:0][9:0]          lane_distance;
 
   assign ins_ready    = ~stage_valid;
   assign open_exposed = frozen & frozen_before;
@@ -485,7 +494,7 @@ module grignan_calendar
 
         stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
         {stage_exposed[b], stage_far[b], stage_target[b]} <= place(stage_due[b], now_time, base_time, 1'b0,
-                                                                   2'(b));
+                                                                   lane_distance[b]);
       end
     end
   end
@@ -511,14 +520,19 @@ module grignan_calendar
   end
 
   // Requests for each engine: deferred ones first, then the banks in turn.
-  // Banks wait while any deferral is held, so the spares never overflow.
-  // The choice is made from registers alone, and a read-ahead on the port
-  // only withholds the start at the end.
+  // Every insertion in flight can defer once, so a bank request is taken
+  // only while the held deferrals, the writes of this cycle and the bank
+  // requests taken before it leave a spare for it. The spares never
+  // overflow, and the banks do not wait for a deferral that is still
+  // finding its slot. The choice is made from registers alone, and a
+  // read-ahead on the port only withholds the start at the end.
   always_comb begin
     logic [BANKS-1:0] bank_wants;
     logic             granted;
     int unsigned      b;
+    int unsigned      spare_room;
 
+    spare_room = SPARES - $countones(spare_valid) - $countones(write_valid);
     b              = 0;
     spare_grant    = '0;
     bank_grant     = '0;
@@ -526,6 +540,8 @@ module grignan_calendar
     start_conn     = '0;
     start_target   = '0;
     start_backward = '0;
+    start_wrapped  = '0;
+    start_exposed  = '0;
     start_occupied = '0;
 
     for (int e = 0; e < ENGINES; e++) begin
@@ -541,6 +557,7 @@ module grignan_calendar
             start_conn[e]     = spare_conn[p];
             start_target[e]   = spare_target[p];
             start_backward[e] = spare_backward[p];
+            start_wrapped[e]  = spare_wrapped[p];
             start_occupied[e] = spare_occupied[p];
           end
         end
@@ -552,14 +569,18 @@ module grignan_calendar
 
         for (int n = 0; n < BANKS; n++) begin
           b = (32'(bank_turn[e]) + 32'(n)) % BANKS;
-          if (!granted && !(|spare_valid) && bank_wants[b]) begin
+          if (!granted && spare_room != 0 && bank_wants[b]) begin
             granted           = 1'b1;
             bank_grant[e][b]  = 1'b1;
             start_conn[e]     = stage_conn[b];
             start_target[e]   = stage_target[b];
-            start_backward[e] = 1'b0;
+            start_backward[e] = stage_exposed[b];
+            start_exposed[e]  = stage_exposed[b];
             start_occupied[e] = stage_occupied[b];
           end
+        end
+        if (|bank_grant[e]) begin
+          spare_room = spare_room - 1;
         end
       end
 
@@ -611,8 +632,15 @@ module grignan_calendar
   logic [ENGINES-1:0]              write_enable;
   logic [ENGINES-1:0][TIME_W-1:0]  defer_due;
   logic [ENGINES-1:0]              defer_backward;
+  logic [ENGINES-1:0]              defer_wrap;
+  logic [ENGINES-1:0]              defer_wrapped;
   logic [ENGINES-1:0][9:0]         write_distance;
   logic [ENGINES-1:0][TIME_W-1:0]  write_lead;
+  logic [ENGINES-1:0][TIME_W-1:0]  step_due;
+  logic [ENGINES-1:0]              step_frontier;
+  logic [ENGINES-1:0]              found_full;
+  logic [ENGINES-1:0]              found_exposed;
+  logic [ENGINES-1:0]              write_exposed;
 
   always_comb begin
     logic [9:0]         slot;
@@ -638,15 +666,89 @@ module grignan_calendar
       write_word[e][SLOT_W-1]             = 1'b0;
 
       // The horizon slot defers backward, and so does every later deferral
-      // of the same insertion until the slot after the base, which defers
-      // forward again. Each deferral therefore reaches a new slot even while
-      // the base stands still.
+      // of the same insertion. The slot after the base wraps it round to the
+      // horizon slot, and from there it steps down one slot at a time. Each
+      // deferral therefore reaches a new slot even while the base stands still.
       write_distance[e] = slot - base_slot;
       write_lead[e]     = write_target[e] - base_time;
-      defer_backward[e] = (write_backward[e] & (write_distance[e] != 10'd1))
-                        | (write_distance[e] == 10'(HORIZON));
-      defer_due[e]      = defer_backward[e] ? write_target[e] - TIME_W'(1)
-                                            : write_target[e] + TIME_W'(1);
+      defer_wrap[e]     = write_backward[e] & (write_distance[e] == 10'd1);
+      defer_backward[e] = write_backward[e] | (write_distance[e] == 10'(HORIZON));
+      defer_wrapped[e]  = write_wrapped[e] | defer_wrap[e];
+      if (defer_wrap[e]) begin
+        step_due[e] = write_target[e] + TIME_W'(HORIZON - 1);
+      end else if (defer_backward[e]) begin
+        step_due[e] = write_target[e] - TIME_W'(1);
+      end else begin
+        step_due[e] = write_target[e] + TIME_W'(1);
+      end
+
+      // Before its wrap a backward step goes to the backlog frontier of its
+      // engine when that lies lower, past the slots the exposed requests filled
+      step_frontier[e] = defer_backward[e] & ~defer_wrapped[e] & frontier_valid[2'(e - 1)]
+                       & (TIME_W'(frontier[2'(e - 1)] - base_time) < TIME_W'(step_due[e] - base_time));
+      defer_due[e]     = step_frontier[e] ? frontier[2'(e - 1)] : step_due[e];
+    end
+  end
+
+  // Backlog frontiers
+  // ------------------------------------------------------------------------
+  // Under a backlog the exposed requests fill the slots below the horizon,
+  // and each engine keeps the next slot of its own below the ones found full.
+  // An exposed bank request of that engine starts there, and a backward
+  // deferral onto that engine jumps there, so neither walks across the full
+  // slots. The frontier slot found full moves it four slots down. The frontiers are hints and need not be exact, because a deferral
+  // only ever jumps backward and the forward pass after the turn at base + 1
+  // still steps through every slot. They clear once the base comes within
+  // four slots or the backlog ends. The deferrals of the previous cycle are
+  // used, whose engines cannot have started again, so their targets still
+  // stand in write_target.
+  logic [ENGINES-1:0][TIME_W-1:0] frontier_lead;
+  logic                           backlog;
+
+  assign backlog = lag > TIME_W'(HORIZON - 2);
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      frontier_lead[e] = frontier[e] - base_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [TIME_W-1:0] found_lead;
+    logic [1:0]        lane_engine;
+
+    if (rst) begin
+      found_full     <= '0;
+      found_exposed  <= '0;
+      frontier_valid <= '0;
+      frontier       <= '0;
+      lane_distance  <= {10'(HORIZON - 3), 10'(HORIZON - 2), 10'(HORIZON - 1), 10'(HORIZON)};
+    end else begin
+      found_full    <= write_valid & write_full & ~write_blocked;
+      found_exposed <= write_valid & write_full & ~write_blocked & write_exposed;
+
+      for (int e = 0; e < ENGINES; e++) begin
+        found_lead = write_target[e] - base_time;
+        if (!backlog || (frontier_valid[e] && (frontier_lead[e] < TIME_W'(5)
+                                               || frontier_lead[e] > TIME_W'(HORIZON)))) begin
+          frontier_valid[e] <= 1'b0;
+        end else if ((found_exposed[e] && !frontier_valid[e])
+                     || (found_full[e] && frontier_valid[e] && found_lead == frontier_lead[e])) begin
+          frontier_valid[e] <= found_lead > TIME_W'(8) && found_lead <= TIME_W'(HORIZON);
+          frontier[e]       <= write_target[e] - TIME_W'(4);
+        end
+      end
+
+      // Lane b takes the horizon slot less b, or the frontier of that slot's engine
+      for (int b = 0; b < BANKS; b++) begin
+        lane_engine = 2'(base_slot[1:0] - 2'(b));
+        if (frontier_valid[lane_engine] && frontier_lead[lane_engine] >= TIME_W'(5)
+            && frontier_lead[lane_engine] <= TIME_W'(HORIZON)) begin
+          lane_distance[b] <= frontier_lead[lane_engine][9:0];
+        end else begin
+          lane_distance[b] <= 10'(HORIZON - b);
+        end
+      end
     end
   end
 
@@ -656,6 +758,8 @@ module grignan_calendar
       write_conn     <= '0;
       write_target   <= '0;
       write_backward <= '0;
+      write_wrapped  <= '0;
+      write_exposed  <= '0;
       write_occupied <= '0;
       write_blocked  <= '0;
       bank_turn      <= '0;
@@ -669,6 +773,8 @@ module grignan_calendar
           write_conn[e]     <= start_conn[e];
           write_target[e]   <= start_target[e];
           write_backward[e] <= start_backward[e];
+          write_wrapped[e]  <= start_wrapped[e];
+          write_exposed[e]  <= start_exposed[e];
           write_occupied[e] <= start_occupied[e];
           write_blocked[e]  <= start_blocked[e];
         end
@@ -693,6 +799,8 @@ module grignan_calendar
 
       assert (pending_count != 2'd2 || pending_slot[1] == base_slot)
         else $error("calendar: second queued slot is not the base");
+      assert ($countones(spare_valid) + $countones(write_valid) <= SPARES)
+        else $error("calendar: more insertions in flight than spares");
     end
   end
 
@@ -707,6 +815,7 @@ module grignan_calendar
       spare_conn     <= '0;
       spare_due      <= '0;
       spare_backward <= '0;
+      spare_wrapped  <= '0;
       spare_target   <= '0;
       spare_exposed  <= '0;
       spare_far      <= '0;
@@ -716,7 +825,7 @@ module grignan_calendar
       for (int p = 0; p < SPARES; p++) begin
         spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
         {spare_exposed[p], spare_far[p], spare_target[p]} <= place(spare_due[p], now_time, base_time, 1'b1,
-                                                                   2'd0);
+                                                                   10'(HORIZON));
         if (spare_taken[p]) begin
           spare_valid[p] <= 1'b0;
         end
@@ -733,6 +842,7 @@ module grignan_calendar
               spare_conn[p]     <= write_conn[e];
               spare_due[p]      <= defer_due[e];
               spare_backward[p] <= defer_backward[e];
+              spare_wrapped[p]  <= defer_wrapped[e];
               free[p]           = 1'b0;
               stored            = 1'b1;
             end

@@ -573,7 +573,8 @@ module calendar_tb;
   // slot base + 960. A seventh connection of bank 0 defers backward from it.
   // Three pops from the cycle of that deferral let the base run to base + 959
   // and stop there while the deferral waits, so its due time is the new base
-  // and it is placed at the slot after the base, which is full.
+  // and it is placed at the slot after the base, which is full. From there
+  // it wraps round to the horizon slot of the standing base, which is empty.
   int unsigned turn_conn;
   int unsigned turn_base;
   bit          turn_watch;
@@ -689,7 +690,8 @@ module calendar_tb;
       $display("ERROR tb: base turn: connection %0d never deferred backward onto the slot after the base",
                turn_conn);
       errors++;
-    end else if (turn_placed != 1 || turn_slot != (turn_base + 2) % SLOTS || turn_placed_cycle > turn_cycle + 16) begin
+    end else if (turn_placed != 1 || turn_slot != (turn_base + HORIZON) % SLOTS
+                 || turn_placed_cycle > turn_cycle + 16) begin
       $display("ERROR tb: base turn: connection %0d placed %0d times in 60 cycles after meeting the full slot %0d, %0d deferrals",
                turn_conn, turn_placed, (turn_base + 1) % SLOTS, turn_defers);
       errors++;
