@@ -3773,6 +3773,175 @@ module grignan_tb;
     check_counters(1'b1);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Release surge
+  // ---------------------------------------------------------------------------
+
+  // Connections of one bank with ready bytes and an open window, whose last send lies a gap back.
+  // The gap is the larger of the last descriptor's and the latest state's, because a connection
+  // keeps its slot when an ACK shortens its gap.
+  function automatic int count_due(int bank);
+    logic [127:0] state;
+    logic [15:0]  inflight;
+    int           window;
+    longint       gap;
+    int           count;
+    count = 0;
+    for (int c = bank; c < CONNECTIONS; c += 4) begin
+      state    = ack_last(c).state;
+      inflight = 16'(next_seq[c]) - state_ack_seq(state);
+      window   = state_cwnd(state) == 0 ? 1 : int'(state_cwnd(state));
+      gap      = gap_cycles(state_gap(state));
+      if (gap_cycles(last_gap[c]) > gap) begin
+        gap = gap_cycles(last_gap[c]);
+      end
+      if (posted_bytes[c] > sent_bytes[c] && (inflight == 0 || int'(inflight) < window)
+          && (!has_desc[c] || cycle - anchor >= send_now(c) + gap)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Round trips of 200 cycles under a gain of 118 give gaps of about 370 cycles, so the 800
+  // connections posted at once ask for more than two releases per cycle and the calendar base falls
+  // behind the horizon. The other 200 join one every 200 cycles with less data, which holds the
+  // base near the horizon, where insertions meet full slots. A window is judged when every bank has
+  // many connections due at each sample in it.
+  task automatic run_surge();
+    localparam int SURGE_CONNECTIONS = 1000;
+    localparam int FIRST_CONNECTIONS = 800;
+    localparam int JOIN_SPACING      = 200;
+    localparam int ROUND_TRIP        = 200;
+    localparam int SEGMENTS_MIN      = 20;
+    localparam int SEGMENTS_MAX      = 40;
+    localparam int JOIN_SEGMENTS_MIN = 8;
+    localparam int JOIN_SEGMENTS_MAX = 16;
+    localparam int WINDOW            = 1000;
+    localparam int SAMPLE            = 100;
+    localparam int MOST_WINDOWS      = 80;
+    localparam int JUDGED_MIN        = 10;
+
+    // Above the 38 that the pop buffer, read-ahead queue and one insertion queue hold, so some wait in slots
+    localparam int DUE_FLOOR = 64;
+
+    // One release per cycle is rated, less the cycles without a release read after runs of one bank
+    localparam int RELEASE_FLOOR = 800;
+
+    int          due_start [4];
+    int          due_least [4];
+    int          due_now;
+    int          least;
+    int          judged;
+    int          slow;
+    int          fewest;
+    int          remaining;
+    longint      window_from;
+    longint      descs_before;
+    longint      descs;
+    logic [31:0] defer_before;
+    logic [31:0] defer;
+    logic [31:0] park_before;
+    logic [31:0] park;
+    string       text;
+
+    initial_reset(16, 8, 16);
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    configure(ADDR_MSS, 32'd128);
+    configure(ADDR_MRTT_WINDOW, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd118);
+    end
+    configure(ADDR_CWND_GAIN, 32'd255);
+    axil_read(ADDR_DEFER, defer_before);
+    axil_read(ADDR_PARK, park_before);
+
+    // Supply for the whole run, one post per connection
+    ack_auto   = 1'b1;
+    wake_slack = 8000;
+    for (int c = 0; c < SURGE_CONNECTIONS; c++) begin
+      set_rtt(c, ROUND_TRIP);
+    end
+    for (int c = 0; c < FIRST_CONNECTIONS; c++) begin
+      post(c, 128 * int'($urandom_range(SEGMENTS_MAX, SEGMENTS_MIN)));
+    end
+    fork
+      for (int c = FIRST_CONNECTIONS; c < SURGE_CONNECTIONS; c++) begin
+        repeat (JOIN_SPACING) @(posedge clk);
+        post(c, 128 * int'($urandom_range(JOIN_SEGMENTS_MAX, JOIN_SEGMENTS_MIN)));
+      end
+    join_none
+
+    // Windows
+    judged    = 0;
+    slow      = 0;
+    fewest    = WINDOW;
+    remaining = FIRST_CONNECTIONS;
+    @(negedge clk);
+    for (int w = 0; w < MOST_WINDOWS && (remaining > 0 || active_list.size() < SURGE_CONNECTIONS); w++) begin
+      window_from  = cycle;
+      descs_before = desc_accepted;
+      for (int b = 0; b < 4; b++) begin
+        due_start[b] = count_due(b);
+        due_least[b] = due_start[b];
+      end
+
+      // The counters are read 200 cycles before the end of every window, so their differences
+      // cover 1,000 cycles each, shifted by that much
+      fork
+        while (cycle < window_from + WINDOW) begin
+          repeat (SAMPLE) @(negedge clk);
+          for (int b = 0; b < 4; b++) begin
+            due_now      = count_due(b);
+            due_least[b] = due_now < due_least[b] ? due_now : due_least[b];
+          end
+        end
+        begin
+          repeat (WINDOW - 2 * SAMPLE) @(negedge clk);
+          axil_read(ADDR_DEFER, defer);
+          axil_read(ADDR_PARK, park);
+        end
+      join
+      descs = desc_accepted - descs_before;
+      $display("surge: now %0d, due %0d %0d %0d %0d, least %0d %0d %0d %0d, %0d descriptors, %0d deferrals, %0d parks",
+               window_from - anchor, due_start[0], due_start[1], due_start[2], due_start[3],
+               due_least[0], due_least[1], due_least[2], due_least[3], descs, defer - defer_before,
+               park - park_before);
+      defer_before = defer;
+      park_before  = park;
+
+      // Judgement
+      least = due_least[0];
+      for (int b = 1; b < 4; b++) begin
+        least = due_least[b] < least ? due_least[b] : least;
+      end
+      if (least >= DUE_FLOOR) begin
+        judged++;
+        fewest = int'(descs) < fewest ? int'(descs) : fewest;
+        if (descs * 1000 < longint'(RELEASE_FLOOR) * WINDOW) begin
+          slow++;
+          text = $sformatf("surge: %0d descriptors in %0d cycles from now %0d", descs, WINDOW, window_from - anchor);
+          text = {text, $sformatf(" with at least %0d connections due in every bank, expected %0d", least,
+                                  RELEASE_FLOOR * WINDOW / 1000)};
+          fail(text);
+        end
+      end
+      remaining = 0;
+      for (int c = 0; c < SURGE_CONNECTIONS; c++) begin
+        remaining += int'(posted_bytes[c] != sent_bytes[c]);
+      end
+    end
+    $display("surge: %0d windows judged, %0d below %0d descriptors, fewest %0d", judged, slow,
+             RELEASE_FLOOR * WINDOW / 1000, judged > 0 ? fewest : -1);
+    if (judged < JUDGED_MIN) begin
+      fail($sformatf("surge: %0d windows with %0d connections due in every bank, expected at least %0d", judged,
+                     DUE_FLOOR, JUDGED_MIN));
+    end
+
+    drain(20000);
+    check_counters(1'b1);
+  endtask
+
   task automatic run_pacing();
     check_estimator_vectors();
     initial_reset(16, 8, 16);
@@ -3827,6 +3996,7 @@ module grignan_tb;
       "bist":       run_bist();
       "regs":       run_regs();
       "pacing":     run_pacing();
+      "surge":      run_surge();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
