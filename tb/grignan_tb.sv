@@ -3828,6 +3828,10 @@ module grignan_tb;
     // One release per cycle is rated, less the cycles without a release read after runs of one bank
     localparam int RELEASE_FLOOR = 800;
 
+    // A parked connection waits for a wake, whose time the specification does not bound, so a window
+    // with more parks than this does not measure the calendar alone
+    localparam int PARK_LIMIT = 4;
+
     int          due_start [4];
     int          due_least [4];
     int          due_now;
@@ -3907,15 +3911,13 @@ module grignan_tb;
                window_from - anchor, due_start[0], due_start[1], due_start[2], due_start[3],
                due_least[0], due_least[1], due_least[2], due_least[3], descs, defer - defer_before,
                park - park_before);
-      defer_before = defer;
-      park_before  = park;
 
       // Judgement
       least = due_least[0];
       for (int b = 1; b < 4; b++) begin
         least = due_least[b] < least ? due_least[b] : least;
       end
-      if (least >= DUE_FLOOR) begin
+      if (least >= DUE_FLOOR && park - park_before <= PARK_LIMIT) begin
         judged++;
         fewest = int'(descs) < fewest ? int'(descs) : fewest;
         if (descs * 1000 < longint'(RELEASE_FLOOR) * WINDOW) begin
@@ -3926,7 +3928,9 @@ module grignan_tb;
           fail(text);
         end
       end
-      remaining = 0;
+      defer_before = defer;
+      park_before  = park;
+      remaining    = 0;
       for (int c = 0; c < SURGE_CONNECTIONS; c++) begin
         remaining += int'(posted_bytes[c] != sent_bytes[c]);
       end
