@@ -56,13 +56,16 @@ module grignan_calendar
   // next cannot pass it. When the horizon leaves no such slot the request is
   // exposed. A bank request then takes its lane's backlog slot, given as a
   // distance from the base, and the four lanes meet four different engines.
-  // A deferred insertion keeps its own slot, raised to base + 1 when it is not
-  // after the base, so that each deferral moves it on. It is far when that
-  // slot lies FAR_DISTANCE or more after the base.
-  function automatic logic [TIME_W+1:0] place(input logic [TIME_W-1:0] due,
+  // A bank request lowered to the horizon takes the horizon slot less its
+  // lane for the same reason, but no earlier than the earliest slot. Either
+  // is a lane target. A deferred insertion keeps its own slot, raised to
+  // base + 1 when it is not after the base, so that each deferral moves it on.
+  // It is far when that slot lies FAR_DISTANCE or more after the base.
+  function automatic logic [TIME_W+2:0] place(input logic [TIME_W-1:0] due,
                                               input logic [TIME_W-1:0] now_time,
                                               input logic [TIME_W-1:0] base,
                                               input logic              deferred,
+                                              input logic [1:0]        lane,
                                               input logic [9:0]        backlog_distance);
     logic [TIME_W-1:0] earliest;
     logic [TIME_W-1:0] latest;
@@ -72,6 +75,7 @@ module grignan_calendar
     logic [TIME_W-1:0] base_margin;
     logic [TIME_W-1:0] far_margin;
     logic [TIME_W-1:0] backlog_slot;
+    logic [TIME_W-1:0] spread;
 
     earliest     = now_time + TIME_W'(2);
     latest       = base + TIME_W'(HORIZON);
@@ -81,17 +85,18 @@ module grignan_calendar
     base_margin  = due - base - TIME_W'(1);
     far_margin   = due - base - TIME_W'(FAR_DISTANCE);
     backlog_slot = base + TIME_W'(backlog_distance);
+    spread       = window < TIME_W'(lane) ? window : TIME_W'(lane);
 
     if (window[TIME_W-1] && !deferred) begin
-      return {1'b1, backlog_distance >= 10'(FAR_DISTANCE), backlog_slot};
+      return {1'b1, backlog_distance >= 10'(FAR_DISTANCE), 1'b1, backlog_slot};
     end else if (late_margin[TIME_W-1]) begin
-      return {window[TIME_W-1], 1'b1, latest};
+      return {window[TIME_W-1], 1'b1, ~deferred, deferred ? latest : latest - spread};
     end else if (window[TIME_W-1]) begin
-      return {1'b1, ~far_margin[TIME_W-1], base_margin[TIME_W-1] ? base + TIME_W'(1) : due};
+      return {1'b1, ~far_margin[TIME_W-1], 1'b0, base_margin[TIME_W-1] ? base + TIME_W'(1) : due};
     end else if (early_margin[TIME_W-1]) begin
-      return {2'b00, earliest};
+      return {3'b000, earliest};
     end else begin
-      return {2'b00, due};
+      return {3'b000, due};
     end
   endfunction
 
@@ -400,6 +405,7 @@ module grignan_calendar
   logic [BANKS-1:0][TIME_W-1:0]       stage_target;
   logic [BANKS-1:0]                   stage_exposed;
   logic [BANKS-1:0]                   stage_far;
+  logic [BANKS-1:0]                   stage_lane;
   logic [BANKS-1:0]                   stage_taken;
 
   // Deferred insertions waiting for their next slot
@@ -412,6 +418,9 @@ module grignan_calendar
   logic [SPARES-1:0][TIME_W-1:0]      spare_target;
   logic [SPARES-1:0]                  spare_exposed;
   logic [SPARES-1:0]                  spare_far;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SPARES-1:0]                  spare_lane;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SPARES-1:0]                  spare_taken;
 
   logic open_exposed;
@@ -482,6 +491,7 @@ module grignan_calendar
       stage_target  <= '0;
       stage_exposed <= '0;
       stage_far     <= '0;
+      stage_lane    <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (ins_valid[b] && ins_ready[b]) begin
@@ -493,8 +503,9 @@ module grignan_calendar
         end
 
         stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
-        {stage_exposed[b], stage_far[b], stage_target[b]} <= place(stage_due[b], now_time, base_time, 1'b0,
-                                                                   lane_distance[b]);
+        {stage_exposed[b], stage_far[b], stage_lane[b], stage_target[b]} <= place(stage_due[b], now_time,
+                                                                                  base_time, 1'b0, 2'(b),
+                                                                                  lane_distance[b]);
       end
     end
   end
@@ -574,7 +585,7 @@ module grignan_calendar
             bank_grant[e][b]  = 1'b1;
             start_conn[e]     = stage_conn[b];
             start_target[e]   = stage_target[b];
-            start_backward[e] = stage_exposed[b];
+            start_backward[e] = stage_lane[b];
             start_exposed[e]  = stage_exposed[b];
             start_occupied[e] = stage_occupied[b];
           end
@@ -639,6 +650,8 @@ module grignan_calendar
   logic [ENGINES-1:0][TIME_W-1:0]  step_due;
   logic [ENGINES-1:0]              step_frontier;
   logic [ENGINES-1:0]              found_full;
+  logic [ENGINES-1:0]              found_filled;
+  logic [ENGINES-1:0]              write_filling;
   logic [ENGINES-1:0]              found_exposed;
   logic [ENGINES-1:0]              write_exposed;
 
@@ -655,6 +668,7 @@ module grignan_calendar
       write_full[e]   = count >= COUNT_W'(SLOT_ENTRIES);
       write_defer[e]  = write_valid[e] & (write_full[e] | write_blocked[e]);
       write_enable[e] = write_valid[e] & ~write_full[e] & ~write_blocked[e];
+      write_filling[e] = write_enable[e] & (count == COUNT_W'(SLOT_ENTRIES - 1));
 
       write_word[e] = word;
       for (int i = 0; i < SLOT_ENTRIES; i++) begin
@@ -693,15 +707,17 @@ module grignan_calendar
   // Backlog frontiers
   // ------------------------------------------------------------------------
   // Under a backlog the exposed requests fill the slots below the horizon,
-  // and each engine keeps the next slot of its own below the ones found full.
+  // and each engine keeps the next slot of its own below the ones they filled.
   // An exposed bank request of that engine starts there, and a backward
   // deferral onto that engine jumps there, so neither walks across the full
-  // slots. The frontier slot found full moves it four slots down. The frontiers are hints and need not be exact, because a deferral
-  // only ever jumps backward and the forward pass after the turn at base + 1
-  // still steps through every slot. They clear once the base comes within
-  // four slots or the backlog ends. The deferrals of the previous cycle are
-  // used, whose engines cannot have started again, so their targets still
-  // stand in write_target.
+  // slots. An exposed request that fills its slot or finds it full starts the
+  // frontier four slots lower, and the frontier slot filled or found full
+  // moves it four slots further down. The frontiers are hints and need not be
+  // exact, because a deferral only ever jumps backward and steps through
+  // every slot after its wrap. They clear once the base comes within four
+  // slots or the backlog ends. The writes of the previous cycle are used,
+  // whose engines cannot have started again, so their targets still stand in
+  // write_target.
   logic [ENGINES-1:0][TIME_W-1:0] frontier_lead;
   logic                           backlog;
 
@@ -719,13 +735,15 @@ module grignan_calendar
 
     if (rst) begin
       found_full     <= '0;
+      found_filled   <= '0;
       found_exposed  <= '0;
       frontier_valid <= '0;
       frontier       <= '0;
       lane_distance  <= {10'(HORIZON - 3), 10'(HORIZON - 2), 10'(HORIZON - 1), 10'(HORIZON)};
     end else begin
       found_full    <= write_valid & write_full & ~write_blocked;
-      found_exposed <= write_valid & write_full & ~write_blocked & write_exposed;
+      found_filled  <= write_filling;
+      found_exposed <= ((write_valid & write_full & ~write_blocked) | write_filling) & write_exposed;
 
       for (int e = 0; e < ENGINES; e++) begin
         found_lead = write_target[e] - base_time;
@@ -733,7 +751,8 @@ module grignan_calendar
                                                || frontier_lead[e] > TIME_W'(HORIZON)))) begin
           frontier_valid[e] <= 1'b0;
         end else if ((found_exposed[e] && !frontier_valid[e])
-                     || (found_full[e] && frontier_valid[e] && found_lead == frontier_lead[e])) begin
+                     || ((found_full[e] || found_filled[e]) && frontier_valid[e]
+                         && found_lead == frontier_lead[e])) begin
           frontier_valid[e] <= found_lead > TIME_W'(8) && found_lead <= TIME_W'(HORIZON);
           frontier[e]       <= write_target[e] - TIME_W'(4);
         end
@@ -824,8 +843,9 @@ module grignan_calendar
 
       for (int p = 0; p < SPARES; p++) begin
         spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
-        {spare_exposed[p], spare_far[p], spare_target[p]} <= place(spare_due[p], now_time, base_time, 1'b1,
-                                                                   10'(HORIZON));
+        {spare_exposed[p], spare_far[p], spare_lane[p], spare_target[p]} <= place(spare_due[p], now_time,
+                                                                               base_time, 1'b1, 2'd0,
+                                                                               10'(HORIZON));
         if (spare_taken[p]) begin
           spare_valid[p] <= 1'b0;
         end

@@ -986,21 +986,26 @@ module calendar_tb;
     repeat (1100) @(negedge clk);
 
     // Beyond the horizon while the base is frozen, all from one bank so that
-    // they share a slot: six fit, two defer back
+    // they share a slot: six fit, and the other two go below it, each with at
+    // most one deferral, either back to slot 959 or to the frontier at 956
     defers_before = defers;
     for (int c = 0; c < 8; c++) begin
       insert(600 + 4 * c, now + 100000, 1'b0);
     end
     repeat (400) @(negedge clk);
-    if (defers - defers_before != 2) begin
-      $display("ERROR tb: horizon: %0d deferrals, expected 2", defers - defers_before);
+    if (defers - defers_before > 2) begin
+      $display("ERROR tb: horizon: %0d deferrals, expected at most 2", defers - defers_before);
       errors++;
     end
-    if (u_calendar.occupancy[base_time[9:0] + 10'd959] != 1'b1
-        || u_calendar.occupancy[base_time[9:0] + 10'd960] != 1'b1) begin
-      $display("ERROR tb: horizon: slots 959 and 960 are not both occupied");
+    if (u_calendar.occupancy[base_time[9:0] + 10'd960] != 1'b1
+        || (u_calendar.occupancy[base_time[9:0] + 10'd959] != 1'b1
+            && u_calendar.occupancy[base_time[9:0] + 10'd956] != 1'b1)) begin
+      $display("ERROR tb: horizon: slot 960 and one of slots 959 and 956 are not occupied");
       errors++;
     end
+    $display("tb: horizon: %0d deferrals, slots 956, 959 and 960 occupied: %b", defers - defers_before,
+             {u_calendar.occupancy[base_time[9:0] + 10'd956], u_calendar.occupancy[base_time[9:0] + 10'd959],
+              u_calendar.occupancy[base_time[9:0] + 10'd960]});
     m_desc_tready = 1'b1;
     wait_drained("long stall", 4000);
     if (clamps == 0) begin
