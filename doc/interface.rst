@@ -435,13 +435,16 @@ twice.
 =============
 
 An insertion into a slot that already holds six connections goes to the next
-slot, one cycle later, and is counted in ``DEFER_COUNT``. At 960 cycles from the
-calendar base, the last slot of the horizon, a full slot defers backward by one
-slot instead, and later deferrals of that insertion keep going backward down to
-the slot after the base, which defers it forward again. A deferred insertion
-therefore never stays on one full slot while the base stands still.
-Several insertions into one slot at once take its free entries in
-an order that is free.
+slot and is counted in ``DEFER_COUNT``. At 960 cycles from the calendar base,
+the last slot of the horizon, a full slot defers backward by one slot instead,
+as does an insertion lowered to the horizon or placed under a backlog. Later
+deferrals of that insertion keep going backward, and the slot after the base
+wraps it round to the horizon slot. Under a backlog a backward deferral can skip
+the slots below the horizon that earlier insertions filled. A deferred insertion
+therefore never stays on one full slot while the base stands still, and it
+delays no release of another connection unless four insertions are deferred or
+being written at once. Several insertions into one slot at once take its free
+entries in an order that is free.
 
 7.10 Horizon and parking
 ========================

@@ -828,20 +828,27 @@ connection per cycle from the pop buffer, and that cycle is the slot pop.
 Each bank hands its insertion requests ``{conn, due}`` to one request register
 in the calendar. In the next cycle the target time is formed from ``due``,
 raised to no earlier than ``now + 2`` and lowered to no later than
-``base_time + 960``. When the base lags so far that ``base_time + 960`` is
-before ``now + 2``, the request is exposed. A bank's request then targets the
-horizon slot less the bank number, ``base_time + 960 - b``. A deferred insertion
-keeps its own slot instead, raised to ``base_time + 1`` when it is not after the
-base. An exposed request goes in while the base has stood still for two cycles.
-When its slot lies at least 800 slots after the base, it can also go in while
-two of the 24 groups of 32 slots that follow the base's group hold an occupied
-slot, because those slots stop the searches of the next two cycles short of the
-target. The target slot is the low ten bits of the target time.
+``base_time + 960``. A bank's request lowered in this way targets the horizon
+slot less the bank number, ``base_time + 960 - b``, but no earlier than
+``now + 2``, so that the four banks meet four engines. When the base lags so far
+that ``base_time + 960`` is before ``now + 2``, the request is exposed. A bank's
+request then targets the horizon slot less the bank number,
+``base_time + 960 - b``, or the backlog frontier of that slot's engine while the
+engine keeps one (below). A deferred insertion keeps its own slot instead,
+raised to ``base_time + 1`` when it is not after the base. An exposed request
+goes in while the base has stood still for two cycles. When its slot lies at
+least 800 slots after the base, it can also go in while two of the 24 groups of
+32 slots that follow the base's group hold an occupied slot, because those slots
+stop the searches of the next two cycles short of the target. The target slot is
+the low ten bits of the target time.
 
 Each calendar SRAM has one insertion engine, chosen by the low two bits of the
 target slot. An engine takes deferred insertions first and then the banks'
-requests in round-robin order, and the banks wait while any deferral is held. It
-starts only in a cycle in which its port has no write waiting and no read-ahead.
+requests in round-robin order. Every insertion in flight can defer once, so a
+bank's request is taken only while the held deferrals, the insertion writes of
+the cycle and the bank requests already taken in the cycle number fewer than
+the four spare registers. An engine starts only in a cycle in which its port has
+no write waiting and no read-ahead.
 The engine reads the slot word and sets the occupancy bit in cycle t, and writes
 the word back with the connection appended at t+1. A slot being written
 therefore counts as occupied for the search in its write cycle. Because the
@@ -868,13 +875,33 @@ The engine does not wait for the read-ahead, because the read-ahead can depend o
 a release, and the banks offer releases only while insertions go in.
 
 A full slot (count 6) defers the insertion to the next slot through one of four
-spare registers. At 960 slots from ``base_slot``, the last slot of the horizon,
-a full slot defers backward, and every later deferral of that insertion keeps
-going backward down to the slot after ``base_slot``, which defers it forward
-again. While the base stands still, every deferral thus reaches another slot.
-The 960 slots of six entries hold more than the 1,024 connections, so each
-deferred insertion finds room and the spares, which the banks wait for, drain.
-``DEFER_COUNT`` adds up the deferrals of the four engines.
+spare registers, at least three cycles after the previous attempt. At 960 slots
+from ``base_slot``, the last slot of the horizon, a full slot defers backward,
+and so does a full slot that a lowered or exposed bank request meets. Every
+later deferral of that insertion keeps going backward. The slot after
+``base_slot`` wraps it round to the horizon slot, and from there it steps down
+one slot at a time. While the base stands still, every deferral thus reaches a
+slot that the insertion has not tried since its wrap. The other 1,023
+connections fill at most 170 slots of six, and at most two more slots are closed
+because their words are queued for read-ahead or returning, so the insertion
+finds room within 173 deferrals of its wrap while the base stands still. The
+spares drain, and the banks wait for them only while four insertions are
+deferred or in flight, so a deferral delays its own connection but not the
+releases of the other banks. ``DEFER_COUNT`` adds up the deferrals of the four
+engines.
+
+Under a backlog the exposed requests fill the slots below the horizon, and a
+walk across them one slot a deferral would take three cycles a slot. Each engine
+therefore keeps a backlog frontier. An exposed bank request that writes the
+sixth entry of its slot, or finds the slot full, starts its engine's frontier
+four slots below its target, which is the engine's next slot. The frontier slot
+filled or found full in the same way moves the frontier four slots further down.
+An exposed bank request of that engine starts at the frontier, and a backward
+deferral onto that engine before its wrap jumps to the frontier when it lies
+lower. The frontiers are hints that need not be exact, because a deferral only
+jumps backward and steps through every slot after its wrap. They clear when the
+lag falls to 958 cycles or less, or when the base comes within four slots of
+them.
 
 7.4 Horizon and parking
 =======================
