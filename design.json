@@ -56,8 +56,7 @@
       "+test=wrap",
       "+test=bist +sram_fault=0:255:127:1,1:0:0:0,2:77:64:1,3:200:5:0,4:1:255:0,5:10:3:0,6:128:131:1,7:254:200:0,8:31:63:1,9:96:0:0,10:160:32:1,11:222:47:0",
       "+test=regs",
-      "+test=pacing",
-      "+test=surge"
+      "+test=pacing"
     ]
   },
   "spec": "doc/plan.rst",

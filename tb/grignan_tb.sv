@@ -963,8 +963,16 @@ module grignan_tb;
       end
     end
 
-    // First access after reset, held from the fourth reset cycle
-    if (core_phase != CORE_RUN && cycle - reset_start == 4 && first_access_enable) begin
+    // The synchronized reset reaches the core's registers at the second edge after rst_n is first seen
+    // low, so from the third edge on no port may take a transfer until the sweep ends
+    if (core_phase == CORE_RESET && cycle - reset_start >= 3
+        && ((s_ack_tvalid && s_ack_tready) || (s_req_tvalid && s_req_tready))) begin
+      fail($sformatf("transfer taken %0d cycles into a core reset (ACK %0d, post %0d)", cycle - reset_start,
+                     s_ack_tvalid && s_ack_tready, s_req_tvalid && s_req_tready));
+    end
+
+    // First access after reset, held from the third reset cycle
+    if (core_phase != CORE_RUN && cycle - reset_start == 2 && first_access_enable) begin
       s_ack_tvalid         <= 1'b1;
       s_ack_tdata          <= {reserved_bits(), 16'd0, first_conn};
       s_req_tvalid         <= 1'b1;
@@ -2463,6 +2471,7 @@ module grignan_tb;
     wait_core_ready();
     mixed_gap_phase();
     backlog_phase();
+    surge_phase();
   endtask
 
   // Slow connections popped early at every pass of the horizon would use up the release bandwidth
@@ -3540,11 +3549,11 @@ module grignan_tb;
   // the due times only to within a few cycles of D. Stale ACKs to bank 0 then take every ACK cycle
   // from before the epoch starts until 128 cycles after D. No connection may be sent before its due
   // time, and every one must be sent within the 16 epochs in which its entry is due.
-  task automatic parked_same_due_phase();
-    localparam int PARKED      = 128;
+  task automatic parked_same_due_phase(input bit spread = 1'b0, input int count = 128);
+    localparam int MOST_PARKED = 256;
     localparam int STREAM_BASE = 992;
-    longint      due [PARKED];
-    longint      planned [PARKED];
+    longint      due [MOST_PARKED];
+    longint      planned [MOST_PARKED];
     longint      plan_order [$];
     bit          taken [longint];
     longint      start;
@@ -3575,7 +3584,13 @@ module grignan_tb;
     logic [31:0] early_before;
     logic [31:0] parks;
     logic [31:0] early_pops;
+    int          stride;
+    string       where;
 
+    // Connections 0, 4, 8 ... of bank 0, or 0, 1, 2 ... of every bank, whose wakes then come in parallel
+    // and whose deferrals from the shared slots need several spares at once
+    stride = spread ? 1 : 4;
+    where  = spread ? "every bank" : "bank 0";
     quiet_core_reset();
     configure(ADDR_TICK_SHIFT, 32'd0);
     for (int i = 0; i < 4; i++) begin
@@ -3586,8 +3601,8 @@ module grignan_tb;
     ack_auto = 1'b0;
 
     // First segments eight cycles apart, so that the ACKs can be three or more apart
-    for (int i = 0; i < PARKED; i++) begin
-      post(4 * i, 2048);
+    for (int i = 0; i < count; i++) begin
+      post(stride * i, 2048);
       repeat (8) @(posedge clk);
     end
     waited = 0;
@@ -3595,23 +3610,23 @@ module grignan_tb;
       repeat (8) @(posedge clk);
       waited += 8;
       sent = 0;
-      for (int i = 0; i < PARKED; i++) begin
-        sent += int'(next_seq[4 * i] == 1);
+      for (int i = 0; i < count; i++) begin
+        sent += int'(next_seq[stride * i] == 1);
       end
-    end while (sent < PARKED && waited < 2000);
-    if (sent < PARKED) begin
-      fail($sformatf("same due: %0d of %0d first segments sent", sent, PARKED));
+    end while (sent < count && waited < 2000);
+    if (sent < count) begin
+      fail($sformatf("same due: %0d of %0d first segments sent", sent, count));
     end
 
     // A gain of 2 gives a gap of about twice the round trip, so an ACK halfway to D finds its due
     // time one round trip ahead. At least 1,000 cycles of that parks the connection.
     latest_first = 0;
-    for (int i = 0; i < PARKED; i++) begin
-      latest_first = send_now(4 * i) > latest_first ? send_now(4 * i) : latest_first;
+    for (int i = 0; i < count; i++) begin
+      latest_first = send_now(stride * i) > latest_first ? send_now(stride * i) : latest_first;
     end
     target = ((latest_first + 2100 - 256 + 511) / 512) * 512 + 256;
-    for (int i = 0; i < PARKED; i++) begin
-      conn          = 4 * i;
+    for (int i = 0; i < count; i++) begin
+      conn          = stride * i;
       nominal       = anchor + send_now(conn) + (target - send_now(conn)) / 2;
       planned[i]    = -1;
       best_due      = -1;
@@ -3636,20 +3651,20 @@ module grignan_tb;
         fail($sformatf("same due: no ACK time parks conn %0d near %0d", conn, target));
       end else begin
         taken[planned[i]] = 1'b1;
-        plan_order.push_back(planned[i] * PARKED + i);
+        plan_order.push_back(planned[i] * count + i);
       end
     end
 
     // Parking ACKs in time order
     plan_order.sort();
     foreach (plan_order[j]) begin
-      ack_at_cycle(4 * int'(plan_order[j] % PARKED), 16'd1, plan_order[j] / PARKED);
+      ack_at_cycle(stride * int'(plan_order[j] % count), 16'd1, plan_order[j] / count);
     end
     repeat (32) @(posedge clk);
     due_low  = -1;
     due_high = -1;
-    for (int i = 0; i < PARKED; i++) begin
-      conn   = 4 * i;
+    for (int i = 0; i < count; i++) begin
+      conn   = stride * i;
       due[i] = send_now(conn) + gap_cycles(state_gap(ack_last(conn).state));
       if (planned[i] >= 0 && ack_last(conn).h != planned[i]) begin
         fail($sformatf("same due: conn %0d ACK at cycle %0d, planned %0d", conn, ack_last(conn).h, planned[i]));
@@ -3661,10 +3676,10 @@ module grignan_tb;
       due_high = due[i] > due_high ? due[i] : due_high;
     end
     axil_read(ADDR_PARK, parks);
-    $display("same due: %0d connections of bank 0 parked %0d times, due from %0d to %0d, epoch from %0d",
-             PARKED, parks - parks_before, due_low, due_high, target - 256);
-    if (parks - parks_before != 32'(PARKED)) begin
-      fail($sformatf("same due: %0d parks, expected %0d", parks - parks_before, PARKED));
+    $display("same due: %0d connections of %s parked %0d times, due from %0d to %0d, epoch from %0d",
+             count, where, parks - parks_before, due_low, due_high, target - 256);
+    if (parks - parks_before != 32'(count)) begin
+      fail($sformatf("same due: %0d parks, expected %0d", parks - parks_before, count));
     end
 
     // Stale ACKs to idle connections of bank 0, one every two cycles
@@ -3690,10 +3705,10 @@ module grignan_tb;
     do begin
       repeat (16) @(posedge clk);
       sent = 0;
-      for (int i = 0; i < PARKED; i++) begin
-        sent += int'(next_seq[4 * i] == 2);
+      for (int i = 0; i < count; i++) begin
+        sent += int'(next_seq[stride * i] == 2);
       end
-    end while (sent < PARKED && cycle - anchor < limit);
+    end while (sent < count && cycle - anchor < limit);
 
     epoch_end     = target + 256;
     during_stream = 0;
@@ -3701,8 +3716,8 @@ module grignan_tb;
     early         = 0;
     latest        = 0;
     last_sent     = 0;
-    for (int i = 0; i < PARKED; i++) begin
-      conn = 4 * i;
+    for (int i = 0; i < count; i++) begin
+      conn = stride * i;
       if (next_seq[conn] != 2) begin
         fail($sformatf("same due: conn %0d due at %0d not sent by %0d", conn, due[i], limit));
         continue;
@@ -3716,11 +3731,17 @@ module grignan_tb;
     end
     axil_read(ADDR_EARLY_POP, early_pops);
     $display("same due: %0d sent during the stream, %0d from its end to the end of the epoch at %0d, %0d after, last at %0d",
-             during_stream, PARKED - during_stream - next_epoch, epoch_end, next_epoch, last_sent);
+             during_stream, count - during_stream - next_epoch, epoch_end, next_epoch, last_sent);
     $display("same due: %0d early, latest send %0d cycles after its due time, %0d early pops", early, latest,
              early_pops - early_before);
     if (early > 0) begin
       fail($sformatf("same due: %0d connections sent before their due time", early));
+    end
+
+    // A woken connection is inserted at its own due slot, inside the horizon, and a full slot defers it
+    // forward, so no slot that it reaches is popped before its due time
+    if (early_pops != early_before) begin
+      fail($sformatf("same due: %0d early pops, expected none", early_pops - early_before));
     end
     check_counters(1'b1);
   endtask
@@ -3808,7 +3829,7 @@ module grignan_tb;
   // behind the horizon. The other 200 join one every 200 cycles with less data, which holds the
   // base near the horizon, where insertions meet full slots. A window is judged when every bank has
   // many connections due at each sample in it.
-  task automatic run_surge();
+  task automatic surge_phase();
     localparam int SURGE_CONNECTIONS = 1000;
     localparam int FIRST_CONNECTIONS = 800;
     localparam int JOIN_SPACING      = 200;
@@ -3821,6 +3842,7 @@ module grignan_tb;
     localparam int SAMPLE            = 100;
     localparam int MOST_WINDOWS      = 80;
     localparam int JUDGED_MIN        = 10;
+    localparam int SURGE_SEED        = 1;
 
     // Above the 38 that the pop buffer, read-ahead queue and one insertion queue hold, so some wait in slots
     localparam int DUE_FLOOR = 64;
@@ -3849,6 +3871,9 @@ module grignan_tb;
     logic [31:0] park;
     string       text;
 
+    // Its own random stream, so that the surge does not depend on the phases before
+    void'($urandom(SURGE_SEED));
+    start_over("surge");
     initial_reset(16, 8, 16);
     configure(ADDR_TICK_SHIFT, 32'd0);
     configure(ADDR_MSS, 32'd128);
@@ -3972,6 +3997,7 @@ module grignan_tb;
     wait_core_ready();
     reciprocal_sweep_phase();
     parked_same_due_phase();
+    parked_same_due_phase(1'b1, 256);
     parked_load_phase();
   endtask
 
@@ -4000,7 +4026,6 @@ module grignan_tb;
       "bist":       run_bist();
       "regs":       run_regs();
       "pacing":     run_pacing();
-      "surge":      run_surge();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
