@@ -48,6 +48,9 @@ repair stage when a further calendar mend came in. Run r22 built that mend,
 ``e3f424a``, from an empty build folder through detailed route; its WNS, TNS
 and hold are read in mode ``func`` at the second global route, made again in
 a session of its own, and its DRC count is the router's after its one pass.
+Run r23 built ``f24c7d0`` from an empty build folder and was stopped in its
+global-route stage; its WNS, TNS and hold are read in mode ``func`` after the
+repair stage, and its overflow is that of its first global route.
 A dash marks a figure that the run did not reach.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -125,6 +128,9 @@ it, and sign-off's record check holds later whole runs to it.
    r22   e3f424a        detailed      -596       -2,224    -44.2    17,140   107,028   210,922   29,876
                         route, one
                         pass
+   r23   f24c7d0        global route  -533       -2,973    -23.5    31,032   --        211,727   30,007
+                        (first route,
+                        stopped)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -152,3 +158,4 @@ Records
 - r19_sizing_and_synthesis_script.rst
 - r20_calendar_wake_and_reset_mends.rst
 - r22_held_write_mend_routed.rst
+- r23_surge_mend.rst

@@ -16,7 +16,11 @@ global route ([record](runs/r14_fanout_trees.rst)). The RTL was reopened for a c
 calendar under a backlog, the wake rate at line rate and two reset paths ([record](runs/r20_calendar_wake_and_reset_mends.rst)).
 Run r22 lays it out with one more calendar mend, from synthesis through one detailed-route pass, fill, GDS and
 views, and leaves 107,028 routing violations by the router's count; sign-off's checks were run on it in part
-([record](runs/r22_held_write_mend_routed.rst)). The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+([record](runs/r22_held_write_mend_routed.rst)). The same change set now also keeps the calendar releasing under a
+surge of due connections (commit `f24c7d0`). Run r23 lays that RTL out from an empty build folder through the
+repair stage, at -533 ps, and its first global route overflows by 31,032, so it was not routed in detail
+([record](runs/r23_surge_mend.rst)). The routed layout and sign-off figures below are therefore r22's, of the RTL
+before that mend. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -37,13 +41,13 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | on the surge-mended RTL (r23, built from empty) -533 ps and -2,973 ns after repair, hold -23.5 ps, worst in estimator 1's first stage and the slot search, with no global route completed; sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r23 `f24c7d0`; r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
 | Scan shift | 100 MHz | sign-off on r22's route: hold -49.3 ps at FF in mode `shift` (62 endpoints, scan hops from bank 2's ring buffer), no setup miss in mode `shift` among the 12 misses that the lane printed (3 more were lost with its report when the disk filled); sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r22 at `cc0d1a1`; r11, constraints `02e1a22` | open |
 | Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes on r22 (14 of 14) and r08; hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r22, r08, r11 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps; resets and JTAG inputs 556 ps on `clk`, `lite_rst_n` 1,111 ps on `lite_clk` | in the mode SDCs through `at_mean_arrival`, the reset and JTAG ports setup and hold in every mode (constraints `2d5ef9e`); sign-off's early run on r20's placement passes the constrained, SDC and exceptions checks; in mode `bist` `rst_n` misses by up to 1,060 ps through the bypass into the calendar's reset cone and the core reset reaches `s_axil_rdata` 110 ps late (r22 after repair, placement parasitics; r20b: 1,071 and 133 ps); no path leads from a reset port to an output in mode `bist` (r20b); the whole sign-off run on r11 found `lite_rst_n` to `s_axil_rvalid` 146 ps short there, before the registered mask | early sign-off on r20, `2d5ef9e`, and in CI on r22's placement, `cc0d1a1`; OpenSTA on r20b and r22 | open |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 975 ACKs, 972 releases (r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 851.3 releases against 857.9 offered, sends 16.3 cycles after their due times on average (the parked-load phase of `pacing`; 761 releases and 155 cycles on the r19 RTL) | sign-off bench, `cc0d1a1` | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 967 ACKs, 966 releases on the surge-mended RTL (sign-off bench at `2992bf6`; 975 and 972 on the RTL before the mend, same seed; r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 851.3 releases against 857.9 offered, sends 16.3 cycles after their due times on average (the parked-load phase of `pacing`; 761 releases and 155 cycles on the r19 RTL); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 903 descriptors or more in each of 19 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | sign-off bench, `2992bf6` and `cc0d1a1`; surge, bench at `35e2cad` | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12); after r19b's sizing the worst placed path ends at a calendar clock gate's enable (-402 ps) | r14, r19b | open with timing |
@@ -51,11 +55,11 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.894 x 291.600 um die, notch 139.590 x 131.220 um (40.01% x 45.00% of the die, checked by `make check-floorplan`; r20: 348.408 x 291.060 um, 40.00% x 45.08%), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r22 `e3f424a` (`make check-floorplan` in CI at `cc0d1a1` on the same placement); r20, flow `910a317` | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
-| Power virus above every other run | workload highest | on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 0.6% |
-| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,910 cells without buffers and ties (sign-off size check on r22's synthesis; r20: 162,950; r08 and r11: 159,760) | r22, `e3f424a` | open |
-| Whole sign-off | SIGNOFF PASS | no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
-| Coverage | 90% of lines and branches | 99.91% of lines, 99.67% of branches | `signoff --only coverage`, `cc0d1a1` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 15 of 20 caught; two survivors are equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `cc0d1a1` | met |
+| Power virus above every other run | workload highest | on r23's synthesized netlist (bench of `35e2cad`) 40.61 mW against 40.35 mW for the parked-load phase of `pacing` and 37.40 mW for `stall` with its surge phase, a margin of 0.6%; on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r23 `synth.v` (`35e2cad` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 0.6% |
+| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,950 cells without buffers and ties (sign-off size check on r23's synthesis, printed as 1.6395e+05; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r23, `f24c7d0` | open |
+| Whole sign-off | SIGNOFF PASS | no run on r23, which was not routed; no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
+| Coverage | 90% of lines and branches | 99.91% of lines (2,215 of 2,217), 99.68% of branches (929 of 932) on the surge-mended RTL (r22's RTL: 99.91% and 99.67%) | `signoff --only coverage`, `2992bf6` and `cc0d1a1` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%, at least 85% needed) and 15 of 20 caught on the surge-mended RTL: FAIL, with survivors 2 and 28 in the new calendar arbitration; on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `a31830b` and `cc0d1a1` | open |
 | BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on r22's synthesized and final netlists from three random starts and from all ones (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of r22's hand-off netlist (2,078 shift cycles) | `signoff run --only gatesim` and `make scan-shift` on r22, `cc0d1a1` | met |
 
 ## What is open
@@ -193,17 +197,36 @@ items are the following.
   of `pacing`, 128 connections of bank 0 parked within 11 cycles of one due time under an ACK stream were sent up to
   435 cycles late and never early. Two weaknesses remain in the design: a wake has no fixed latest time, and a full
   insertion queue is guarded only by an assertion.
-- **Calendar under a backlog.** An insertion whose target is a slot queued for read-ahead or returning now defers
-  as from a full slot, and a backward deferral that meets a full slot after the base turns forward, so the
-  `taken_slot` and `deferral_loop` tests of `calendar_tb` and the backlog phase of `stall` pass (each failed on the
-  r19 RTL). The `base_turn` test drives a backward deferral onto the full slot after a standing base, and it fails
-  on the r19 RTL. A held insertion write whose slot the search has taken moves to that slot's read-ahead queue
-  entry and frees its engine. Before that change the engine waited for the read-ahead, and the `held_write` test,
-  with the lag past the horizon and every bank's insertion queue full, saw no pop for 4,000 cycles after the banks
-  resumed (RTL of `47f57c8`); it now sees every connection popped once. The backlog phase catches the old fault
-  only with its chosen seed (6 of seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for
-  it. The `held_write` and `base_turn` tests watch internal calendar signals to confirm that the state was reached,
-  and `held_write` holds the release side through the unit bench's bank model rather than through `m_desc_tready`.
+- **Calendar under a backlog.** An insertion whose target is a slot queued for read-ahead or returning defers as
+  from a full slot, and a held insertion write whose slot the search has taken moves to that slot's read-ahead
+  queue entry and frees its engine. The `taken_slot` and `held_write` tests of `calendar_tb` and the backlog phase
+  of `stall` cover these (`taken_slot` and the backlog phase failed on the r19 RTL, `held_write` saw no pop for
+  4,000 cycles on the RTL of `47f57c8`). The backlog phase catches its old fault only with its chosen seed (6 of
+  seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for it. Under a surge of due connections every exposed bank request used to
+  target the horizon slot less its bank, and once those slots were full each insertion walked backward one full
+  slot per deferral while the banks waited for every held spare; no bank then offered a release. Since commit
+  `f24c7d0` a bank request waits only while four insertions are deferred or in flight, exposed requests start at
+  per-engine backlog frontiers below the slots they have filled, lowered requests take the horizon slot less
+  their lane, and a backward deferral wraps at the slot after the base (specification, section 7.3). The surge
+  phase of `stall` (1,000 connections, ACKs 200 cycles after each descriptor) judges 19 windows of 1,000 cycles
+  with at least 64 connections due in every bank and passes with 903 descriptors or more in each; on the RTL of
+  `f531a9a` 6 of 25 windows fall below 800, the worst at 373. `calendar_tb deferral_loop` pops 88,945 connections
+  with 10,829 deferrals, where that RTL popped 46,360 with 109,906, and its longest stretches without a
+  descriptor while connections wait are 36, 89 and 14 cycles against 281, 315 and 14. The `base_turn` test and
+  the horizon check of the default calendar test now expect the new placements (the wrapped deferral in the
+  horizon slot, and the two insertions past a full horizon slot below it). Weaknesses that stay: the mend costs
+  throughput where no walk happened before, since the requests of the four banks now fill four slots in place of
+  one and each slot word holds fewer connections (a cause reasoned, not measured): the workload gives 951 to 971
+  releases per 1,000 cycles over seeds 1 to 12 against 963 to 974 before (seeds 1 to 8), and the surge's judged
+  windows reach 937 at most where the old RTL reached 989 between its walks. The frontier fills slots downward
+  from the horizon, so an overdue connection inserted later can leave before one inserted earlier. The bound of
+  173 deferrals after a wrap is derived only while the base stands still. The surge phase judges no window with
+  more than four parks, because wakes have no fixed latest time, so its first window (784 descriptors with 47
+  parks) is not judged. The surge's fault also depends on its set-up: of the
+  neighbouring set-ups tried on the RTL of `f531a9a`, one (750 connections at once, joins every 250 cycles)
+  stayed in the good state. The `held_write` and `base_turn` tests watch internal
+  calendar signals to confirm that the state was reached, and `held_write` holds the release side through the
+  unit bench's bank model rather than through `m_desc_tready`.
 - **Bench drive timing.** Verilator runs every assignment of an initial block as blocking, so a flop can take an
   input that a bench task drives at a clock edge at that same edge, and which flops do depends on how Verilator
   orders the model. On the synthesized netlist of r21 every AXI4-Lite read returned the previous read's word in
@@ -211,8 +234,15 @@ items are the following.
   reach the design 0.1 ns after their edge, and the same netlist then gives the RTL's register reads. The
   read-data phase of `reset_core` drives its inputs half a period ahead. The reset, JTAG and test-mode drives at
   an exact edge keep the race, and the RTL and the netlist resolve them alike only by Verilator's ordering.
-- **Mutants.** The signoff mutants check catches 26 of 30 and 15 of 20 in control logic at `cc0d1a1` and runs in
-  CI. Two survivors lie in the move of a held word to the newer read-ahead queue entry (the entry's index bound and
+- **Mutants.** The signoff mutants check runs in CI. On the surge-mended RTL it catches 25 of 30 (83.3%, against at
+  least 85%) and 15 of 20 in control logic at `a31830b`, so it fails, and CI fails with it. Its draw follows the
+  RTL, and two of its survivors lie in the new arbitration: bit 3 of the second spare's target inverted in one
+  engine's start (survivor 2), and a bank request's deferral direction taken from the neighbouring bank's lane
+  flag (survivor 28). The same-due phase's early-pop check and its spread pass of 256 connections catch a copy of
+  survivor 2 for each engine while the RTL's assertions run, but the check still counts survivor 2, and a copy
+  without assertions for engine 0 passes the bench; a copy of survivor 28 changed no bench figure. Both need a
+  bench case that the bench does not yet have. On r22's RTL the check caught 26 of 30 and 15 of 20 at `cc0d1a1`.
+  There, two survivors lie in the move of a held word to the newer read-ahead queue entry (the entry's index bound and
   the compare that selects it), and that move cannot happen: a held word outlasts a cycle only while a read-ahead
   issues on its port, and the search takes no slot while two are queued, so a held word always meets at most one
   queued slot. A k-induction proof on a copy of the calendar (assertions removed, clock gate as a wire, search,
@@ -278,7 +308,10 @@ the AXI4-Lite outputs are masked by the registered lite reset in every mode. The
 and JTAG ports at their budgets in every mode and widens the notch to 40% x 45% of the die. Commit `e3f424a` adds
 one more calendar mend to it, so that a held insertion write whose slot the search takes no longer keeps its
 engine, and run r22 lays out that RTL from synthesis through detailed route
-([record](runs/r22_held_write_mend_routed.rst)). No ECO script or
+([record](runs/r22_held_write_mend_routed.rst)). Commits `69652fc` and `f24c7d0` add the last calendar mend of the
+change set, so that no release waits for a deferral that is walking across full slots, and run r23 lays out that
+RTL from an empty build folder through the repair stage ([record](runs/r23_surge_mend.rst)); its global route
+overflows by 31,032 and was stopped, so the change set has no routed layout of its final RTL yet. No ECO script or
 patch was made on the frozen database, so none is kept. The trial scripts kept in `runs/` (r11, r12 and r13) read
 the databases of the flow commits that their records name. The outline of r22 is given in section 11.1 of the
 specification (die 348.894 x 291.600 um, notch from (209.304, 160.380) um, 54.3% of the notched core).
