@@ -3549,7 +3549,11 @@ module grignan_tb;
   // the due times only to within a few cycles of D. Stale ACKs to bank 0 then take every ACK cycle
   // from before the epoch starts until 128 cycles after D. No connection may be sent before its due
   // time, and every one must be sent within the 16 epochs in which its entry is due.
-  task automatic parked_same_due_phase(input bit spread = 1'b0, input int count = 128);
+  // A cluster (width above 0) moves D by the slot offset and keeps each due time within width slots
+  // of D, or else 16 slots clear of them. Its deferrals then fill only a few slots past D, so a
+  // deferral written to an earlier, free slot shows as an early pop.
+  task automatic parked_same_due_phase(input bit spread = 1'b0, input int count = 128, input int slot_offset = 0,
+                                       input int width = 0);
     localparam int MOST_PARKED = 256;
     localparam int STREAM_BASE = 992;
     longint      due [MOST_PARKED];
@@ -3585,12 +3589,15 @@ module grignan_tb;
     logic [31:0] parks;
     logic [31:0] early_pops;
     int          stride;
+    int          reach;
+    int          clustered;
     string       where;
 
     // Connections 0, 4, 8 ... of bank 0, or 0, 1, 2 ... of every bank, whose wakes then come in parallel
     // and whose deferrals from the shared slots need several spares at once
     stride = spread ? 1 : 4;
     where  = spread ? "every bank" : "bank 0";
+    reach  = width > 0 ? 256 : 64;
     quiet_core_reset();
     configure(ADDR_TICK_SHIFT, 32'd0);
     for (int i = 0; i < 4; i++) begin
@@ -3600,10 +3607,11 @@ module grignan_tb;
     axil_read(ADDR_EARLY_POP, early_before);
     ack_auto = 1'b0;
 
-    // First segments eight cycles apart, so that the ACKs can be three or more apart
+    // First segments eight cycles apart, so that the ACKs can be three or more apart, and sixteen
+    // for a cluster, whose ACKs aim at fewer due times
     for (int i = 0; i < count; i++) begin
       post(stride * i, 2048);
-      repeat (8) @(posedge clk);
+      repeat (width > 0 ? 16 : 8) @(posedge clk);
     end
     waited = 0;
     do begin
@@ -3624,14 +3632,14 @@ module grignan_tb;
     for (int i = 0; i < count; i++) begin
       latest_first = send_now(stride * i) > latest_first ? send_now(stride * i) : latest_first;
     end
-    target = ((latest_first + 2100 - 256 + 511) / 512) * 512 + 256;
+    target = ((latest_first + 2100 - 256 + 511) / 512) * 512 + 256 + slot_offset;
     for (int i = 0; i < count; i++) begin
       conn          = stride * i;
       nominal       = anchor + send_now(conn) + (target - send_now(conn)) / 2;
       planned[i]    = -1;
       best_due      = -1;
       best_distance = 0;
-      for (longint offset = -64; offset <= 64; offset++) begin
+      for (longint offset = -reach; offset <= reach; offset++) begin
         candidate = nominal + offset;
         if (candidate < cycle + 16 || taken.exists(candidate - 2) || taken.exists(candidate - 1)
             || taken.exists(candidate) || taken.exists(candidate + 1) || taken.exists(candidate + 2)) begin
@@ -3639,6 +3647,11 @@ module grignan_tb;
         end
         due[i] = planned_due(conn, candidate, 128, phase);
         if (due[i] < target || due[i] - (candidate - anchor) < 1000) begin
+          continue;
+        end
+
+        // A cluster keeps its dues within its width, or 16 slots clear of it
+        if (width > 0 && due[i] >= target + width && due[i] < target + width + 16) begin
           continue;
         end
         if (best_due < 0 || due[i] < best_due || (due[i] == best_due && (offset < 0 ? -offset : offset) < best_distance)) begin
@@ -3669,7 +3682,7 @@ module grignan_tb;
       if (planned[i] >= 0 && ack_last(conn).h != planned[i]) begin
         fail($sformatf("same due: conn %0d ACK at cycle %0d, planned %0d", conn, ack_last(conn).h, planned[i]));
       end
-      if ((due[i] - 256) / 512 != (target - 256) / 512) begin
+      if ((due[i] - 256) / 512 != (target - slot_offset - 256) / 512) begin
         fail($sformatf("same due: conn %0d due at %0d, outside the epoch of %0d", conn, due[i], target));
       end
       due_low  = (due_low < 0 || due[i] < due_low) ? due[i] : due_low;
@@ -3678,6 +3691,13 @@ module grignan_tb;
     axil_read(ADDR_PARK, parks);
     $display("same due: %0d connections of %s parked %0d times, due from %0d to %0d, epoch from %0d",
              count, where, parks - parks_before, due_low, due_high, target - 256);
+    if (width > 0) begin
+      clustered = 0;
+      for (int i = 0; i < count; i++) begin
+        clustered += int'(due[i] < target + width);
+      end
+      $display("same due: %0d of them due from %0d to %0d", clustered, target, target + width - 1);
+    end
     if (parks - parks_before != 32'(count)) begin
       fail($sformatf("same due: %0d parks, expected %0d", parks - parks_before, count));
     end
@@ -3972,6 +3992,7 @@ module grignan_tb;
   endtask
 
   task automatic run_pacing();
+    int cluster_offsets [$] = '{5, 7, 9, 11};
     check_estimator_vectors();
     initial_reset(16, 8, 16);
     pacing_phase();
@@ -3998,6 +4019,9 @@ module grignan_tb;
     reciprocal_sweep_phase();
     parked_same_due_phase();
     parked_same_due_phase(1'b1, 256);
+    foreach (cluster_offsets[i]) begin
+      parked_same_due_phase(1'b1, 72, cluster_offsets[i], 3);
+    end
     parked_load_phase();
   endtask
 
