@@ -58,8 +58,8 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Power virus above every other run | workload highest | on r23's synthesized netlist (bench of `35e2cad`) 40.61 mW against 40.35 mW for the parked-load phase of `pacing` and 37.40 mW for `stall` with its surge phase, a margin of 0.6%; on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r23 `synth.v` (`35e2cad` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 0.6% |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,950 cells without buffers and ties (sign-off size check on r23's synthesis, printed as 1.6395e+05; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r23, `f24c7d0` | open |
 | Whole sign-off | SIGNOFF PASS | no run on r23, which was not routed; no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
-| Coverage | 90% of lines and branches | 99.91% of lines (2,215 of 2,217), 99.68% of branches (929 of 932) on the surge-mended RTL (r22's RTL: 99.91% and 99.67%) | `signoff --only coverage`, `2992bf6` and `cc0d1a1` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%, at least 85% needed) and 15 of 20 caught on the surge-mended RTL: FAIL, with survivors 2 and 28 in the new calendar arbitration; on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `a31830b` and `cc0d1a1` | open |
+| Coverage | 90% of lines and branches | 99.91% of lines (2,215 of 2,217), 99.68% of branches (929 of 932) on the surge-mended RTL (r22's RTL: 99.91% and 99.67%) | `signoff --only coverage`, `0e32551` and `cc0d1a1` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 15 of 20 (75%) caught on the surge-mended RTL, with the bench's cluster phases; before them 25 of 30 (`a31830b`); on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `0e32551`, `a31830b` and `cc0d1a1` | met |
 | BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on r22's synthesized and final netlists from three random starts and from all ones (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of r22's hand-off netlist (2,078 shift cycles) | `signoff run --only gatesim` and `make scan-shift` on r22, `cc0d1a1` | met |
 
 ## What is open
@@ -234,14 +234,16 @@ items are the following.
   reach the design 0.1 ns after their edge, and the same netlist then gives the RTL's register reads. The
   read-data phase of `reset_core` drives its inputs half a period ahead. The reset, JTAG and test-mode drives at
   an exact edge keep the race, and the RTL and the netlist resolve them alike only by Verilator's ordering.
-- **Mutants.** The signoff mutants check runs in CI. On the surge-mended RTL it catches 25 of 30 (83.3%, against at
-  least 85%) and 15 of 20 in control logic at `a31830b`, so it fails, and CI fails with it. Its draw follows the
-  RTL, and two of its survivors lie in the new arbitration: bit 3 of the second spare's target inverted in one
-  engine's start (survivor 2), and a bank request's deferral direction taken from the neighbouring bank's lane
-  flag (survivor 28). The same-due phase's early-pop check and its spread pass of 256 connections catch a copy of
-  survivor 2 for each engine while the RTL's assertions run, but the check still counts survivor 2, and a copy
-  without assertions for engine 0 passes the bench; a copy of survivor 28 changed no bench figure. Both need a
-  bench case that the bench does not yet have. On r22's RTL the check caught 26 of 30 and 15 of 20 at `cc0d1a1`.
+- **Mutants.** The signoff mutants check runs in CI. On the surge-mended RTL it catches 26 of 30 (86.7%, against at
+  least 85%) and 15 of 20 in control logic at `0e32551`. Its draw follows the RTL, and at `a31830b` it caught 25 of 30.
+  Survivor 2 there inverted bit 3 of the second spare's target in engine 2's start. It moves a deferral eight slots,
+  and in the same-due phases the slots it reaches were full, so it only cost deferrals. The `pacing` run now adds
+  four clusters of 72 parked connections, aimed at three slots each, whose deferrals fill only a few slots, and the
+  early-pop check fails on that mutant in the third cluster. Survivor 28, a bank request's deferral direction taken
+  from the neighbouring bank's lane flag, still survives. It needs a normal request meeting a full slot while the
+  neighbouring bank's last request lies past the horizon, and under a lagging base a backward step is not early.
+  The assertions of the RTL do not count, because sign-off's mutants run the RTL as Yosys reads it.
+  On r22's RTL the check caught 26 of 30 and 15 of 20 at `cc0d1a1`.
   There, two survivors lie in the move of a held word to the newer read-ahead queue entry (the entry's index bound and
   the compare that selects it), and that move cannot happen: a held word outlasts a cycle only while a read-ahead
   issues on its port, and the search takes no slot while two are queued, so a held word always meets at most one
@@ -251,8 +253,8 @@ items are the following.
   newer entry's word and flag (64 flops) are dead logic. Coverage finds that branch of the entry index never taken.
   The other survivors (wrapped slot search, barrier bit, spare grant, a reset that no port shows, a long counter
   bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
-  68 s together in the last sign-off bench run, on a loaded machine, against the 40 s that keeps gate simulation
-  and mutants quick.
+  37 s together in the sign-off bench run at `0e32551`, against the 40 s that keeps gate simulation and mutants
+  quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
   `5829e03` on, and every run from r04 on is built from it.
