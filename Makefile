@@ -142,6 +142,13 @@ $(DESIGN_DIR)/route.odb: $(DESIGN_DIR)/route.hash
 $(DESIGN_DIR)/final.odb: $(DESIGN_DIR)/final.hash
 	$(OPENROAD) flow/final.tcl > $(LOG_DIR)/final.log 2>&1
 
+# Demand map of the final global route, M2 to M7 (scripts/congestion_map.py)
+.PHONY: congestion-map
+congestion-map: $(DESIGN_DIR)/grt.odb
+	@mkdir -p $(DESIGN_DIR)/reports
+	$(OPENROAD) flow/write_guides.tcl > $(LOG_DIR)/write_guides.log 2>&1
+	python3 scripts/congestion_map.py $(DESIGN_DIR)/reports/grt.guide $(DESIGN_DIR)/reports/congestion.png
+
 # GDS streamed by KLayout from the final DEF, with the kit's cell layouts.
 # The SRAMs have no layout in the kit and stay as empty cells.
 KLAYOUT_LYT := $(DESIGN_DIR)/klayout.lyt
