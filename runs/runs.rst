@@ -51,6 +51,10 @@ a session of its own, and its DRC count is the router's after its one pass.
 Run r23 built ``f24c7d0`` from an empty build folder and was stopped in its
 global-route stage; its WNS, TNS and hold are read in mode ``func`` after the
 repair stage, and its overflow is that of its first global route.
+Run r24 took r23's repair database through the global-route stage of
+``45a03f8``, without its hold repair; its WNS, TNS and hold are read in mode
+``func`` at the second global route, made again in a session of its own, and
+its instances and area are r23's after repair.
 A dash marks a figure that the run did not reach.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -131,6 +135,8 @@ it, and sign-off's record check holds later whole runs to it.
    r23   f24c7d0        global route  -533       -2,973    -23.5    31,032   --        211,727   30,007
                         (first route,
                         stopped)
+   r24   f24c7d0        global route  -930       -4,202    -58.4    29,979   --        211,727   30,007
+         flow 45a03f8   (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -159,3 +165,4 @@ Records
 - r20_calendar_wake_and_reset_mends.rst
 - r22_held_write_mend_routed.rst
 - r23_surge_mend.rst
+- r24_grt_without_hold_repair.rst

@@ -41,13 +41,13 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | on the surge-mended RTL (r23, built from empty) -533 ps and -2,973 ns after repair, hold -23.5 ps, worst in estimator 1's first stage and the slot search, with no global route completed; sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r23 `f24c7d0`; r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | on the surge-mended RTL at the second global route (r24, flow `45a03f8`, no hold repair in that stage) -930 ps and -4,202 ns, hold -58.4 ps, worst at the descriptor merge's output register and bank 0's ring-buffer entries; after repair (r23, built from empty) -533 ps and -2,973 ns, hold -23.5 ps, worst in estimator 1's first stage and the slot search; sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r24 `f24c7d0`, flow `45a03f8`; r23 `f24c7d0`; r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
 | Scan shift | 100 MHz | sign-off on r22's route: hold -49.3 ps at FF in mode `shift` (62 endpoints, scan hops from bank 2's ring buffer), no setup miss in mode `shift` among the 12 misses that the lane printed (3 more were lost with its report when the disk filled); sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r22 at `cc0d1a1`; r11, constraints `02e1a22` | open |
 | Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes on r22 (14 of 14) and r08; hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r22, r08, r11 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps; resets and JTAG inputs 556 ps on `clk`, `lite_rst_n` 1,111 ps on `lite_clk` | in the mode SDCs through `at_mean_arrival`, the reset and JTAG ports setup and hold in every mode (constraints `2d5ef9e`); sign-off's early run on r20's placement passes the constrained, SDC and exceptions checks; in mode `bist` `rst_n` misses by up to 1,060 ps through the bypass into the calendar's reset cone and the core reset reaches `s_axil_rdata` 110 ps late (r22 after repair, placement parasitics; r20b: 1,071 and 133 ps); no path leads from a reset port to an output in mode `bist` (r20b); the whole sign-off run on r11 found `lite_rst_n` to `s_axil_rvalid` 146 ps short there, before the registered mask | early sign-off on r20, `2d5ef9e`, and in CI on r22's placement, `cc0d1a1`; OpenSTA on r20b and r22 | open |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 967 ACKs, 966 releases on the surge-mended RTL (sign-off bench at `2992bf6`; 975 and 972 on the RTL before the mend, same seed; r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 851.3 releases against 857.9 offered, sends 16.3 cycles after their due times on average (the parked-load phase of `pacing`; 761 releases and 155 cycles on the r19 RTL); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 903 descriptors or more in each of 19 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | sign-off bench, `2992bf6` and `cc0d1a1`; surge, bench at `35e2cad` | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 967 ACKs, 966 releases on the surge-mended RTL (sign-off bench at `2992bf6`; 975 and 972 on the RTL before the mend, same seed; r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 850.2 releases against 857.9 offered, sends 16.2 cycles after their due times on average (the parked-load phase of `pacing`, sign-off bench at `0e32551`; 851.3 and 16.3 at `2992bf6`; 761 releases and 155 cycles on the r19 RTL); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 903 descriptors or more in each of 19 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | sign-off bench, `0e32551`, `2992bf6` and `cc0d1a1`; surge, bench at `35e2cad` | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12); after r19b's sizing the worst placed path ends at a calendar clock gate's enable (-402 ps) | r14, r19b | open with timing |
@@ -57,7 +57,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
 | Power virus above every other run | workload highest | on r23's synthesized netlist (bench of `35e2cad`) 40.61 mW against 40.35 mW for the parked-load phase of `pacing` and 37.40 mW for `stall` with its surge phase, a margin of 0.6%; on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r23 `synth.v` (`35e2cad` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 0.6% |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,950 cells without buffers and ties (sign-off size check on r23's synthesis, printed as 1.6395e+05; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r23, `f24c7d0` | open |
-| Whole sign-off | SIGNOFF PASS | no run on r23, which was not routed; no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
+| Whole sign-off | SIGNOFF PASS | no run on r23 or r24, which were not routed; no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
 | Coverage | 90% of lines and branches | 99.91% of lines (2,215 of 2,217), 99.68% of branches (929 of 932) on the surge-mended RTL (r22's RTL: 99.91% and 99.67%) | `signoff --only coverage`, `0e32551` and `cc0d1a1` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 15 of 20 (75%) caught on the surge-mended RTL, with the bench's cluster phases; before them 25 of 30 (`a31830b`); on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `0e32551`, `a31830b` and `cc0d1a1` | met |
 | BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on r22's synthesized and final netlists from three random starts and from all ones (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of r22's hand-off netlist (2,078 shift cycles) | `signoff run --only gatesim` and `make scan-shift` on r22, `cc0d1a1` | met |
@@ -105,6 +105,11 @@ items are the following.
   [record](runs/r18_m2_pin_access_share.rst)). On both routes the router's violations are densest at the south
   mouth of the channel between the first two north SRAMs, and the most frequent kind is M2's end-of-line
   keep-out at the cells' pins: pin access and the single pass, not the global route's overflow, set the count.
+  On the surge-mended RTL the second global route overflows by 29,979 (run r24; r22: 17,140). `make congestion-map`
+  draws each layer's guide demand against its tracks ([record](runs/r24_grt_without_hold_repair.rst)). The demand
+  above the tracks lies on M3, M4 and M6, from the notch's inner corner westward under the slot SRAMs and south
+  into the mouth of the east arm, up to 1.64 times M4's tracks, while M5 and M7 carry less than a quarter of theirs
+  on average. Against r22 the rise lies mostly in the east arm and was not traced to particular nets.
 - **Timing.** After clock trees and repair, WNS was -588 ps at SS in every run from r07 to r12; TNS was -3,254 ns
   in r11 and -2,486 ns in r12, whose reset trees halve the endpoints that the reset reaches late. At the second
   global route r12 read -824 ps and -3,274 ns (r11: -921 ps, -4,747 ns). Synthesis buffered every net of more than
@@ -136,8 +141,7 @@ items are the following.
   with a sizing-only setup pass (run r19b): -402 ps and -1,646 ns after repair, for no cell area, but the second
   global route reads -624 ps and -2,131 ns, as r17's, since its worst paths (bank 3's ring buffer, the calendar's
   return word) are not the worst at placement parasitics. Sizing alone runs in minutes at global-route parasitics,
-  where repair with buffer moves did not finish, so the global-route stage now has the same pass ahead of its hold
-  repair (run r19c): the second route reads -449 ps and -1,852 ns, the best global route of the flow, with 706 hold
+  where repair with buffer moves did not finish, so the global-route stage now has the same pass (run r19c): the second route reads -449 ps and -1,852 ns, the best global route of the flow, with 706 hold
   cells as before, hold -19.0 ps at FF and 15,450 units of overflow (r19b: 15,256). The worst
   placed endpoint is now a calendar clock gate's enable, a gating check whose clock arrives 236 ps before the
   launching register's. ABC's area script, which maps against the clock period, gave a netlist 49 ps faster with no
@@ -146,7 +150,7 @@ items are the following.
   r19b) have left it missed; by these figures it needs the RTL (a register stage ahead of the reset cone and on the
   estimator's SRAM reads, carry-lookahead adders) or a clock tree with the gated and ungated branches balanced.
 - **Slew.** Sign-off counted 6,724 pins over the 320 ps slew limit at SS on r08, worst 2,235 ps, since nothing was
-  repaired after the global route. The global-route stage now repairs slew, capacitance and hold at global-route
+  repaired after the global route. The global-route stage now repairs slew and capacitance at global-route
   parasitics and routes again in a session of its own (run r11): 3,687 misses after the first route, 838 after the
   second, worst 1,143 ps, none of which had been over after the first route. Sign-off on the detailed route of r11
   counts 3,329 pins over at SS, worst 1,419 ps, and 9 over the capacitance limit (r08: 29). After r14's second
@@ -176,18 +180,21 @@ items are the following.
 - **Hold.** Regrouping each scan chain by clock leaf after the tree cut the shift hops between leaf nets from
   about 23,000 to 3,900, and the delay cells now allowed in hold repair take about three BUFx2 each. Run r07
   inserted 7,263 hold cells and left -10.6 ps at FF, and -44 ps at global-route parasitics. The SRAMs of bank 0
-  are clocked from a register leaf up to 115 um away, which leaves them clocked late.
+  are clocked from a register leaf up to 115 um away, which leaves them clocked late. The global-route stage no
+  longer repairs hold: each hold buffer reroutes its nets through FastRoute's maze stage over the whole congested
+  grid, and on r23 the repair ran 39 minutes without finishing a pass. At r24's second global route, hold is
+  -58.4 ps in func (r22, with that repair: -44.2 ps), which no later stage of the flow repairs.
 - **Size.** The sign-off size check counts 162,950 cells without buffers and ties against at most 150,000 on r20's
   synthesis. The
   plan's estimate left out the outer timer that parks slow connections, the write buffers and the per-operation
   copies of the 256-bit ring word. The function is kept whole and `ESTIMATORS` is 2, the value nearest the target.
   ABC's area script would raise the count to 181,182 by synthesis's netlist (run r19), and is not used.
-- **Throughput.** The workload reaches 975 ACKs and 972 releases per 1,000 cycles against 1,000 (sign-off bench at
-  `1afe90e`). The review of the new port schedule (design review row C4) shows that a run of same-bank connections
+- **Throughput.** The workload reaches 967 ACKs and 966 releases per 1,000 cycles against 1,000 (sign-off bench at
+  `0e32551`; 975 and 972 on the RTL before the surge mend, at `1afe90e`). The review of the new port schedule (design review row C4) shows that a run of same-bank connections
   in consecutive slots leaves cycles without a release read. The `stall` run passes (821 fast descriptors per 1,000
   cycles in its mixed-gap phase). At line rate over 1,024 connections, where every gap lies beyond the horizon and
-  every release parks, the parked-load phase of `pacing` reaches 852 of 858 offered releases per 1,000 cycles with
-  sends 15 cycles after their due times on average. Some sends are still woken late (32 in the phase's window, up
+  every release parks, the parked-load phase of `pacing` reaches 850 of 858 offered releases per 1,000 cycles with
+  sends 16 cycles after their due times on average (sign-off bench at `0e32551`). Some sends are still woken late (32 in the phase's window, up
   to 567 cycles), because wakes are served one at a time in scan order in free cycles. With posts at random in place
   of a kept supply, a trial load outside the bench reached only 729 releases per 1,000 cycles (707 before the
   change), since posts and wakes share the cycles with both write buffers empty.
@@ -312,8 +319,10 @@ one more calendar mend to it, so that a held insertion write whose slot the sear
 engine, and run r22 lays out that RTL from synthesis through detailed route
 ([record](runs/r22_held_write_mend_routed.rst)). Commits `69652fc` and `f24c7d0` add the last calendar mend of the
 change set, so that no release waits for a deferral that is walking across full slots, and run r23 lays out that
-RTL from an empty build folder through the repair stage ([record](runs/r23_surge_mend.rst)); its global route
-overflows by 31,032 and was stopped, so the change set has no routed layout of its final RTL yet. No ECO script or
+RTL from an empty build folder through the repair stage ([record](runs/r23_surge_mend.rst)). Run r24 takes it
+through both global routes with the flow of `45a03f8` ([record](runs/r24_grt_without_hold_repair.rst)), which
+overflow by 29,979 and miss setup by 930 ps in func, so by the flow's rule it was not routed, and the change set has
+no routed layout of its final RTL yet. No ECO script or
 patch was made on the frozen database, so none is kept. The trial scripts kept in `runs/` (r11, r12 and r13) read
 the databases of the flow commits that their records name. The outline of r22 is given in section 11.1 of the
 specification (die 348.894 x 291.600 um, notch from (209.304, 160.380) um, 54.3% of the notched core).
@@ -357,6 +366,6 @@ moves the figures.
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | ORFS synthesis settings and the project's own floorplan, grid, scan, placement, clock tree, repair, routing, final and view stages |
 | `signoff/` | sign-off configuration, the locked limits, bump feed points, coverage exclusions, open items |
-| `scripts/` | floorplan, SLVT, scan shift and power checks, bump sources, cell models, layout picture |
+| `scripts/` | floorplan, SLVT, scan shift and power checks, bump sources, cell models, layout picture, congestion map |
 | `doc/` | specification, interface, integration notes, design review, own checks |
 | `runs/` | run table and records |
