@@ -55,7 +55,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.894 x 291.600 um die, notch 139.590 x 131.220 um (40.01% x 45.00% of the die, checked by `make check-floorplan`; r20: 348.408 x 291.060 um, 40.00% x 45.08%), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r22 `e3f424a` (`make check-floorplan` in CI at `cc0d1a1` on the same placement); r20, flow `910a317` | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
-| Power virus above every other run | workload highest | on r23's synthesized netlist (bench of `35e2cad`) 40.61 mW against 40.35 mW for the parked-load phase of `pacing` and 37.40 mW for `stall` with its surge phase, a margin of 0.6%; on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r23 `synth.v` (`35e2cad` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 0.6% |
+| Power virus above every other run | workload highest | on r23's synthesized netlist (bench of `0e32551`) 40.61 mW against 40.15 mW for the highest window of `pacing` (its parked-load phase) and 37.96 mW for `reset_all`, a margin of 1.1%, with every bench run passing at gate level (bench of `35e2cad`: 40.35 mW for `pacing`); on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r23 `synth.v` (`0e32551` and `35e2cad` benches), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 1.1% |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,950 cells without buffers and ties (sign-off size check on r23's synthesis, printed as 1.6395e+05; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r23, `f24c7d0` | open |
 | Whole sign-off | SIGNOFF PASS | no run on r23 or r24, which were not routed; no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
 | Coverage | 90% of lines and branches | 99.91% of lines (2,215 of 2,217), 99.68% of branches (929 of 932) on the surge-mended RTL (r22's RTL: 99.91% and 99.67%) | `signoff --only coverage`, `0e32551` and `cc0d1a1` | met |
