@@ -2,8 +2,8 @@
 .. r24_grt_without_hold_repair.rst  Global-route stage of r23 without hold repair
 .. ---------------------------------------------------------------------------
 
-r24: the surge mend through both global routes
-==============================================
+r24: the surge mend through global and detailed route
+=====================================================
 
 Run r24 takes r23's repair database (RTL of ``f24c7d0``) through the
 global-route stage of ``45a03f8``, in which the hold repair at global-route
@@ -112,12 +112,126 @@ rather than a new hot spot, but it was not traced to particular nets.
    Run r24 at the second global route, layer M1 only, drawn from a DEF of
    ``grt.odb``: 348.9 x 291.6 um with the notch at the north-east corner.
 
+Detailed route
+--------------
+
+The flow's rule starts a detailed route only with no overflow and timing
+nearly met, which r24 does not meet. Routing has stayed open after the attempts
+of r06, r07, r09, r14 and r18, and setup after those of r04, r05, r07, r13,
+r14 and r19b, and
+the statement of work then carries the hand-off and the release on from the
+best routed database. r22's route is of the RTL before the surge mend, so r24
+was routed to give the change set a routed layout and sign-off figures of its
+own. It is not a closure attempt, and nothing in the route stage was changed.
+
+The route stage ran its one pass on 12 threads in 95 minutes (r22: 87), with
+a peak of 47.6 GB by the router's count. Fill and the final database
+took half a minute, and the GDS 50 seconds.
+
+.. code-block:: text
+
+   Completing 10% with 10652 violations.
+   Completing 50% with 74118 violations.
+   Completing 100% with 95386 violations.
+   [INFO DRT-0199]   Number of violations = 121177.
+   [INFO DRT-0267] cpu time = 16:24:43, elapsed time = 01:35:09, memory = 42058.73 (MB), peak = 47633.02 (MB)
+   Total wire length = 2435155 um.
+   Total number of vias = 2790157.
+   [INFO ANT-0002] Found 0 net violations.
+
+.. table:: Violations after the pass by kind, r22 against r24 (router's count)
+
+   ============================ ========== ==========
+   Kind                         r22        r24
+   ============================ ========== ==========
+   All                          107,028    121,177
+   Shorts, all layers and cuts  16,670     21,095
+   End-of-line keep-out, M2     18,915     18,957
+   Metal spacing, M3            10,630     10,873
+   Wire length (um)             2,355,665  2,435,155
+   Vias                         2,759,819  2,790,157
+   ============================ ========== ==========
+
+Most of the rise is in shorts on M3, M4 and M6, the layers that the
+congestion map shows over their tracks. The router's report lists at most
+10,000 violations of each kind, so its map shows 54,037 of the 121,177. Its
+densest 5 um bins lie at the west edge (x 5 to 40 um, y 125 to 195 um, 361 in
+the densest), by the ACK pins and the mouth of the channel between the first
+two north SRAMs, as on r14, r18 and r22, and not in the region that the
+global route overflows most.
+
+.. figure:: r24_drc_map.png
+
+   The router's violations in 5 um bins (``scripts/drc_map.py``), white for
+   none and dark red for the densest bin.
+
+.. figure:: r24_route.png
+
+   The routed design, layers M4 to M7 only, drawn from ``final.def``
+   (``scripts/layout_picture.py``).
+
+Sign-off
+--------
+
+Sign-off was run on r24's final database, GDS and synthesized netlist from a
+checkout of ``696d79f`` beside the locked files, in lanes of ``signoff run
+--only`` side by side, each with its own output folder, from 08:23 on. Each
+lane's verdict is SIGNOFF PARTIAL or FAIL, as for any ``--only`` run. At 09:55
+the lanes of macros, IR drop, parasitics and corners, of clocks, of routing
+and of DRC, sdc, constrained and exceptions had not finished, so those checks
+have no result here. The goals and record checks ran in a lane of their own,
+where no other check gave them a figure, so they report nothing.
+
+.. table:: Sign-off's checks on r24
+
+   ============= ========= ===========================================================
+   Check         Result    Figures
+   ============= ========= ===========================================================
+   lock          PASS      2 of 2
+   size          OPEN      163,950 cells without buffers and ties against 150,000
+   design,       PASS      at ``0e32551`` (function lanes, before the layout)
+   bench,
+   coverage,
+   mutants
+   gatesim       PASS      24 of 24: every bench run on the synthesized and the final
+                           netlist, from three random starts and from all ones
+   equiv         PASS      6 of 6
+   rtl           PASS      6 of 6
+   structure     PASS      7 of 7
+   crossings     PASS      7 of 7
+   placement     PASS      4 of 4
+   grid          PASS      7 of 7
+   power         PASS      101.3 mW on the workload at TT, 100% of pins annotated
+   lvs           OPEN      2,167 shorts, VDD to VSS among them, from the routing
+                           violations (r22: 2,369)
+   slack         OPEN      setup -933 ps at SS in func (16,777 of 57,765 endpoints,
+                           -5,214 ns), -722 ps at TT, -588 ps at FF; hold -48.8 ps
+                           at FF (431 endpoints, bank 3's ``stage2_ring`` into its
+                           ring buffer); bist -1,371 ps at SS from ``rst_n``
+   electrical    OPEN      3,699 pins over the 320 ps slew limit at SS, worst
+                           1,761 ps; 5 over the capacitance limit
+   ir, one feed  FAIL      2.51% on VSS against 2.4% with one feed point a bump
+   point a bump            (r22: 2.51%)
+   macros, ir,   not done  lane still running at 09:55
+   parasitics,
+   corners,
+   clocks,
+   routing, drc,
+   sdc,
+   constrained,
+   exceptions
+   ============= ========= ===========================================================
+
+Against r22's sign-off, setup at SS is 253 ps worse with 6,194 more failing
+endpoints, hold 0.5 ps better, the slew misses rose from 2,578 to 3,699 and
+the LVS shorts fell from 2,369 to 2,167. The worst setup path at SS runs from
+the MSS register into bank 0's ring buffer; at TT and FF it runs from
+``m_desc_tready`` into the descriptor merge's output register.
+
 Not done
 --------
 
-The flow's rule starts a detailed route only with no overflow and timing
-nearly met. r24 meets neither, so it was not routed, and no GDS, views or
-layout sign-off exist for the surge-mended RTL. Sign-off's checks that need
-the final netlist (gate simulation on it, equivalence, the RTL proof,
-structure and crossings) were therefore not run on that RTL. No change to
-the placement or the floorplan was tried against the congestion in this run.
+No hand-off views were written for r24, and no whole sign-off run was made.
+No change to the placement or the floorplan was tried against the
+congestion. Own checks (``make vt-share``, ``make scan-shift``) were not run
+on r24's final netlist.
