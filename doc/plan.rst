@@ -829,13 +829,14 @@ Each bank hands its insertion requests ``{conn, due}`` to one request register
 in the calendar. In the next cycle the target time is formed from ``due``,
 raised to no earlier than ``now + 2`` and lowered to no later than
 ``base_time + 960``. A bank's request lowered in this way targets the horizon
-slot less the bank number, ``base_time + 960 - b``, but no earlier than
-``now + 2``, so that the four banks meet four engines. When the base lags so far
-that ``base_time + 960`` is before ``now + 2``, the request is exposed. A bank's
-request then targets the horizon slot less the bank number,
-``base_time + 960 - b``, or the backlog frontier of that slot's engine while the
-engine keeps one (below). A deferred insertion keeps its own slot instead,
-raised to ``base_time + 1`` when it is not after the base. An exposed request
+slot ``base_time + 960`` while the base moves, so that the slot words fill.
+While the read-ahead queue is full, so that the base stands still, it targets
+the horizon slot less the bank number, ``base_time + 960 - b``, but no earlier
+than ``now + 2``, so that the four banks meet four engines and do not queue for
+one. When the base lags so far that ``base_time + 960`` is before ``now + 2``,
+the request is exposed. A bank's request then targets ``base_time + 960 - b``.
+A deferred insertion keeps its own slot instead, raised to ``base_time + 1``
+when it is not after the base. An exposed request
 goes in while the base has stood still for two cycles. When its slot lies at
 least 800 slots after the base, it can also go in while two of the 24 groups of
 32 slots that follow the base's group hold an occupied slot, because those slots
@@ -896,12 +897,20 @@ therefore keeps a backlog frontier. An exposed bank request that writes the
 sixth entry of its slot, or finds the slot full, starts its engine's frontier
 four slots below its target, which is the engine's next slot. The frontier slot
 filled or found full in the same way moves the frontier four slots further down.
-An exposed bank request of that engine starts at the frontier, and a backward
-deferral onto that engine before its wrap jumps to the frontier when it lies
-lower. The frontiers are hints that need not be exact, because a deferral only
-jumps backward and steps through every slot after its wrap. They clear when the
-lag falls to 958 cycles or less, or when the base comes within four slots of
-them.
+A backward deferral onto that engine before its wrap jumps to the frontier when
+it lies lower. The frontiers are hints that need not be exact, because a
+deferral only jumps backward and steps through every slot after its wrap. They
+clear when the lag falls to 958 cycles or less, or when the base comes within
+four slots of them.
+
+An exposed bank request never starts at a frontier. The horizon moves with the
+base, so it holds room whenever the base moves, while a frontier runs down
+toward the base under a lasting backlog. A bank's request is therefore placed in
+the horizon slot less its lane (0 or the bank number ``b``), and only a deferral
+places it lower. The base reaches that slot at the insertion time plus
+``960 - lane`` plus the rise in the lag in between. A connection due ``g``
+cycles after its insertion is therefore popped early only when the lag falls by
+more than ``960 - lane - g`` cycles before its pop.
 
 7.4 Horizon and parking
 =======================
@@ -911,7 +920,8 @@ that the search can reach for deferrals. Because the base never passes ``now``,
 a connection due more than 960 cycles after ``now`` lies beyond the horizon, and
 the bank parks it in its outer timer (section 5.7). A due time within 960 cycles
 of ``now`` but past the horizon of a lagging base is lowered to the horizon, and
-its early pop inserts it again.
+its early pop inserts it again. An early pop sends nothing and takes the
+release cycle of its pop.
 
 ------------------------------------------------------------------------------
 8 Release unit and descriptor merge

@@ -51,22 +51,25 @@ module grignan_calendar
   localparam int BARRIER_GROUPS = 24;
   localparam int FAR_DISTANCE   = 32 * (BARRIER_GROUPS + 1);
 
-  // Target slot time for a request, as {exposed, far, time}. The earliest
-  // slot is two past the current one, so the searches of this cycle and the
-  // next cannot pass it. When the horizon leaves no such slot the request is
-  // exposed. A bank request then takes its lane's backlog slot, given as a
-  // distance from the base, and the four lanes meet four different engines.
-  // A bank request lowered to the horizon takes the horizon slot less its
-  // lane for the same reason, but no earlier than the earliest slot. Either
-  // is a lane target. A deferred insertion keeps its own slot, raised to
-  // base + 1 when it is not after the base, so that each deferral moves it on.
-  // It is far when that slot lies FAR_DISTANCE or more after the base.
+  // Target slot time for a request, as {exposed, far, lane target, time}.
+  // The earliest slot is two past the current one, so the searches of this
+  // cycle and the next cannot pass it. When the horizon leaves no such slot
+  // the request is exposed, and a bank request takes the horizon slot less
+  // its lane, so that the four lanes meet four different engines. A bank
+  // request lowered to the horizon takes the horizon slot while the base
+  // moves, which keeps the slot words full. While the base stands still it
+  // takes the horizon slot less its lane, but no earlier than the earliest
+  // slot, so that the banks do not queue for one engine. A lane target lies
+  // FAR_DISTANCE or more after the base. A deferred insertion keeps its own
+  // slot, raised to base + 1 when it is not after the base, so that each
+  // deferral moves it on. It is far when that slot lies FAR_DISTANCE or more
+  // after the base.
   function automatic logic [TIME_W+2:0] place(input logic [TIME_W-1:0] due,
                                               input logic [TIME_W-1:0] now_time,
                                               input logic [TIME_W-1:0] base,
                                               input logic              deferred,
                                               input logic [1:0]        lane,
-                                              input logic [9:0]        backlog_distance);
+                                              input logic              standing);
     logic [TIME_W-1:0] earliest;
     logic [TIME_W-1:0] latest;
     logic [TIME_W-1:0] window;
@@ -74,7 +77,6 @@ module grignan_calendar
     logic [TIME_W-1:0] late_margin;
     logic [TIME_W-1:0] base_margin;
     logic [TIME_W-1:0] far_margin;
-    logic [TIME_W-1:0] backlog_slot;
     logic [TIME_W-1:0] spread;
 
     earliest     = now_time + TIME_W'(2);
@@ -84,11 +86,10 @@ module grignan_calendar
     late_margin  = latest - due;
     base_margin  = due - base - TIME_W'(1);
     far_margin   = due - base - TIME_W'(FAR_DISTANCE);
-    backlog_slot = base + TIME_W'(backlog_distance);
-    spread       = window < TIME_W'(lane) ? window : TIME_W'(lane);
+    spread       = !standing ? '0 : window < TIME_W'(lane) ? window : TIME_W'(lane);
 
     if (window[TIME_W-1] && !deferred) begin
-      return {1'b1, backlog_distance >= 10'(FAR_DISTANCE), 1'b1, backlog_slot};
+      return {3'b111, latest - TIME_W'(lane)};
     end else if (late_margin[TIME_W-1]) begin
       return {window[TIME_W-1], 1'b1, ~deferred, deferred ? latest : latest - spread};
     end else if (window[TIME_W-1]) begin
@@ -428,7 +429,6 @@ module grignan_calendar
   // Backlog frontiers, one for each engine's slots
   logic [ENGINES-1:0]             frontier_valid;
   logic [ENGINES-1:0][TIME_W-1:0] frontier;
-  logic [BANKS-1:0][9:0]          lane_distance;
 
   assign ins_ready    = ~stage_valid;
   assign open_exposed = frozen & frozen_before;
@@ -505,7 +505,7 @@ module grignan_calendar
         stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
         {stage_exposed[b], stage_far[b], stage_lane[b], stage_target[b]} <= place(stage_due[b], now_time,
                                                                                   base_time, 1'b0, 2'(b),
-                                                                                  lane_distance[b]);
+                                                                                  frozen);
       end
     end
   end
@@ -708,13 +708,14 @@ module grignan_calendar
   // ------------------------------------------------------------------------
   // Under a backlog the exposed requests fill the slots below the horizon,
   // and each engine keeps the next slot of its own below the ones they filled.
-  // An exposed bank request of that engine starts there, and a backward
-  // deferral onto that engine jumps there, so neither walks across the full
-  // slots. An exposed request that fills its slot or finds it full starts the
-  // frontier four slots lower, and the frontier slot filled or found full
-  // moves it four slots further down. The frontiers are hints and need not be
-  // exact, because a deferral only ever jumps backward and steps through
-  // every slot after its wrap. They clear once the base comes within four
+  // A backward deferral onto that engine jumps there, so that it does not
+  // walk across the full slots. Exposed bank requests still start at the
+  // horizon, which a moving base keeps open, because a slot near the base
+  // would pop them before their due times. An exposed request that fills its
+  // slot or finds it full starts the frontier four slots lower, and the
+  // frontier slot filled or found full moves it four slots further down. The
+  // frontiers are hints and need not be exact, because a deferral only ever
+  // jumps backward and steps through every slot after its wrap. They clear once the base comes within four
   // slots or the backlog ends. The writes of the previous cycle are used,
   // whose engines cannot have started again, so their targets still stand in
   // write_target.
@@ -731,7 +732,6 @@ module grignan_calendar
 
   always_ff @(posedge clk) begin
     logic [TIME_W-1:0] found_lead;
-    logic [1:0]        lane_engine;
 
     if (rst) begin
       found_full     <= '0;
@@ -739,7 +739,6 @@ module grignan_calendar
       found_exposed  <= '0;
       frontier_valid <= '0;
       frontier       <= '0;
-      lane_distance  <= {10'(HORIZON - 3), 10'(HORIZON - 2), 10'(HORIZON - 1), 10'(HORIZON)};
     end else begin
       found_full    <= write_valid & write_full & ~write_blocked;
       found_filled  <= write_filling;
@@ -755,17 +754,6 @@ module grignan_calendar
                          && found_lead == frontier_lead[e])) begin
           frontier_valid[e] <= found_lead > TIME_W'(8) && found_lead <= TIME_W'(HORIZON);
           frontier[e]       <= write_target[e] - TIME_W'(4);
-        end
-      end
-
-      // Lane b takes the horizon slot less b, or the frontier of that slot's engine
-      for (int b = 0; b < BANKS; b++) begin
-        lane_engine = 2'(base_slot[1:0] - 2'(b));
-        if (frontier_valid[lane_engine] && frontier_lead[lane_engine] >= TIME_W'(5)
-            && frontier_lead[lane_engine] <= TIME_W'(HORIZON)) begin
-          lane_distance[b] <= frontier_lead[lane_engine][9:0];
-        end else begin
-          lane_distance[b] <= 10'(HORIZON - b);
         end
       end
     end
@@ -844,8 +832,7 @@ module grignan_calendar
       for (int p = 0; p < SPARES; p++) begin
         spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
         {spare_exposed[p], spare_far[p], spare_lane[p], spare_target[p]} <= place(spare_due[p], now_time,
-                                                                               base_time, 1'b1, 2'd0,
-                                                                               10'(HORIZON));
+                                                                               base_time, 1'b1, 2'd0, 1'b0);
         if (spare_taken[p]) begin
           spare_valid[p] <= 1'b0;
         end
