@@ -217,6 +217,7 @@ module grignan_tb;
   bit           ack_interleave = 1'b0;
   bit           ack_rotate = 1'b0;
   bit           ack_fill_duplicates = 1'b0;
+  bit           ack_slotted = 1'b0;
   int           ack_drop_percent = 0;
   int           ack_double_percent = 0;
   int           ack_late_delay = 300;
@@ -233,6 +234,9 @@ module grignan_tb;
   int           post_auto_max = 4096;
   longint       post_auto_cap = 64'd262144;
   int           post_auto_percent = 100;
+  bit           post_sweep = 1'b0;
+  int           post_sweep_bytes = 32768;
+  longint       post_sweep_below = 16384;
 
   // Descriptor port
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
@@ -857,6 +861,24 @@ module grignan_tb;
     if (!ack_auto || ack_hold || cycle - last_ack_shown < longint'(ack_spacing)) begin
       return 1'b0;
     end
+
+    // One bank a cycle in turn, whether or not it has an ACK due
+    if (ack_slotted) begin
+      bank          = (last_ack_bank + 1) % 4;
+      last_ack_bank = bank;
+      if (pending_head(bank, 1'b0, entry) && entry.ready <= cycle) begin
+        void'(pending_head(bank, 1'b1, entry));
+        data = {reserved_bits(), entry.ack, entry.conn};
+        return 1'b1;
+      end
+      conn = 4 * int'($urandom_range(CONNECTIONS / 4 - 1)) + bank;
+      if (ack_fill_duplicates && active[conn]) begin
+        data = {reserved_bits(), state_ack_seq(ack_last(conn).state), 10'(conn)};
+        return 1'b1;
+      end
+      return 1'b0;
+    end
+
     choice = -1;
     if (pending_head(4, 1'b0, entry) && entry.ready <= cycle
         && !(ack_interleave && int'(entry.conn[1:0]) == last_ack_bank)) begin
@@ -899,6 +921,17 @@ module grignan_tb;
       data = post_manual.pop_front();
       return 1'b1;
     end
+
+    // Sweep over the connections in number order, one each cycle
+    if (post_sweep) begin
+      conn = int'(cycle % CONNECTIONS);
+      if (!active[conn] || posted_bytes[conn] - sent_bytes[conn] >= post_sweep_below) begin
+        return 1'b0;
+      end
+      data = {reserved_post_bits(), 24'(post_sweep_bytes), 10'(conn)};
+      return 1'b1;
+    end
+
     if (!post_auto || active_list.size() == 0 || $urandom_range(99) >= post_auto_percent) begin
       return 1'b0;
     end
@@ -1512,6 +1545,7 @@ module grignan_tb;
     ack_fill_duplicates = 1'b0;
     ack_double_percent  = 0;
     post_auto           = 1'b0;
+    post_sweep          = 1'b0;
     while (ack_manual.size() > 0 || post_manual.size() > 0 || s_ack_tvalid || s_req_tvalid) begin
       @(posedge clk);
     end
@@ -1524,6 +1558,7 @@ module grignan_tb;
     int waited;
     desc_ready_mode     = READY_ALWAYS;
     post_auto           = 1'b0;
+    post_sweep          = 1'b0;
     ack_fill_duplicates = 1'b0;
     ack_hold            = 1'b0;
     waited              = 0;
@@ -1588,9 +1623,11 @@ module grignan_tb;
     ack_interleave      = 1'b0;
     ack_rotate          = 1'b0;
     ack_fill_duplicates = 1'b0;
+    ack_slotted         = 1'b0;
     ack_drop_percent    = 0;
     ack_double_percent  = 0;
     post_auto           = 1'b0;
+    post_sweep          = 1'b0;
     desc_ready_mode     = READY_ALWAYS;
     for (int c = 0; c < CONNECTIONS; c++) begin
       ack_rtt[c]   = 64;
@@ -2091,6 +2128,9 @@ module grignan_tb;
     repeat (800) @(posedge clk);
     drain(20000);
     check_counters(1'b1);
+
+    // Calendar backlog at a little more than one release asked per cycle
+    paced_backlog_phase("b", 894, 1'b0, 6000, 20000, 2);
   endtask
 
   // Resets together at minimum length
@@ -2568,6 +2608,9 @@ module grignan_tb;
       fail($sformatf("window reached %0d with the smallest gain", max_cwnd_seen));
     end
     zero_gain_phase();
+
+    // Calendar backlog at two releases asked per cycle
+    paced_backlog_phase("a", 494, 1'b0, 6000, 20000, 1);
   endtask
 
   // Gains of zero give the one-cycle gap and a window of one segment
@@ -2998,6 +3041,9 @@ module grignan_tb;
     capture_without_shift();
     expect_idcode("after an IR capture with nothing shifted");
     jtag_half = 8;
+
+    // Calendar backlog with an ACK in every cycle, which settles 1,000 cycles sooner
+    paced_backlog_phase("c", 494, 1'b1, 5000, 20000, 3);
   endtask
 
   // Line rate over 1,024 connections, every gap beyond the horizon
@@ -3989,6 +4035,118 @@ module grignan_tb;
 
     drain(20000);
     check_counters(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Paced backlog
+  // ---------------------------------------------------------------------------
+
+  // A gain of one paces each connection at about its round trip. With ACKs 494 cycles after each
+  // descriptor the 1,024 connections ask for about two releases per cycle, and with 894 cycles a
+  // little more than one. The ACK source gives each bank every fourth cycle, and a bank whose ACKs
+  // fall behind holds back the releases of its own connections. The sweep posts 32 KB to a
+  // connection below 16 KB of ready data, so no connection runs dry.
+  task automatic paced_backlog_phase(input string load, input int round_trip, input bit fill, input int lead_in,
+                                     input int window_cycles, input int seed);
+    localparam int FIRST_POST    = 49152;
+    localparam int ACK_FLOOR     = 973;
+    localparam int RELEASE_FLOOR = 976;
+
+    longint      last_post;
+    longint      window_from;
+    longint      acks_before;
+    longint      stale_before;
+    longint      descs_before;
+    longint      acks;
+    longint      descs;
+    longint      ack_rate;
+    longint      release_rate;
+    int          waited;
+    logic [31:0] defer_before;
+    logic [31:0] park_before;
+    logic [31:0] early_before;
+    logic [31:0] defer;
+    logic [31:0] park;
+    logic [31:0] early;
+
+    // Its own random stream, so that the load does not depend on the phases before
+    void'($value$plusargs("paced_seed=%d", seed));
+    void'($urandom(seed));
+    start_over({"paced backlog ", load});
+    initial_reset(16, 8, 16);
+    configure(ADDR_TICK_SHIFT, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      configure(ADDR_GAIN_INV0 + 12'(4 * i), 32'd64);
+    end
+    configure(ADDR_CWND_GAIN, 32'd255);
+    configure(ADDR_MRTT_WINDOW, 32'd0);
+
+    // The source shows an ACK in the cycle after it falls due, so the round trip is set one short
+    ack_auto            = 1'b1;
+    ack_fill_duplicates = fill;
+    ack_slotted         = 1'b1;
+    wake_slack          = 8000;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      set_rtt(c, round_trip - 1);
+    end
+
+    // First posts, one a cycle in number order
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      post(c, FIRST_POST);
+    end
+    waited = 0;
+    while (posted_bytes[CONNECTIONS - 1] == 0 && waited < 4 * CONNECTIONS) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (posted_bytes[CONNECTIONS - 1] == 0) begin
+      fail($sformatf("paced backlog %s: first posts not taken within %0d cycles", load, waited));
+    end
+    last_post  = cycle;
+    post_sweep = 1'b1;
+
+    // Window
+    axil_read(ADDR_DEFER, defer_before);
+    axil_read(ADDR_PARK, park_before);
+    axil_read(ADDR_EARLY_POP, early_before);
+    while (cycle < last_post + lead_in) begin
+      @(negedge clk);
+    end
+    window_from  = cycle;
+    acks_before  = ack_accepted;
+    stale_before = stale_acks;
+    descs_before = desc_accepted;
+    repeat (window_cycles) begin
+      @(negedge clk);
+    end
+    acks  = ack_accepted - acks_before;
+    descs = desc_accepted - descs_before;
+    axil_read(ADDR_DEFER, defer);
+    axil_read(ADDR_PARK, park);
+    axil_read(ADDR_EARLY_POP, early);
+
+    // Judgement
+    ack_rate     = acks * 1000 / window_cycles;
+    release_rate = descs * 1000 / window_cycles;
+    $display("paced backlog %s: %0d ACKs (%0d duplicate) and %0d descriptors in %0d cycles from now %0d", load,
+             acks, stale_acks - stale_before, descs, window_cycles, window_from - anchor);
+    $display("paced backlog %s: %0d deferrals, %0d parks and %0d early pops after the first posts", load,
+             defer - defer_before, park - park_before, early - early_before);
+    $display("paced backlog %s: %0d ACKs and %0d releases per 1000 cycles", load, ack_rate, release_rate);
+    $display("FIGURE backlog_%s_ack_per_kcycle %0d", load, ack_rate);
+    $display("FIGURE backlog_%s_release_per_kcycle %0d", load, release_rate);
+    if (ack_rate < ACK_FLOOR) begin
+      fail($sformatf("paced backlog %s: %0d ACKs per 1000 cycles, floor %0d", load, ack_rate, ACK_FLOOR));
+    end
+    if (release_rate < RELEASE_FLOOR) begin
+      fail($sformatf("paced backlog %s: %0d releases per 1000 cycles, floor %0d", load, release_rate,
+                     RELEASE_FLOOR));
+    end
+
+    // Counters once the sources are quiet
+    ack_auto = 1'b0;
+    stop_sources();
+    check_counters(1'b0);
   endtask
 
   task automatic run_pacing();
