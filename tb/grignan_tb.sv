@@ -237,6 +237,7 @@ module grignan_tb;
   bit           post_sweep = 1'b0;
   int           post_sweep_bytes = 32768;
   longint       post_sweep_below = 16384;
+  bit           joins_hurried = 1'b0;
 
   // Descriptor port
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
@@ -2129,8 +2130,9 @@ module grignan_tb;
     drain(20000);
     check_counters(1'b1);
 
-    // Calendar backlog at a little more than one release asked per cycle
-    paced_backlog_phase("b", 894, 1'b0, 6000, 20000, 2);
+    // Calendar backlog at a little more than one release asked per cycle. The rates over 10,000 cycles
+    // match those over 20,000, and a collapse 11,000 cycles after the first posts still falls inside.
+    paced_backlog_phase("b", 894, 1'b0, 6000, 10000, 2);
   endtask
 
   // Resets together at minimum length
@@ -3042,8 +3044,9 @@ module grignan_tb;
     expect_idcode("after an IR capture with nothing shifted");
     jtag_half = 8;
 
-    // Calendar backlog with an ACK in every cycle, which settles 1,000 cycles sooner
-    paced_backlog_phase("c", 494, 1'b1, 5000, 20000, 3);
+    // Calendar backlog with an ACK in every cycle, which settles 1,000 cycles sooner. The rates over
+    // 10,000 cycles match those over 20,000.
+    paced_backlog_phase("c", 494, 1'b1, 5000, 10000, 3);
   endtask
 
   // Line rate over 1,024 connections, every gap beyond the horizon
@@ -3922,6 +3925,8 @@ module grignan_tb;
 
     int          due_start [4];
     int          due_least [4];
+    int          candidates [4];
+    bit          judging_over;
     int          due_now;
     int          least;
     int          judged;
@@ -3960,20 +3965,26 @@ module grignan_tb;
     for (int c = 0; c < FIRST_CONNECTIONS; c++) begin
       post(c, 128 * int'($urandom_range(SEGMENTS_MAX, SEGMENTS_MIN)));
     end
+    // The forked process sees a copy of the task's variables, so its flag is a module variable
+    joins_hurried = 1'b0;
     fork
       for (int c = FIRST_CONNECTIONS; c < SURGE_CONNECTIONS; c++) begin
-        repeat (JOIN_SPACING) @(posedge clk);
+        for (int k = 0; k < JOIN_SPACING && !joins_hurried; k++) begin
+          @(posedge clk);
+        end
         post(c, 128 * int'($urandom_range(JOIN_SEGMENTS_MAX, JOIN_SEGMENTS_MIN)));
       end
     join_none
 
     // Windows
-    judged    = 0;
-    slow      = 0;
-    fewest    = WINDOW;
-    remaining = FIRST_CONNECTIONS;
+    judged       = 0;
+    slow         = 0;
+    fewest       = WINDOW;
+    remaining    = FIRST_CONNECTIONS;
+    judging_over = 1'b0;
     @(negedge clk);
-    for (int w = 0; w < MOST_WINDOWS && (remaining > 0 || active_list.size() < SURGE_CONNECTIONS); w++) begin
+    for (int w = 0; w < MOST_WINDOWS && !judging_over && (remaining > 0 || active_list.size() < SURGE_CONNECTIONS);
+         w++) begin
       window_from  = cycle;
       descs_before = desc_accepted;
       for (int b = 0; b < 4; b++) begin
@@ -4025,6 +4036,16 @@ module grignan_tb;
       for (int c = 0; c < SURGE_CONNECTIONS; c++) begin
         remaining += int'(posted_bytes[c] != sent_bytes[c]);
       end
+
+      // Each connection gets one post, so only those with unsent bytes or yet to join can be due
+      // again. Once a bank has fewer than DUE_FLOOR of them, no later window can be judged.
+      candidates = '{default: 0};
+      for (int c = 0; c < SURGE_CONNECTIONS; c++) begin
+        candidates[c % 4] += int'(posted_bytes[c] != sent_bytes[c] || posted_bytes[c] == 0);
+      end
+      for (int b = 0; b < 4; b++) begin
+        judging_over |= candidates[b] < DUE_FLOOR;
+      end
     end
     $display("surge: %0d windows judged, %0d below %0d descriptors, fewest %0d", judged, slow,
              RELEASE_FLOOR * WINDOW / 1000, judged > 0 ? fewest : -1);
@@ -4033,6 +4054,11 @@ module grignan_tb;
                      DUE_FLOOR, JUDGED_MIN));
     end
 
+    // Joins still to come are posted at once, so the drain covers all 1,000 connections as before
+    joins_hurried = 1'b1;
+    while (active_list.size() < SURGE_CONNECTIONS || post_manual.size() > 0) begin
+      @(posedge clk);
+    end
     drain(20000);
     check_counters(1'b1);
   endtask
