@@ -829,14 +829,11 @@ Each bank hands its insertion requests ``{conn, due}`` to one request register
 in the calendar. In the next cycle the target time is formed from ``due``,
 raised to no earlier than ``now + 2`` and lowered to no later than
 ``base_time + 960``. A bank's request lowered in this way targets the horizon
-slot ``base_time + 960`` while the base moves, so that the slot words fill.
-While the read-ahead queue is full, so that the base stands still, it targets
-the horizon slot less the bank number, ``base_time + 960 - b``, but no earlier
-than ``now + 2``, so that the four banks meet four engines and do not queue for
-one. When the base lags so far that ``base_time + 960`` is before ``now + 2``,
-the request is exposed. A bank's request then targets ``base_time + 960 - b``.
-A deferred insertion keeps its own slot instead, raised to ``base_time + 1``
-when it is not after the base. An exposed request
+slot less the bank number, ``base_time + 960 - b``, but no earlier than
+``now + 2``, so that the four banks meet four engines. When the base lags so far
+that ``base_time + 960`` is before ``now + 2``, the request is exposed. A bank's
+request then targets ``base_time + 960 - b`` too. A deferred insertion keeps its
+own slot instead, raised to ``base_time + 1`` when it is not after the base. An exposed request
 goes in while the base has stood still for two cycles. When its slot lies at
 least 800 slots after the base, it can also go in while two of the 24 groups of
 32 slots that follow the base's group hold an occupied slot, because those slots
@@ -906,11 +903,11 @@ four slots of them.
 An exposed bank request never starts at a frontier. The horizon moves with the
 base, so it holds room whenever the base moves, while a frontier runs down
 toward the base under a lasting backlog. A bank's request is therefore placed in
-the horizon slot less its lane (0 or the bank number ``b``), and only a deferral
-places it lower. The base reaches that slot at the insertion time plus
-``960 - lane`` plus the rise in the lag in between. A connection due ``g``
-cycles after its insertion is therefore popped early only when the lag falls by
-more than ``960 - lane - g`` cycles before its pop.
+the horizon slot less its bank number ``b``, and only a deferral places it
+lower. The base reaches that slot at the insertion time plus ``960 - b`` plus
+the rise in the lag in between. A connection due ``g`` cycles after its
+insertion is therefore popped early only when the lag falls by more than
+``960 - b - g`` cycles before its pop.
 
 7.4 Horizon and parking
 =======================

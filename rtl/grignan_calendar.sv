@@ -56,20 +56,17 @@ module grignan_calendar
   // cycle and the next cannot pass it. When the horizon leaves no such slot
   // the request is exposed, and a bank request takes the horizon slot less
   // its lane, so that the four lanes meet four different engines. A bank
-  // request lowered to the horizon takes the horizon slot while the base
-  // moves, which keeps the slot words full. While the base stands still it
-  // takes the horizon slot less its lane, but no earlier than the earliest
-  // slot, so that the banks do not queue for one engine. A lane target lies
-  // FAR_DISTANCE or more after the base. A deferred insertion keeps its own
-  // slot, raised to base + 1 when it is not after the base, so that each
+  // request lowered to the horizon takes the horizon slot less its lane for
+  // the same reason, but no earlier than the earliest slot. A lane target
+  // lies FAR_DISTANCE or more after the base. A deferred insertion keeps its
+  // own slot, raised to base + 1 when it is not after the base, so that each
   // deferral moves it on. It is far when that slot lies FAR_DISTANCE or more
   // after the base.
   function automatic logic [TIME_W+2:0] place(input logic [TIME_W-1:0] due,
                                               input logic [TIME_W-1:0] now_time,
                                               input logic [TIME_W-1:0] base,
                                               input logic              deferred,
-                                              input logic [1:0]        lane,
-                                              input logic              standing);
+                                              input logic [1:0]        lane);
     logic [TIME_W-1:0] earliest;
     logic [TIME_W-1:0] latest;
     logic [TIME_W-1:0] window;
@@ -86,7 +83,7 @@ module grignan_calendar
     late_margin  = latest - due;
     base_margin  = due - base - TIME_W'(1);
     far_margin   = due - base - TIME_W'(FAR_DISTANCE);
-    spread       = !standing ? '0 : window < TIME_W'(lane) ? window : TIME_W'(lane);
+    spread       = window < TIME_W'(lane) ? window : TIME_W'(lane);
 
     if (window[TIME_W-1] && !deferred) begin
       return {3'b111, latest - TIME_W'(lane)};
@@ -504,8 +501,7 @@ module grignan_calendar
 
         stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
         {stage_exposed[b], stage_far[b], stage_lane[b], stage_target[b]} <= place(stage_due[b], now_time,
-                                                                                  base_time, 1'b0, 2'(b),
-                                                                                  frozen);
+                                                                                  base_time, 1'b0, 2'(b));
       end
     end
   end
@@ -832,7 +828,7 @@ module grignan_calendar
       for (int p = 0; p < SPARES; p++) begin
         spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
         {spare_exposed[p], spare_far[p], spare_lane[p], spare_target[p]} <= place(spare_due[p], now_time,
-                                                                               base_time, 1'b1, 2'd0, 1'b0);
+                                                                               base_time, 1'b1, 2'd0);
         if (spare_taken[p]) begin
           spare_valid[p] <= 1'b0;
         end
