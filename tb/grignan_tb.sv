@@ -173,6 +173,15 @@ module grignan_tb;
   post_entry_t post_store [longint];
   int          post_head [CONNECTIONS];
   int          post_tail [CONNECTIONS];
+
+  // Newest entries and largest gap of each history, kept beside the tables for the per-cycle scans
+  longint       ack_newest_cycle [CONNECTIONS];
+  logic [127:0] ack_newest_state [CONNECTIONS];
+  longint       ack_gap_largest [CONNECTIONS];
+  longint       post_newest_cycle [CONNECTIONS];
+  longint       post_newest_total [CONNECTIONS];
+  longint       last_gap_cycles [CONNECTIONS];
+
   longint      sent_bytes [CONNECTIONS];
   longint      posted_bytes [CONNECTIONS];
   int unsigned next_seq [CONNECTIONS];
@@ -346,17 +355,43 @@ module grignan_tb;
   endfunction
 
   function automatic ack_entry_t ack_last(int conn);
-    return ack_store[history_key(conn, ack_tail[conn] - 1)];
+    ack_entry_t entry;
+    entry.h     = ack_newest_cycle[conn];
+    entry.state = ack_newest_state[conn];
+    return entry;
   endfunction
 
   function automatic void ack_push(int conn, ack_entry_t entry);
+    longint gap;
+    gap = gap_cycles(state_gap(entry.state));
+    if (ack_size(conn) == 0 || gap > ack_gap_largest[conn]) begin
+      ack_gap_largest[conn] = gap;
+    end
     ack_store[history_key(conn, ack_tail[conn])] = entry;
     ack_tail[conn]++;
+    ack_newest_cycle[conn] = entry.h;
+    ack_newest_state[conn] = entry.state;
   endfunction
 
-  function automatic void ack_pop(int conn);
-    ack_store.delete(history_key(conn, ack_head[conn]));
-    ack_head[conn]++;
+  // Drop the oldest entries, never the newest
+  function automatic void ack_pop(int conn, int count);
+    bit largest_gone;
+    largest_gone = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (gap_cycles(state_gap(ack_get(conn, 0).state)) == ack_gap_largest[conn]) begin
+        largest_gone = 1'b1;
+      end
+      ack_store.delete(history_key(conn, ack_head[conn]));
+      ack_head[conn]++;
+    end
+    if (largest_gone) begin
+      ack_gap_largest[conn] = gap_cycles(state_gap(ack_newest_state[conn]));
+      for (int i = 0; i < ack_size(conn) - 1; i++) begin
+        if (gap_cycles(state_gap(ack_get(conn, i).state)) > ack_gap_largest[conn]) begin
+          ack_gap_largest[conn] = gap_cycles(state_gap(ack_get(conn, i).state));
+        end
+      end
+    end
   endfunction
 
   function automatic int post_size(int conn);
@@ -370,6 +405,8 @@ module grignan_tb;
   function automatic void post_push(int conn, post_entry_t entry);
     post_store[history_key(conn, post_tail[conn])] = entry;
     post_tail[conn]++;
+    post_newest_cycle[conn] = entry.cycle;
+    post_newest_total[conn] = entry.total;
   endfunction
 
   function automatic void post_pop(int conn);
@@ -396,6 +433,7 @@ module grignan_tb;
       has_desc[c]        = 1'b0;
       last_tick[c]       = '0;
       last_gap[c]        = '0;
+      last_gap_cycles[c] = gap_cycles('0);
       last_desc_cycle[c] = NEVER;
       owed_since[c]      = -1;
       ack_skipped[c]     = 0;
@@ -554,6 +592,7 @@ module grignan_tb;
     logic [16:0] lag;
     bit          live;
     pending_ack_t pending;
+    ack_entry_t  history;
     string       text;
 
     conn      = int'(data[9:0]);
@@ -589,7 +628,7 @@ module grignan_tb;
       fail($sformatf("conn %0d seq %0d: length %0d outside 1..%0d", conn, seq, length, mss_effective));
     end
     high = 0;
-    for (int i = 0; i < post_size(conn); i++) begin
+    for (int i = post_size(conn) - 1; i > 0 && high == 0; i--) begin
       if (post_get(conn, i).cycle < visible) begin
         high = i;
       end
@@ -615,18 +654,20 @@ module grignan_tb;
     must_cycle = read_min - 15;
     low        = 0;
     high       = 0;
-    for (int i = 0; i < ack_size(conn); i++) begin
-      if (ack_get(conn, i).h <= must_cycle) begin
+    for (int i = ack_size(conn) - 1; i > 0 && (low == 0 || high == 0); i--) begin
+      history = ack_get(conn, i);
+      if (history.h <= must_cycle && low == 0) begin
         low = i;
       end
-      if (ack_get(conn, i).h < visible) begin
+      if (history.h < visible && high == 0) begin
         high = i;
       end
     end
     found = -1;
     for (int i = low; i <= high && found < 0; i++) begin
-      if (state_ack_seq(ack_get(conn, i).state) == ack_read && state_gap(ack_get(conn, i).state) == gap
-          && state_cwnd(ack_get(conn, i).state) == cwnd && state_round(ack_get(conn, i).state) == round) begin
+      history = ack_get(conn, i);
+      if (state_ack_seq(history.state) == ack_read && state_gap(history.state) == gap
+          && state_cwnd(history.state) == cwnd && state_round(history.state) == round) begin
         found = i;
       end
     end
@@ -644,9 +685,7 @@ module grignan_tb;
       fail(text);
       found = high;
     end
-    for (int i = 0; i < found; i++) begin
-      ack_pop(conn);
-    end
+    ack_pop(conn, found);
 
     // Window
     if (int'(inflight) != 0 && int'(inflight) >= (cwnd == 0 ? 1 : int'(cwnd))) begin
@@ -726,6 +765,7 @@ module grignan_tb;
     sent_bytes[conn]      += longint'(length);
     last_tick[conn]        = send_tick;
     last_gap[conn]         = gap;
+    last_gap_cycles[conn]  = gap_cycles(gap);
     has_desc[conn]         = 1'b1;
     last_desc_cycle[conn]  = cycle;
     owed_since[conn]       = -1;
@@ -766,46 +806,51 @@ module grignan_tb;
     end
   endfunction
 
-  // Connections below a number with data, an open window and a gap passed 16 cycles ago
-  function automatic int count_overdue(int limit);
-    int          count;
+  // Any connection below a number with data, an open window and a gap passed 16 cycles ago
+  function automatic bit any_overdue(int limit);
     logic [15:0] inflight;
     int          window;
-    count = 0;
     for (int c = 0; c < limit; c++) begin
-      if (has_desc[c] && posted_bytes[c] > sent_bytes[c]
-          && cycle - last_desc_cycle[c] > gap_cycles(last_gap[c]) + 16) begin
-        inflight = 16'(next_seq[c]) - state_ack_seq(ack_last(c).state);
-        window   = state_cwnd(ack_last(c).state) == 0 ? 1 : int'(state_cwnd(ack_last(c).state));
+      if (has_desc[c] && posted_bytes[c] > sent_bytes[c] && cycle - last_desc_cycle[c] > last_gap_cycles[c] + 16) begin
+        inflight = 16'(next_seq[c]) - state_ack_seq(ack_newest_state[c]);
+        window   = state_cwnd(ack_newest_state[c]) == 0 ? 1 : int'(state_cwnd(ack_newest_state[c]));
         if (inflight == 0 || int'(inflight) < window) begin
-          count++;
+          return 1'b1;
         end
       end
     end
-    return count;
+    return 1'b0;
   endfunction
 
   // Data and an open window, but no descriptor within the bound
   function automatic void wake_scan();
-    int          conn;
-    longint      settled;
+    int           conn;
+    longint       settled;
     logic [127:0] state;
-    logic [15:0] inflight;
-    int          window;
-    longint      gap;
-    longint      due;
+    logic [15:0]  inflight;
+    int           window;
+    longint       gap;
+    longint       due;
     for (int i = 0; i < active_list.size(); i++) begin
-      conn    = active_list[i];
+      conn = active_list[i];
+
+      // Newest post at least 64 cycles old
       settled = 0;
-      for (int j = 0; j < post_size(conn); j++) begin
-        if (post_get(conn, j).cycle <= cycle - 64) begin
-          settled = post_get(conn, j).total;
+      if (post_newest_cycle[conn] <= cycle - 64) begin
+        settled = post_newest_total[conn];
+      end else begin
+        for (int j = post_size(conn) - 2; j >= 0; j--) begin
+          if (post_get(conn, j).cycle <= cycle - 64) begin
+            settled = post_get(conn, j).total;
+            break;
+          end
         end
       end
-      state    = ack_last(conn).state;
+
+      state    = ack_newest_state[conn];
       inflight = 16'(next_seq[conn]) - state_ack_seq(state);
       window   = state_cwnd(state) == 0 ? 1 : int'(state_cwnd(state));
-      if (settled <= sent_bytes[conn] || ack_last(conn).h > cycle - 20
+      if (settled <= sent_bytes[conn] || ack_newest_cycle[conn] > cycle - 20
           || !(inflight == 0 || int'(inflight) < window)) begin
         owed_since[conn] = -1;
       end else begin
@@ -813,11 +858,9 @@ module grignan_tb;
           owed_since[conn]        = cycle;
           owed_backpressure[conn] = backpressure_cycles;
         end
-        gap = has_desc[conn] ? gap_cycles(last_gap[conn]) : 0;
-        for (int j = 0; j < ack_size(conn); j++) begin
-          if (gap_cycles(state_gap(ack_get(conn, j).state)) > gap) begin
-            gap = gap_cycles(state_gap(ack_get(conn, j).state));
-          end
+        gap = has_desc[conn] ? last_gap_cycles[conn] : 0;
+        if (ack_gap_largest[conn] > gap) begin
+          gap = ack_gap_largest[conn];
         end
         due = owed_since[conn];
         if (has_desc[conn] && last_desc_cycle[conn] + gap > due) begin
@@ -1037,7 +1080,7 @@ module grignan_tb;
       if (!s_ack_tready) begin
         ack_ready_low_cycles++;
       end
-      if (window_open && !m_desc_tvalid && overdue_below > 0 && count_overdue(overdue_below) > 0) begin
+      if (window_open && !m_desc_tvalid && overdue_below > 0 && any_overdue(overdue_below)) begin
         window_idle_overdue++;
         if (first_idle_overdue < 0) begin
           first_idle_overdue = cycle;
