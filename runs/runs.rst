@@ -55,6 +55,10 @@ Run r24 took r23's repair database through the global-route stage of
 ``45a03f8``, without its hold repair; its WNS, TNS and hold are read in mode
 ``func`` at the second global route, made again in a session of its own, and
 its instances and area are r23's after repair.
+Run r25 built ``d58979c`` from an empty build folder; its WNS and TNS are read
+in mode ``func`` after the repair stage with the slow corner alone in a session,
+its hold with the fast corner alone, and its overflow is that of its second
+global route.
 A dash marks a figure that the run did not reach.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -137,6 +141,8 @@ it, and sign-off's record check holds later whole runs to it.
                         stopped)
    r24   f24c7d0        global route  -930       -4,202    -58.4    29,979   --        211,727   30,007
          flow 45a03f8   (two routes)
+   r25   d58979c        global route  -535       -2,452    -84.1    21,741   --        210,900   29,882
+                        (two routes)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -166,3 +172,4 @@ Records
 - r22_held_write_mend_routed.rst
 - r23_surge_mend.rst
 - r24_grt_without_hold_repair.rst
+- r25_paced_backlog_mend.rst

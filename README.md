@@ -20,7 +20,11 @@ views, and leaves 107,028 routing violations by the router's count; sign-off's c
 surge of due connections (commit `f24c7d0`). Run r23 lays that RTL out from an empty build folder through the
 repair stage ([record](runs/r23_surge_mend.rst)), and run r24 takes it through both global routes, which overflow
 by 29,979, and one detailed-route pass, which leaves 121,177 routing violations by the router's count
-([record](runs/r24_grt_without_hold_repair.rst)). Sign-off figures below name the run that they come from. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+([record](runs/r24_grt_without_hold_repair.rst)). Commits `48f3672` and `d58979c` mend the calendar under a
+lasting backlog, where exposed requests started at backlog frontiers near the base and were popped before their
+due times, and run r25 lays that RTL out from an empty build folder ([record](runs/r25_paced_backlog_mend.rst)).
+It takes that RTL through both global routes, which overflow by 21,741, and no further within its session, so r24
+remains the last layout with a detailed route and GDS. Sign-off figures below name the run that they come from. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -47,7 +51,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes on r22 (14 of 14) and r08; hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r22, r08, r11 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps; resets and JTAG inputs 556 ps on `clk`, `lite_rst_n` 1,111 ps on `lite_clk` | in the mode SDCs through `at_mean_arrival`, the reset and JTAG ports setup and hold in every mode (constraints `2d5ef9e`); sign-off's early run on r20's placement passes the constrained, SDC and exceptions checks; in mode `bist` `rst_n` misses by up to 1,060 ps through the bypass into the calendar's reset cone and the core reset reaches `s_axil_rdata` 110 ps late (r22 after repair, placement parasitics; r20b: 1,071 and 133 ps); no path leads from a reset port to an output in mode `bist` (r20b); the whole sign-off run on r11 found `lite_rst_n` to `s_axil_rvalid` 146 ps short there, before the registered mask | early sign-off on r20, `2d5ef9e`, and in CI on r22's placement, `cc0d1a1`; OpenSTA on r20b and r22 | open |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 967 ACKs, 966 releases on the surge-mended RTL (sign-off bench at `2992bf6`; 975 and 972 on the RTL before the mend, same seed; r19 RTL: 973 and 976); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 850.2 releases against 857.9 offered, sends 16.2 cycles after their due times on average (the parked-load phase of `pacing`, sign-off bench at `0e32551`; 851.3 and 16.3 at `2992bf6`; 761 releases and 155 cycles on the r19 RTL); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 903 descriptors or more in each of 19 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | sign-off bench, `0e32551`, `2992bf6` and `cc0d1a1`; surge, bench at `35e2cad` | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 967 ACKs, 966 releases on the workload (975 and 972 on the RTL before the surge mend, same seed; r19 RTL: 973 and 976); under a lasting backlog of paced connections, 987 and 987 (load (a)), 986 and 987 (load (b), gaps of about 900 cycles) and 1,000 and 982 (load (c), duplicate ACKs in free turns), against the paced-backlog phase's floors of 973 and 976 (856 and 843 on load (a) at `d705b56`); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 850.2 releases against 857.9 offered, sends 16.2 cycles after their due times on average (the parked-load phase of `pacing`); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 903 descriptors or more in each of 19 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | sign-off bench at `05dd249` (RTL of `d58979c`) | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12); after r19b's sizing the worst placed path ends at a calendar clock gate's enable (-402 ps) | r14, r19b | open with timing |
@@ -55,11 +59,11 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.894 x 291.600 um die, notch 139.590 x 131.220 um (40.01% x 45.00% of the die, checked by `make check-floorplan`; r20: 348.408 x 291.060 um, 40.00% x 45.08%), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r22 `e3f424a` (`make check-floorplan` in CI at `cc0d1a1` on the same placement); r20, flow `910a317` | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
-| Power virus above every other run | workload highest | on r23's synthesized netlist (bench of `0e32551`) 40.61 mW against 40.15 mW for the highest window of `pacing` (its parked-load phase) and 37.96 mW for `reset_all`, a margin of 1.1%, with every bench run passing at gate level (bench of `35e2cad`: 40.35 mW for `pacing`); on r22's synthesized netlist (no clock tree, no wires) 40.33 mW against 40.08 mW for the parked-load phase of `pacing`, the next highest, a margin of 0.6%, with every bench run passing at gate level; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r23 `synth.v` (`0e32551` and `35e2cad` benches), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | met on the synthesized netlist, margin 1.1% |
-| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 163,950 cells without buffers and ties (sign-off size check on r23's synthesis, printed as 1.6395e+05; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r23, `f24c7d0` | open |
+| Power virus above every other run | workload highest | not met on r25's synthesized netlist (bench of `777f9fc`): the workload draws 40.53 mW and the paced-backlog loads exceed it, 41.58 mW in `smallgain` (load (a)), 41.23 mW in `reset_lite` and 41.11 mW in `regs`, 2.6% at most; every other run stays below it (`pacing` 40.01 mW), and every bench run passes at gate level; on r23's synthesized netlist (bench of `0e32551`) 40.61 mW against 40.15 mW for the highest window of `pacing` (its parked-load phase), a margin of 1.1%; on r22's synthesized netlist 40.33 mW against 40.08 mW; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r25 `synth.v` (`05dd249` tree), on r23 `synth.v` (`0e32551` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | open |
+| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 162,750 cells without buffers and ties (sign-off size check on r25's synthesis, printed as 1.6275e+05; r23: 163,950; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r25, `d58979c`; r23, `f24c7d0` | open |
 | Whole sign-off | SIGNOFF PASS | no whole run on r24 (surge-mended RTL, one route pass): its `--only` lanes pass lock, gatesim, equiv, rtl, structure, crossings, placement, grid and power; open: size, slack (-933 ps at SS), electrical (3,699 slew misses) and LVS (2,167 shorts); IR with one feed point a bump fails at 2.51%; macros, IR, parasitics, corners, clocks, routing, DRC, sdc, constrained and exceptions had not finished when the records were written ([record](runs/r24_grt_without_hold_repair.rst)); no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
-| Coverage | 90% of lines and branches | 99.91% of lines (2,215 of 2,217), 99.68% of branches (929 of 932) on the surge-mended RTL (r22's RTL: 99.91% and 99.67%) | `signoff --only coverage`, `0e32551` and `cc0d1a1` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 15 of 20 (75%) caught on the surge-mended RTL, with the bench's cluster phases; before them 25 of 30 (`a31830b`); on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `0e32551`, `a31830b` and `cc0d1a1` | met |
+| Coverage | 90% of lines and branches | 99.91% of lines (2,202 of 2,204), 99.68% of branches (927 of 930) | `signoff --only coverage`, `05dd249` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 15 of 20 (75%) caught, the same survivors as on the RTL of `0e32551`; on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `05dd249`, `0e32551` and `cc0d1a1` | met |
 | BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on r22's synthesized and final netlists from three random starts and from all ones (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of r22's hand-off netlist (2,078 shift cycles) | `signoff run --only gatesim` and `make scan-shift` on r22, `cc0d1a1` | met |
 
 ## What is open
@@ -184,20 +188,31 @@ items are the following.
   longer repairs hold: each hold buffer reroutes its nets through FastRoute's maze stage over the whole congested
   grid, and on r23 the repair ran 39 minutes without finishing a pass. At r24's second global route, hold is
   -58.4 ps in func (r22, with that repair: -44.2 ps), which no later stage of the flow repairs.
-- **Size.** The sign-off size check counts 162,950 cells without buffers and ties against at most 150,000 on r20's
+- **Size.** The sign-off size check counts 162,750 cells without buffers and ties against at most 150,000 on r25's
   synthesis. The
   plan's estimate left out the outer timer that parks slow connections, the write buffers and the per-operation
   copies of the 256-bit ring word. The function is kept whole and `ESTIMATORS` is 2, the value nearest the target.
   ABC's area script would raise the count to 181,182 by synthesis's netlist (run r19), and is not used.
 - **Throughput.** The workload reaches 967 ACKs and 966 releases per 1,000 cycles against 1,000 (sign-off bench at
-  `0e32551`; 975 and 972 on the RTL before the surge mend, at `1afe90e`). The review of the new port schedule (design review row C4) shows that a run of same-bank connections
-  in consecutive slots leaves cycles without a release read. The `stall` run passes (821 fast descriptors per 1,000
-  cycles in its mixed-gap phase). At line rate over 1,024 connections, where every gap lies beyond the horizon and
-  every release parks, the parked-load phase of `pacing` reaches 850 of 858 offered releases per 1,000 cycles with
-  sends 16 cycles after their due times on average (sign-off bench at `0e32551`). Some sends are still woken late (32 in the phase's window, up
-  to 567 cycles), because wakes are served one at a time in scan order in free cycles. With posts at random in place
-  of a kept supply, a trial load outside the bench reached only 729 releases per 1,000 cycles (707 before the
-  change), since posts and wakes share the cycles with both write buffers empty.
+  `05dd249`, RTL of `d58979c`), below the 975 and 972 of the RTL before the surge mend (`1afe90e`). The
+  lane that a lowered bank request takes below the horizon slot costs it, and the surge needs that lane (run
+  record r25 lists the trials). The review of the new port schedule (design review row C4) shows that a run of
+  same-bank connections in consecutive slots leaves cycles without a release read. Under a lasting backlog, with
+  each connection pacing at about 500 cycles and one ACK offered per cycle to the banks in turn, the paced-backlog
+  phase gives 987 ACKs and 987 releases per 1,000 cycles (load (a), run `smallgain`), 986 and 987 with gaps of
+  about 900 cycles (load (b), `reset_lite`) and 1,000 and 982 with duplicate ACKs in every free ACK turn (load (c),
+  `regs`), each against a floor of 973 and 976; the RTL of `d705b56` gave 856 and 843 on load (a). The `stall`
+  run passes (821 fast descriptors per 1,000 cycles in its mixed-gap phase). At line rate over 1,024 connections,
+  where every gap lies beyond the horizon and every release parks, the parked-load phase of `pacing` reaches 850
+  of 858 offered releases per 1,000 cycles with sends 16 cycles after their due times on average (same bench run).
+  Some sends are still woken late, because wakes are served one at a time in scan order in free cycles. With
+  posts at random in place of a kept supply, a trial load outside the bench on an earlier RTL reached only 729
+  releases per 1,000 cycles, since posts and wakes share the cycles with both write buffers empty.
+- **Power virus.** The paced-backlog loads keep every bank busy with an ACK or a release in nearly every cycle,
+  and on r25's synthesized netlist they draw up to 41.58 mW against the workload's 40.53 mW (`make power-runs`), so
+  the workload is no longer the highest run and the own check fails. Sign-off's power and IR checks still take the
+  workload's window, so they understate the highest load seen by up to 2.6%. The bench was not changed to hide it,
+  and the workload was not replaced, because its window also gives the throughput figures.
 - **Review of the port schedule.** Rows C2, C3, C5 and C6 of the design review are closed. The plan now states the
   bank's rules for them, and a bench phase drives each case. Row C4 stays open with the throughput figure above. Its
   directed case in `unspread` sees four release reads back to back and then three cycles without one. In the C5 case
@@ -209,31 +224,27 @@ items are the following.
   queue entry and frees its engine. The `taken_slot` and `held_write` tests of `calendar_tb` and the backlog phase
   of `stall` cover these (`taken_slot` and the backlog phase failed on the r19 RTL, `held_write` saw no pop for
   4,000 cycles on the RTL of `47f57c8`). The backlog phase catches its old fault only with its chosen seed (6 of
-  seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for it. Under a surge of due connections every exposed bank request used to
-  target the horizon slot less its bank, and once those slots were full each insertion walked backward one full
-  slot per deferral while the banks waited for every held spare; no bank then offered a release. Since commit
-  `f24c7d0` a bank request waits only while four insertions are deferred or in flight, exposed requests start at
-  per-engine backlog frontiers below the slots they have filled, lowered requests take the horizon slot less
-  their lane, and a backward deferral wraps at the slot after the base (specification, section 7.3). The surge
-  phase of `stall` (1,000 connections, ACKs 200 cycles after each descriptor) judges 19 windows of 1,000 cycles
-  with at least 64 connections due in every bank and passes with 903 descriptors or more in each; on the RTL of
-  `f531a9a` 6 of 25 windows fall below 800, the worst at 373. `calendar_tb deferral_loop` pops 88,945 connections
-  with 10,829 deferrals, where that RTL popped 46,360 with 109,906, and its longest stretches without a
-  descriptor while connections wait are 36, 89 and 14 cycles against 281, 315 and 14. The `base_turn` test and
-  the horizon check of the default calendar test now expect the new placements (the wrapped deferral in the
-  horizon slot, and the two insertions past a full horizon slot below it). Weaknesses that stay: the mend costs
-  throughput where no walk happened before, since the requests of the four banks now fill four slots in place of
-  one and each slot word holds fewer connections (a cause reasoned, not measured): the workload gives 951 to 971
-  releases per 1,000 cycles over seeds 1 to 12 against 963 to 974 before (seeds 1 to 8), and the surge's judged
-  windows reach 937 at most where the old RTL reached 989 between its walks. The frontier fills slots downward
-  from the horizon, so an overdue connection inserted later can leave before one inserted earlier. The bound of
-  173 deferrals after a wrap is derived only while the base stands still. The surge phase judges no window with
-  more than four parks, because wakes have no fixed latest time, so its first window (784 descriptors with 47
-  parks) is not judged. The surge's fault also depends on its set-up: of the
-  neighbouring set-ups tried on the RTL of `f531a9a`, one (750 connections at once, joins every 250 cycles)
-  stayed in the good state. The `held_write` and `base_turn` tests watch internal
-  calendar signals to confirm that the state was reached, and `held_write` holds the release side through the
-  unit bench's bank model rather than through `m_desc_tready`.
+  seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for it. A bank request waits only
+  while four insertions are deferred or in flight. Lowered and exposed bank requests take the horizon slot less
+  their bank number, a backward deferral jumps to its engine's backlog frontier below the slots that exposed
+  requests filled, and it wraps at the slot after the base (specification, section 7.3). An exposed request never
+  starts at a frontier, so it is popped early only when the lag falls before its pop by more than 960 cycles less
+  its bank number and its gap. The surge phase of `stall` (1,000 connections, ACKs 200 cycles after each descriptor) judges 19
+  windows of 1,000 cycles with at least 64 connections due in every bank and passes with 903 descriptors or more
+  in each (`d58979c`; on the RTL of `f531a9a` 6 of 25 windows fall below 800, the worst at 373).
+  `calendar_tb deferral_loop` pops 94,297 connections with 7,474 deferrals, and its longest stretches without a
+  descriptor while connections wait are 36, 7 and 16 cycles (`f531a9a`: 46,360 pops with 109,906 deferrals, and
+  281, 315 and 14 cycles). The paced-backlog phase (above) fails on the RTL of `d705b56`, whose exposed requests
+  started at the frontiers and popped early. Weaknesses that stay: the lane of a lowered request costs the workload
+  (above); a deferral that jumps to a frontier lies below the horizon and can pop early; the frontier fills slots
+  downward from the horizon, so an overdue connection inserted later can leave before one inserted earlier; the
+  bound of 173 deferrals after a wrap is derived only while the base stands still. The surge phase judges no
+  window with more than four parks, because wakes have no fixed latest time, and its fault depends on its set-up:
+  of the neighbouring set-ups tried on the RTL of `f531a9a`, one (750 connections at once, joins every 250 cycles)
+  stayed in the good state. The `held_write` and `base_turn` tests watch internal calendar signals to confirm
+  that the state was reached, and `held_write` holds the release side through the unit bench's bank model rather
+  than through `m_desc_tready`. With the paced loads the bench's twelve runs take 53 s together by sign-off's count
+  at `05dd249`, over the 40 s that sign-off's function help asks for; no check was shortened to meet it.
 - **Bench drive timing.** Verilator runs every assignment of an initial block as blocking, so a flop can take an
   input that a bench task drives at a clock edge at that same edge, and which flops do depends on how Verilator
   orders the model. On the synthesized netlist of r21 every AXI4-Lite read returned the previous read's word in
@@ -241,8 +252,9 @@ items are the following.
   reach the design 0.1 ns after their edge, and the same netlist then gives the RTL's register reads. The
   read-data phase of `reset_core` drives its inputs half a period ahead. The reset, JTAG and test-mode drives at
   an exact edge keep the race, and the RTL and the netlist resolve them alike only by Verilator's ordering.
-- **Mutants.** The signoff mutants check runs in CI. On the surge-mended RTL it catches 26 of 30 (86.7%, against at
-  least 85%) and 15 of 20 in control logic at `0e32551`. Its draw follows the RTL, and at `a31830b` it caught 25 of 30.
+- **Mutants.** The signoff mutants check runs in CI. At `05dd249` it catches 26 of 30 (86.7%, against at least 85%)
+  and 15 of 20 in control logic, with the same survivors as at `0e32551`. Its draw follows the RTL, and at
+  `a31830b` it caught 25 of 30.
   Survivor 2 there inverted bit 3 of the second spare's target in engine 2's start. It moves a deferral eight slots,
   and in the same-due phases the slots it reaches were full, so it only cost deferrals. The `pacing` run now adds
   four clusters of 72 parked connections, aimed at three slots each, whose deferrals fill only a few slots, and the
@@ -260,8 +272,8 @@ items are the following.
   newer entry's word and flag (64 flops) are dead logic. Coverage finds that branch of the entry index never taken.
   The other survivors (wrapped slot search, barrier bit, spare grant, a reset that no port shows, a long counter
   bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
-  37 s together in the sign-off bench run at `0e32551`, against the 40 s that keeps gate simulation and mutants
-  quick.
+  53 s together in the sign-off bench run at `05dd249`, with the paced-backlog phase (37 s at `0e32551`), against
+  the 40 s that keeps gate simulation and mutants quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
   `5829e03` on, and every run from r04 on is built from it.
@@ -321,7 +333,11 @@ engine, and run r22 lays out that RTL from synthesis through detailed route
 change set, so that no release waits for a deferral that is walking across full slots, and run r23 lays out that
 RTL from an empty build folder through the repair stage ([record](runs/r23_surge_mend.rst)). Run r24 takes it
 through both global routes with the flow of `45a03f8`, which overflow by 29,979 and miss setup by 930 ps in func,
-and through one detailed-route pass with fill and GDS ([record](runs/r24_grt_without_hold_repair.rst)). The route
+and through one detailed-route pass with fill and GDS ([record](runs/r24_grt_without_hold_repair.rst)). Commits
+`48f3672` and `d58979c` change where exposed and lowered bank requests are placed under a lasting backlog
+(specification, section 7.3), and run r25 lays out that RTL from an empty build folder
+([record](runs/r25_paced_backlog_mend.rst)). It reached both global routes (overflow 21,741, setup -535 ps after repair), and its detailed route
+was not finished, so r24 of `f24c7d0` remains the last layout that finished. The route of r24
 was made against the flow's rule for a clean global route, because routing and setup stay open after more than
 three attempts and the hand-off goes on from the best routed database of the final RTL. No ECO script or
 patch was made on the frozen database, so none is kept. The trial scripts kept in `runs/` (r11, r12 and r13) read
