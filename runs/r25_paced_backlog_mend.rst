@@ -34,13 +34,13 @@ throughout.
    ====  ======================================================  =========================
    (a)   494 cycles after it                                     20,000 from 6,000 after
                                                                  the last first post
-   (b)   894 cycles after it (gaps of about 900 cycles)         10,000 from 6,000
+   (b)   894 cycles after it (gaps of about 900 cycles)          10,000 from 6,000
    (c)   as (a), every ACK turn without a due ACK filled by a    10,000 from 5,000
          duplicate ACK to a random connection of that bank
    ====  ======================================================  =========================
 
 Each load fails below 973 ACKs or 976 releases per 1,000 cycles, the
-workload's figures before the surge mend. On the RTL of ``d705b56`` the phase
+workload's figures on the RTL of run r19, before the calendar mends. On the RTL of ``d705b56`` the phase
 fails on every load: (a) 856 ACKs and 843 releases, with 1,494 early pops and
 2,035 deferrals in the run; (b) 841 and 798; (c) 1,000 and 727.
 
