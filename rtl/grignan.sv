@@ -391,7 +391,9 @@ module grignan
   // ------------------------------------------------------------------------
   // Calendar, release and descriptor merge
   // ------------------------------------------------------------------------
-  localparam int POP_WORDS = 3;
+  // Four slot words in the pop buffer: with three, a lasting backlog of
+  // sparse words often left only connections of busy banks to choose from
+  localparam int POP_WORDS = 4;
 
   logic [POP_WORDS*SLOT_ENTRIES-1:0]        pop_valid;
   logic [POP_WORDS*SLOT_ENTRIES*CONN_W-1:0] pop_conn;
