@@ -74,7 +74,7 @@ per cycle. The workload run prints ``FIGURE ack_per_kcycle N`` and
 ``FIGURE release_per_kcycle N``, and both must be at least 1,000.
 
 The rules of this specification do not yet assure the release figure. The
-release unit chooses only among the connections of three slot words (section
+release unit chooses only among the connections of four slot words (section
 7.2), and a bank takes at most four release reads back to back (section 5.1).
 Consecutive slots that hold connections of one bank therefore leave cycles
 without a release read, and no rule bounds such runs.
@@ -817,7 +817,7 @@ last one ended.
 ======================
 
 The read-ahead of the oldest queued slot is issued when its word will have room
-in the pop buffer, which holds three slot words. When the data returns in the
+in the pop buffer, which holds four slot words. When the data returns in the
 next cycle, the slot's occupancy bit is cleared and its entries join the pop
 buffer, which is kept packed toward its oldest word. The release unit takes one
 connection per cycle from the pop buffer, and that cycle is the slot pop.
@@ -829,10 +829,17 @@ Each bank hands its insertion requests ``{conn, due}`` to one request register
 in the calendar. In the next cycle the target time is formed from ``due``,
 raised to no earlier than ``now + 2`` and lowered to no later than
 ``base_time + 960``. A bank's request lowered in this way targets the horizon
-slot less the bank number, ``base_time + 960 - b``, but no earlier than
-``now + 2``, so that the four banks meet four engines. When the base lags so far
+slot ``base_time + 960``. While the base stands where that target was formed, a
+lowered request may instead take the slot of another engine among the three
+below the horizon slot, but none before ``now + 2``: the engines are offered in
+order from the horizon slot down, and a request that one engine takes is not
+offered to the next. Lowered requests therefore do not queue for the single
+engine of the horizon slot while the base stands still, and pack into the
+horizon slot while it moves, which keeps the slot words full for the release
+unit (section 8). When the base lags so far
 that ``base_time + 960`` is before ``now + 2``, the request is exposed. A bank's
-request then targets ``base_time + 960 - b`` too. A deferred insertion keeps its
+exposed request targets the horizon slot less the bank number,
+``base_time + 960 - b``, so that the four banks meet four engines. A deferred insertion keeps its
 own slot instead, raised to ``base_time + 1`` when it is not after the base. An exposed request
 goes in while the base has stood still for two cycles. When its slot lies at
 least 800 slots after the base, it can also go in while two of the 24 groups of
@@ -907,7 +914,9 @@ the horizon slot less its bank number ``b``, and only a deferral places it
 lower. The base reaches that slot at the insertion time plus ``960 - b`` plus
 the rise in the lag in between. A connection due ``g`` cycles after its
 insertion is therefore popped early only when the lag falls by more than
-``960 - b - g`` cycles before its pop.
+``960 - b - g`` cycles before its pop. A lowered request placed ``k`` slots
+below the horizon slot (``k`` at most 3) is likewise popped early only when the
+lag falls by more than ``960 - k - g`` cycles before its pop.
 
 7.4 Horizon and parking
 =======================

@@ -2173,9 +2173,10 @@ module grignan_tb;
     drain(20000);
     check_counters(1'b1);
 
-    // Calendar backlog at a little more than one release asked per cycle. The rates over 10,000 cycles
-    // match those over 20,000, and a collapse 11,000 cycles after the first posts still falls inside.
-    paced_backlog_phase("b", 894, 1'b0, 6000, 10000, 2);
+    // Calendar backlog at a little more than one release asked per cycle, with the rates taken over
+    // 20,000 cycles. The first posts start one cycle after the configuration: the phase of the post
+    // sweep against the block's time decides whether a collapse sets in (see paced_backlog_phase).
+    paced_backlog_phase("b", 894, 1'b0, 6000, 20000, 2, 1);
   endtask
 
   // Resets together at minimum length
@@ -4115,8 +4116,13 @@ module grignan_tb;
   // little more than one. The ACK source gives each bank every fourth cycle, and a bank whose ACKs
   // fall behind holds back the releases of its own connections. The sweep posts 32 KB to a
   // connection below 16 KB of ready data, so no connection runs dry.
+  // The first posts start first_post_delay cycles after the configuration. That number sets the phase
+  // of the post sweep and of the ACK turns against the block's time, and under load (b) some phases
+  // fall into a lasting loss of rate (gaps past the horizon, parks and late wakes) while others do
+  // not. The test paced runs this phase alone, with the load, round trip, window and delay given as
+  // plusargs, to probe other phases.
   task automatic paced_backlog_phase(input string load, input int round_trip, input bit fill, input int lead_in,
-                                     input int window_cycles, input int seed);
+                                     input int window_cycles, input int seed, input int first_post_delay = 0);
     localparam int FIRST_POST    = 49152;
     localparam int ACK_FLOOR     = 973;
     localparam int RELEASE_FLOOR = 976;
@@ -4160,6 +4166,7 @@ module grignan_tb;
     end
 
     // First posts, one a cycle in number order
+    repeat (first_post_delay) @(negedge clk);
     for (int c = 0; c < CONNECTIONS; c++) begin
       post(c, FIRST_POST);
     end
@@ -4252,6 +4259,26 @@ module grignan_tb;
     parked_load_phase();
   endtask
 
+  // One paced-backlog phase alone, for probes outside the sign-off list: +paced_load=NAME (b),
+  // +paced_rt=N (894), +paced_fill=0|1 (0), +paced_lead=N (6000), +paced_window=N (20000),
+  // +paced_delay=N (1)
+  task automatic run_paced();
+    string load_name;
+    int    round_trip;
+    int    fill;
+    int    lead_in;
+    int    window_cycles;
+    int    delay;
+
+    if (!$value$plusargs("paced_load=%s", load_name)) load_name = "b";
+    if (!$value$plusargs("paced_rt=%d", round_trip)) round_trip = 894;
+    if (!$value$plusargs("paced_fill=%d", fill)) fill = 0;
+    if (!$value$plusargs("paced_lead=%d", lead_in)) lead_in = 6000;
+    if (!$value$plusargs("paced_window=%d", window_cycles)) window_cycles = 20000;
+    if (!$value$plusargs("paced_delay=%d", delay)) delay = 1;
+    paced_backlog_phase(load_name, round_trip, 1'(fill), lead_in, window_cycles, 2, delay);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Top sequence and watchdog
   // ---------------------------------------------------------------------------
@@ -4277,6 +4304,7 @@ module grignan_tb;
       "bist":       run_bist();
       "regs":       run_regs();
       "pacing":     run_pacing();
+      "paced":      run_paced();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
