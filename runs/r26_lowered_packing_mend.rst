@@ -249,11 +249,24 @@ drawn for r26.
 
 The flow's rule starts a detailed route only with no overflow and timing
 nearly met. As for r24 and r25, the layout script went on into the detailed
-route. When this record was written the route's one pass had reached 70% after
-61 minutes with 116,429 violations by the router's count at that point, in
-43 GB, so r26 has no routed database, GDS, views or sign-off run of its
-layout in this record. The last layout that finished is r24 (``f24c7d0``,
-flow ``45a03f8``), whose record gives its sign-off lanes.
+route. Its one pass took 2 hours 10 minutes on 8 threads (peak 46 GB) and
+leaves 159,717 violations by the router's count (r24: 121,177 over 29,979 of
+overflow); the antenna check after it finds no net or pin violation. The final
+stage (fill, 353,466 filler instances) and the GDS followed in under a minute
+each. Hand-off views and sign-off's layout lanes were not run on r26 within
+its session, and no picture of the routed layout was drawn; the picture below
+is of the repair stage. The last layout that sign-off judged is r24
+(``f24c7d0``, flow ``45a03f8``), whose record gives its lanes.
+
+.. table:: Stage times of r26 after the global route
+
+   ============== ===========
+   Stage          Minutes
+   ============== ===========
+   detailed route 129
+   final          0.5
+   GDS            0.5
+   ============== ===========
 
 .. figure:: r26_repair.png
 
@@ -263,6 +276,7 @@ flow ``45a03f8``), whose record gives its sign-off lanes.
    and the large one at the north-east corner is the notch.
 
 Not checked on r26: the congestion map (``make congestion-map``), the modes
-``shift`` and ``bist``, timing at the second global route with one corner a
-session, gate simulation and equivalence of the final netlist, and every
-layout check of sign-off that the early run does not make.
+``shift`` and ``bist``, timing at the second global route and on the routed
+database with one corner a session, the hand-off views, gate simulation and
+equivalence of the final netlist, and every layout check of sign-off that the
+early run does not make.

@@ -59,9 +59,10 @@ Run r25 built ``d58979c`` from an empty build folder; its WNS and TNS are read
 in mode ``func`` after the repair stage with the slow corner alone in a session,
 its hold with the fast corner alone, and its overflow is that of its second
 global route.
-Run r26 built ``ad15fe6`` from an empty build folder; its WNS, TNS and hold are
-read as r25's, its overflow is that of its second global route, and its
-instances and area after repair were not read.
+Run r26 built ``ad15fe6`` from an empty build folder through one detailed-route
+pass; its WNS, TNS and hold are read as r25's (after repair), its overflow is
+that of its second global route, its DRC count is the router's after its one
+pass, and its instances and area after repair were not read.
 A dash marks a figure that the run did not reach or that was not read.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -146,8 +147,9 @@ it, and sign-off's record check holds later whole runs to it.
          flow 45a03f8   (two routes)
    r25   d58979c        global route  -535       -2,452    -84.1    21,741   --        210,900   29,882
                         (two routes)
-   r26   ad15fe6        global route  -1,405     -11,718   -85.5    50,373   --        --        --
-                        (two routes)
+   r26   ad15fe6        detailed      -1,405     -11,718   -85.5    50,373   159,717   --        --
+                        route, one
+                        pass
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records

@@ -27,8 +27,9 @@ It takes that RTL through both global routes, which overflow by 21,741, and no f
 `ad15fe6` keeps lowered requests packed in the horizon slot and gives the pop buffer four slot words, so that a
 lasting backlog of connections pacing at about 900 cycles no longer loses releases at most start phases, and run
 r26 lays that RTL out from an empty build folder ([record](runs/r26_lowered_packing_mend.rst)): both global routes
-overflow by 50,373 and setup after repair is -1,405 ps, a timing cost of the mend, and its detailed route had not
-finished when this was written, so r24 (`f24c7d0`) remains the last layout with a detailed route and GDS. Sign-off figures below name the run that they come from. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+overflow by 50,373 and setup after repair is -1,405 ps, a timing cost of the mend. Its one detailed-route pass
+leaves 159,717 violations by the router's count, and it has a final database and GDS; no sign-off lane was run on
+that layout, so r24 (`f24c7d0`) remains the last layout whose route sign-off judged. Sign-off figures below name the run that they come from. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -61,7 +62,7 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12); after r19b's sizing the worst placed path ends at a calendar clock gate's enable (-402 ps) | r14, r19b | open with timing |
 | SLVT share | at most 32% of cells | 13.1% of 204,993 cells of the final netlist (r08: 16.6% of 198,631) | `make vt-share` on r22 `final.v` (r08 `final.v`) | met |
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.894 x 291.600 um die, notch 139.590 x 131.220 um (40.01% x 45.00% of the die, checked by `make check-floorplan`; r20: 348.408 x 291.060 um, 40.00% x 45.08%), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r22 `e3f424a` (`make check-floorplan` in CI at `cc0d1a1` on the same placement); r20, flow `910a317` | met |
-| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
+| Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 159,717 violations by the router's count on the RTL of `ad15fe6` (r26, over a second global route with 50,373 of overflow); 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r26 `ad15fe6`; r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
 | Power virus above every other run | workload highest | not met on r26's synthesized netlist (bench of `d6882b0`): the workload draws 41.50 mW and the paced-backlog loads exceed it, 42.86 mW in `regs` (load (c)), 42.64 mW in `smallgain` and 42.23 mW in `reset_lite`, 3.3% at most; every other run stays below it (`pacing` 41.37 mW), and every bench run passes at gate level; on r25's synthesized netlist 41.58 mW in `smallgain` against 40.53 mW, 2.6%; on r23's synthesized netlist (bench of `0e32551`) 40.61 mW against 40.15 mW for the highest window of `pacing` (its parked-load phase), a margin of 1.1%; on r22's synthesized netlist 40.33 mW against 40.08 mW; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r26 `synth.v` (`d6882b0` tree), on r25 `synth.v` (`05dd249` tree), on r23 `synth.v` (`0e32551` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | open |
 | Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 169,400 cells without buffers and ties (sign-off size check on r26's synthesis, printed as 1.694e+05; r25: 162,750; r23: 163,950; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r26, `ad15fe6`; r25, `d58979c` | open |
@@ -350,8 +351,9 @@ and through one detailed-route pass with fill and GDS ([record](runs/r24_grt_wit
 was not finished. Commit `ad15fe6` changes the placement of lowered bank requests and the pop buffer's size
 (specification, sections 7.2 and 7.3), and run r26 lays out that RTL from an empty build folder
 ([record](runs/r26_lowered_packing_mend.rst)). It reached both global routes (overflow 50,373, setup -1,405 ps
-after repair), and its detailed route had not finished when this was written, so r24 of `f24c7d0` remains the
-last layout that finished. The route of r24
+after repair), and one detailed-route pass, which leaves 159,717 violations by the router's count, with fill and
+GDS. Sign-off's layout lanes were not run on r26 within its session; r24 of `f24c7d0` is the last layout that
+they judged. The route of r24
 was made against the flow's rule for a clean global route, because routing and setup stay open after more than
 three attempts and the hand-off goes on from the best routed database of the final RTL. No ECO script or
 patch was made on the frozen database, so none is kept. The trial scripts kept in `runs/` (r11, r12 and r13) read
