@@ -2927,6 +2927,69 @@ module grignan_tb;
                      expected_fail));
     end
     $display("BIST started in the sweep done after %0d polls, fail bits %03h", polls, status[13:2]);
+
+    // Done is cleared by an abort, a TAP reset, a core reset and test_mode at 0, each applied
+    // after a completed run has set it (interface, BIST status register, field done)
+    bist_clear_abort();
+    bist_run_to_done("before a TAP reset", expected_fail);
+    jtag_reset(4);
+    tap_idle();
+    expect_bist_cleared("after a TAP reset");
+    bist_run_to_done("before a core reset", expected_fail);
+    quiet_core_reset();
+    tap_idle();
+    expect_bist_cleared("after a core reset");
+    bist_run_to_done("before test_mode falls", expected_fail);
+    @(posedge clk);
+    test_mode <= 1'b0;
+    repeat (8) @(posedge clk);
+    expect_bist_cleared("while test_mode is 0");
+    @(posedge clk);
+    test_mode <= 1'b1;
+    repeat (8) @(posedge clk);
+    expect_bist_cleared("after test_mode returns to 1");
+  endtask
+
+  // A run started through BIST_CTRL and polled through BIST_STATUS until done
+  task automatic bist_run_to_done(input string when, input logic [11:0] expected_fail);
+    logic [63:0] status;
+    int          polls;
+    load_instruction(4'h8);
+    dr_scan(64'h1, 2, status);
+    load_instruction(4'h9);
+    polls = 0;
+    do begin
+      dr_scan(64'h0, 26, status);
+      polls++;
+    end while (!status[0] && polls < 60);
+    if (!status[0] || status[1] || status[13:2] != expected_fail) begin
+      fail($sformatf("BIST run %s: status %07h, expected done with fail bits %03h", when, status[25:0],
+                     expected_fail));
+    end
+  endtask
+
+  // An abort written through BIST_CTRL to a run that has completed
+  task automatic bist_clear_abort();
+    logic [63:0] status;
+    load_instruction(4'h9);
+    dr_scan(64'h0, 26, status);
+    if (!status[0]) begin
+      fail($sformatf("BIST status %07h before the abort does not show done", status[25:0]));
+    end
+    load_instruction(4'h8);
+    dr_scan(64'h2, 2, status);
+    expect_bist_cleared("after an abort");
+  endtask
+
+  // BIST_STATUS shows neither done nor busy
+  task automatic expect_bist_cleared(input string when);
+    logic [63:0] status;
+    load_instruction(4'h9);
+    dr_scan(64'h0, 26, status);
+    if (status[0] || status[1]) begin
+      fail($sformatf("BIST status %07h %s: done %0d busy %0d, expected both 0", status[25:0], when, status[0],
+                     status[1]));
+    end
   endtask
 
   // Register file, counters and TAP

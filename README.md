@@ -273,6 +273,10 @@ items are the following.
   from the neighbouring bank's lane flag, still survives. It needs a normal request meeting a full slot while the
   neighbouring bank's last request lies past the horizon, and under a lagging base a backward step is not early.
   The assertions of the RTL do not count, because sign-off's mutants run the RTL as Yosys reads it.
+  The `bist` bench run sets done by a completed run before each of an abort, a TAP reset, a core reset and
+  `test_mode` at 0, and reads the BIST status register through the TAP after each: done and busy must both be 0
+  (interface, BIST status register). On a copy of the RTL whose BIST sequencer leaves done unchanged in its reset
+  and stop branch, that run fails with five errors, one after each clear and one after `test_mode` returns to 1.
   On r22's RTL the check caught 26 of 30 and 15 of 20 at `cc0d1a1`.
   There, two survivors lie in the move of a held word to the newer read-ahead queue entry (the entry's index bound and
   the compare that selects it), and that move cannot happen: a held word outlasts a cycle only while a read-ahead
