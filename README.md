@@ -251,8 +251,9 @@ items are the following.
   of the neighbouring set-ups tried on the RTL of `f531a9a`, one (750 connections at once, joins every 250 cycles)
   stayed in the good state. The `held_write` and `base_turn` tests watch internal calendar signals to confirm
   that the state was reached, and `held_write` holds the release side through the unit bench's bank model rather
-  than through `m_desc_tready`. With the paced loads the bench's twelve runs take 57 s together by sign-off's count
-  at `d6882b0`, over the 40 s that sign-off's function help asks for; no check was shortened to meet it.
+  than through `m_desc_tready`. With the paced loads and the BIST done clears the bench's twelve runs take 62 s
+  together by sign-off's count at `a2fe45e` (57 s at `d6882b0`, on an earlier build machine), over the 40 s that
+  sign-off's function help asks for; no check was shortened to meet it.
 - **Bench drive timing.** Verilator runs every assignment of an initial block as blocking, so a flop can take an
   input that a bench task drives at a clock edge at that same edge, and which flops do depends on how Verilator
   orders the model. On the synthesized netlist of r21 every AXI4-Lite read returned the previous read's word in
@@ -277,6 +278,9 @@ items are the following.
   `test_mode` at 0, and reads the BIST status register through the TAP after each: done and busy must both be 0
   (interface, BIST status register). On a copy of the RTL whose BIST sequencer leaves done unchanged in its reset
   and stop branch, that run fails with five errors, one after each clear and one after `test_mode` returns to 1.
+  The run passes on the RTL of `a2fe45e` and, in a Verilator gate simulation from one start, on that commit's
+  synthesized netlist; sign-off's gate simulation was not run on it. The mutants check in CI at `a2fe45e` catches
+  the same 27 of 30 and 17 of 20, with the same survivors.
   On r22's RTL the check caught 26 of 30 and 15 of 20 at `cc0d1a1`.
   There, two survivors lie in the move of a held word to the newer read-ahead queue entry (the entry's index bound and
   the compare that selects it), and that move cannot happen: a held word outlasts a cycle only while a read-ahead
@@ -287,8 +291,9 @@ items are the following.
   newer entry's word and flag (64 flops) are dead logic. Coverage finds that branch of the entry index never taken.
   The other survivors (wrapped slot search, barrier bit, spare grant, a reset that no port shows, a long counter
   bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
-  57 s together in the sign-off bench run at `d6882b0`, with the paced-backlog phase and load (b) over 20,000 cycles
-  (53 s at `05dd249`, 37 s at `0e32551`), against the 40 s that keeps gate simulation and mutants quick.
+  62 s together in a sign-off bench run at `a2fe45e` on an idle machine, the `bist` run 4.5 s of it (57 s at
+  `d6882b0`, with the paced-backlog phase and load (b) over 20,000 cycles; 53 s at `05dd249`, 37 s at `0e32551`),
+  against the 40 s that keeps gate simulation and mutants quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
   so the r03 netlist does not match the RTL in that respect. The RTL uses constant part-selects from commit
   `5829e03` on, and every run from r04 on is built from it.
