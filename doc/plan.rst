@@ -829,14 +829,16 @@ Each bank hands its insertion requests ``{conn, due}`` to one request register
 in the calendar. In the next cycle the target time is formed from ``due``,
 raised to no earlier than ``now + 2`` and lowered to no later than
 ``base_time + 960``. A bank's request lowered in this way targets the horizon
-slot ``base_time + 960``. While the base stands where that target was formed, a
-lowered request may instead take the slot of another engine among the three
-below the horizon slot, but none before ``now + 2``: the engines are offered in
-order from the horizon slot down, and a request that one engine takes is not
-offered to the next. Lowered requests therefore do not queue for the single
-engine of the horizon slot while the base stands still, and pack into the
-horizon slot while it moves, which keeps the slot words full for the release
-unit (section 8). When the base lags so far
+slot less a step ``k`` of 0 to 3, ``base_time + 960 - k``, but none before
+``now + 2``. While the base moves, the banks are taken in a turn that starts at
+bank ``now[1:0] + 2``, and ``k`` is the number of requests held before the bank in
+that turn whose last placement lowered them. A lone lowered request therefore
+takes the horizon slot, and the lowered requests of one cycle take the slots
+just below it, each on its own engine, so that they do not compete for one
+engine while the slot words stay full for the release unit (section 8). The turn moves every cycle,
+so no bank is placed lowest in every cycle. While the base stands still, ``k``
+is the bank number, so that the four banks meet four engines while the horizon
+slot stays. When the base lags so far
 that ``base_time + 960`` is before ``now + 2``, the request is exposed. A bank's
 exposed request targets the horizon slot less the bank number,
 ``base_time + 960 - b``, so that the four banks meet four engines. A deferred insertion keeps its

@@ -56,18 +56,16 @@ module grignan_calendar
   // cycle and the next cannot pass it. When the horizon leaves no such slot
   // the request is exposed, and a bank request takes the horizon slot less
   // its lane, so that the four lanes meet four different engines. A bank
-  // request lowered to the horizon gets the horizon slot here. While the
-  // base stands still the arbitration may give it the slot of another free
-  // engine among the three below, no earlier than the earliest slot (the
-  // horizon reach below), so that lowered requests do not queue for the one
-  // engine of the horizon slot. A lane target lies FAR_DISTANCE
-  // or more after the base. A deferred insertion keeps its own slot, raised
+  // request lowered to the horizon takes the horizon slot less its step
+  // (0 to 3, see the lowering steps below), but no earlier than the earliest
+  // slot. A lane target lies FAR_DISTANCE or more after the base. A deferred insertion keeps its own slot, raised
   // to base + 1 when it is not after the base, so that each deferral moves it
   // on. It is far when that slot lies FAR_DISTANCE or more after the base.
   function automatic logic [TIME_W+2:0] place(input logic [TIME_W-1:0] due,
                                               input logic [TIME_W-1:0] now_time,
                                               input logic [TIME_W-1:0] base,
                                               input logic              deferred,
+                                              input logic [1:0]        step,
                                               input logic [1:0]        lane);
     logic [TIME_W-1:0] earliest;
     logic [TIME_W-1:0] latest;
@@ -76,6 +74,7 @@ module grignan_calendar
     logic [TIME_W-1:0] late_margin;
     logic [TIME_W-1:0] base_margin;
     logic [TIME_W-1:0] far_margin;
+    logic [TIME_W-1:0] lowered;
 
     earliest     = now_time + TIME_W'(2);
     latest       = base + TIME_W'(HORIZON);
@@ -84,11 +83,12 @@ module grignan_calendar
     late_margin  = latest - due;
     base_margin  = due - base - TIME_W'(1);
     far_margin   = due - base - TIME_W'(FAR_DISTANCE);
+    lowered      = deferred ? latest : latest - (window < TIME_W'(step) ? window : TIME_W'(step));
 
     if (window[TIME_W-1] && !deferred) begin
       return {3'b111, latest - TIME_W'(lane)};
     end else if (late_margin[TIME_W-1]) begin
-      return {window[TIME_W-1], 1'b1, ~deferred, latest};
+      return {window[TIME_W-1], 1'b1, ~deferred, lowered};
     end else if (window[TIME_W-1]) begin
       return {1'b1, ~far_margin[TIME_W-1], 1'b0, base_margin[TIME_W-1] ? base + TIME_W'(1) : due};
     end else if (early_margin[TIME_W-1]) begin
@@ -406,14 +406,9 @@ module grignan_calendar
   logic [BANKS-1:0]                   stage_lane;
   logic [BANKS-1:0]                   stage_taken;
 
-  // Horizon reach: the horizon slot as placed in the cycle before, and how
-  // many slots below it still lie at or after the earliest slot (at most
-  // three). It is the same for every bank, since all place from one base.
-  logic [TIME_W-1:0]                  reach_latest;
-  logic [1:0]                         reach_depth;
-  logic [ENGINES-1:0][TIME_W-1:0]     reach_slot;
-  logic [ENGINES-1:0]                 reach_open;
-  logic [ENGINES-1:0]                 reach_occupied;
+  // Lowering step of each bank's request: how many slots below the horizon
+  // slot it is placed when it is lowered
+  logic [BANKS-1:0][1:0]              stage_step;
 
   // Deferred insertions waiting for their next slot
   logic [SPARES-1:0]                  spare_valid;
@@ -498,11 +493,7 @@ module grignan_calendar
       stage_exposed <= '0;
       stage_far     <= '0;
       stage_lane    <= '0;
-      reach_latest  <= '0;
-      reach_depth   <= '0;
     end else begin
-      reach_latest <= base_time + TIME_W'(HORIZON);
-      reach_depth  <= reach_window < TIME_W'(3) ? reach_window[1:0] : 2'd3;
       for (int b = 0; b < BANKS; b++) begin
         if (ins_valid[b] && ins_ready[b]) begin
           stage_valid[b] <= 1'b1;
@@ -514,28 +505,37 @@ module grignan_calendar
 
         stage_placed[b]                     <= stage_valid[b] & ~stage_taken[b];
         {stage_exposed[b], stage_far[b], stage_lane[b], stage_target[b]} <= place(stage_due[b], now_time,
-                                                                                  base_time, 1'b0, 2'(b));
+                                                                                  base_time, 1'b0, stage_step[b], 2'(b));
       end
     end
   end
 
-  // Each engine's slot within the reach: the horizon slot less the distance
-  // from the engine's number down to it. The slots below the horizon slot
-  // are open only while the base stands where the horizon was taken from, so
-  // that a moving base keeps the lowered requests packed in its horizon slot,
-  // whose words then give the release unit more connections to choose from.
-  logic [TIME_W-1:0] reach_window;
-
-  assign reach_window = base_time + TIME_W'(HORIZON) - now_time - TIME_W'(2);
-
+  // Lowering steps
+  // ------------------------------------------------------------------------
+  // While the base moves, the requests lowered in the cycle before are
+  // counted in a turn that starts at bank now[1:0] + 2, and each bank's request
+  // is placed as many slots below the horizon slot as such requests come
+  // before it in the turn. A lone lowered request thus takes the horizon
+  // slot, and several take the slots just below it, each on its own engine,
+  // so that they do not compete for one engine and the slot words stay full.
+  // The turn moves every cycle, so that no bank is placed lowest in every
+  // cycle. Of the four starting points of the turn, now[1:0] + 2 is the one
+  // that held the paced-backlog loads and the surge at their floors with the
+  // workload least changed (run record r27). While
+  // the base stands still the horizon slot stays, and each bank's request
+  // takes the horizon slot less its bank number, so that the four banks meet
+  // four engines. The flags are registered ones, so a step can be one cycle
+  // out of date; it only moves a target within the four slots that end at
+  // the horizon slot.
   always_comb begin
-    logic [1:0] below;
+    logic [1:0]  ahead;
+    int unsigned b;
 
-    for (int e = 0; e < ENGINES; e++) begin
-      below             = reach_latest[1:0] - 2'(e);
-      reach_slot[e]     = reach_latest - TIME_W'(below);
-      reach_open[e]     = below <= reach_depth && (below == 2'd0 || base_time == base_previous);
-      reach_occupied[e] = occupied_at(occupancy, reach_slot[e][9:0]);
+    ahead = '0;
+    for (int n = 0; n < BANKS; n++) begin
+      b             = 32'(2'(now_time[1:0] + 2'd2 + 2'(n)));
+      stage_step[b] = frozen ? 2'(b) : ahead;
+      ahead         = ahead + 2'(stage_valid[b] & stage_lane[b] & ~stage_exposed[b]);
     end
   end
 
@@ -568,17 +568,12 @@ module grignan_calendar
   // read-ahead on the port only withholds the start at the end.
   always_comb begin
     logic [BANKS-1:0] bank_wants;
-    logic [BANKS-1:0] bank_lowered;
-    logic [BANKS-1:0] bank_claimed;
     logic             granted;
     int unsigned      b;
-    int unsigned      e;
     int unsigned      spare_room;
 
     spare_room = SPARES - $countones(spare_valid) - $countones(write_valid);
     b              = 0;
-    bank_claimed   = '0;
-    bank_lowered   = stage_lane & ~stage_exposed;
     spare_grant    = '0;
     bank_grant     = '0;
     engine_granted = '0;
@@ -589,12 +584,7 @@ module grignan_calendar
     start_exposed  = '0;
     start_occupied = '0;
 
-    // Engines in order of their slots within the reach, from the horizon
-    // slot down, so that a lowered request takes the horizon slot whenever
-    // its engine is free and goes lower only when it is not. A bank request
-    // granted by one engine is not offered to the next.
-    for (int i = 0; i < ENGINES; i++) begin
-      e          = 32'(2'(reach_latest[1:0] - 2'(i)));
+    for (int e = 0; e < ENGINES; e++) begin
       granted    = 1'b0;
       bank_wants = '0;
 
@@ -613,8 +603,7 @@ module grignan_calendar
         end
 
         for (int b0 = 0; b0 < BANKS; b0++) begin
-          bank_wants[b0] = stage_placed[b0] && !bank_claimed[b0]
-                         && (bank_lowered[b0] ? reach_open[e] : stage_target[b0][1:0] == 2'(e))
+          bank_wants[b0] = stage_placed[b0] && stage_target[b0][1:0] == 2'(e)
                          && (!stage_exposed[b0] || open_exposed || (stage_far[b0] && barrier));
         end
 
@@ -623,12 +612,11 @@ module grignan_calendar
           if (!granted && spare_room != 0 && bank_wants[b]) begin
             granted           = 1'b1;
             bank_grant[e][b]  = 1'b1;
-            bank_claimed[b]   = 1'b1;
             start_conn[e]     = stage_conn[b];
-            start_target[e]   = bank_lowered[b] ? reach_slot[e] : stage_target[b];
+            start_target[e]   = stage_target[b];
             start_backward[e] = stage_lane[b];
             start_exposed[e]  = stage_exposed[b];
-            start_occupied[e] = bank_lowered[b] ? reach_occupied[e] : stage_occupied[b];
+            start_occupied[e] = stage_occupied[b];
           end
         end
         if (|bank_grant[e]) begin
@@ -873,7 +861,7 @@ module grignan_calendar
       for (int p = 0; p < SPARES; p++) begin
         spare_placed[p]                     <= spare_valid[p] & ~spare_taken[p];
         {spare_exposed[p], spare_far[p], spare_lane[p], spare_target[p]} <= place(spare_due[p], now_time,
-                                                                               base_time, 1'b1, 2'd0);
+                                                                               base_time, 1'b1, 2'd0, 2'd0);
         if (spare_taken[p]) begin
           spare_valid[p] <= 1'b0;
         end

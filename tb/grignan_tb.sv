@@ -2000,6 +2000,9 @@ module grignan_tb;
     expect_register(ADDR_MSS, 32'd1024, "MSS after core reset");
     read_across_reset_phase();
     park_all_phase();
+
+    // Load (b) of the paced backlog with its first posts 23 cycles after the configuration
+    paced_backlog_phase("b23", 894, 1'b0, 6000, 20000, 2, 23);
   endtask
 
   // Every outer-timer entry of every bank takes a connection twice. A gain of one keeps the gap at
@@ -2174,8 +2177,7 @@ module grignan_tb;
     check_counters(1'b1);
 
     // Calendar backlog at a little more than one release asked per cycle, with the rates taken over
-    // 20,000 cycles. The first posts start one cycle after the configuration: the phase of the post
-    // sweep against the block's time decides whether a collapse sets in (see paced_backlog_phase).
+    // 20,000 cycles. The first posts start one cycle after the configuration (see paced_backlog_phase).
     paced_backlog_phase("b", 894, 1'b0, 6000, 20000, 2, 1);
   endtask
 
@@ -2250,6 +2252,9 @@ module grignan_tb;
     drain(20000);
     check_counters(1'b1);
     long_stall_phase();
+
+    // Load (b) of the paced backlog with its first posts three cycles after the configuration
+    paced_backlog_phase("b3", 894, 1'b0, 6000, 20000, 2, 3);
   endtask
 
   // The descriptor port is held for close to three calendar turns while only a few slots are
@@ -2486,6 +2491,9 @@ module grignan_tb;
     check_counters(1'b1);
     busy_bank_phase();
     same_bank_slots_phase();
+
+    // Load (b) of the paced backlog with its first posts seven cycles after the configuration
+    paced_backlog_phase("b7", 894, 1'b0, 6000, 20000, 2, 7);
   endtask
 
   // Descriptor port held for more than a calendar turn
@@ -4049,8 +4057,13 @@ module grignan_tb;
     logic [31:0] park;
     string       text;
 
-    // Its own random stream, so that the surge does not depend on the phases before
-    void'($urandom(SURGE_SEED));
+    int          surge_seed;
+
+    // Its own random stream, so that the surge does not depend on the phases before; +surge_seed=N
+    // gives another stream for probes outside the sign-off list
+    surge_seed = SURGE_SEED;
+    void'($value$plusargs("surge_seed=%d", surge_seed));
+    void'($urandom(surge_seed));
     start_over("surge");
     initial_reset(16, 8, 16);
     configure(ADDR_TICK_SHIFT, 32'd0);
@@ -4180,16 +4193,21 @@ module grignan_tb;
   // fall behind holds back the releases of its own connections. The sweep posts 32 KB to a
   // connection below 16 KB of ready data, so no connection runs dry.
   // The first posts start first_post_delay cycles after the configuration. That number sets the phase
-  // of the post sweep and of the ACK turns against the block's time, and under load (b) some phases
-  // fall into a lasting loss of rate (gaps past the horizon, parks and late wakes) while others do
-  // not. The test paced runs this phase alone, with the load, round trip, window and delay given as
-  // plusargs, to probe other phases.
+  // of the post sweep and of the ACK turns against the block's time. Under load (b) a phase can fall
+  // into a lasting loss of rate, in which gaps pass the horizon, parks lead to late wakes and late
+  // wakes to longer gaps. Load (b) runs at four delays in the sign-off list: one cycle (run smallgain)
+  // and three, seven and 23 cycles (runs collide, unspread and reset_core), the last three being the
+  // phases at which the calendar of ad15fe6 fell below the floors. The test paced runs this phase
+  // alone, with the load, round trip, window and delay given as plusargs, to probe other phases.
+  // Connection 1023 already holds posted bytes when the first posts are offered, so the wait for its
+  // post ends at once and the lead-in counts from the offer of the first posts.
   task automatic paced_backlog_phase(input string load, input int round_trip, input bit fill, input int lead_in,
                                      input int window_cycles, input int seed, input int first_post_delay = 0);
     localparam int FIRST_POST    = 49152;
     localparam int ACK_FLOOR     = 973;
     localparam int RELEASE_FLOOR = 976;
 
+    longint      posts_from;
     longint      last_post;
     longint      window_from;
     longint      acks_before;
@@ -4197,6 +4215,7 @@ module grignan_tb;
     longint      descs_before;
     longint      acks;
     longint      descs;
+    longint      low_before;
     longint      ack_rate;
     longint      release_rate;
     int          waited;
@@ -4233,7 +4252,8 @@ module grignan_tb;
     for (int c = 0; c < CONNECTIONS; c++) begin
       post(c, FIRST_POST);
     end
-    waited = 0;
+    posts_from = cycle;
+    waited     = 0;
     while (posted_bytes[CONNECTIONS - 1] == 0 && waited < 4 * CONNECTIONS) begin
       @(negedge clk);
       waited++;
@@ -4243,6 +4263,7 @@ module grignan_tb;
     end
     last_post  = cycle;
     post_sweep = 1'b1;
+    $display("paced backlog %s: first posts offered from now %0d", load, posts_from - anchor);
 
     // Window
     axil_read(ADDR_DEFER, defer_before);
@@ -4255,6 +4276,7 @@ module grignan_tb;
     acks_before  = ack_accepted;
     stale_before = stale_acks;
     descs_before = desc_accepted;
+    low_before   = ack_ready_low_cycles;
     repeat (window_cycles) begin
       @(negedge clk);
     end
@@ -4271,7 +4293,8 @@ module grignan_tb;
              acks, stale_acks - stale_before, descs, window_cycles, window_from - anchor);
     $display("paced backlog %s: %0d deferrals, %0d parks and %0d early pops after the first posts", load,
              defer - defer_before, park - park_before, early - early_before);
-    $display("paced backlog %s: %0d ACKs and %0d releases per 1000 cycles", load, ack_rate, release_rate);
+    $display("paced backlog %s: %0d ACKs and %0d releases per 1000 cycles, s_ack_tready low in %0d cycles", load,
+             ack_rate, release_rate, ack_ready_low_cycles - low_before);
     $display("FIGURE backlog_%s_ack_per_kcycle %0d", load, ack_rate);
     $display("FIGURE backlog_%s_release_per_kcycle %0d", load, release_rate);
     if (ack_rate < ACK_FLOOR) begin
