@@ -73,6 +73,9 @@ $(DESIGN_DIR)/synth.v: $(DESIGN_DIR)/synth.hash
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(ORFS_WORK)
 	$(ORFS) synth > $(LOG_DIR)/synth.log 2>&1
+	@if grep -q 'found logic loop' $(LOG_DIR)/synth.log; then \
+	    grep -A3 'found logic loop' $(LOG_DIR)/synth.log | head -8; \
+	    echo "synthesis found a combinational loop in the RTL"; exit 1; fi
 	cp $(ORFS_WORK)/results/asap7/grignan/base/1_2_yosys.v $@
 	grep -A3 'Chip area' $(ORFS_WORK)/reports/asap7/grignan/base/synth_stat.txt | head -4
 

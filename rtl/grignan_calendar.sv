@@ -521,21 +521,29 @@ module grignan_calendar
   // The turn moves every cycle, so that no bank is placed lowest in every
   // cycle. Of the four starting points of the turn, now[1:0] + 2 is the one
   // that held the paced-backlog loads and the surge at their floors with the
-  // workload least changed (run record r27). While
-  // the base stands still the horizon slot stays, and each bank's request
-  // takes the horizon slot less its bank number, so that the four banks meet
-  // four engines. The flags are registered ones, so a step can be one cycle
-  // out of date; it only moves a target within the four slots that end at
-  // the horizon slot.
-  always_comb begin
-    logic [1:0]  ahead;
-    int unsigned b;
+  // workload least changed (run record r27). While the base stands still
+  // the horizon slot stays, and each bank's request takes the horizon slot
+  // less its bank number, so that the four banks meet four engines. The flags
+  // are registered ones, so a step can be one cycle out of date; it only
+  // moves a target within the four slots that end at the horizon slot. Each
+  // step is formed by a fixed index, so that no step feeds another.
+  logic [1:0]       turn_start;
+  logic [BANKS-1:0] stage_lowered;
 
-    ahead = '0;
-    for (int n = 0; n < BANKS; n++) begin
-      b             = 32'(2'(now_time[1:0] + 2'd2 + 2'(n)));
+  assign turn_start    = now_time[1:0] + 2'd2;
+  assign stage_lowered = stage_valid & stage_lane & ~stage_exposed;
+
+  always_comb begin
+    logic [1:0] ahead;
+
+    for (int b = 0; b < BANKS; b++) begin
+      ahead = '0;
+      for (int a = 0; a < BANKS; a++) begin
+        if (2'(2'(a) - turn_start) < 2'(2'(b) - turn_start)) begin
+          ahead = ahead + 2'(stage_lowered[a]);
+        end
+      end
       stage_step[b] = frozen ? 2'(b) : ahead;
-      ahead         = ahead + 2'(stage_valid[b] & stage_lane[b] & ~stage_exposed[b]);
     end
   end
 
