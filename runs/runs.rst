@@ -63,6 +63,11 @@ Run r26 built ``ad15fe6`` from an empty build folder through one detailed-route
 pass; its WNS, TNS and hold are read as r25's (after repair), its overflow is
 that of its second global route, its DRC count is the router's after its one
 pass, and its instances and area after repair were not read.
+Run r27 built ``60738b0`` from an empty build folder through the repair stage
+within its session; its WNS and TNS are read in mode ``func`` with
+``test_mode`` at 0 after repair, the slow corner alone in a session, as r25's,
+and its hold with the fast corner alone; its global route had not finished
+when the records were written, and its instances and area were not read.
 A dash marks a figure that the run did not reach or that was not read.
 
 The whole sign-off run on r11's layout (record r11_whole_signoff.rst) wrote
@@ -150,6 +155,9 @@ it, and sign-off's record check holds later whole runs to it.
    r26   ad15fe6        detailed      -1,405     -11,718   -85.5    50,373   159,717   --        --
                         route, one
                         pass
+   r27   60738b0        repair        -565       -2,768    -2.7     --       --        --        --
+                        (global route
+                        running)
    ===== ============== ============= ========== ========= ======== ======== ========= ========= =====================
 
 Records
@@ -181,3 +189,4 @@ Records
 - r24_grt_without_hold_repair.rst
 - r25_paced_backlog_mend.rst
 - r26_lowered_packing_mend.rst
+- r27_lowering_turn.rst

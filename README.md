@@ -29,7 +29,16 @@ lasting backlog of connections pacing at about 900 cycles no longer loses releas
 r26 lays that RTL out from an empty build folder ([record](runs/r26_lowered_packing_mend.rst)): both global routes
 overflow by 50,373 and setup after repair is -1,405 ps, a timing cost of the mend. Its one detailed-route pass
 leaves 159,717 violations by the router's count, and it has a final database and GDS; no sign-off lane was run on
-that layout, so r24 (`f24c7d0`) remains the last layout whose route sign-off judged. Sign-off figures below name the run that they come from. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+that layout, so r24 (`f24c7d0`) remains the last layout whose route sign-off judged. Commits `ffa9b0d` and
+`60738b0` place lowered requests by a turn below the horizon slot and drop the claim chain of `ad15fe6`'s engine
+arbitration; run r27 lays that RTL out from an empty build folder through the repair stage, its global route
+unfinished when the records were written ([record](runs/r27_lowering_turn.rst)): synthesis times 48 failing endpoints and -61.8 ps at SS with ideal wires against
+2,393 and -138.6 ps for `ad15fe6`, and after repair setup is -565 ps in func with `test_mode` at 0 (r25: -535 ps, read alike), worst in
+estimator 0's first stage, and -1,142 ps with the test-mode cases unset as r26's -1,405 ps was read, worst from
+`rst_n` through the test-mode bypass into the calendar. Load (b) of the paced backlog now holds its floors at every
+first-post delay from 0 to 31, but not at 17 of the delays 32 to 127, and the workload lost 3 ACKs and 5 releases.
+The last layout that finished is r26 (`ad15fe6`, one detailed-route pass, fill and GDS), and the last that sign-off
+judged is r24 (`f24c7d0`). Sign-off figures below name the run that they come from. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the card-level notes are in [doc/integration.rst](doc/integration.rst) and
 the project's own checks in [doc/checks.rst](doc/checks.rst).
 
@@ -50,13 +59,13 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock `clk` | 900 MHz (1.111 ns) | on the RTL of `ad15fe6` after repair (r26, built from empty, one corner a session): setup -1,405 ps and -11,718 ns, hold -85.5 ps at FF, the thirty worst endpoints all occupancy bits of the calendar behind the release unit's choice over four pop-buffer words, the read-ahead issue and the engine start (r25 on `d58979c`: -535 ps, -2,452 ns); sign-off on r24's one-pass route: setup -933 ps at SS in func (16,777 of 57,765 endpoints, -5,214 ns), -722 ps at TT, -588 ps at FF, hold -48.8 ps at FF (431 endpoints); on the surge-mended RTL at the second global route (r24, flow `45a03f8`, no hold repair in that stage) -930 ps and -4,202 ns, hold -58.4 ps, worst at the descriptor merge's output register and bank 0's ring-buffer entries; after repair (r23, built from empty) -533 ps and -2,973 ns, hold -23.5 ps, worst in estimator 1's first stage and the slot search; sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r26 `ad15fe6`; r25 `d58979c`; r24 `f24c7d0`, flow `45a03f8`; r23 `f24c7d0`; r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
+| Core clock `clk` | 900 MHz (1.111 ns) | on the RTL of `60738b0` (r27, built from empty): synthesis at SS with ideal wires -61.8 ps, -0.95 ns, 48 failing endpoints (`ad15fe6`: -138.6 ps, -74.3 ns, 2,393; `d58979c`: -71.6 ps, -0.23 ns, 6), the calendar's occupancy bits +0.5 ps and slot SRAM addresses -6.9 ps (`d58979c`: +47.5 and +51.2 ps); after repair (one corner a session, placement parasitics) -564.7 ps and -2,768 ns in func with `test_mode` at 0, worst from bank 2's first stage into estimator 0's `s1_rtt` (r25 read alike: -534.8 ps), and -1,142.1 ps and -11,198 ns with the test-mode cases unset as the flow's stages time it, worst from `rst_n` through the bypass into the calendar's `return_forward_word` (r26 read alike: -1,404.75 ps), hold -2.7 ps at FF; the global route had not finished when the records were written; on the RTL of `ad15fe6` after repair (r26, built from empty, one corner a session): setup -1,405 ps and -11,718 ns, hold -85.5 ps at FF, the thirty worst endpoints all occupancy bits of the calendar behind the release unit's choice over four pop-buffer words, the read-ahead issue and the engine start (r25 on `d58979c`: -535 ps, -2,452 ns); sign-off on r24's one-pass route: setup -933 ps at SS in func (16,777 of 57,765 endpoints, -5,214 ns), -722 ps at TT, -588 ps at FF, hold -48.8 ps at FF (431 endpoints); on the surge-mended RTL at the second global route (r24, flow `45a03f8`, no hold repair in that stage) -930 ps and -4,202 ns, hold -58.4 ps, worst at the descriptor merge's output register and bank 0's ring-buffer entries; after repair (r23, built from empty) -533 ps and -2,973 ns, hold -23.5 ps, worst in estimator 1's first stage and the slot search; sign-off on r22's one-pass route: setup -680 ps at SS in func (10,583 of 57,428 endpoints, -2,508 ns), -274 ps at TT, -61 ps at FF, worst inside the slot search; hold -49.3 ps at FF (62 endpoints, scan hops in bank 2); on the reopened RTL with the held-word mend (r22, built from empty), -444 ps and -2,119 ns after repair and -596 ps and -2,224 ns at the second global route, worst from bank 2's park decision into `park_word`, with 96 ps of clock skew against it; lite_clk -147 ps there, from `core_ready` into the AXI4-Lite write logic; on the reopened RTL (r20b, setup repaired in func alone, flow `3f6034c`), -460 ps and -1,792 ns after repair and -613 ps and -2,087 ns at the second global route, worst from bank 2's state SRAM into an estimator with 186 ps of clock skew; with the test modes merged in the repair (r20, flow `1afe90e`) -594 ps after repair; with the SDFH twins free and a sizing pass in the repair stage (r19b, on r17's clock trees), -402 ps and -1,646 ns after repair at placement parasitics, the best of any run, but -624 ps and -2,131 ns at the second global route (r17: -609 ps, -2,135 ns); with a sizing pass in the global-route stage as well (r19c), -449 ps and -1,852 ns at the second global route; sign-off on the one-pass route of r11: WNS -1,104 ps at SS, 20,494 of 55,122 endpoints missing (r08: -1,263 ps); on r18's one-pass route (r17's repair, half of M2 withheld from the global route, not in the flow) -851 ps, 10,566 endpoints, -3,064 ns; with the placed fanout trees of r14, -510 ps and -1,772 ns after clock trees and repair at placement parasitics (r12: -588 ps, -2,486 ns) and -577 ps, -2,015 ns at the second global route (r12: -824 ps, -3,274 ns); with the register tree's delay trimmed (r17), -510 ps and -1,695 ns after repair, -609 ps and -2,135 ns at the second global route; -467 ps after repair with a 300-pass setup repair that is not in the flow (r13) | r27 `60738b0` (OpenSTA on `synth.v`, repair log); r26 `ad15fe6`; r25 `d58979c`; r24 `f24c7d0`, flow `45a03f8`; r23 `f24c7d0`; r22 `e3f424a`, sign-off at `cc0d1a1`; r20 and r20b `1afe90e`; r11 `5829e03`, flow `a1db285`; r14 flow `c30505b`; r17 flow `22f1923`; r18 branch `flow-l` `9b2ab6a`; r13 branch `flow-h` `f868103`; r19b flow `4f48dd4`; r19c flow `f063bfb` | open |
 | `lite_clk` | 450 MHz, synchronous | tree balanced to `clk` (mean arrival 638.9 against 639.5 ps at SS); crossings check passes | r03 | open until routed |
 | Scan shift | 100 MHz | sign-off on r22's route: hold -49.3 ps at FF in mode `shift` (62 endpoints, scan hops from bank 2's ring buffer), no setup miss in mode `shift` among the 12 misses that the lane printed (3 more were lost with its report when the disk filled); sign-off on the r11 route: setup met in mode `shift` at every corner (the reset ports missed by up to 2,140 ps on r08, before the shift budget); hold -13.8 ps at FF on one scan hop in bank 3 (11 endpoints) | r22 at `cc0d1a1`; r11, constraints `02e1a22` | open |
 | Corners | SS 0.63 V 100 C, hold also at FF | sign-off's corner check passes on r22 (14 of 14) and r08; hold -13.8 ps at FF (11 endpoints) on the r11 route (r08: -69.5 ps, 147 endpoints) | r22, r08, r11 | open |
 | Uncertainty | setup 33 ps, hold 8 ps | in the mode SDCs | `constraints/` | done |
 | I/O budgets | ACK 555, requests 500, descriptors 390, AXI4-Lite 1,000 ps; resets and JTAG inputs 556 ps on `clk`, `lite_rst_n` 1,111 ps on `lite_clk` | in the mode SDCs through `at_mean_arrival`, the reset and JTAG ports setup and hold in every mode (constraints `2d5ef9e`); sign-off's early run on r20's placement passes the constrained, SDC and exceptions checks; in mode `bist` `rst_n` misses by up to 1,060 ps through the bypass into the calendar's reset cone and the core reset reaches `s_axil_rdata` 110 ps late (r22 after repair, placement parasitics; r20b: 1,071 and 133 ps); no path leads from a reset port to an output in mode `bist` (r20b); the whole sign-off run on r11 found `lite_rst_n` to `s_axil_rvalid` 146 ps short there, before the registered mask | early sign-off on r20, `2d5ef9e`, and in CI on r22's placement, `cc0d1a1`; OpenSTA on r20b and r22 | open |
-| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 978 ACKs, 985 releases on the workload (RTL of `d58979c`: 967 and 966; before the surge mend: 975 and 972, same seed; r19 RTL: 973 and 976); under a lasting backlog of paced connections, 997 and 998 (load (a)), 986 and 988 (load (b), gaps of about 900 cycles, over 20,000 cycles; 962 and 963 on the RTL of `d58979c`) and 1,000 and 994 (load (c), duplicate ACKs in free turns), against the paced-backlog phase's floors of 973 and 976; load (b) started at other phases against the block's time (the bench's `paced` test) gives 984 to 986 and 987 to 989 at 11 of 13 phases and 972 and 977 at the other two, one ACK below the floor (run record r26); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 847.9 releases against 857.5 offered, sends 19.1 cycles after their due times on average (the parked-load phase of `pacing`); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 906 descriptors or more in each of 18 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | sign-off bench at `d6882b0` (RTL of `ad15fe6`); phases by the `paced` test | open |
+| Throughput | 1,000 ACKs and 1,000 releases per 1,000 cycles | 975 ACKs, 980 releases on the workload (RTL of `ad15fe6`: 978 and 985; of `d58979c`: 967 and 966; before the surge mend: 975 and 972, same seed; r19 RTL: 973 and 976); under a lasting backlog of paced connections, 996 and 996 (load (a)), 992 and 992 (load (b), gaps of about 900 cycles, over 20,000 cycles, first posts one cycle after the configuration), 989 and 990 at first-post delays 3, 7 and 23 (972 and 977 on the RTL of `ad15fe6`) and 1,000 and 993 (load (c), duplicate ACKs in free turns), against the paced-backlog phase's floors of 973 and 976; load (b) probed with the bench's `paced` test gives 989 to 992 ACKs at every first-post delay from 0 to 31, but 952 to 977 at 17 of the delays 32 to 127 (`ad15fe6`: 950 to 972 at 10 of them), so the floor does not hold at every start phase (run record r27); at line rate over 1,024 parked connections (gaps of about 1,186 cycles), 847.1 releases against 857.6 offered, sends 18.5 cycles after their due times on average (the parked-load phase of `pacing`); under a surge of 1,000 connections with ACKs 200 cycles after each descriptor, 928 descriptors or more in each of 18 judged 1,000-cycle windows with at least 64 connections due in every bank (the surge phase of `stall`; 373 in the worst window on the RTL of `f531a9a`) | Verilator bench of `60738b0` (the sign-off runs at seed 1, as sign-off runs them); phases by the `paced` test | open |
 | ACK to gap written back | 13 cycles | asserted in the RTL on every ACK, no failure in the bench | bench, `5829e03` | met in simulation |
 | Slot pop to descriptor | 6 cycles | 5 cycles by design, asserted on every descriptor | bench, `5829e03` | met in simulation |
 | Slot search | one cycle over 1,024 bits | one cycle; worst paths end there (-510 ps after repair in r14; -588 ps in r07 to r12); after r19b's sizing the worst placed path ends at a calendar clock gate's enable (-402 ps) | r14, r19b | open with timing |
@@ -64,11 +73,11 @@ parasitics unless the row names sign-off: the whole run on r08 (`make signoff`, 
 | Outline | notched rectangle, 40% x 45% notch, 54% starting utilization | 348.894 x 291.600 um die, notch 139.590 x 131.220 um (40.01% x 45.00% of the die, checked by `make check-floorplan`; r20: 348.408 x 291.060 um, 40.00% x 45.08%), 54.3% of the notched core, in section 11.1 of the specification; runs r04 to r19 had a notch of 39.50% x 44.31%, from shares of the core | r22 `e3f424a` (`make check-floorplan` in CI at `cc0d1a1` on the same placement); r20, flow `910a317` | met |
 | Layers | signals M1 to M7, M8 and M9 power | signals routed on M2 to M7 (no wire on M1, M8 or M9), one pass each: 159,717 violations by the router's count on the RTL of `ad15fe6` (r26, over a second global route with 50,373 of overflow); 107,028 violations on the reopened RTL (r22, over a second global route with 17,140 of overflow), 16,670 of them shorts, densest at the south mouth of the channel between the first two north SRAMs; 123,545 violations (r08), 124,282 (r11), 101,555 (r14, fanout trees) by the router's count; sign-off on r11: 83,236 by its routing check, 16,193 shorts, no open net; on r14: 63,426, 13,306 shorts, no open net; the DRC deck finds 7,879 markers in 203 of 1,015 windows; LVS 2,603 shorts; with half of M2 withheld from the global route (r18, not in the flow) 99,926 by the router's count, 14,336 shorts | r26 `ad15fe6`; r22 `e3f424a`; r08, r11, flow `a1db285`; r14, flow `c30505b`; r18, branch `flow-l` `9b2ab6a`; whole sign-off run on r11 | open |
 | Static IR drop | 3% at 1.25 x virus power (2.4% at virus power) | sign-off on the routed layout of r22: 1.45% on VDD and 1.94% on VSS at the workload's power (101.2 mW by the analysis), worst at the slot SRAMs by the notch; r11: 1.50% and 1.91%; the r08 grid read 3.75% and 4.62%; with one feed point a bump r11 reads 1.93% and 2.48% | `signoff run --only ir` on r22, `cc0d1a1`; r11, flow `a1db285` | met on r22 |
-| Power virus above every other run | workload highest | not met on r26's synthesized netlist (bench of `d6882b0`): the workload draws 41.50 mW and the paced-backlog loads exceed it, 42.86 mW in `regs` (load (c)), 42.64 mW in `smallgain` and 42.23 mW in `reset_lite`, 3.3% at most; every other run stays below it (`pacing` 41.37 mW), and every bench run passes at gate level; on r25's synthesized netlist 41.58 mW in `smallgain` against 40.53 mW, 2.6%; on r23's synthesized netlist (bench of `0e32551`) 40.61 mW against 40.15 mW for the highest window of `pacing` (its parked-load phase), a margin of 1.1%; on r22's synthesized netlist 40.33 mW against 40.08 mW; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r26 `synth.v` (`d6882b0` tree), on r25 `synth.v` (`05dd249` tree), on r23 `synth.v` (`0e32551` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | open |
-| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 169,400 cells without buffers and ties (sign-off size check on r26's synthesis, printed as 1.694e+05; r25: 162,750; r23: 163,950; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r26, `ad15fe6`; r25, `d58979c` | open |
+| Power virus above every other run | workload highest | not met on r27's synthesized netlist (bench of `60738b0`): the workload draws 39.91 mW and seven runs exceed it, 42.01 mW in `regs` (load (c)), 41.84 mW in `smallgain`, 41.50 mW in `reset_lite`, 40.92 mW in `collide` and `reset_core`, 40.89 mW in `unspread` and 40.18 mW in `pacing`, 5.3% at most, and every bench run passes at gate level; not met on r26's synthesized netlist (bench of `d6882b0`): the workload draws 41.50 mW and the paced-backlog loads exceed it, 42.86 mW in `regs` (load (c)), 42.64 mW in `smallgain` and 42.23 mW in `reset_lite`, 3.3% at most; every other run stays below it (`pacing` 41.37 mW), and every bench run passes at gate level; on r25's synthesized netlist 41.58 mW in `smallgain` against 40.53 mW, 2.6%; on r23's synthesized netlist (bench of `0e32551`) 40.61 mW against 40.15 mW for the highest window of `pacing` (its parked-load phase), a margin of 1.1%; on r22's synthesized netlist 40.33 mW against 40.08 mW; on the r11 hand-off netlist 54.03 mW against 50.73 mW (reset_all), before the parked-load phase; sign-off's power check passes on the workload (r11) | `make power-runs` on r27 `synth.v` (`60738b0` tree), on r26 `synth.v` (`d6882b0` tree), on r25 `synth.v` (`05dd249` tree), on r23 `synth.v` (`0e32551` bench), on r22 `synth.v` (`cc0d1a1` bench) and on the r11 hand-off netlist | open |
+| Size | about 50,000 instances (limit file: 100,000 cells, 1.5x allowed) | 162,690 cells without buffers and ties (sign-off size check on r27's synthesis, printed as 1.6269e+05; r26: 169,400; r25: 162,750; r23: 163,950; r22: 163,910; r20: 162,950; r08 and r11: 159,760) | r27, `60738b0`; r26, `ad15fe6`; r25, `d58979c` | open |
 | Whole sign-off | SIGNOFF PASS | no whole run on r24 (surge-mended RTL, one route pass): its `--only` lanes pass lock, gatesim, equiv, rtl, structure, crossings, placement, grid and power; open: size, slack (-933 ps at SS), electrical (3,699 slew misses) and LVS (2,167 shorts); IR with one feed point a bump fails at 2.51%; macros, IR, parasitics, corners, clocks, routing, DRC, sdc, constrained and exceptions had not finished when the records were written ([record](runs/r24_grt_without_hold_repair.rst)); no whole run on r22: its `--only` lanes pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, IR drop, parasitics and corners; open: size, slack, electrical, LVS and routing; clocks, DRC, sdc, constrained and exceptions stopped without a result when the disk filled. On r11, SIGNOFF FAIL: 20 checks pass; the record check fails on its own stale pending row, now removed; size, routing, DRC, LVS, slack, clocks, electrical and goals open | `signoff run --only` lanes on r22 at `cc0d1a1`; `make signoff SIGNOFF_RECORD=1` on r11, `f644be5` | open |
 | Coverage | 90% of lines and branches | 99.91% of lines (2,218 of 2,220), 99.68% of branches (931 of 934) | `signoff --only coverage`, `d6882b0` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 17 of 20 (85%) caught on the RTL of `ad15fe6`, whose changed calendar changes the draw; on the RTL of `d58979c` 26 of 30 and 15 of 20, the survivors of `0e32551`; on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants`, `d6882b0`, `05dd249`, `0e32551` and `cc0d1a1` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 15 of 20 (75%) caught on the RTL of `60738b0`, whose changed calendar changes the draw (survivors: a wrapped-index bit of the slot search, the outer timer's reset seen from the request ingress, a bank request's deferral direction taken from the neighbouring bank's lane flag and a bandwidth compare bit of estimator 0); on the RTL of `ffa9b0d`, whose logic loop kept the check from building its equivalence model, 25 of 30, so that commit fails the check; on the RTL of `ad15fe6` 27 of 30 and 17 of 20; on the RTL of `d58979c` 26 of 30 and 15 of 20; on r22's RTL 26 of 30 and 15 of 20, two survivors equivalent (the held word's move to the newer queue entry, which cannot happen) | `signoff --only mutants` in CI at `60738b0`, `ffa9b0d`, `d6882b0`, `05dd249` and `cc0d1a1` | met |
 | BIST and scan shift in simulation on the final netlist | pass | sign-off's gate simulation passes every bench run on r22's synthesized and final netlists from three random starts and from all ones (24 of 24 items), BIST with a planted fault in each SRAM among them; scan shift passes through all 16 chains of r22's hand-off netlist (2,078 shift cycles) | `signoff run --only gatesim` and `make scan-shift` on r22, `cc0d1a1` | met |
 
 ## What is open
@@ -193,22 +202,28 @@ items are the following.
   longer repairs hold: each hold buffer reroutes its nets through FastRoute's maze stage over the whole congested
   grid, and on r23 the repair ran 39 minutes without finishing a pass. At r24's second global route, hold is
   -58.4 ps in func (r22, with that repair: -44.2 ps), which no later stage of the flow repairs.
-- **Size.** The sign-off size check counts 169,400 cells without buffers and ties against at most 150,000 on r26's
-  synthesis (r25: 162,750). The fourth pop-buffer word, the release unit's wider choice and the occupancy lookups of
-  the slots below the horizon slot, which `ad15fe6` adds, account for the rise. The
+- **Size.** The sign-off size check counts 162,690 cells without buffers and ties against at most 150,000 on r27's
+  synthesis (r26: 169,400; r25: 162,750). The occupancy lookups of the slots below the horizon slot that `ad15fe6`
+  added are gone again; the fourth pop-buffer word and the release unit's wider choice stay. The
   plan's estimate left out the outer timer that parks slow connections, the write buffers and the per-operation
   copies of the 256-bit ring word. The function is kept whole and `ESTIMATORS` is 2, the value nearest the target.
   ABC's area script would raise the count to 181,182 by synthesis's netlist (run r19), and is not used.
-- **Throughput.** The workload reaches 978 ACKs and 985 releases per 1,000 cycles against 1,000 (sign-off bench at
-  `d6882b0`, RTL of `ad15fe6`), above the 975 and 972 of the RTL before the surge mend (`1afe90e`). The review of
+- **Throughput.** The workload reaches 975 ACKs and 980 releases per 1,000 cycles against 1,000 (sign-off bench at
+  `60738b0`), below the 978 and 985 of the RTL of `ad15fe6`: the change of placement that mends the paced-backlog
+  phases cost the workload's seed-1 window 3 ACKs and 5 releases (over seeds 1 to 6 the two RTLs give 968 to 982 and
+  959 to 978 ACKs; run record r27). The review of
   the port schedule (design review row C4) shows that a run of same-bank connections in consecutive slots leaves
   cycles without a release read. Under a lasting backlog, with one ACK offered per cycle to the banks in turn, the
-  paced-backlog phase gives 997 ACKs and 998 releases per 1,000 cycles with each connection pacing at about 500
-  cycles (load (a), run `smallgain`), 986 and 988 over 20,000 cycles with gaps of about 900 cycles (load (b),
-  `reset_lite`) and 1,000 and 994 with duplicate ACKs in every free ACK turn (load (c), `regs`), each against a
-  floor of 973 and 976. Load (b) is bistable: at 2 of the 13 start phases tried with the bench's `paced` test
-  (`+test=paced +paced_delay=N`, outside sign-off's bench runs; first posts 3 or 7 cycles after the configuration) it falls into a loop of gaps past the horizon, parks and late
-  wakes and gives 972 ACKs and 977 releases, one ACK below the floor, and that miss stays open (run record r26).
+  paced-backlog phase gives 996 ACKs and 996 releases per 1,000 cycles with each connection pacing at about 500
+  cycles (load (a), run `smallgain`), 992 and 992 over 20,000 cycles with gaps of about 900 cycles (load (b),
+  `reset_lite`), 989 and 990 for load (b) with its first posts 3, 7 and 23 cycles after the configuration (runs
+  `collide`, `unspread` and `reset_core`; each fails on the RTL of `ad15fe6` with 972 and 977) and 1,000 and 993
+  with duplicate ACKs in every free ACK turn (load (c), `regs`), each against a floor of 973 and 976. Load (b) is
+  bistable, and the floor does not hold at every start phase: with the bench's `paced` test
+  (`+test=paced +paced_delay=N`, outside sign-off's bench runs) it holds at every delay from 0 to 31, but at 17 of
+  the delays 32 to 127 the block falls into the loop of gaps past the horizon, parks and late wakes and gives 952
+  to 977 ACKs (on the RTL of `ad15fe6`, 3 of the delays 0 to 31 and 10 of 32 to 127). That miss stays open
+  (run record r27).
   The `stall` run passes (830 fast descriptors per 1,000 cycles in its mixed-gap phase). At line rate over 1,024 connections,
   where every gap lies beyond the horizon and every release parks, the parked-load phase of `pacing` reaches 850
   of 858 offered releases per 1,000 cycles with sends 16 cycles after their due times on average (same bench run).
@@ -216,9 +231,9 @@ items are the following.
   posts at random in place of a kept supply, a trial load outside the bench on an earlier RTL reached only 729
   releases per 1,000 cycles, since posts and wakes share the cycles with both write buffers empty.
 - **Power virus.** The paced-backlog loads keep every bank busy with an ACK or a release in nearly every cycle,
-  and on r26's synthesized netlist they draw up to 42.86 mW against the workload's 41.50 mW (`make power-runs`), so
-  the workload is no longer the highest run and the own check fails. Sign-off's power and IR checks still take the
-  workload's window, so they understate the highest load seen by up to 3.3%. The bench was not changed to hide it,
+  and on r27's synthesized netlist they draw up to 42.01 mW against the workload's 39.91 mW (`make power-runs`;
+  r26: 42.86 against 41.50 mW), so the workload is not the highest run and the own check fails. Sign-off's power
+  and IR checks still take the workload's window, so they understate the highest load seen by up to 5.3%. The bench was not changed to hide it,
   and the workload was not replaced, because its window also gives the throughput figures.
 - **Review of the port schedule.** Rows C2, C3, C5 and C6 of the design review are closed. The plan now states the
   bank's rules for them, and a bench phase drives each case. Row C4 stays open with the throughput figure above. Its
@@ -233,26 +248,29 @@ items are the following.
   4,000 cycles on the RTL of `47f57c8`). The backlog phase catches its old fault only with its chosen seed (6 of
   seeds 1 to 6 on the r19 RTL), so `taken_slot` is the dependable regression for it. A bank request waits only
   while four insertions are deferred or in flight. An exposed bank request takes the horizon slot less its bank
-  number; a lowered one takes the horizon slot, or while the base stands still a free engine's slot among the three
-  below it, which keeps the slot words full for the release unit and lets the surge drain (`ad15fe6`); a backward deferral jumps to its engine's backlog frontier below the slots that exposed
+  number; a lowered one takes the horizon slot less a step of 0 to 3: while the base moves, the number of lowered
+  requests before its bank in a turn that starts at bank `now[1:0] + 2`, and while the base stands still its bank
+  number, which keeps the slot words full for the release unit and lets the surge drain (`60738b0`); a backward deferral jumps to its engine's backlog frontier below the slots that exposed
   requests filled, and it wraps at the slot after the base (specification, section 7.3). An exposed request never
   starts at a frontier, so it is popped early only when the lag falls before its pop by more than 960 cycles less
-  its bank number and its gap. The surge phase of `stall` (1,000 connections, ACKs 200 cycles after each descriptor) judges 19
-  windows of 1,000 cycles with at least 64 connections due in every bank and passes with 906 descriptors or more
-  in each of 18 (`ad15fe6`; on the RTL of `f531a9a` 6 of 25 windows fall below 800, the worst at 373).
+  its bank number and its gap. The surge phase of `stall` (1,000 connections, ACKs 200 cycles after each descriptor) judges 18
+  windows of 1,000 cycles with at least 64 connections due in every bank and passes with 928 descriptors or more
+  in each (`60738b0`; `ad15fe6`: 906 in each of 18; on the RTL of `f531a9a` 6 of 25 windows fall below 800, the worst at 373).
   `calendar_tb deferral_loop` pops 94,297 connections with 7,474 deferrals, and its longest stretches without a
   descriptor while connections wait are 36, 7 and 16 cycles (`f531a9a`: 46,360 pops with 109,906 deferrals, and
   281, 315 and 14 cycles). The paced-backlog phase (above) fails on the RTL of `d705b56`, whose exposed requests
-  started at the frontiers and popped early. Weaknesses that stay: load (b) falls into the park loop at 2 of 13 start phases
-  (above); a deferral that jumps to a frontier lies below the horizon and can pop early; the frontier fills slots
+  started at the frontiers and popped early. Weaknesses that stay: load (b) falls into the park loop at 17 of the first-post
+  delays 32 to 127 (above), and the turn's start, `now[1:0] + 2`, was chosen among four by these measurements, not
+  derived; a deferral that jumps to a frontier lies below the horizon and can pop early; the frontier fills slots
   downward from the horizon, so an overdue connection inserted later can leave before one inserted earlier; the
   bound of 173 deferrals after a wrap is derived only while the base stands still. The surge phase judges no
   window with more than four parks, because wakes have no fixed latest time, and its fault depends on its set-up:
   of the neighbouring set-ups tried on the RTL of `f531a9a`, one (750 connections at once, joins every 250 cycles)
   stayed in the good state. The `held_write` and `base_turn` tests watch internal calendar signals to confirm
   that the state was reached, and `held_write` holds the release side through the unit bench's bank model rather
-  than through `m_desc_tready`. With the paced loads and the BIST done clears the bench's twelve runs take 62 s
-  together by sign-off's count at `a2fe45e` (57 s at `d6882b0`, on an earlier build machine), over the 40 s that
+  than through `m_desc_tready`. With the paced loads, load (b) at three more start phases and the BIST done clears the bench's twelve runs
+  take 67 s together by sign-off's count in CI at `60738b0` (62 s at `a2fe45e`; 57 s at `d6882b0`, on an earlier
+  build machine), over the 40 s that
   sign-off's function help asks for; no check was shortened to meet it.
 - **Bench drive timing.** Verilator runs every assignment of an initial block as blocking, so a flop can take an
   input that a bench task drives at a clock edge at that same edge, and which flops do depends on how Verilator
@@ -261,7 +279,15 @@ items are the following.
   reach the design 0.1 ns after their edge, and the same netlist then gives the RTL's register reads. The
   read-data phase of `reset_core` drives its inputs half a period ahead. The reset, JTAG and test-mode drives at
   an exact edge keep the race, and the RTL and the netlist resolve them alike only by Verilator's ordering.
-- **Mutants.** The signoff mutants check runs in CI. At `d6882b0` it catches 27 of 30 (90%, against at least 85%)
+- **Mutants.** The signoff mutants check runs in CI. At `60738b0` it catches 26 of 30 (86.7%, against at least 85%)
+  and 15 of 20 in control logic, and sets aside one scan-mode mutant by its rule. Its survivors there are a
+  wrapped-index bit of the slot search, the outer timer's reset seen from the request ingress, survivor 28 below and
+  a bandwidth compare bit of estimator 0, and in control a barrier bit, a bank's scheduled-group enable, the spare
+  grant's exposed test, a high bit of `now` and the held word's move to the newer queue entry. At `ffa9b0d` it caught
+  25 of 30 and failed: that RTL's logic loop (run record r27) kept the check from building its equivalence model, so
+  it set nothing aside, and one survivor there, the read-ahead's occupancy bit inverted while no read issues, is
+  unobservable, because the bit is read only in the cycle after an issue, which loads it. None of the survivors was
+  traced further this session. At `d6882b0` it caught 27 of 30 (90%)
   and 17 of 20 in control logic. Its survivors there are a wrapped-index bit of the slot search, the outer timer's
   reset seen from the request ingress, a bandwidth compare bit of estimator 0, a bank's scheduled-group enable, a
   high bit of `now` and the held word's move to the newer queue entry (the equivalent mutant below); none was
@@ -291,7 +317,8 @@ items are the following.
   newer entry's word and flag (64 flops) are dead logic. Coverage finds that branch of the entry index never taken.
   The other survivors (wrapped slot search, barrier bit, spare grant, a reset that no port shows, a long counter
   bit, an estimator compare and a group enable) need a targeted backlog test. The bench runs took
-  62 s together in a sign-off bench run at `a2fe45e` on an idle machine, the `bist` run 4.5 s of it (57 s at
+  67 s together in CI at `60738b0` while a layout ran beside it, and
+  62 s in a sign-off bench run at `a2fe45e` on an idle machine, the `bist` run 4.5 s of it (57 s at
   `d6882b0`, with the paced-backlog phase and load (b) over 20,000 cycles; 53 s at `05dd249`, 37 s at `0e32551`),
   against the 40 s that keeps gate simulation and mutants quick.
 - **Synthesis reading of the RTL.** Yosys misread a part-select at a variable base in the bank's send-record write,
@@ -362,7 +389,10 @@ was not finished. Commit `ad15fe6` changes the placement of lowered bank request
 ([record](runs/r26_lowered_packing_mend.rst)). It reached both global routes (overflow 50,373, setup -1,405 ps
 after repair), and one detailed-route pass, which leaves 159,717 violations by the router's count, with fill and
 GDS. Sign-off's layout lanes were not run on r26 within its session; r24 of `f24c7d0` is the last layout that
-they judged. The route of r24
+they judged. Commits `ffa9b0d` and `60738b0` change the placement of lowered bank requests again (specification,
+section 7.3), and run r27 lays out that RTL from an empty build folder ([record](runs/r27_lowering_turn.rst)):
+it reached the repair stage (setup -565 ps in func, -1,142 ps with the test-mode cases unset),
+and its global route had not finished when the records were written. It was not routed in detail within its session, so r26 stays the last layout that finished. The route of r24
 was made against the flow's rule for a clean global route, because routing and setup stay open after more than
 three attempts and the hand-off goes on from the best routed database of the final RTL. No ECO script or
 patch was made on the frozen database, so none is kept. The trial scripts kept in `runs/` (r11, r12 and r13) read
